@@ -1,0 +1,356 @@
+Batur-VFE interface
+===================
+
+Batur-VFE takes one tile of nine clutter-filtered frames at a time on its tile
+input and returns one displacement vector for it on its vector output. A host
+on the AHB-Lite fabric enables the engine and reads its status and counters.
+This document gives what is seen at the ports and registers, at the level a
+testbench needs. The arithmetic that turns a tile into a vector is given in the
+plan, section Arithmetic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - engine clock, 80 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low, asserted asynchronously, released through a reset synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, asserted asynchronously, released through a reset synchronizer
+   * - ``tile_data``
+     - in
+     - 32
+     - clk_core
+     - four axial samples of one line, signed 8-bit, byte ``b`` holds row ``4w + b``
+   * - ``tile_tag``
+     - in
+     - 16
+     - clk_core
+     - frame and line tag of the word, see Tile format
+   * - ``tile_valid``
+     - in
+     - 1
+     - clk_core
+     - word on ``tile_data`` and ``tile_tag`` is valid
+   * - ``tile_ready``
+     - out
+     - 1
+     - clk_core
+     - engine takes the word at this edge if ``tile_valid`` is high
+   * - ``vec_data``
+     - out
+     - 32
+     - clk_core
+     - vector word, see Vector format
+   * - ``vec_valid``
+     - out
+     - 1
+     - clk_core
+     - ``vec_data`` holds a vector
+   * - ``vec_ready``
+     - in
+     - 1
+     - clk_core
+     - the receiver takes the vector at this edge if ``vec_valid`` is high
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs, all from registers
+   * - ``scan_en``
+     - in
+     - 1
+     - hclk
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - hclk
+     - test mode, 0 in functional operation; bypasses the reset synchronizers
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - hclk
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - hclk
+     - scan chain outputs, driven low until the chains are stitched
+
+Both streams follow the usual valid/ready rule. A word moves at a rising edge of
+``clk_core`` at which valid and ready are both high. A source must hold valid,
+data and tag until the word moves. ``tile_ready`` and ``vec_valid`` come from
+registers, and ``vec_ready`` acts on the output register in the same cycle, so
+every vector crosses exactly once however ``vec_ready`` moves.
+
+Tile format
+-----------
+
+A tile is 1,458 words: nine frames (0 to 8), each of 27 lines (0 to 26), each
+of six words (0 to 5). Words arrive frame by frame, line by line, and word by
+word within a line. Word ``w`` of line ``L`` of frame ``f`` holds rows ``4w``
+to ``4w + 3`` of that line, row ``4w + b`` in byte ``b`` as a signed 8-bit
+sample. Row 23 is stored but never used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag bits
+     - Field
+     - Value
+   * - 15
+     - ``start``
+     - 1 on the first word of a tile (frame 0, line 0, word 0), else 0
+   * - 14:12
+     - reserved
+     - 0
+   * - 11:8
+     - ``frame``
+     - 0 to 8
+   * - 7:3
+     - ``line``
+     - 0 to 26
+   * - 2:0
+     - ``word``
+     - 0 to 5
+
+The loader expects the tags of a tile in the order above. The kernel of a tile
+is frame ``p``'s lines 10 to 17 and rows 4 to 19, for each pair ``p`` from 0 to
+7, and the search window is frame ``p + 1``'s lines 0 to 26 and rows 0 to 22.
+
+Tag checking and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset of ``clk_core`` the loader is out of step. While out of step it
+takes and drops every word until a word whose tag is exactly ``16'h8000``
+(start, frame 0, line 0, word 0). That word is the first word of a new tile.
+
+In step, each word is compared with the next expected tag:
+
+* A word with the expected tag is stored. After word 5 of line 26 of frame 8
+  the tile is complete.
+* A word whose tag is ``16'h8000`` while the current tile is incomplete ends
+  the current tile with a tag error and starts a new tile.
+* Any other word ends the current tile with a tag error and is dropped, and the
+  loader is out of step until the next start word.
+
+A tile that ended with a tag error still produces exactly one vector, whose
+``vec_data`` is ``32'h0000_0000``, so that vectors and tiles stay aligned. The
+tag-error counter counts such tiles. A missing line therefore costs the tile it
+is in, and the tiles after it are unaffected.
+
+While ``CONTROL.ENABLE`` is 0, ``tile_ready`` is low. Clearing the bit stops the
+loader between two words, and setting it again lets it go on where it stopped.
+Tiles already loaded and vectors in progress are not affected by the bit.
+
+Vector format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Encoding
+   * - 11:0
+     - ``lateral``
+     - lateral displacement in lines, two's complement with six fraction bits (-10.5 to +9.5)
+   * - 23:12
+     - ``axial``
+     - axial displacement in samples, two's complement with six fraction bits (-4.5 to +3.5)
+   * - 27:24
+     - ``quality``
+     - 0 to 15, from the peak correlation (plan, section Arithmetic)
+   * - 31:28
+     - reserved
+     - 0 in this revision
+
+A positive lateral displacement means the speckle moved to higher line numbers
+from frame ``p`` to frame ``p + 1``, and a positive axial displacement to
+higher rows. Vectors leave in tile order, one per tile.
+
+Throughput
+~~~~~~~~~~
+
+The correlator takes 8,192 ``clk_core`` cycles per tile (163,840 multiply-
+accumulates over 20 lanes). With tiles arriving at full rate and ``vec_ready``
+held high, consecutive vectors leave exactly 8,192 cycles apart. The loader needs
+at least 1,458 cycles per tile, so the tile source has more than five times the
+bandwidth it needs. The latency from the last word of a tile to its vector is
+at most about 8,192 cycles for the correlator plus 6,000 for the normalizer
+and peak fit, when nothing waits.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The engine holds one finished vector in the output register and one in the peak
+fit. While ``vec_ready`` is low, finished vectors queue there, then the
+normalizer waits, then the correlator waits before it starts a new tile, and
+finally ``tile_ready`` falls. No vector is lost or repeated, and no tile word
+is dropped because of back-pressure.
+
+Registers
+---------
+
+The register file sits on ``clk_core``. The AHB-Lite slave on ``hclk`` passes
+each access through a handshake to it, so every access that completes takes a
+few wait states (typically six to eight ``hclk`` cycles). Addresses are byte
+addresses in a 4 KB window. Only word transfers (``hsize = 3'b010``) are
+supported; a byte or halfword transfer gets the ERROR response and changes
+nothing. ``haddr[1:0]`` is ignored. An address that no register uses reads as
+zero and ignores writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x000``
+     - ``CAPABILITY``
+     - RO
+     - ``0x0000_0014``
+     - [7:0] lane count (20), [15:8] revision (0 base, 1 final), others 0
+   * - ``0x004``
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``, others read 0
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - 1
+     - [0] loader out of step, [1] correlator busy, [2] normalizer or peak fit busy, [3] ``vec_valid``
+   * - ``0x00C``
+     - ``VECTOR_COUNT``
+     - RO
+     - 0
+     - vectors transferred on the vector output, wraps at 2^32
+   * - ``0x010``
+     - ``TAG_ERROR_COUNT``
+     - RO
+     - 0
+     - tiles ended with a tag error, wraps at 2^32
+   * - ``0x014``
+     - ``LAST_VECTOR``
+     - RO
+     - 0
+     - the last vector word transferred
+   * - ``0x020``
+     - ``RATIO_THRESHOLD``
+     - RO
+     - 0
+     - reserved for the final revision's peak-ratio threshold, reads 0 here
+   * - ``0x024``
+     - ``ENERGY_FLOOR``
+     - RO
+     - 0
+     - reserved for the final revision's kernel-energy floor, reads 0 here
+   * - ``0x028``
+     - ``REJECT_COUNT``
+     - RO
+     - 0
+     - reserved for the final revision's rejected-vector counter, reads 0 here
+
+A write to a read-only register is ignored with an OKAY response. Every
+register's reset is that of ``rst_core_n``. The status bits are sampled when
+the register file acts on the read.
+
+AHB-Lite behaviour
+~~~~~~~~~~~~~~~~~~
+
+A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high at a
+rising edge of ``hclk`` (NONSEQ or SEQ). IDLE and BUSY with ``hsel`` high get a
+zero-wait OKAY. The data phase holds ``hreadyout`` low until the register file
+has acted, and then has one cycle with ``hreadyout`` high and ``hresp`` low,
+with read data on ``hrdata``. The ERROR response is two cycles: ``hresp`` high
+with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata``
+is zero outside the last cycle of a read. ``hreadyout`` is high and ``hresp``
+low while ``hresetn`` is asserted.
+
+Resets
+------
+
+Each reset acts at once when asserted and ends, through its own synchronizer,
+two edges of its own clock after it is released. ``test_mode`` passes both
+reset pins straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Engine (clk_core)
+     - AHB slave (hclk)
+   * - ``rst_core_n`` alone
+     - every register returns to its reset value, tiles in progress and vectors not yet transferred are lost, ``tile_ready`` and ``vec_valid`` are low until the reset ends, and the loader starts out of step
+     - sees the engine in reset two ``hclk`` edges later; from then until it sees the reset end, every new access and any access waiting in its data phase ends with ERROR, and writes change nothing
+   * - ``hresetn`` alone
+     - keeps its registers and goes on processing; a request that was not yet acted on is dropped, and an access already acted on (a write done) is not undone
+     - returns to idle, ``hreadyout`` high, ``hresp`` low
+   * - both
+     - as for ``rst_core_n``
+     - as for ``hresetn``; once it ends, accesses get ERROR until the engine's reset has ended too
+
+Accesses at the edge of a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An access started in the first ``hclk`` cycle after ``hresetn`` ends is
+  served normally, provided the engine is out of reset.
+* An access started in the first ``hclk`` cycle after ``rst_core_n`` ends may
+  still see the engine in reset and end with ERROR, since the slave learns of
+  the end of the engine reset two ``hclk`` edges late. Software waits for an
+  OKAY read of ``CAPABILITY`` before relying on the engine, and a testbench
+  accepts either OKAY with correct data or ERROR for such an access, never a
+  wrong value or a hang.
+* A tile word offered in the first ``clk_core`` cycle after ``rst_core_n``
+  ends is not taken (``tile_ready`` rises at the earliest one cycle later). A
+  vector can only appear after a full tile has been loaded after the reset.
+
+Conflicts and ordering
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - loader write and window read on one window bank in one cycle
+     - cannot happen; reads own fixed slots of each eight-cycle row period and the loader writes only in the others, into the buffer that is not being read
+   * - ensemble read-modify-write and normalizer access on one map bank
+     - the ensemble wins; the normalizer waits a cycle. They never use the same half of a bank, so the result is independent of the order
+   * - two AHB accesses back to back
+     - served in order; the second address phase overlaps the first data phase and waits for it
+   * - an AHB write to ``CONTROL`` and a tile word in the same cycle
+     - the word is taken or not according to ``ENABLE`` as it was before the write
+   * - a register read of a counter in the cycle the counter changes
+     - returns the value before the change

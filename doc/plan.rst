@@ -1,0 +1,298 @@
+Batur-VFE plan
+==============
+
+Batur-VFE estimates one blood-flow vector for each kernel position of a
+speckle image. For every tile it correlates an 8 x 16 (lateral x axial) kernel
+of frame ``p`` against a 27 x 23 search window of frame ``p + 1``, for the
+eight frame pairs of the tile, on a grid of 20 lateral by 8 axial lags. The
+sums over the eight pairs form one correlation map, which is normalized,
+searched for its peak and fitted to a subpixel displacement. The block is one
+flat level, ``vfe``, in sky130hd at 80 MHz, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports and registers are in
+the interface document.
+
+Work per vector
+---------------
+
+One frame pair needs 160 lags x 128 kernel samples = 20,480 multiply-
+accumulates, so a vector needs 163,840. Each of the 20 lanes computes one
+lateral lag ``j`` and does one multiply-accumulate every cycle, so a vector
+takes 8,192 cycles. The loops, outermost first, are pair ``p`` (0 to 7), axial
+lag ``a`` (0 to 7), kernel row ``y`` (0 to 15) and kernel column ``x`` (0 to 7).
+In the cycle for ``(p, a, y, x)``, lane ``j`` multiplies kernel sample
+``k(x, y)`` (frame ``p``, line ``10 + x``, row ``4 + y``) by window sample
+``w(x + j, y + a)`` (frame ``p + 1``, line ``x + j``, row ``y + a``).
+
+Window row ``r = y + a`` of frame ``p + 1`` is loaded into the lanes once per
+eight-cycle row period, and a shift chain moves it one lane down each cycle,
+so lane ``j`` sees line ``j + x`` in cycle ``x``. 27 fetched samples serve all
+20 lateral lags. The kernel row is fetched in the same period and its sample
+``x`` is broadcast to every lane in cycle ``x``. At 20 lanes the 6:1 byte
+crossbar needs no rotate, since the window starts on a word boundary.
+
+LANES is a constant of the RTL package. Only 20 is implemented, the count that the
+first synthesis confirmed (section Size), and elaboration stops on any other
+value.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Tile loader
+     - ``vfe_tile_loader``
+     - two-entry skid buffer behind registered pins, tag check, byte-masked writes into the loading buffer, kernel energy
+   * - Window banks
+     - ``vfe_window_banks``
+     - six SRAM wrappers, the slot schedule of their ports, read capture registers
+   * - Window reuse network
+     - ``vfe_reuse_network``
+     - 6:1 byte crossbar, row and kernel registers, lane shadow register, shift chain
+   * - Correlator array
+     - ``vfe_correlator``, ``vfe_lane``
+     - 20 lanes, accumulators, drain chain
+   * - Ensemble accumulator
+     - ``vfe_ensemble``
+     - read-modify-write of the partial maps in banks P0 and P1
+   * - Normalizer
+     - ``vfe_normalizer``
+     - shared multiplier, reciprocal square root, rho write-back, peak tracker
+   * - Peak fit
+     - ``vfe_peak_fit``
+     - sequential divider, parabola on each axis, vector word
+   * - Sequencer
+     - ``vfe_sequencer``
+     - pair, lag and row loops, bank slots, buffer ownership
+   * - Registers
+     - ``vfe_ahb_slave``, ``vfe_reg_bridge``, ``vfe_regs``
+     - AHB-Lite slave on hclk, four-phase handshake, register file on clk_core
+   * - Vector output
+     - ``vfe_vector_out``
+     - output register with load enable from ``vec_ready``
+   * - Wrappers
+     - ``vfe_sram``, ``vfe_clock_gate``, ``vfe_sync``, ``vfe_reset_sync``
+     - macro, integrated clock gate, two-flop synchronizer, reset synchronizer
+
+Storage mapping
+---------------
+
+The window banks W0 to W5 each hold two buffers of nine frames. A window word
+holds four laterally adjacent samples of one row: slot ``q`` (0 to 6, lines
+``4q`` to ``4q + 3``, line ``4q + b`` in byte ``b``) of row ``r`` (0 to 23)
+lives in bank ``(q + r) mod 6`` at address
+``buffer x 252 + frame x 28 + q x 4 + floor(r / 6)``. Line 27 (byte 3 of slot
+6) is never written nor used. One input word (four rows of one line) writes
+four different banks in one cycle, each with a one-byte write mask. One window
+row is six words from six banks in one cycle plus one word (slot 6, bank
+``r mod 6``) in the next. The kernel row ``4 + y`` is three words (slots 2 to
+4), from three different banks.
+
+Eight-cycle row period
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank port is scheduled in eight-cycle periods, one per kernel row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Bank port use
+   * - 0
+     - window row, slots 0 to 5, one word from every bank
+   * - 1
+     - window row, slot 6, from bank ``r mod 6``
+   * - 2
+     - kernel row, slots 2 to 4, from three banks
+   * - 3 to 7
+     - loader writes (four banks at once)
+
+The loader writes only in slots 3 to 7 and only into the buffer not being read,
+so no bank ever sees a read and a write in one cycle. This gives the loader 5
+of every 8 cycles, 5,120 per vector against the 1,458 it needs.
+
+Row pipeline
+~~~~~~~~~~~~
+
+A row reaches the lanes four cycles after its bank address: address register,
+macro, capture register, crossbar register, lane shadow register. SRAM read
+data appears after the falling edge, so each capture register sits next to its
+macro's data pins and has half a cycle. The shadow register is copied into the
+shift chain at the start of the row period that uses it. Rows for the next
+lag, pair or vector are fetched in the last period of the previous one, so the
+lanes never stop while a tile is ready.
+
+The lane
+~~~~~~~~
+
+A lane has one registered 8 x 8 signed multiplier and one registered squarer,
+then a 23-bit signed product accumulator and a 22-bit unsigned energy
+accumulator that each close in one cycle. The first product of a lag loads the
+accumulator instead of adding. After the last of the 128 products of a lag the
+two sums move into drain registers, and the drain chain shifts them towards
+the ensemble accumulator while the lanes start the next lag. The chain shifts
+only when the ensemble takes a word, and it is empty within 40 cycles, well
+before the 128 cycles of the next lag end.
+
+Ensemble and normalizer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+P0 holds products and P1 energies. Each has two halves of 160 words that
+alternate by vector (vector parity), at address ``half x 160 + a x 20 + j``.
+The first pair of a vector writes its sums without reading, so nothing of the
+half's previous vector survives. Each later pair reads, adds and writes. The
+ensemble has priority on P0 and P1, and the normalizer uses the port in the
+other cycles, always on the other half.
+
+Three vectors are alive at once: one loading, one correlating and one
+normalizing. At the start of correlation the tile's kernel energy is copied
+into a register that belongs to the map half, and the normalizer uses it.
+
+Arithmetic
+----------
+
+All values are integers. Samples are signed 8-bit.
+
+Sums
+~~~~
+
+For lag ``(j, a)``, with ``j`` from 0 to 19 and ``a`` from 0 to 7:
+
+* ``P(j, a) = sum over p, y, x of k_p(x, y) * w_(p+1)(x + j, y + a)``, signed,
+  at most 26 bits.
+* ``Ew(j, a) = sum over p, y, x of w_(p+1)(x + j, y + a)^2``, unsigned, at most
+  25 bits.
+* ``Ek = sum over p, y, x of k_p(x, y)^2``, unsigned, at most 25 bits.
+
+Normalization
+~~~~~~~~~~~~~
+
+For each lag, with ``P``, ``Ew`` and ``Ek`` as above:
+
+1. ``D = Ek * Ew``, 49 bits. If ``D`` is zero, ``rho = 0`` and the steps below
+   are skipped.
+2. ``msb`` is the position of the highest one in ``D`` (0 to 48), and
+   ``m = (49 - msb) >> 1`` (0 to 24).
+3. ``Dn = (D << 2m) >> 26``, so that ``2^22 <= Dn < 2^24``.
+4. ``R`` is the largest integer below ``2^17`` with ``R * R * Dn <= 2^54``,
+   found bit by bit from bit 16 down to bit 0. With ``X = R * R * Dn`` and
+   ``Y = R * Dn``, each step forms ``X + (Y << (b + 1)) + (Dn << 2b)`` and keeps
+   the bit when that is at most ``2^54``, adding ``Dn << b`` to ``Y``. It needs
+   no multiplier. ``2^15 <= R <= 2^16``.
+5. ``rho = (P * R) >>> (26 - m)``, an arithmetic shift (rounding towards minus
+   infinity), then limited to -16,384 to +16,384.
+
+``rho`` is the correlation coefficient with 14 fraction bits (16,384 is 1.0).
+It replaces ``P`` in P0 as a 32-bit sign-extended word.
+
+Peak and subpixel fit
+~~~~~~~~~~~~~~~~~~~~~
+
+The peak is the lag with the largest ``rho``, scanning ``a`` from 0 to 7 and
+``j`` from 0 to 19 within each ``a``. A later lag replaces the peak only if its
+``rho`` is strictly larger, so ties go to the first. With ``c`` the peak's
+``rho``:
+
+* Lateral: if ``1 <= j <= 18``, ``l = rho(j - 1, a)``, ``r = rho(j + 1, a)``,
+  else the offset is 0.
+* Axial: if ``1 <= a <= 6``, ``l = rho(j, a - 1)``, ``r = rho(j, a + 1)``, else
+  the offset is 0.
+* ``num = r - l`` and ``den = 2 * (2c - l - r)``. If ``den`` is 0 the offset is
+  0. Otherwise the offset is ``floor(|num| * 64 / den)`` with the sign of
+  ``num``. Since ``c`` is the largest value of the map, ``|num| <= den / 2``
+  and the offset lies in -32 to +32.
+
+The sequential divider forms ``|num| * 64 / den`` with a seven-bit quotient.
+
+Vector word
+~~~~~~~~~~~
+
+* ``lateral = (j - 10) * 64 + lateral offset``
+* ``axial = (a - 4) * 64 + axial offset``
+* ``quality = min(15, c >> 10)`` for ``c > 0``, else 0
+* A tile that ended with a tag error gives ``vec_data = 0``.
+
+A tile whose kernel energy is zero has ``rho = 0`` everywhere, so its peak is
+lag ``(0, 0)``, on the grid edge, and its vector is lateral -640, axial -256
+and quality 0.
+
+Unit interfaces
+---------------
+
+The units on clk_core talk over these signals. All are registered at their
+source unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - correlator to ensemble
+     - ``drain_valid``, ``drain_ready``, ``drain_address[7:0]``, ``drain_half``, ``drain_first``, ``drain_product[22:0]``, ``drain_energy[21:0]``
+     - one lane sum per transfer; ``drain_first`` marks pair 0, which writes without reading
+   * - sequencer to ensemble
+     - ``map_close``, ``map_half``, ``map_kernel_energy[24:0]``, ``map_error``
+     - one-cycle pulse after the last drain word of a vector has been issued
+   * - ensemble to normalizer
+     - ``norm_start``, ``norm_half``, ``norm_kernel_energy[24:0]``, ``norm_error``
+     - the half is complete once the ensemble has written its last word
+   * - normalizer to sequencer
+     - ``half_busy[1:0]``
+     - set from ``map_close`` until the peak fit hands the vector to the output register; a vector may start only on a free half
+   * - peak fit to vector output
+     - ``result_valid``, ``result_ready``, ``result_data[31:0]``
+     - one vector word
+   * - register file to units
+     - ``enable``
+     - ``CONTROL.ENABLE``
+   * - units to register file
+     - ``loader_out_of_step``, ``tag_error``, ``correlator_busy``, ``normalizer_busy``
+     - status bits and the tag-error count pulse
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup, hold uncertainty
+   * - ``clk_core``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - 375 ps, 50 ps
+   * - ``hclk``
+     - 20 ns (50 MHz), asynchronous to ``clk_core``
+     - 50 ns
+     - 600 ps, 50 ps
+
+The modes are ``func`` and ``shift``. In shift mode both clocks come from one
+tester timing and are timed as synchronous, with ``scan_en`` and ``test_mode``
+held at 1; in func mode both are held at 0. Only the AHB slave and the hclk
+half of the bridge run on hclk.
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer. The bridge is the only crossing. An AHB access becomes a request
+level whose address and data sit in registers without reset. The request
+crosses to clk_core through a two-flop synchronizer, the register file acts,
+and an acknowledge level returns with the read data held stable, in a
+four-phase handshake that idles low. Each side's handshake flip-flops are reset
+by their own domain's reset only. The other domain's reset arrives as a
+synchronized flag. The core side accepts a request only after it has seen the
+request low since its own reset, so a reset of either domain alone can neither
+write the register file nor leave the handshake stuck.
+
+Clock gates sit behind ``vfe_clock_gate`` (an sdlclkp cell with its test enable
+on ``scan_en``) and stop the lane array, the normalizer and the loader when
+idle. The lane array counts as idle only once its drain chain is empty and no
+ensemble write is pending. In test mode the reset synchronizers pass the reset
+pin through.
+
+The design has full scan, with eight chains stitched by location after
+placement. Chain 7 holds the hclk flip-flops alone.
