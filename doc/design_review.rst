@@ -1,0 +1,87 @@
+Batur-VFE design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. The plan now carries every fix below. Rows
+D1 onwards were found while the specification and RTL were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Registered ``vec_ready``. The block learns of a transfer a cycle late, so with ``vec_ready`` held high each vector is sent twice, and with ``vec_ready`` falling after one cycle a vector is lost.
+     - serious
+     - ``vec_valid`` and ``vec_data`` stay registered and ``vec_ready`` drives the output register's load enable directly (6.5 ns inside the block).
+     - bench run ``backpressure``: random and long-held ``vec_ready``, every vector exactly once and in order, hold assertion
+   * - R2
+     - Registered AHB inputs. The address phase reaches only pin registers, so ``hreadyout`` in the first data-phase cycle cannot add a wait state or start an ERROR, and IDLE transfers get wait states.
+     - serious
+     - AHB inputs feed the address-phase logic directly (11.4 ns inside), outputs stay registered.
+     - bench run ``ahb``: zero-wait IDLE, ``hreadyout`` high in reset, two-cycle ERROR, back-to-back reads, write then read of every register
+   * - R3
+     - Kernel energy lifetime. Three vectors are alive at once, but kernel energy was kept per window buffer, so the normalizer of vector ``v`` used the energy of ``v + 2``.
+     - serious
+     - At the start of correlation the tile's kernel energy is copied into a register that stays with its map half.
+     - bench run ``workload``: tile amplitude alternates between full and a quarter, every vector compared with the model
+   * - R4
+     - Stale map in the final revision. A half still holds vector ``v - 2``'s rho values, and if pair 0 is skipped, pair 1 adds onto them.
+     - serious (final)
+     - The first pair that a vector uses writes without reading, and a vector that uses no pair never reads its half.
+     - base: every vector compared with the model after a vector with a strong peak; final: pair 0, pairs 0 to 3 and all pairs under the floor
+   * - R5
+     - Clock gate freezes the drain. When tiles pause after a vector, the lane array's gate stops the drain chain with the last lag's sums in it.
+     - serious
+     - The lane array counts as idle only once its drain chain is empty and no ensemble write is pending.
+     - bench run ``pause``: a burst, then ``tile_valid`` low for over two vector periods, every vector out
+   * - R6
+     - No realignment. After ``rst_core_n`` in mid-tile or a lost line the loader cannot find the next tile, and every later vector lands in the wrong map position.
+     - serious
+     - The tag carries a tile-start code; the loader drops words until it after a reset or tag error, and a tile with a tag error still yields one vector.
+     - bench runs ``core_reset`` and ``tag_errors``
+   * - R7
+     - Cross-domain reset in the bridge. With both handshake sides reset by either reset, an ``hresetn`` edge near a ``clk_core`` edge could make a write strobe with half-cleared address and data.
+     - serious
+     - Each side's handshake flip-flops are reset by their own reset only, the other reset arrives as a synchronized flag, the handshake is four-phase and idles low, and the core accepts a request only after seeing it low since its own reset. Address and data holding registers have no reset.
+     - bench runs ``core_reset`` and ``host_reset``; sign-off crossings
+   * - R8
+     - Rotated macros cannot reach the grid. Each macro's supplies are met4 stripes inside its short faces, which after the quarter turn run parallel to the met5 straps.
+     - serious
+     - Each macro gets its own pair of met5 straps over those stripes, joined to the core grid in the channels; core met4 straps stop at the macro halos.
+     - floorplan stage ``check_power_grid`` on both nets; sign-off grid and macros checks
+   * - R9
+     - Address channels too narrow. At 50 um a channel has about 147 usable tracks, but each carries about 180 to 190 nets.
+     - serious
+     - Macros sit flush with the north and south core edges, so each address channel takes the remaining height (about 100 um).
+     - global route of the full netlist on the scripted floorplan, overflow per channel
+   * - R10
+     - At 10 lanes the second pass starts at line 10, which is not word aligned, so the byte crossbar cannot load lags 10 to 19.
+     - minor
+     - None needed. The lane count is 20 and the RTL implements no other.
+     - not applicable
+   * - R11
+     - A flow SDC holding ``scan_en`` would skip hold repair on shift paths.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and sign-off's modes hold them by case analysis.
+     - sign-off shift-mode hold at the fast corner; scan shift simulation
+   * - D1
+     - The kit's SRAM model prints a line on every access, which makes a bench of eight busy macros far too slow, and its read data turns unknown 1 ns after the next rising edge.
+     - minor
+     - The project's own silent model keeps the kit's timing (data 3 ns after the falling edge, lost 1 ns after the rising edge), so a capture register in the wrong cycle still fails.
+     - every bench run
+   * - D2
+     - The plan left byte and halfword AHB transfers open. A byte write to a 32-bit register would write the other lanes of ``hwdata`` too.
+     - minor
+     - Only word transfers are supported; others get the ERROR response and change nothing.
+     - bench run ``ahb``
+   * - D3
+     - The specification's port limits give ``h*`` an 8.0 ns input budget on hclk. That pattern also matches the clock port ``hclk`` and the asynchronous reset ``hresetn``, which have no budget in the requirements.
+     - minor
+     - The limit stands as written. The constraints give ``hresetn`` the budget as a bound and the clock port none, and the item is listed in sign-off's pending list if the check disagrees.
+     - sign-off sdc check
