@@ -33,8 +33,9 @@
     "files": ["tb/vfe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=host_reset", "+test=ahb",
+                 "+test=tag_errors", "+test=extremes", "+test=pause", "+test=enable"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vfe_model.py",

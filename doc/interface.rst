@@ -97,13 +97,17 @@ Ports
    * - ``scan_in[7:0]``
      - in
      - 8
-     - hclk
+     - see note
      - scan chain inputs
    * - ``scan_out[7:0]``
      - out
      - 8
-     - hclk
+     - see note
      - scan chain outputs, driven low until the chains are stitched
+
+Scan chains 0 to 6 hold clk_core flip-flops and chain 7 the hclk flip-flops,
+so ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed on ``clk_core`` and bit 7
+on ``hclk``. ``scan_en`` and ``test_mode`` are timed on ``hclk``.
 
 Both streams follow the usual valid/ready rule. A word moves at a rising edge of
 ``clk_core`` at which valid and ready are both high. A source must hold valid,
@@ -326,12 +330,14 @@ Accesses at the edge of a reset
 
 * An access started in the first ``hclk`` cycle after ``hresetn`` ends is
   served normally, provided the engine is out of reset.
-* An access started in the first ``hclk`` cycle after ``rst_core_n`` ends may
-  still see the engine in reset and end with ERROR, since the slave learns of
-  the end of the engine reset two ``hclk`` edges late. Software waits for an
-  OKAY read of ``CAPABILITY`` before relying on the engine, and a testbench
-  accepts either OKAY with correct data or ERROR for such an access, never a
-  wrong value or a hang.
+* An access started within about four ``hclk`` cycles after ``rst_core_n``
+  ends may still see the engine in reset and end with ERROR, since the slave
+  learns of the end of the engine reset through a synchronizer. In that window
+  a write answered with ERROR may or may not have taken effect. Software waits
+  for an OKAY read of ``CAPABILITY`` before relying on the engine, and a
+  testbench accepts either OKAY with correct data or ERROR for such an access,
+  never a wrong value or a hang. Outside that window an access answered with
+  ERROR never writes.
 * A tile word offered in the first ``clk_core`` cycle after ``rst_core_n``
   ends is not taken (``tile_ready`` rises at the earliest one cycle later). A
   vector can only appear after a full tile has been loaded after the reset.

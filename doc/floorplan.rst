@@ -1,0 +1,389 @@
+Batur-VFE floorplan and power grid
+==================================
+
+The vfe block is a 2235.6 x 1498.72 um die with a core of 2212.6 x 1471.52 um.
+Eight SRAM macros, turned a quarter turn, fill most of it in two quads of four.
+Quad A holds the window banks W0 to W3 against the west core edge, and quad B
+holds the map banks P0 and P1 and the window banks W4 and W5 against the east
+core edge. Between the quads runs the spine, which holds the crossbar, the 20
+lanes and the sequencer, with the AHB slave and the scan logic at its south
+end. The floorplan stage (``flow/vfe/floorplan.tcl`` with the grid in
+``flow/vfe/pdn.tcl``) builds all of this from the synthesized netlist and finds
+macros and ports by name, so the same script serves both revisions.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization here is the standard-cell area, taps included and fill excluded,
+over the core area that the SRAMs leave free. The outline is sized so that the
+final revision reaches 46% and the base revision lands near 42.5%.
+
+Each macro is 683.1 x 416.54 um, so after the quarter turn it is 416.54 um wide
+and 683.1 um tall, and a quad is two macro widths plus its data channel. The
+core width is the sum of the two quads and the spine, and the core height is
+two macro heights plus the address channel, rounded up to whole rows of
+2.72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Core width
+     - 915.18 (quad A) + 340.62 (spine) + 956.80 (quad B)
+     - 2212.60 um
+   * - Core height
+     - 2 x 683.1 + 102.3 (address channel) + 3.02, which is 541 rows
+     - 1471.52 um
+   * - Core area
+     - 2212.60 x 1471.52
+     - 3.256 mm2
+   * - Macro area
+     - 8 x 683.1 x 416.54
+     - 2.276 mm2
+   * - Free area
+     - core area less macro area
+     - 0.980 mm2
+   * - Cell area at 46% (final)
+     - 0.46 x 0.980
+     - 0.451 mm2
+   * - Cell area at 42.5% (base)
+     - 0.425 x 0.980
+     - 0.416 mm2
+
+The aspect ratio is 1.50. The die adds a margin of 11.5 um on the west and east
+and 13.6 um on the south and north, which carries the port-1 tie-offs of the
+outer macro faces and the supply pins. The 11,978 tap cells take 0.015 mm2 (1.5
+points) of the free area.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+A macro has its port-0 data pins (``din0``, ``dout0``, ``wmask0`` and
+``addr0[1:0]``) on one long face and its address and control pins
+(``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) on the short face that meets it
+at the corner. In each quad the two columns face their data pins into one
+shared vertical data channel, and the two rows face their address pins into
+one shared horizontal address channel. The capture registers, which get only
+half a cycle after the falling edge, stand beside the data pins in the data
+channel. The captured rows, the loader writes and the drain chain run east and
+west along the address channel to the spine. Port 1 is held deselected and
+its pins lie on the outer faces. These are the die margin for W0, W1, W4 and
+W5 and the spine for W2, W3, P0 and P1.
+
+P0 and P1 are placed in the west column of quad B, so the ensemble accumulator,
+the normalizer and the peak fit in quad B's data channel sit beside both map
+banks and beside the captures of W4 and W5. The drain chain reaches them from
+the spine along quad B's address channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Place
+     - Orientation
+     - Lower left (um)
+     - Data pins face
+     - Address pins face
+   * - W0
+     - ``u_window_bank[0]``
+     - quad A, south-west
+     - MYR90
+     - 11.50, 14.43
+     - east
+     - north
+   * - W1
+     - ``u_window_bank[1]``
+     - quad A, north-west
+     - R90
+     - 11.50, 799.83
+     - east
+     - south
+   * - W2
+     - ``u_window_bank[2]``
+     - quad A, south-east
+     - R270
+     - 510.14, 14.43
+     - west
+     - north
+   * - W3
+     - ``u_window_bank[3]``
+     - quad A, north-east
+     - MXR90
+     - 510.14, 799.83
+     - west
+     - south
+   * - P0
+     - ``u_map_products``
+     - quad B, south-west
+     - MYR90
+     - 1267.30, 14.43
+     - east
+     - north
+   * - P1
+     - ``u_map_energies``
+     - quad B, north-west
+     - R90
+     - 1267.30, 799.83
+     - east
+     - south
+   * - W4
+     - ``u_window_bank[4]``
+     - quad B, south-east
+     - R270
+     - 1807.56, 14.43
+     - west
+     - north
+   * - W5
+     - ``u_window_bank[5]``
+     - quad B, north-east
+     - MXR90
+     - 1807.56, 799.83
+     - west
+     - south
+
+W0 and W1 are flush with the west core edge and W4 and W5 with the east one.
+The core edges sit on the 2.72 um row grid, counted from the die origin, so the
+macros sit 0.83 um inside the south core edge and 2.19 um inside the north one.
+No row fits in either gap, so no row shorter than 14 um appears beside a macro.
+
+Three grids set the exact positions. Global routing counts capacity in cells of
+6.9 um (15 met2 pitches) from the die origin. On sky130hd an SRAM edge 0.8 um
+past a multiple of 6.9 um is known to route, while 2.5 and 3.6 um past it
+overflowed. Every macro edge that faces a data or address channel therefore
+reaches at most 0.8 um into the channel's routing cell (0.24 to 0.63 um here). The macro
+height is exactly 99 routing cells, so both faces of a row line up. The data
+pins lie on a 0.68 um grid within the macro, and every macro sits at 0.15 um
+modulo 0.68 um in y, which puts each data pin on a met3 track.
+
+Channels
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Span (um)
+     - Size (um)
+     - Contents
+   * - Quad A data channel
+     - x 428.04 to 510.14
+     - 82.10 x 1471.52
+     - loader, W0 to W3 capture registers
+   * - Spine
+     - x 926.68 to 1267.30
+     - 340.62 x 1471.52
+     - crossbar, lanes, sequencer, AHB slave and scan at the south end
+   * - Quad B data channel
+     - x 1683.84 to 1807.56
+     - 123.72 x 1471.52
+     - ensemble, normalizer, peak fit, W4 and W5 capture registers
+   * - Address channels
+     - y 697.53 to 799.83
+     - 915.18 and 956.80 x 102.30
+     - east-west traffic, bridge, vector output register, tie cells
+
+The address channel width follows from its track count. The horizontal layers
+met1 (0.34 um pitch) and met3 (0.68 um) give 4.41 tracks per um, and the flow's
+layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 102.3 um that is
+about 300 tracks against the 190 nets that cross quad A's east half and the
+180 of quad B's west half, so about 63% are used. A 50 um channel would have
+only 147.
+
+The data channels carry their traffic lengthwise on met2 (0.46 um pitch,
+adjustment 0.35) and met4 (0.92 um, adjustment 0.10, less the power straps),
+about 2.2 tracks per um. Quad A's channel has about 180 tracks for the captured
+rows (64 nets in each half) and the loader's write data and masks (up to 72 in
+each half), and its rows between the halos (72.1 x 1471.5 um) hold the loader
+and the captures at about 25%. Quad B's channel is wider for its logic. Its
+rows between the halos (113.7 x 1471.5 um, 0.167 mm2) take the final
+revision's ensemble, normalizer and peak fit (about 9,000 cells) at about 60%.
+
+Pins
+~~~~
+
+Every port is placed by ``place_pin`` at a fixed pitch, bus bits in rising
+order, so both revisions have identical pins. The north edge has no pins. The
+tile and vector pins enter through the mouths of the address channels, and the
+south pins are centred on the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Count
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - West
+     - ``tile_data[0]`` to ``[31]``, ``tile_tag[0]`` to ``[15]``, ``tile_valid``, ``tile_ready`` (south to north)
+     - 50
+     - met3
+     - 1.36
+     - y 715.70 to 782.34
+   * - East
+     - ``vec_data[0]`` to ``[31]``, ``vec_valid``, ``vec_ready`` (south to north)
+     - 34
+     - met3
+     - 1.36
+     - y 726.58 to 771.46
+   * - South
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``haddr``, ``hwdata``, then ``hclk``, ``hresetn``, ``clk_core``, ``rst_core_n``, then ``hreadyout``, ``hresp``, ``hrdata``, then ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (west to east)
+     - 108
+     - met2
+     - 1.84
+     - x 998.43 to 1195.31
+   * - North
+     - none
+     - 0
+     -
+     -
+     -
+
+The pitch is two met3 tracks on the west and east edges and four met2 tracks
+on the south edge. The clock pins sit in the middle of the south group, near
+the centre of the spine.
+
+Blockages and taps
+~~~~~~~~~~~~~~~~~~
+
+Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
+the taps go in, so no cell and no tap can be placed there. Soft blockages keep
+global placement out of the two channel crossings (82.10 x 102.30 um in quad A
+and 123.72 x 102.30 um in quad B) and out of the last 30 um of each address
+channel before the spine (x 896.68 to 926.68 and x 1267.30 to 1297.30). Repair
+and legalization may still put cells there. There is no hard blockage.
+
+Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed in a checkerboard at
+14 um, so every cell lies within 7 um of a tap in its own row.
+
+Power grid
+----------
+
+The grid uses met1 rails and met4 and met5 straps. Signals route on met1 to
+met4 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - met1
+     - rails on every row boundary
+     - 0.48
+     - 2.72
+     - rows, cut at the halos
+   * - met4
+     - vertical straps, VPWR and VGND 13.8 apart
+     - 1.6
+     - 27.6 per net
+     - core, stopping at the macro halos
+   * - met5
+     - horizontal straps, VPWR and VGND alternating
+     - 1.6
+     - 27.6 apart, 55.2 per net
+     - die edge to die edge
+   * - met5
+     - macro face straps, one VPWR and VGND pair per row of faces
+     - 1.6
+     - 1.8 spacing within the pair
+     - die edge to die edge
+
+The regular met5 straps start 13.8 um above the core's south edge. Any that
+would come within 6.9 um of a face strap is left out, because pdngen drops one
+of two straps that crowd each other. This leaves 29 full-width straps on VPWR
+and 30 on VGND, and the stage stops if pdngen makes fewer than it was asked
+for.
+
+How the macros reach the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's ``vccd1`` and ``vssd1`` are met4 stripes 1.74 um wide, just inside
+its two short faces (``vssd1`` 1.36 um and ``vccd1`` 4.76 um from the face).
+After the quarter turn they run east and west, parallel to the met5 straps, so
+a regular grid crosses none of them, and met4 straps cannot touch them. Each
+face therefore gets its own met5 pair directly above its stripes, joined to
+them by via4 along the whole macro width. The pair runs across the full core
+and crosses the met4 straps in both data channels and in the spine, which tie
+it to the rest of the grid. Both rows share the pattern, so four pairs serve
+all sixteen faces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faces
+     - VGND strap centre (um)
+     - VPWR strap centre (um)
+   * - South row, south faces
+     - 16.66
+     - 20.06
+   * - South row, north faces
+     - 695.30
+     - 691.90
+   * - North row, south faces
+     - 802.06
+     - 805.46
+   * - North row, north faces
+     - 1480.70
+     - 1477.30
+
+The stage runs ``check_power_grid`` on VPWR and VGND and stops if either
+fails.
+
+Feed points
+~~~~~~~~~~~
+
+The chip grid joins the block at the ends of the met5 straps on the west and
+east die edges. Every full-width met5 strap ends in a 2 um block pin on met5 at
+both edges, which gives 58 pins on VPWR and 60 on VGND, at x = 1.00 um and
+x = 2234.60 um (pin centres). The IR analysis of sign-off feeds each net over
+its block pins on their top layer, so these pins are the power sources and no
+``[power]`` sources entry is needed. The floorplan stage lists every pin as
+net, layer, x and y in ``reports/supply_feeds.txt``, for example
+``VPWR met5 1.00 27.40`` and ``VGND met5 2234.60 16.66``.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and
+the scan targets. It runs as
+``openroad -exit -no_init scripts/check_floorplan.tcl`` and reads the database
+given with ``-db``, else ``$VFE_ODB``, else ``$VFE_BUILD/place/vfe.odb``. It
+prints one PASS, FAIL or SKIP line per item and exits non-zero if any item
+fails or the check cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - utilization
+     - within 5 points of the target (42.5% for base, 46% for final, by ``VFE_VARIANT``)
+   * - placed
+     - every standard cell placed
+   * - keep-outs
+     - no standard cell inside a macro halo or a hard placement blockage
+   * - pin-sides
+     - ``tile_*`` west, ``vec_*`` east, the AHB ports, ``scan_*``, ``test_mode``, clocks and resets south, supply pins west and east, none north
+   * - macro-legal
+     - on the manufacturing grid, inside the core, no overlap, fixed
+   * - macro-quads
+     - banks in their quad and column, data and address pins facing the channels, flush with the core edges
+   * - scan-flops
+     - every flip-flop a scan flip-flop (skipped with ``VFE_SCAN=none``)
+   * - scan-chains
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, every flip-flop in exactly one, chain 7 holding exactly the hclk flip-flops (only with ``VFE_SCAN=stitched``)
+   * - routing-layers
+     - the flow's signal and clock layers end at met4, no signal pin above met4, supply wires on met1, met4 and met5 only
+
+Until the chains are stitched, ``VFE_SCAN`` is left at its default of
+``swapped`` and the chain item prints SKIP.

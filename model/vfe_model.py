@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of the Batur-VFE engine, from tile words to vector words."""
+
+import argparse
+import sys
+
+import numpy as np
+from numpy.lib.stride_tricks import sliding_window_view
+
+# Tile geometry
+FRAMES = 9
+LINES = 27
+WORDS_PER_LINE = 6
+ROWS = 24
+TILE_WORDS = FRAMES * LINES * WORDS_PER_LINE
+START_TAG = 0x8000
+
+# Correlation grid
+PAIRS = 8
+LATERAL_LAGS = 20
+AXIAL_LAGS = 8
+KERNEL_COLUMNS = 8
+KERNEL_ROWS = 16
+KERNEL_FIRST_LINE = 10
+KERNEL_FIRST_ROW = 4
+WINDOW_ROWS = 23
+
+RHO_ONE = 1 << 14
+
+
+def tile_tag(frame, line, word):
+    start = 1 if (frame, line, word) == (0, 0, 0) else 0
+    return (start << 15) | (frame << 8) | (line << 3) | word
+
+
+TAGS = [tile_tag(frame, line, word)
+        for frame in range(FRAMES)
+        for line in range(LINES)
+        for word in range(WORDS_PER_LINE)]
+
+
+def pack_tile(samples):
+    """Samples indexed [frame][line][row] as signed 8-bit, to the 1,458 words in stream order."""
+    samples = np.asarray(samples, dtype=np.int64)
+    assert samples.shape == (FRAMES, LINES, ROWS)
+    assert samples.min() >= -128 and samples.max() <= 127
+    bytes_ = (samples & 0xFF).reshape(FRAMES, LINES, WORDS_PER_LINE, 4)
+    words = bytes_[..., 0] | (bytes_[..., 1] << 8) | (bytes_[..., 2] << 16) | (bytes_[..., 3] << 24)
+    return [int(word) for word in words.reshape(-1)]
+
+
+def unpack_tile(words):
+    assert len(words) == TILE_WORDS
+    words = np.asarray(words, dtype=np.int64).reshape(FRAMES, LINES, WORDS_PER_LINE, 1)
+    bytes_ = (words >> np.array([0, 8, 16, 24])) & 0xFF
+    bytes_ = np.where(bytes_ >= 128, bytes_ - 256, bytes_)
+    return bytes_.reshape(FRAMES, LINES, ROWS)
+
+
+# Sums
+
+def map_sums(samples):
+    """Return P and Ew indexed [a][j], and Ek."""
+    samples = np.asarray(samples, dtype=np.int64)
+    products = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    energies = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    kernel_energy = 0
+    for pair in range(PAIRS):
+        kernel = samples[pair,
+                         KERNEL_FIRST_LINE:KERNEL_FIRST_LINE + KERNEL_COLUMNS,
+                         KERNEL_FIRST_ROW:KERNEL_FIRST_ROW + KERNEL_ROWS]
+        window = samples[pair + 1, :, :WINDOW_ROWS]
+        view = sliding_window_view(window, (KERNEL_COLUMNS, KERNEL_ROWS))
+        products += np.einsum('jaxy,xy->aj', view, kernel)
+        energies += np.einsum('jaxy,jaxy->aj', view, view)
+        kernel_energy += int((kernel * kernel).sum())
+    return products, energies, kernel_energy
+
+
+# Normalization
+
+def reciprocal_root(dn):
+    """Largest R below 2^17 with R * R * Dn <= 2^54, built bit by bit without a multiplier."""
+    limit = 1 << 54
+    square = 0
+    cross = 0
+    root = 0
+    for bit in range(16, -1, -1):
+        trial = square + (cross << (bit + 1)) + (dn << (2 * bit))
+        if trial <= limit:
+            square = trial
+            cross += dn << bit
+            root |= 1 << bit
+    return root
+
+
+def normalize(product, energy, kernel_energy):
+    product = int(product)
+    denominator = int(kernel_energy) * int(energy)
+    if denominator == 0:
+        return 0
+
+    msb = denominator.bit_length() - 1
+    shift = (49 - msb) >> 1
+    dn = (denominator << (2 * shift)) >> 26
+    assert (1 << 22) <= dn < (1 << 24)
+
+    root = reciprocal_root(dn)
+    assert (1 << 15) <= root <= (1 << 16)
+
+    # Python's >> on a negative int rounds towards minus infinity, as the arithmetic shift does
+    rho = (product * root) >> (26 - shift)
+    return max(-RHO_ONE, min(RHO_ONE, rho))
+
+
+def rho_map(products, energies, kernel_energy):
+    return [[normalize(products[a][j], energies[a][j], kernel_energy)
+             for j in range(LATERAL_LAGS)]
+            for a in range(AXIAL_LAGS)]
+
+
+# Peak and subpixel fit
+
+def find_peak(rho):
+    best_j, best_a = 0, 0
+    best = rho[0][0]
+    for a in range(AXIAL_LAGS):
+        for j in range(LATERAL_LAGS):
+            if rho[a][j] > best:
+                best_j, best_a, best = j, a, rho[a][j]
+    return best_j, best_a, best
+
+
+def fit_offset(left, centre, right):
+    numerator = right - left
+    denominator = 2 * (2 * centre - left - right)
+    if denominator == 0:
+        return 0
+    quotient = (abs(numerator) * 64) // denominator
+    assert quotient <= 32
+    return quotient if numerator >= 0 else -quotient
+
+
+def vector_from_rho(rho):
+    j, a, centre = find_peak(rho)
+
+    lateral_offset = 0
+    if 1 <= j <= LATERAL_LAGS - 2:
+        lateral_offset = fit_offset(rho[a][j - 1], centre, rho[a][j + 1])
+    axial_offset = 0
+    if 1 <= a <= AXIAL_LAGS - 2:
+        axial_offset = fit_offset(rho[a - 1][j], centre, rho[a + 1][j])
+
+    lateral = (j - 10) * 64 + lateral_offset
+    axial = (a - 4) * 64 + axial_offset
+    quality = min(15, centre >> 10) if centre > 0 else 0
+    return (lateral & 0xFFF) | ((axial & 0xFFF) << 12) | (quality << 24)
+
+
+def tile_vector(samples):
+    products, energies, kernel_energy = map_sums(samples)
+    return vector_from_rho(rho_map(products, energies, kernel_energy))
+
+
+def decode_vector(word):
+    def signed12(value):
+        return value - 4096 if value & 0x800 else value
+    return signed12(word & 0xFFF) / 64, signed12((word >> 12) & 0xFFF) / 64, (word >> 24) & 0xF
+
+
+# Tile loader
+
+class Loader:
+    """Tag checking and realignment of the tile input, one accepted word at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.in_step = False
+        self.in_tile = False
+        self.words = []
+        self.tag_errors = 0
+
+    def _start(self, data):
+        self.in_step = True
+        self.in_tile = True
+        self.words = [data]
+
+    def push(self, tag, data):
+        """Return the vector of the tile that this word ends, or None."""
+        if not self.in_step:
+            if tag == START_TAG:
+                self._start(data)
+            return None
+
+        # After a complete tile the loader stays in step and expects the next start word
+        expected = TAGS[len(self.words)] if self.in_tile else START_TAG
+        if tag == expected:
+            if not self.in_tile:
+                self._start(data)
+                return None
+            self.words.append(data)
+            if len(self.words) == TILE_WORDS:
+                self.in_tile = False
+                return tile_vector(unpack_tile(self.words))
+            return None
+
+        if tag == START_TAG:
+            self.tag_errors += 1
+            self._start(data)
+            return 0
+
+        # A stray word between tiles is dropped without a vector, since no tile has begun
+        ended = self.in_tile
+        self.in_step = False
+        self.in_tile = False
+        self.words = []
+        if ended:
+            self.tag_errors += 1
+            return 0
+        return None
+
+
+def run_stream(tagged_words):
+    """Expected vectors for a stream of (tag, data) words taken by the engine after a reset."""
+    loader = Loader()
+    vectors = []
+    for tag, data in tagged_words:
+        vector = loader.push(tag, data)
+        if vector is not None:
+            vectors.append(vector)
+    return vectors, loader.tag_errors
+
+
+# Hand-worked checks
+
+def self_test():
+    failures = []
+
+    def expect(name, got, want):
+        if got != want:
+            failures.append(f"{name}: got {got}, expected {want}")
+
+    # Ek = Ew = P = 1 gives D = 1, m = 24, Dn = 2^22, R = 2^16 and rho = 2^16 >> 2
+    expect("unit lag R", reciprocal_root(1 << 22), 1 << 16)
+    expect("unit lag rho", normalize(1, 1, 1), 16384)
+
+    # Ek = 3, Ew = 5, P = -2 gives D = 15, m = 23, Dn = 15 << 20, R = 33842 and
+    # rho = -67684 >> 3 = -8461 (floor of -8460.5)
+    expect("small lag Dn", (15 << 46) >> 26, 15 << 20)
+    expect("small lag R", reciprocal_root(15 << 20), 33842)
+    expect("small lag rho", normalize(-2, 5, 3), -8461)
+
+    # Full-scale -128 everywhere, D = 2^48, rho exactly 1.0
+    expect("full scale rho", normalize(1 << 24, 1 << 24, 1 << 24), 16384)
+    expect("zero energy rho", normalize(5, 0, 100), 0)
+
+    # Parabola offsets (4000 * 64 / 24000 rounds down to 10), ties and edges
+    expect("symmetric fit", fit_offset(8000, 16000, 8000), 0)
+    expect("right fit", fit_offset(8000, 16000, 12000), 10)
+    expect("left fit", fit_offset(12000, 16000, 8000), -10)
+    expect("flat fit", fit_offset(16000, 16000, 16000), 0)
+    flat = [[0] * LATERAL_LAGS for _ in range(AXIAL_LAGS)]
+    expect("zero map vector", vector_from_rho(flat), ((-640) & 0xFFF) | (((-256) & 0xFFF) << 12))
+    tied = [[100] * LATERAL_LAGS for _ in range(AXIAL_LAGS)]
+    expect("tie goes first", find_peak(tied), (0, 0, 100))
+
+    # An integer shift with no noise puts the peak exactly on its lag
+    rng = np.random.default_rng(1)
+    field = rng.integers(-100, 101, size=(LINES + 60, ROWS + 60))
+    lateral, axial = 3, -1
+    samples = np.array([field[30 - lateral * f:30 - lateral * f + LINES,
+                              30 - axial * f:30 - axial * f + ROWS] for f in range(FRAMES)])
+    products, energies, kernel_energy = map_sums(samples)
+    rho = rho_map(products, energies, kernel_energy)
+    j, a, centre = find_peak(rho)
+    expect("shift peak lag", (j, a), (10 + lateral, 4 + axial))
+    if centre < 16380:
+        failures.append(f"shift peak rho {centre} below 1.0")
+    expect("shift vector", tile_vector(samples) & 0xFFFFFF,
+           ((lateral * 64) & 0xFFF) | (((axial * 64) & 0xFFF) << 12))
+
+    # Packing round trip and the loader's tag rules
+    expect("pack round trip", bool((unpack_tile(pack_tile(samples)) == samples).all()), True)
+    words = pack_tile(samples)
+    good = list(zip(TAGS, words))
+    vector = tile_vector(samples)
+    expect("clean stream", run_stream(good + good), ([vector, vector], 0))
+    missing = good[:60] + good[66:]
+    expect("missing line", run_stream(missing + good), ([0, vector], 1))
+    expect("restart", run_stream(good[:500] + good), ([0, vector], 1))
+    expect("out of step", run_stream(good[7:] + good), ([vector], 0))
+
+    for failure in failures:
+        print("FAIL", failure)
+    print("self test", "failed" if failures else "passed")
+    return not failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true", help="run the hand-worked checks")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        sys.exit(0 if self_test() else 1)
+    parser.print_help()
+
+
+if __name__ == "__main__":
+    main()
