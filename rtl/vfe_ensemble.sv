@@ -90,10 +90,10 @@ module vfe_ensemble
   assign drain_map_address = {1'b0, drain_address} + (drain_half ? 9'(LAGS) : 9'd0);
 
   // Read-modify-write pipeline
-  // Both stages move on the accept cycles only, so stage B holds a word exactly
-  // when its read data sits in the capture registers, and the write goes out in
-  // the following cycle. A later word never reads the address held in stage B,
-  // because the correlator drains distinct lags in between.
+  // Both stages move on the accept cycles only, so stage B holds a word while its
+  // read data sits in the capture registers, and the write goes out in the
+  // following cycle. The word read meanwhile has another address, because every
+  // lag appears once per pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a_valid <= 1'b0;

@@ -147,8 +147,10 @@ module vfe_normalizer
     end else begin
       case (state)
         IDLE: begin
-          if (norm_start) begin
-            state <= norm_error ? FINISH : FETCH;
+          if (norm_start && norm_error) begin
+            state <= FINISH;
+          end else if (norm_start) begin
+            state <= FETCH;
           end
         end
         FETCH: begin
@@ -335,8 +337,8 @@ module vfe_normalizer
   end
 
   // Scale of D
-  // m counts the leading zero bit pairs of D in a 50-bit field, which is
-  // (49 - msb) >> 1 of the plan.
+  // m counts the leading zero bit pairs of D in a 50-bit field, which equals
+  // (49 - msb) >> 1.
   always_comb begin
     for (int k = 0; k < 24; k++) begin
       pair_nonzero[k] = |product[2*k +: 2];

@@ -63,7 +63,7 @@ module vfe_peak_fit
   logic                        negative;
   logic [21:0]                 remainder;
   logic [23:0]                 divisor;
-  // Bits 23:22 only matter for the sign, since a kept remainder fits 22 bits
+  // Bits 23:22 are never needed, since a kept remainder fits 22 bits and bit 24 gives the sign
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0]                 difference;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -114,8 +114,10 @@ module vfe_peak_fit
     end else begin
       case (state)
         IDLE: begin
-          if (fit_start) begin
-            state <= fit_error ? DONE : AXIS;
+          if (fit_start && fit_error) begin
+            state <= DONE;
+          end else if (fit_start) begin
+            state <= AXIS;
           end
         end
         AXIS: begin
@@ -131,20 +133,26 @@ module vfe_peak_fit
           end
         end
         LAND: begin
-          if (read_landed) begin
-            state <= side ? SETUP : REQUEST;
+          if (read_landed && side) begin
+            state <= SETUP;
+          end else if (read_landed) begin
+            state <= REQUEST;
           end
         end
         SETUP: begin
-          if (curvature == '0) begin
-            state <= axis ? DONE : AXIS;
-          end else begin
+          if (curvature != '0) begin
             state <= DIVIDE;
+          end else if (axis) begin
+            state <= DONE;
+          end else begin
+            state <= AXIS;
           end
         end
         DIVIDE: begin
-          if (divide_count == 3'd0) begin
-            state <= axis ? DONE : AXIS;
+          if ((divide_count == 3'd0) && axis) begin
+            state <= DONE;
+          end else if (divide_count == 3'd0) begin
+            state <= AXIS;
           end
         end
         DONE: begin
