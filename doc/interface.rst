@@ -166,6 +166,11 @@ In step, each word is compared with the next expected tag:
 * Any other word ends the current tile with a tag error and is dropped, and the
   loader is out of step until the next start word.
 
+Between tiles, after word 5 of line 26 of frame 8, the loader stays in step
+and waits for a start word. A word that arrives there without the start tag is
+dropped, counts as no tag error and yields no vector, and the loader is out of
+step until the next start word.
+
 A tile that ended with a tag error still produces exactly one vector, whose
 ``vec_data`` is ``32'h0000_0000``, so that vectors and tiles stay aligned. The
 tag-error counter counts such tiles. A missing line therefore costs the tile it
@@ -206,7 +211,9 @@ Throughput
 
 The correlator takes 8,192 ``clk_core`` cycles per tile (163,840 multiply-
 accumulates over 20 lanes). With tiles arriving at full rate and ``vec_ready``
-held high, consecutive vectors leave exactly 8,192 cycles apart. The loader needs
+held high, consecutive vectors leave exactly 8,192 cycles apart. The last
+vector of a burst can come earlier than that, because its normalizer then has
+the map banks to itself. The loader needs
 at least 1,458 cycles per tile, so the tile source has more than five times the
 bandwidth it needs. The latency from the last word of a tile to its vector is
 at most about 8,192 cycles for the correlator plus 6,000 for the normalizer
