@@ -211,9 +211,11 @@ Throughput
 
 The correlator takes 8,192 ``clk_core`` cycles per tile (163,840 multiply-
 accumulates over 20 lanes). With tiles arriving at full rate and ``vec_ready``
-held high, consecutive vectors leave exactly 8,192 cycles apart. The last
-vector of a burst can come earlier than that, because its normalizer then has
-the map banks to itself. The loader needs
+held high, the correlator finishes a map exactly every 8,192 cycles, and
+vectors leave 8,192 cycles apart whenever consecutive peak fits do the same
+work. A peak on the grid edge skips one fit, so its vector leaves about 16
+cycles early. The last vector of a burst can come earlier still, because its
+normalizer then has the map banks to itself. The loader needs
 at least 1,458 cycles per tile, so the tile source has more than five times the
 bandwidth it needs. The latency from the last word of a tile to its vector is
 at most about 8,192 cycles for the correlator plus 6,000 for the normalizer
@@ -221,6 +223,10 @@ and peak fit, when nothing waits.
 
 Back-pressure
 ~~~~~~~~~~~~~
+
+``tile_ready`` falls whenever both window buffers hold tiles that the
+correlator has not finished, which is the normal pace of the stream, since the
+loader is more than five times faster than the correlator.
 
 The engine holds one finished vector in the output register and one in the peak
 fit. While ``vec_ready`` is low, finished vectors queue there, then the
@@ -366,4 +372,6 @@ Conflicts and ordering
    * - an AHB write to ``CONTROL`` and a tile word in the same cycle
      - the word is taken or not according to ``ENABLE`` as it was before the write
    * - a register read of a counter in the cycle the counter changes
-     - returns the value before the change
+     - returns either the value before or the value after the change
+   * - a tag error and a read of ``TAG_ERROR_COUNT``
+     - the count follows the offending word by up to one vector period, because tags are checked as words leave the skid buffer and the loader waits there for a free window buffer

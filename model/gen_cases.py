@@ -21,19 +21,20 @@ END_MARKER = 0xE0F0CA5E
 FINE = 4
 SMOOTH = 6
 FULL_RMS = 40
-QUARTER_RMS = 10
+HALF_RMS = 20
+FAINT_RMS = 1
 
 # Tile library: name, kind, rms amplitude, lateral and axial displacement per frame
 SPECKLE = "speckle"
 TILES = [
     ("workload full", SPECKLE, FULL_RMS, 2.25, 0.5),
     ("workload full", SPECKLE, FULL_RMS, -3.5, -1.25),
-    ("workload quarter", SPECKLE, QUARTER_RMS, 5.75, 1.0),
-    ("workload quarter", SPECKLE, QUARTER_RMS, -1.0, 2.5),
+    ("workload half", SPECKLE, HALF_RMS, 5.75, 1.0),
+    ("workload half", SPECKLE, HALF_RMS, -1.0, 2.25),
     ("workload full", SPECKLE, FULL_RMS, 0.5, -2.75),
     ("workload full", SPECKLE, FULL_RMS, -6.25, 1.75),
-    ("workload quarter", SPECKLE, QUARTER_RMS, 7.5, -0.5),
-    ("workload quarter", SPECKLE, QUARTER_RMS, -8.75, -3.25),
+    ("workload half", SPECKLE, HALF_RMS, 7.5, -0.5),
+    ("workload half", SPECKLE, HALF_RMS, -8.75, -3.25),
     ("zero data", "zero", 0, 0, 0),
     ("constant -128", "constant", 0, 0, 0),
     ("saturated speckle", "saturated", FULL_RMS, 4.0, -2.0),
@@ -42,9 +43,20 @@ TILES = [
     ("lateral lag 19 edge", SPECKLE, FULL_RMS, 9.0, -1.5),
     ("axial lag 0 edge", SPECKLE, FULL_RMS, 1.25, -4.0),
     ("axial lag 7 edge", SPECKLE, FULL_RMS, -2.5, 3.0),
+    ("faint speckle", SPECKLE, FAINT_RMS, 1.5, -0.75),
 ]
 WORKLOAD = range(8)
+
+# Workload tiles give every frame pair its own motion and weight, so that a
+# map that misses a pair, holds one twice or keeps stale sums moves the
+# vector. Pair p of tile t takes entry (p + t) mod 8 of each offset list, in
+# quarter samples on top of the tile's displacement, and frame f of tile t
+# takes entry (f + t) mod 9 of the gains, in percent of the tile's amplitude.
+LATERAL_OFFSETS = [0, 2, -1, 3, -2, 1, -3, 1]
+AXIAL_OFFSETS = [1, -1, 2, 0, -2, 1, 0, -1]
+FRAME_GAINS = [100, 85, 115, 70, 130, 90, 110, 80, 120]
 EDGES = {12: ("lateral", 0), 13: ("lateral", 19), 14: ("axial", 0), 15: ("axial", 7)}
+FAINT = 16
 
 # Spoiled stream of the tag_errors run: tile, kind, word position, replacement tag.
 # Kinds: 0 whole tile, 1 line from the position left out, 2 tag of one word
@@ -61,6 +73,8 @@ TAG_ERROR_PLAN = [
     (1, WHOLE, 0, 0),
     (2, WRONG_TAG, word_index(5, 20, 2), model.tile_tag(4, 20, 2)),
     (3, TRUNCATE, word_index(6, 3, 0), 0),
+    (5, TRUNCATE, 1, 0),
+    (6, TRUNCATE, word_index(0, 9, 4), 0),
     (4, WHOLE, 0, 0),
 ]
 
@@ -74,14 +88,16 @@ def box_smooth(field, width, axis):
     return total.take(range(width, width + length), axis=axis) - total.take(range(length), axis=axis)
 
 
-def speckle_tile(seed, rms, lateral, axial, saturate=False):
-    lateral_steps = round(lateral * FINE)
-    axial_steps = round(axial * FINE)
-    assert lateral_steps == lateral * FINE and axial_steps == axial * FINE
-    span = model.FRAMES - 1
+def speckle_tile(seed, rms, lateral_steps, axial_steps, gains, saturate=False):
+    """Frames of a smoothed noise field; pair p moves by its own steps on the fine grid."""
+    line_positions = [0]
+    row_positions = [0]
+    for lateral_step, axial_step in zip(lateral_steps, axial_steps):
+        line_positions.append(line_positions[-1] + lateral_step)
+        row_positions.append(row_positions[-1] + axial_step)
     margin = 2 * SMOOTH
-    lines = model.LINES * FINE + span * abs(lateral_steps) + 2 * margin
-    rows = model.ROWS * FINE + span * abs(axial_steps) + 2 * margin
+    lines = model.LINES * FINE + max(line_positions) - min(line_positions) + 2 * margin
+    rows = model.ROWS * FINE + max(row_positions) - min(row_positions) + 2 * margin
 
     # Integer noise from Python's generator keeps the cases identical on any machine
     generator = random.Random(seed)
@@ -90,13 +106,11 @@ def speckle_tile(seed, rms, lateral, axial, saturate=False):
     for axis in (0, 1):
         field = box_smooth(box_smooth(field, SMOOTH, axis), SMOOTH, axis)
 
-    # Frame f sees the field moved by f displacements towards higher lines and rows
-    line_origin = span * max(lateral_steps, 0)
-    row_origin = span * max(axial_steps, 0)
+    # A frame that has moved towards higher lines and rows starts lower in the field
     frames = []
-    for frame in range(model.FRAMES):
-        first_line = line_origin - lateral_steps * frame
-        first_row = row_origin - axial_steps * frame
+    for line_position, row_position in zip(line_positions, row_positions):
+        first_line = max(line_positions) - line_position
+        first_row = max(row_positions) - row_position
         frames.append(field[first_line:first_line + model.LINES * FINE:FINE,
                             first_row:first_row + model.ROWS * FINE:FINE])
     frames = np.array(frames, dtype=np.int64)
@@ -105,14 +119,36 @@ def speckle_tile(seed, rms, lateral, axial, saturate=False):
     noise_limit = max(1, rms // 8)
     noise = np.array([generator.randint(-noise_limit, noise_limit) for _ in range(frames.size)],
                      dtype=np.int64).reshape(frames.shape)
-    samples = frames * rms // field_rms + noise
+    scale = np.array(gains, dtype=np.int64).reshape(-1, 1, 1) * rms
+    samples = frames * scale // (100 * field_rms) + noise
     if saturate:
         samples = np.where(samples >= 0, 127, -128)
     return np.clip(samples, -128, 127)
 
 
+def quarter_steps(displacement):
+    steps = round(displacement * FINE)
+    assert steps == displacement * FINE
+    return steps
+
+
+def tile_motion(index):
+    """Lateral and axial steps of each pair, and the gain of each frame."""
+    _, _, _, lateral, axial = TILES[index]
+    lateral_steps = [quarter_steps(lateral)] * model.PAIRS
+    axial_steps = [quarter_steps(axial)] * model.PAIRS
+    gains = [100] * model.FRAMES
+    if index in WORKLOAD:
+        lateral_steps = [step + LATERAL_OFFSETS[(pair + index) % model.PAIRS]
+                         for pair, step in enumerate(lateral_steps)]
+        axial_steps = [step + AXIAL_OFFSETS[(pair + index) % model.PAIRS]
+                       for pair, step in enumerate(axial_steps)]
+        gains = [FRAME_GAINS[(frame + index) % model.FRAMES] for frame in range(model.FRAMES)]
+    return lateral_steps, axial_steps, gains
+
+
 def build_tile(index):
-    _, kind, rms, lateral, axial = TILES[index]
+    _, kind, rms, _, _ = TILES[index]
     shape = (model.FRAMES, model.LINES, model.ROWS)
     if kind == "zero":
         return np.zeros(shape, dtype=np.int64)
@@ -122,7 +158,8 @@ def build_tile(index):
         samples = np.full(shape, 127, dtype=np.int64)
         samples[1::2] = -128
         return samples
-    return speckle_tile(1000 + index, rms, lateral, axial, saturate=(kind == "saturated"))
+    lateral_steps, axial_steps, gains = tile_motion(index)
+    return speckle_tile(1000 + index, rms, lateral_steps, axial_steps, gains, saturate=(kind == "saturated"))
 
 
 # Sanity of the cases themselves
@@ -137,24 +174,61 @@ def check_cases(samples, vectors):
         j, a, _ = model.find_peak(model.rho_map(products, energies, kernel_energy))
         if abs(j - 10 - lateral) > 1 or abs(a - 4 - axial) > 1:
             problems.append(f"tile {index} ({name}) peaks at lag ({j}, {a})")
+        # A peak on the grid edge skips a fit and moves the vector's exit, which
+        # the workload run would take for a throughput fault.
+        if index in WORKLOAD and not (1 <= j <= model.LATERAL_LAGS - 2 and 1 <= a <= model.AXIAL_LAGS - 2):
+            problems.append(f"tile {index} ({name}) peaks on the grid edge, lag ({j}, {a})")
         if index in EDGES:
             axis, lag = EDGES[index]
             if (j if axis == "lateral" else a) != lag:
                 problems.append(f"tile {index} misses its {axis} edge, lag ({j}, {a})")
 
+    # The faint tile must bring D = Ek * Ew below 2^24, where the scale of the
+    # normalizer looks at its low bit pairs.
+    products, energies, kernel_energy = model.map_sums(samples[FAINT])
+    if kernel_energy * int(energies.min()) >= 1 << 24:
+        problems.append(f"tile {FAINT} has no lag with D below 2^24")
+
     # A kernel energy taken from the tile two ahead or behind must change every
     # workload vector, or the run could not see it.
     for index in WORKLOAD:
         products, energies, _ = model.map_sums(samples[index])
-        for other in (index - 2, index - 1, index + 1, index + 2):
+        for other in (index - 2, index + 2):
             if other not in WORKLOAD:
                 continue
             _, _, wrong_energy = model.map_sums(samples[other])
             wrong = model.vector_from_rho(model.rho_map(products, energies, wrong_energy))
-            if abs(other - index) == 2 and wrong == vectors[index]:
+            if wrong == vectors[index]:
                 problems.append(f"tile {index} is blind to the kernel energy of tile {other}")
 
+    # So must a map that lacks one pair, holds one pair twice, or starts from
+    # the rho and energies that the tile two ahead of it left in its half.
+    for index in WORKLOAD:
+        stale = None
+        if index - 2 in WORKLOAD:
+            products, energies, kernel_energy = model.map_sums(samples[index - 2])
+            stale = (np.array(model.rho_map(products, energies, kernel_energy), dtype=np.int64), energies)
+        for name, wrong in map_faults(samples[index], stale):
+            if wrong == vectors[index]:
+                problems.append(f"tile {index} is blind to {name}")
+
     return problems
+
+
+def map_faults(samples, stale):
+    """Vectors of the tile from maps with one pair dropped or added twice, or on stale sums."""
+    sums = model.pair_sums(samples)
+    products, energies, kernel_energy = model.map_sums(samples)
+    faults = []
+    for pair, (pair_products, pair_energies, _) in enumerate(sums):
+        for name, sign in ((f"pair {pair} left out", -1), (f"pair {pair} added twice", 1)):
+            rho = model.rho_map(products + sign * pair_products, energies + sign * pair_energies, kernel_energy)
+            faults.append((name, model.vector_from_rho(rho)))
+    if stale is not None:
+        stale_products, stale_energies = stale
+        rho = model.rho_map(products + stale_products, energies + stale_energies, kernel_energy)
+        faults.append(("a stale map", model.vector_from_rho(rho)))
+    return faults
 
 
 def tag_error_stream(words):
@@ -191,7 +265,8 @@ def build_files():
 
     lines = [HEADER, f"// {len(TILES)} tiles of {model.TILE_WORDS} words, then an end marker"]
     for index, (name, _, _, lateral, axial) in enumerate(TILES):
-        lines.append(f"// tile {index}: {name}, displacement {lateral:+.2f} lines {axial:+.2f} rows")
+        spread = ", with an offset of its own in each pair" if index in WORKLOAD else ""
+        lines.append(f"// tile {index}: {name}, displacement {lateral:+.2f} lines {axial:+.2f} rows{spread}")
         lines += [f"{word:08x}" for word in words[index]]
     lines.append(f"{END_MARKER:08x}")
     files["tiles.hex"] = lines

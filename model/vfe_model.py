@@ -59,21 +59,31 @@ def unpack_tile(words):
 
 # Sums
 
-def map_sums(samples):
-    """Return P and Ew indexed [a][j], and Ek."""
+def pair_sums(samples):
+    """Return P and Ew indexed [a][j], and Ek, of each frame pair on its own."""
     samples = np.asarray(samples, dtype=np.int64)
-    products = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
-    energies = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
-    kernel_energy = 0
+    sums = []
     for pair in range(PAIRS):
         kernel = samples[pair,
                          KERNEL_FIRST_LINE:KERNEL_FIRST_LINE + KERNEL_COLUMNS,
                          KERNEL_FIRST_ROW:KERNEL_FIRST_ROW + KERNEL_ROWS]
         window = samples[pair + 1, :, :WINDOW_ROWS]
         view = sliding_window_view(window, (KERNEL_COLUMNS, KERNEL_ROWS))
-        products += np.einsum('jaxy,xy->aj', view, kernel)
-        energies += np.einsum('jaxy,jaxy->aj', view, view)
-        kernel_energy += int((kernel * kernel).sum())
+        products = np.einsum('jaxy,xy->aj', view, kernel)
+        energies = np.einsum('jaxy,jaxy->aj', view, view)
+        sums.append((products, energies, int((kernel * kernel).sum())))
+    return sums
+
+
+def map_sums(samples):
+    """Return P and Ew indexed [a][j], and Ek."""
+    products = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    energies = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    kernel_energy = 0
+    for pair_products, pair_energies, pair_kernel_energy in pair_sums(samples):
+        products += pair_products
+        energies += pair_energies
+        kernel_energy += pair_kernel_energy
     return products, energies, kernel_energy
 
 

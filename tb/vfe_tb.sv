@@ -6,9 +6,9 @@ module vfe_tb;
   localparam int LINE_WORDS = 6;
   localparam int FRAME_WORDS = 162;
   localparam int LINES = 27;
-  localparam int TILE_COUNT = 16;
+  localparam int TILE_COUNT = 17;
   localparam int VECTOR_CYCLES = 8192;
-  localparam int PLAN_LENGTH = 5;
+  localparam int PLAN_LENGTH = 7;
   localparam logic [15:0] START_TAG = 16'h8000;
   localparam logic [15:0] STRAY_TAG = 16'h0123;
   localparam logic [31:0] END_MARKER = 32'hE0F0_CA5E;
@@ -304,6 +304,8 @@ module vfe_tb;
   // Vector sink and scoreboard
   int          sink_percent = 100;
   bit          sink_stopped = 1'b0;
+  // Raises vec_ready for exactly one transfer
+  bit          sink_forced = 1'b0;
   int          vectors_received = 0;
   int          vectors_since_reset = 0;
   logic [31:0] last_vector = '0;
@@ -359,6 +361,7 @@ module vfe_tb;
 
       if (seen_vec_valid && vec_ready) begin
         receive_vector(seen_vec_data);
+        sink_forced = 1'b0;
       end
     end
   end
@@ -445,7 +448,7 @@ module vfe_tb;
     source_moved = 1'b0;
 
     // Vector sink
-    vec_ready = !sink_stopped && ($urandom_range(99) < sink_percent);
+    vec_ready = sink_forced || (!sink_stopped && ($urandom_range(99) < sink_percent));
 
     // Samples for the next rising edge
     seen_tile_ready = rst_core_n && tile_ready;
@@ -776,6 +779,17 @@ module vfe_tb;
     read_register(CAPABILITY, capability);
     $display("FIGURE lanes %0d", capability[7:0]);
 
+    // STATUS in steady state, once just after a vector and once late in the
+    // next period. The correlator never stops at full rate, and the next
+    // vector's normalizer is busy for more than the last 1,000 cycles.
+    for (int index = 2; index < 5; index++) begin
+      wait_vectors(index + 1);
+      wait_cycles(vector_cycle[index] + 100 - core_cycle);
+      check_register(STATUS, 32'h2, "STATUS just after a vector");
+      wait_cycles(vector_cycle[index] + VECTOR_CYCLES - 1000 - core_cycle);
+      check_register(STATUS, 32'h6, "STATUS before the next vector");
+    end
+
     wait_vectors(8);
 
     // Steady state means a later tile is still being correlated, so the last
@@ -801,29 +815,88 @@ module vfe_tb;
 
   task automatic run_backpressure();
     logic [31:0] status;
+    logic [31:0] count;
     longint hold_start;
-    longint taken_before;
+    longint stall_start;
+    longint taken;
     int received_before;
+    int delay;
+    int old_reads;
+    int new_reads;
 
-    watchdog_cycles = 110000;
-    for (int tile = 0; tile < 6; tile++) add_tile(tile);
+    watchdog_cycles = 160000;
+    for (int tile = 0; tile < 8; tile++) add_tile(tile);
     sink_percent = 50;
     gap_percent = 20;
     start_engine();
     wait_vectors(1);
 
+    // vec_ready low until the queue reaches the loader. Both window buffers
+    // fill at once, since the loader is faster than the correlator, but
+    // without back-pressure one is freed within a vector period. A gap of one
+    // and a half periods therefore means that the correlator itself waits.
     sink_stopped = 1'b1;
+    gap_percent = 0;
     hold_start = core_cycle;
-    taken_before = words_taken;
     received_before = vectors_received;
     while (!seen_vec_valid) @(posedge clk_core);
     read_register(STATUS, status);
     if (status[3] !== 1'b1 || status[31:4] !== '0) fail($sformatf("STATUS reads %08h while a vector waits", status));
 
-    wait_cycles(hold_start + 20000 - core_cycle);
+    stall_start = core_cycle;
+    taken = words_taken;
+    while (core_cycle < stall_start + VECTOR_CYCLES * 3 / 2) begin
+      @(posedge clk_core);
+      if (words_taken != taken || !tile_valid) begin
+        stall_start = core_cycle;
+        taken = words_taken;
+      end
+      if (core_cycle > hold_start + 60000) fail("tile_ready never stayed low under back-pressure");
+    end
+    $display("no word taken from cycle %0d, %0d cycles into the hold, after %0d words", stall_start,
+             stall_start - hold_start, words_taken);
     if (vectors_received != received_before) fail("a vector moved while vec_ready was low");
-    $display("%0d words taken while vec_ready was low", words_taken - taken_before);
-    sink_stopped = 1'b0;
+    read_register(STATUS, status);
+    if (status !== 32'hC) fail($sformatf("STATUS reads %08h while the engine is stalled", status));
+
+    // The queue holds the vector in the output register, one in the peak
+    // fit, a map at the normalizer, a tile at the correlator and one in the
+    // other window buffer. Only the pin register and the skid buffer may
+    // hold words beyond that.
+    if (words_taken < (vectors_received + 5) * TILE_WORDS || words_taken > (vectors_received + 5) * TILE_WORDS + 3) begin
+      fail($sformatf("%0d words taken with %0d vectors out at the stall", words_taken, vectors_received));
+    end
+
+    // Each remaining vector is taken at a different point of a VECTOR_COUNT
+    // read, so that some read meets the count as it changes.
+    old_reads = 0;
+    new_reads = 0;
+    delay = 2;
+    while (!source_done() || expected.size() != 0) begin
+      int previous;
+
+      while (!seen_vec_valid) @(posedge clk_core);
+      previous = vectors_since_reset;
+      fork
+        read_register(VECTOR_COUNT, count);
+        begin
+          wait_cycles(delay);
+          sink_forced = 1'b1;
+          while (sink_forced) @(posedge clk_core);
+        end
+      join
+      $display("VECTOR_COUNT %0d with the vector taken %0d cycles into the read", count, delay);
+      if (count == previous) begin
+        old_reads++;
+      end else if (count == previous + 1) begin
+        new_reads++;
+      end else begin
+        fail($sformatf("VECTOR_COUNT reads %0d while it moves from %0d", count, previous));
+      end
+      delay++;
+    end
+    if (old_reads == 0 || new_reads == 0) fail("no VECTOR_COUNT read met the change");
+    if (words_taken != 8 * TILE_WORDS) fail($sformatf("%0d words taken for 8 tiles", words_taken));
     finish_run(32'h0);
   endtask
 
@@ -831,6 +904,7 @@ module vfe_tb;
     logic [31:0] data;
     bit error;
     bit aborted;
+    int okay_writes;
 
     watchdog_cycles = 70000;
     for (int tile = 0; tile < 6; tile++) add_tile(tile);
@@ -857,6 +931,28 @@ module vfe_tb;
     end
     check_register(VECTOR_COUNT, 32'h0, "VECTOR_COUNT after core reset");
     check_register(LAST_VECTOR, 32'h0, "LAST_VECTOR after core reset");
+
+    // Short resets, each followed by a write started one hclk cycle later
+    // than the one before, across the window in which ERROR is allowed
+    okay_writes = 0;
+    for (int delay = 1; delay <= 6; delay++) begin
+      pulse_core_reset(4);
+      after_core_reset_ends();
+      repeat (delay) @(posedge hclk);
+      ahb_transfer(1'b1, CONTROL, 32'h1, WORD, data, error, aborted);
+      $display("write %0d hclk cycles after core reset: %s", delay, error ? "ERROR" : "OKAY");
+      if (error) begin
+        wait_for_engine();
+        read_register(CONTROL, data);
+        if (data !== 32'h0 && data !== 32'h1) fail($sformatf("CONTROL reads %08h after an ERROR write", data));
+        write_register(CONTROL, 32'h1);
+      end else begin
+        if (delay <= 4) okay_writes++;
+        check_register(CONTROL, 32'h1, "CONTROL after an early write");
+      end
+      if (delay == 6 && error) fail("a write six hclk cycles after core reset got ERROR");
+    end
+    if (okay_writes == 0) fail("no write within four hclk cycles of core reset got OKAY");
     finish_run(32'h0);
   endtask
 
@@ -1044,19 +1140,93 @@ module vfe_tb;
     pulse_host_reset(4);
     after_host_reset_ends();
     check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after hresetn");
+
+    // A read whose address phase meets the first edges after hresetn rises
+    // is ignored while the synchronizer still holds the slave in reset, and
+    // taken when test_mode passes the pin straight through.
+    read_at_host_release(1'b0);
+    read_at_host_release(1'b1);
     finish_run(32'h1);
   endtask
 
+  task automatic read_at_host_release(input bit bypass);
+    int cycles;
+
+    @(negedge hclk);
+    test_mode = bypass;
+    assert_host_reset();
+    repeat (4) @(posedge hclk);
+
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = CAPABILITY;
+    hwrite = 1'b0;
+    hsize = WORD;
+    release_host_reset();
+
+    // The synchronizer holds the slave through both edges after the release
+    @(posedge hclk);
+    @(negedge hclk);
+    if (!bypass) begin
+      if (!hreadyout || hresp || hrdata !== '0) fail("a read at the first edge after hresetn rose was served");
+      @(posedge hclk);
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = IDLE;
+      if (!hreadyout || hresp || hrdata !== '0) fail("a read at the second edge after hresetn rose was served");
+    end else begin
+      hsel = 1'b0;
+      htrans = IDLE;
+      if (hreadyout) fail("a read at the release of hresetn in test mode was ignored");
+      cycles = 0;
+      while (!hreadyout) begin
+        @(negedge hclk);
+        cycles++;
+        if (cycles > AHB_TIMEOUT) fail("a read in test mode never completes");
+      end
+      if (hresp || hrdata !== CAPABILITY_VALUE) begin
+        fail($sformatf("a read at the release of hresetn in test mode gives %s %08h", hresp ? "ERROR" : "OKAY", hrdata));
+      end
+    end
+
+    @(negedge hclk);
+    test_mode = 1'b0;
+    after_host_reset_ends();
+  endtask
+
   task automatic run_tag_errors();
-    watchdog_cycles = 70000;
+    logic [31:0] count;
+    int earliest;
+    int latest;
+    int reads;
+
+    watchdog_cycles = 80000;
     foreach (tag_error_plan[index]) add_segment(tag_error_plan[index]);
     follow_plan = 1'b1;
     start_engine();
+
+    // TAG_ERROR_COUNT read back to back while the spoiled tiles go in. The
+    // loader checks a tag only when the word leaves its skid buffer, which
+    // can be a vector period after the word was taken, so each read is only
+    // bounded by the read before it and by the tag errors sent so far.
+    reads = 0;
+    earliest = 0;
+    while (!source_done()) begin
+      read_register(TAG_ERROR_COUNT, count);
+      latest = track_errors;
+      if (count < earliest || count > latest) begin
+        fail($sformatf("TAG_ERROR_COUNT reads %0d after %0d, with %0d tag errors sent", count, earliest, latest));
+      end
+      earliest = count;
+      reads++;
+    end
+    $display("%0d reads of TAG_ERROR_COUNT while tiles went in", reads);
     finish_run(32'h0);
   endtask
 
   task automatic run_extremes();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 110000;
     for (int tile = 8; tile < TILE_COUNT; tile++) add_tile(tile);
     sink_percent = 90;
     start_engine();
@@ -1084,7 +1254,17 @@ module vfe_tb;
     watchdog_cycles = 70000;
     for (int tile = 0; tile < 3; tile++) add_tile(tile);
     start_engine();
-    while (segment < 1 || word_index < 600) @(posedge clk_core);
+    while (segment < 1 || word_index < 200) @(posedge clk_core);
+
+    // Short stops at varying points of the clk_core cycle, each write meeting
+    // a word on the port
+    for (int toggle = 0; toggle < 16; toggle++) begin
+      write_register(CONTROL, 32'h0);
+      repeat ($urandom_range(3)) @(posedge hclk);
+      write_register(CONTROL, 32'h1);
+      repeat ($urandom_range(40)) @(posedge hclk);
+    end
+    if (segment != 1) fail("the short stops did not fall within tile 1");
 
     // The loader stops between two words, and the tile already loaded goes on
     write_register(CONTROL, 32'h0);
