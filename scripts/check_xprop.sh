@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "XPROP FAIL no RTL folder ${1:-}"; exit 1; }
-work=$root/build/verif2/xprop
+work=$root/build/checks/xprop
 mkdir -p "$work"
 
 for tool in iverilog vvp python3 timeout; do

@@ -24,6 +24,36 @@ name = "shift"
 sdc = ["constraints/vfe.sdc"]
 vars = { MODE = "shift" }
 
+[timing]
+max_delay_ns = 12.5
+max_slew_ns = 0.5
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, the end of its characterised range, which no sky130hd driver reaches at the slow corner; they are held to the SDC's 0.5 ns instead (port 1 is tied off)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*bridge.request", "*bridge.acknowledge", "*bridge.core_running"]
+reason = "the request and acknowledge levels of the four-phase handshake and the core's running flag, each through a vfe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*bridge.held_address*", "*bridge.held_write*", "*bridge.read_data*", "*bridge.refused*"]
+reason = "request and answer registers that hold still while the synchronized request or acknowledge that selects them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is released through its own vfe_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode passes both reset pins straight to the flip-flops, and the tester holds them released while the chains shift"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
