@@ -35,7 +35,7 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=host_reset", "+test=ahb",
-                 "+test=tag_errors", "+test=extremes", "+test=pause", "+test=enable"]
+                 "+test=tag_errors", "+test=extremes", "+test=lanes", "+test=pause", "+test=enable"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vfe_model.py",

@@ -130,6 +130,98 @@ The generator refuses a library that a run could not use. It checks that:
      - the spoiled stream of the tag_errors run, one tile per line
    * - ``tag_errors_vectors.hex``
      - the model's vectors for that stream
+   * - ``sweep_tiles.hex``
+     - the 20 lane sweep tiles, with only the nonzero words listed, each run after its word address (``@`` line), then an end marker
+   * - ``sweep_vectors.hex``
+     - the expected vector of each lane sweep tile
+
+The bench clears its copy of the sweep tiles before it reads the file, so the
+words left out are zero. The sweep file is about 29 KB against 225 KB for
+``tiles.hex``.
+
+Lane sweep
+~~~~~~~~~~
+
+A lane reaches the vector only when its lateral lag is the peak or next to it.
+With speckle at full amplitude its sums run to hundreds of thousands, so a
+change in one of their low bits moves rho by far less than one step of the
+fitted offset (1/64 of a lag) and the vector rarely shows it. The lane sweep
+therefore has 20 tiles of its own, one with the peak at each lateral lag ``j``
+from 0 to 19. Each holds a few small samples, and every other sample is zero.
+
+In the tile for lag ``j`` each even pair (0, 2, 4 and 6) carries a kernel bar
+of eight samples along one row of frame ``p`` and a window bar of constant
+level in frame ``p + 1``, from line ``j - 1`` to line ``j + 8``. Lags ``j - 1``,
+``j`` and ``j + 1`` then have equal sums. Two trim samples in pair 0, on lines
+``j - 1`` and ``j + 8``, add a few units to the energy of one neighbour each,
+so the peak stays at ``j`` but is very flat. With ``c - l`` about three times
+``c - r``, or the reverse, one unit in the product or energy sum of any of the
+three lanes moves the lateral offset by a step or more.
+
+For example, in the tile for lag 10 (axial lag 3) lags 9, 10 and 11 all have
+``P = 254``, with ``Ew`` of 824, 820 and 821, ``Ek = 1161`` and rho of 4254,
+4265 and 4262. The model gives these lateral displacements for single changes
+of one unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - rho of that lag
+     - Lateral displacement
+   * - none
+     -
+     - +0.281
+   * - lane 9 product sum +1
+     - 4271
+     - -0.516 (the peak moves to lag 9)
+   * - lane 10 energy sum +1
+     - 4262
+     - +0.500
+   * - lane 11 energy sum +1
+     - 4259
+     - +0.141
+   * - lane 11 energy sum -1
+     - 4265
+     - +0.500
+
+The other samples serve the register bits:
+
+* the kernel samples are 2 to 6, one of them negative in one pair, and pair 6
+  has a negative kernel (-1 or -2), so its product sums are negative and set
+  the high bits,
+* the window levels are 1 to 5,
+* each pair has two spikes on lines that the three lags share, which vary the
+  low bits of the energy sums, and pair 0 has a spike of 15, whose square
+  (225) sets bits 5 to 7 of the squarer,
+* signs alternate from pair to pair. An odd pair sees part of a window bar as
+  its kernel and the next kernel bar as its window, so its sums are negative
+  and never compete with the peak.
+
+Lags 0 and 19 have no lateral fit. In their tiles the window bar covers three
+rows over exactly the kernel lines, and the trims lower the axial neighbours.
+The peaks lie at axial lags 4, 1, 6, 3, 0, 5, 2, 7, 1, 6, 3, 0, 5, 2, 7, 1, 6,
+3, 5 and 2 for lateral lags 0 to 19. Only the tile for lag 0 uses axial lag 4,
+because elsewhere the next kernel bar would fall into the energy of the lags
+around the peak.
+
+The generator tries up to 50 variants of each tile from a generator seeded by
+the lag and keeps the first one that passes both of the checks below. It
+refuses the library if any tile fails them.
+
+* The peak is at the intended lag, and flipping any one of bits 0 to 7 of any
+  pair's product or energy sum in lanes ``j - 1``, ``j`` and ``j + 1`` (lane
+  ``j`` alone at the two edges) changes the model's vector.
+* For lane ``j``, and for lanes 0 and 19 in the tiles of lags 1 and 18, each
+  of bits 0 to 7 is set somewhere at the peak's axial lag: in some pair's
+  product sum, in some energy sum, in some square and in some product. Bit 1
+  of a square is always 0 and is not asked for. A stuck-at-0 fault can only
+  show where its bit is set.
+
+Lanes 0 and 19 are covered through their neighbours because an edge tile fits
+only across the axial lags of one lane, and a stuck bit in that lane moves all
+of those lags together, which the offset does not see. The whole library takes
+about 8 s to build or check.
 
 Testbench
 ---------
@@ -200,6 +292,10 @@ cycles early.
      - tiles 8 to 16, ``vec_ready`` high 90% of cycles
      - zero energy, full-scale sums, negative peak, peaks on all four grid edges, small ``D``
      - Arithmetic
+   * - ``lanes``
+     - lane sweep tiles 0 to 19 at full rate, ``vec_ready`` high
+     - every vector, so that a change in the low eight bits of any lane's sums shows
+     - Arithmetic (lane sums)
    * - ``pause``
      - tiles 0 and 1, then ``tile_valid`` low for three vector periods, then tile 2
      - both vectors come out during the pause, tile 2 afterwards
@@ -325,7 +421,7 @@ Results
 
 ``signoff run signoff/vfe.toml --only design,bench`` passed both groups, with
 ``bench_lanes`` 20 and ``bench_vector_cycles`` 8192 (163,840 lane cycles per
-vector). Every vector matched the model. The nine runs took 4.9 s of Verilator
+vector). Every vector matched the model. The ten runs took 6.5 s of Verilator
 time in all. Every run also passed with ``+verilator+seed`` 1 and 2 and
 ``+verilator+rand+reset`` 1 and 2, which change the random gaps and the
 initial values.
@@ -340,39 +436,57 @@ initial values.
    * - ``workload``
      - 8
      - 72,391
-     - 0.69
+     - 0.74
    * - ``backpressure``
      - 8
      - 87,786
-     - 0.87
+     - 0.88
    * - ``core_reset``
      - 3 (1 before the reset)
      - 44,994
-     - 0.56
+     - 0.47
    * - ``host_reset``
      - 3
      - 31,431
-     - 0.41
+     - 0.38
    * - ``ahb``
      - 0
      - 1,335
-     - 0.03
+     - 0.04
    * - ``tag_errors``
      - 7
      - 62,407
-     - 0.58
+     - 0.85
    * - ``extremes``
      - 9
      - 80,583
-     - 0.86
+     - 0.83
+   * - ``lanes``
+     - 20
+     - 170,679
+     - 1.53
    * - ``pause``
      - 3
      - 45,455
-     - 0.47
+     - 0.46
    * - ``enable``
      - 3
      - 36,943
-     - 0.41
+     - 0.39
+
+In the lanes run the vectors left 8,176 to 8,208 cycles apart, because a peak
+on an axial edge skips a fit, and the last came 7,131 cycles after the one
+before it, with its normalizer running alone.
+
+A copy of the RTL with bit 4 of lane 8's squarer output stuck at 0 passed the
+workload and extremes runs and failed the lanes run at vector 2, where lane 8
+became the peak of the tile for lag 2. A copy with bit 6 of lane 13's drain
+product stuck at 0, which also corrupts the sums of lanes 14 to 19 as they
+pass, passed the same two runs and failed the lanes run at vector 12. The
+generator refused a variant of the tile for lag 12 with trims of 1 and 6
+(nine flips left the vector unchanged) and the chosen tile at eight times its
+amplitude (19 flips). The bench failed with the sweep file cut short, with the
+sweep vector file missing and with one expected vector changed.
 
 In the workload run vector 0 left at cycle 15,979, which includes the reset and
 the setup of ``CONTROL``. In the backpressure run the last word was taken
@@ -386,29 +500,84 @@ the check were exercised.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/vfe.toml --only coverage,mutants`` was run with the
-default draw and with ``--seed`` 1, 2 and 3. Coverage passed each time. The
-final check of the ahb run (the read at the second edge after ``hresetn``
-rises) was added after these runs.
+``signoff run signoff/vfe.toml --only coverage,mutants`` was run with all ten
+runs, with the default draw and with ``--seed`` 2 and 3. Coverage passed each
+time. The draws come from the RTL, which did not change, so the same mutants
+were drawn as in the earlier runs with nine runs, whose counts are given for
+comparison. Those earlier runs came before the last check of the ahb run (the
+read at the second edge after ``hresetn`` rises), and seed 1 was not run
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - All modules
-     - Control logic
+     - All modules, nine runs
+     - All modules, ten runs
+     - Control logic, nine runs
+     - Control logic, ten runs
    * - default
      - 28 of 30
+     - 30 of 30
+     - 19 of 20
      - 19 of 20
    * - seed 1
      - 28 of 30
+     - not run
      - 20 of 20
+     - not run
    * - seed 2
      - 25 of 30 (below the bar of 26)
+     - 27 of 30
+     - 19 of 20
      - 19 of 20
    * - seed 3
      - 29 of 30
+     - 29 of 30
      - 16 of 20
+     - 17 of 20
+
+The lanes run caught both lane survivors of the default draw (bit 4 of lane
+8's squarer output stuck at 0, bit 6 of lane 13's drain product stuck at 0).
+In the seed 2 draw it also caught two normalizer mutants (a bit of the
+multiplier's carry-save tree stuck at 1, and the scale's ``pair_nonzero[12]``
+inverted), because in its tiles ``P`` and ``D`` are small (``D`` near 2^20)
+at the lags that decide the vector. In the seed 3 draw the ahb run now catches
+the stage of the hclk reset synchronizer stuck at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Survivor
+     - Reading
+   * - default
+     - ``vfe_sequencer``: ``lag_first`` inverted (control)
+     - not visible at the ports, see below
+   * - seed 2
+     - ``vfe_ahb_slave``: ``hreadyout`` stuck at 1 where the idle state holds it
+     - no effect, since every path into the idle state sets ``hreadyout``
+   * - seed 2
+     - ``vfe_tile_loader``: ``energy_close`` never reset
+     - matters only from a nonzero start, see Not checked
+   * - seed 2
+     - ``vfe_normalizer``: ``product[3]`` stuck at 1 in ``pair_nonzero[1]``
+     - changes ``m`` only for ``D`` from 1 to 3, which no tile has at a lag that decides the vector
+   * - seed 2
+     - ``vfe_normalizer``: ``norm_start`` stuck at 0 in the peak tracker, for ``peak_lateral`` (control)
+     - no effect. ``norm_start`` comes only in the idle state, where ``rho_valid`` is always 0, so the other branch cannot load ``peak_lateral`` either
+   * - seed 3
+     - ``vfe_reg_bridge``: ``!request`` stuck at 1 in ``handshake_idle``
+     - matters only when an access starts while a request cut by a core reset is still up. That access then shares the old request's answer, which is refused, and ends with ERROR, which the interface allows in the window after a core reset
+   * - seed 3
+     - ``vfe_regs``: ``vector_moved`` never reset (control)
+     - ``VECTOR_COUNT`` would count one vector too many after a core reset asserted in the cycle after a transfer, which no run does
+   * - seed 3
+     - ``vfe_ensemble``: ``accept`` stuck at 0 in ``fit_grant`` (control)
+     - needs a peak-fit read in a cycle in which the ensemble accepts a drain word and the normalizer is not asking. We have not shown whether such a cycle can occur
+   * - seed 3
+     - ``vfe_reg_bridge``: ``core_settled`` inverted where it sets ``armed`` (control)
+     - arms on the reset value of the request synchronizer, so a request still up across a core reset is served instead of refused. The interface allows either answer in the window after a core reset
 
 The survivor of the default draw in the sequencer (``lag_first`` inverted)
 cannot be seen at the ports. The mutant inverts the output of the
@@ -431,10 +600,16 @@ Not checked
   check expects 0 there, and no other idle case is read.
 * The timing of the end of a core reset in test mode, which the bench sees only
   through the ERROR window of the bridge.
-* Single bits of the lane sums and of the normalizer's multiplier and scale.
-  They move a rho value by far less than one step of the fitted offset, so a
-  vector shows them only by chance (lane 8 energy, lane 13 and lane 18
-  products, ``D`` below 16).
+* Stuck-at-0 faults in the high bits of the lane energy sums (bit 9 and up)
+  and of the squarer (bit 8 and up). Small samples cannot set them, and in the
+  speckle tiles a change of that size in one lane moves the vector only by
+  chance. A model of single stuck bits in each lane's multiplier, squarer and
+  drain registers, applied to the sweep tiles in Python, showed every other
+  bit (bit 1 of the squarer is always 0). It took the drain registers on the
+  lane's own sums only, though in the RTL they also carry the sums of the
+  lanes above.
+* The lowest bits of the normalizer's scale. No tile has ``D`` from 1 to 3 at
+  a lag that decides the vector.
 * Registers whose reset only matters from a nonzero start (``energy_close`` in
   the loader). The four-state reset check does not see them either, since an
   unknown condition in Icarus leaves the register unchanged.

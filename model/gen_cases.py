@@ -64,6 +64,18 @@ FAINT = 16
 WHOLE, SKIP_LINE, WRONG_TAG, TRUNCATE = range(4)
 
 
+# Lane sweep: the peak's axial lag for each lateral lag. The two edge lags
+# need an axial fit. The others avoid axial lag 4, where the next kernel bar
+# would fall into the energy of the lags around the peak.
+SWEEP_AXIAL = [4, 1, 6, 3, 0, 5, 2, 7, 1, 6, 3, 0, 5, 2, 7, 1, 6, 3, 5, 2]
+SWEEP_PAIRS = (0, 2, 4, 6)
+SWEEP_SPIKE = 15
+SWEEP_TRIMS = [(2, 1), (1, 2), (3, 2), (2, 3), (3, 1), (1, 3), (4, 2), (2, 4)]
+SWEEP_VARIANTS = 50
+SWEEP_BITS = 8
+SWEEP_MASK = (1 << SWEEP_BITS) - 1
+
+
 def word_index(frame, line, word):
     return (frame * model.LINES + line) * model.WORDS_PER_LINE + word
 
@@ -162,6 +174,157 @@ def build_tile(index):
     return speckle_tile(1000 + index, rms, lateral_steps, axial_steps, gains, saturate=(kind == "saturated"))
 
 
+# Lane sweep tiles
+#
+# Each even pair holds a kernel bar along one row of frame p and, in frame
+# p + 1, a window bar of one level that reaches a line past the kernel on
+# either side. The peak and its two lateral neighbours then have equal sums,
+# and two trim samples at the ends of the window bar lower each neighbour by a
+# few energy units. This leaves the peak so flat that one unit in any of the
+# three lanes moves the fitted offset. The edge lags have no lateral fit, so
+# there the bar covers three rows and the trims lower the axial neighbours.
+#
+# Two spikes in each pair's window, on lines that all three lags share, vary
+# the low bits of the energy sums, and a spike of 15 sets bits 5 to 7 of the
+# squarer. The last pair is anticorrelated and one other kernel sample is
+# negative, so that sums and products at the peak set the high bits too.
+#
+# Signs alternate by pair. An odd pair sees part of a window bar as its kernel
+# and the next kernel bar as its window, so its sums are negative.
+
+def sweep_tile(lane, axial, levels, kernels, spikes, trims):
+    samples = np.zeros((model.FRAMES, model.LINES, model.ROWS), dtype=np.int64)
+    edge = lane in (0, model.LATERAL_LAGS - 1)
+
+    # The next kernel bar must stay out of the energy of the lags that are checked
+    last_row = model.KERNEL_FIRST_ROW + model.KERNEL_ROWS - 1
+    if edge:
+        kernel_row = model.KERNEL_FIRST_ROW + model.KERNEL_ROWS // 2 - 1
+    else:
+        kernel_row = last_row if axial <= 3 else model.KERNEL_FIRST_ROW
+    window_row = kernel_row - model.KERNEL_FIRST_ROW + axial
+    kernel_lines = slice(model.KERNEL_FIRST_LINE, model.KERNEL_FIRST_LINE + model.KERNEL_COLUMNS)
+
+    if edge:
+        spike_row = window_row + 3
+    else:
+        spike_row = window_row - 2 if kernel_row == last_row else window_row + 2
+
+    for index, pair in enumerate(SWEEP_PAIRS):
+        sign = 1 if index % 2 == 0 else -1
+        samples[pair, kernel_lines, kernel_row] = sign * np.array(kernels[index])
+        if edge:
+            samples[pair + 1, lane:lane + model.KERNEL_COLUMNS, window_row - 1:window_row + 2] = sign * levels[index]
+        else:
+            samples[pair + 1, lane - 1:lane + model.KERNEL_COLUMNS + 1, window_row] = sign * levels[index]
+        first, second = spikes[index]
+        samples[pair + 1, lane + 2 + index, spike_row] = sign * first
+        samples[pair + 1, lane + 3 + index, spike_row] = sign * second
+
+    low, high = trims
+    if edge:
+        samples[1, lane + 3, axial - 1] = low
+        samples[1, lane + 3, axial + model.KERNEL_ROWS] = high
+    else:
+        samples[1, lane - 1, spike_row] = low
+        samples[1, lane + model.KERNEL_COLUMNS, spike_row] = high
+    return samples
+
+
+def checked_lanes(lane):
+    if lane in (0, model.LATERAL_LAGS - 1):
+        return [lane]
+    return [lane - 1, lane, lane + 1]
+
+
+def sweep_problems(samples, lane, axial):
+    """Single-bit changes of one lane sum that leave the tile's vector as it is."""
+    products, energies, kernel_energy = model.map_sums(samples)
+    rho = model.rho_map(products, energies, kernel_energy)
+    j, a, _ = model.find_peak(rho)
+    if (j, a) != (lane, axial):
+        return [f"peaks at lag ({j}, {a})"]
+    vector = model.vector_from_rho(rho)
+
+    problems = []
+    pairs = model.pair_sums(samples)
+    for column in checked_lanes(lane):
+        kept = rho[axial][column]
+        for kind, name in enumerate(("product", "energy")):
+            changes = {}
+            for pair, sums in enumerate(pairs):
+                value = int(sums[kind][axial][column])
+                for bit in range(SWEEP_BITS):
+                    change = -(1 << bit) if (value >> bit) & 1 else 1 << bit
+                    changes.setdefault(change, (pair, bit))
+            for change, (pair, bit) in changes.items():
+                product = int(products[axial][column]) + (change if kind == 0 else 0)
+                energy = int(energies[axial][column]) + (change if kind == 1 else 0)
+                rho[axial][column] = model.normalize(product, energy, kernel_energy)
+                if model.vector_from_rho(rho) == vector:
+                    problems.append(f"lane {column} {name} sum of pair {pair} with bit {bit} flipped gives the same vector")
+            rho[axial][column] = kept
+    return problems
+
+
+def covered_lanes(lane):
+    """Lanes whose register bits the tile must use.
+
+    The edge tiles fit only along the axial lags of one lane, and a stuck bit
+    in that lane moves those lags together, so lanes 0 and 19 are covered as
+    neighbours in the tiles of lanes 1 and 18.
+    """
+    last = model.LATERAL_LAGS - 1
+    if lane in (0, last):
+        return []
+    return [column for column in checked_lanes(lane) if column in (0, lane, last)]
+
+
+def coverage_gaps(samples, lane, axial):
+    """Low bits that no sum, square or product of a covered lane sets at the peak's axial lag."""
+    gaps = []
+    pairs = model.pair_sums(samples)
+    for column in covered_lanes(lane):
+        seen = {"product sum": 0, "energy sum": 0, "square": 0, "product": 0}
+        for pair, (products, energies, _) in enumerate(pairs):
+            seen["product sum"] |= int(products[axial][column]) & SWEEP_MASK
+            seen["energy sum"] |= int(energies[axial][column]) & SWEEP_MASK
+            kernel = samples[pair,
+                             model.KERNEL_FIRST_LINE:model.KERNEL_FIRST_LINE + model.KERNEL_COLUMNS,
+                             model.KERNEL_FIRST_ROW:model.KERNEL_FIRST_ROW + model.KERNEL_ROWS]
+            window = samples[pair + 1, column:column + model.KERNEL_COLUMNS, axial:axial + model.KERNEL_ROWS]
+            for value in (window * window).flat:
+                seen["square"] |= int(value) & SWEEP_MASK
+            for value in (kernel * window).flat:
+                seen["product"] |= int(value) & SWEEP_MASK
+
+        # Bit 1 of a square is always 0
+        seen["square"] |= 0b10
+        for name, bits in seen.items():
+            if bits != SWEEP_MASK:
+                missing = [bit for bit in range(SWEEP_BITS) if not (bits >> bit) & 1]
+                gaps.append(f"lane {column} never sets {name} bits {missing}")
+    return gaps
+
+
+def build_sweep_tile(lane):
+    """The first variant that uses every low bit and whose vector sees every flip, else the last one tried."""
+    axial = SWEEP_AXIAL[lane]
+    generator = random.Random(3000 + lane)
+    for _ in range(SWEEP_VARIANTS):
+        levels = [generator.randint(1, 5) for _ in SWEEP_PAIRS]
+        kernels = [[generator.randint(2, 6) for _ in range(model.KERNEL_COLUMNS)] for _ in SWEEP_PAIRS]
+        kernels[generator.randrange(len(SWEEP_PAIRS) - 1)][generator.randint(2, 5)] = -generator.randint(1, 2)
+        kernels[-1] = [-generator.randint(1, 2) for _ in range(model.KERNEL_COLUMNS)]
+        spikes = [(generator.randint(1, 7), generator.randint(1, 7)) for _ in SWEEP_PAIRS]
+        spikes[0] = (SWEEP_SPIKE, spikes[0][1])
+        for trims in SWEEP_TRIMS:
+            samples = sweep_tile(lane, axial, levels, kernels, spikes, trims)
+            if not coverage_gaps(samples, lane, axial) and not sweep_problems(samples, lane, axial):
+                return samples
+    return samples
+
+
 # Sanity of the cases themselves
 
 def check_cases(samples, vectors):
@@ -215,6 +378,14 @@ def check_cases(samples, vectors):
     return problems
 
 
+def check_sweep(sweep):
+    problems = []
+    for lane, samples in enumerate(sweep):
+        for problem in coverage_gaps(samples, lane, SWEEP_AXIAL[lane]) + sweep_problems(samples, lane, SWEEP_AXIAL[lane]):
+            problems.append(f"sweep tile {lane}: {problem}")
+    return problems
+
+
 def map_faults(samples, stale):
     """Vectors of the tile from maps with one pair dropped or added twice, or on stale sums."""
     sums = model.pair_sums(samples)
@@ -257,7 +428,10 @@ def build_files():
     words = [model.pack_tile(tile) for tile in samples]
     vectors = [model.tile_vector(tile) for tile in samples]
 
-    problems = check_cases(samples, vectors)
+    sweep = [build_sweep_tile(lane) for lane in range(model.LATERAL_LAGS)]
+    sweep_vectors = [model.tile_vector(tile) for tile in sweep]
+
+    problems = check_cases(samples, vectors) + check_sweep(sweep)
     if problems:
         raise SystemExit("cases are not usable:\n  " + "\n  ".join(problems))
 
@@ -283,6 +457,28 @@ def build_files():
     lines = [HEADER, f"// expected vectors of the tag_errors stream, {tag_errors} tiles with a tag error"]
     lines += [f"{vector:08x}" for vector in expected]
     files["tag_errors_vectors.hex"] = lines
+
+    # The sweep tiles are mostly zero, so only runs of nonzero words are written,
+    # each after its word address, and the bench clears the memory first.
+    lines = [HEADER, f"// {len(sweep)} lane sweep tiles of {model.TILE_WORDS} words, zero words left out, then an end marker"]
+    for lane, tile in enumerate(sweep):
+        lines.append(f"// tile {lane}: peak at lag ({lane}, {SWEEP_AXIAL[lane]})")
+        base = lane * model.TILE_WORDS
+        previous = None
+        for index, word in enumerate(model.pack_tile(tile)):
+            if word == 0:
+                continue
+            if previous != index - 1:
+                lines.append(f"@{base + index:08x}")
+            lines.append(f"{word:08x}")
+            previous = index
+    lines.append(f"@{len(sweep) * model.TILE_WORDS:08x}")
+    lines.append(f"{END_MARKER:08x}")
+    files["sweep_tiles.hex"] = lines
+
+    lines = [HEADER, "// expected vector of each lane sweep tile"]
+    lines += [f"{vector:08x} // tile {lane}: {describe(vector)}" for lane, vector in enumerate(sweep_vectors)]
+    files["sweep_vectors.hex"] = lines
 
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 

@@ -7,6 +7,7 @@ module vfe_tb;
   localparam int FRAME_WORDS = 162;
   localparam int LINES = 27;
   localparam int TILE_COUNT = 17;
+  localparam int SWEEP_COUNT = 20;
   localparam int VECTOR_CYCLES = 8192;
   localparam int PLAN_LENGTH = 7;
   localparam logic [15:0] START_TAG = 16'h8000;
@@ -143,16 +144,24 @@ module vfe_tb;
   logic [31:0] tile_vectors [0:TILE_COUNT - 1];
   logic [63:0] tag_error_plan [0:PLAN_LENGTH - 1];
   logic [31:0] tag_error_vectors [0:PLAN_LENGTH - 1];
+  logic [31:0] sweep_words [0:SWEEP_COUNT * TILE_WORDS];
+  logic [31:0] sweep_vectors [0:SWEEP_COUNT - 1];
 
   task automatic load_cases();
     foreach (tile_vectors[index]) tile_vectors[index] = '1;
     foreach (tag_error_plan[index]) tag_error_plan[index] = '1;
     foreach (tag_error_vectors[index]) tag_error_vectors[index] = '1;
+    foreach (sweep_vectors[index]) sweep_vectors[index] = '1;
     tile_words[TILE_COUNT * TILE_WORDS] = '0;
     $readmemh("tests/cases/tiles.hex", tile_words);
     $readmemh("tests/cases/vectors.hex", tile_vectors);
     $readmemh("tests/cases/tag_errors_plan.hex", tag_error_plan);
     $readmemh("tests/cases/tag_errors_vectors.hex", tag_error_vectors);
+
+    // The sweep file lists only the nonzero words, each run after its address
+    foreach (sweep_words[index]) sweep_words[index] = '0;
+    $readmemh("tests/cases/sweep_tiles.hex", sweep_words);
+    $readmemh("tests/cases/sweep_vectors.hex", sweep_vectors);
 
     // Reserved vector bits and the end marker show whether every file was read whole
     if (tile_words[TILE_COUNT * TILE_WORDS] !== END_MARKER) fail("tests/cases/tiles.hex is missing or short");
@@ -165,7 +174,22 @@ module vfe_tb;
     foreach (tag_error_plan[index]) begin
       if (tag_error_plan[index][63:48] >= TILE_COUNT) fail("tests/cases/tag_errors_plan.hex is missing or short");
     end
+    if (sweep_words[SWEEP_COUNT * TILE_WORDS] !== END_MARKER) fail("tests/cases/sweep_tiles.hex is missing or short");
+    foreach (sweep_vectors[index]) begin
+      if (sweep_vectors[index][31:28] !== 4'h0) fail("tests/cases/sweep_vectors.hex is missing or short");
+    end
   endtask
+
+  // Case tiles from TILE_COUNT on are the lane sweep
+  function automatic logic [31:0] case_word(int tile, int index);
+    if (tile >= TILE_COUNT) return sweep_words[(tile - TILE_COUNT) * TILE_WORDS + index];
+    return tile_words[tile * TILE_WORDS + index];
+  endfunction
+
+  function automatic logic [31:0] case_vector(int tile);
+    if (tile >= TILE_COUNT) return sweep_vectors[tile - TILE_COUNT];
+    return tile_vectors[tile];
+  endfunction
 
   function automatic logic [15:0] stream_tag(int index);
     int frame;
@@ -223,7 +247,7 @@ module vfe_tb;
         if (tile != track_tile) fail("bench fault, one tile takes words of two case tiles");
         track_index++;
         if (track_index == TILE_WORDS) begin
-          expect_vector(tile_vectors[track_tile]);
+          expect_vector(case_vector(track_tile));
           track_in_tile = 1'b0;
         end
       end
@@ -434,7 +458,7 @@ module vfe_tb;
         end
         tile_valid = 1'b1;
         tile_tag = tag;
-        tile_data = tile_words[tile * TILE_WORDS + word_index];
+        tile_data = case_word(tile, word_index);
         offered_tile = tile;
       end else if (source_done() && stray_words) begin
         tile_valid = 1'b1;
@@ -1233,6 +1257,13 @@ module vfe_tb;
     finish_run(32'h0);
   endtask
 
+  task automatic run_lanes();
+    watchdog_cycles = 200000;
+    for (int tile = 0; tile < SWEEP_COUNT; tile++) add_tile(TILE_COUNT + tile);
+    start_engine();
+    finish_run(32'h0);
+  endtask
+
   task automatic run_pause();
     watchdog_cycles = 70000;
     for (int tile = 0; tile < 3; tile++) add_tile(tile);
@@ -1297,6 +1328,7 @@ module vfe_tb;
       "ahb": run_ahb();
       "tag_errors": run_tag_errors();
       "extremes": run_extremes();
+      "lanes": run_lanes();
       "pause": run_pause();
       "enable": run_enable();
       default: fail({"unknown test ", test});
