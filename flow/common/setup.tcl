@@ -15,6 +15,11 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
+# Synthesis sources this file for the paths above and stops here.
+if {[info commands define_corners] eq ""} {
+  return
+}
+
 # Slow and fast corners in one session; the SRAM has a typical view only
 define_corners slow fast
 read_liberty -corner slow $slow_lib
@@ -22,9 +27,17 @@ read_liberty -corner slow $sram_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
+# A stage that starts from a database has its LEF views already, and reading
+# them again would clash with the stored masters.
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+}
 
 # Layer parasitics as the platform correlates them
-source $platform_dir/setRC.tcl
+# set_wire_rc needs a linked design, so a stage that links a netlist after
+# this file sources setRC.tcl itself once link_design has run.
+if {[sta::network_is_linked]} {
+  source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,44 @@
+# Flow settings of the vfe block
+
+set design_name vfe
+
+# Run
+set threads 4
+if {[info exists ::env(VFE_THREADS)]} {
+  set threads $::env(VFE_THREADS)
+}
+
+# Synthesis
+set clock_period_ps 12500
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver_cell sky130_fd_sc_hd__buf_1
+set abc_load_ff 5
+set tie_high {sky130_fd_sc_hd__conb_1 HI}
+set tie_low {sky130_fd_sc_hd__conb_1 LO}
+set port_buffer {sky130_fd_sc_hd__buf_4 A X}
+
+# The platform keeps its dont_use list in make syntax, so it is read from there.
+set platform_config [open $::env(FLOW_HOME)/platforms/sky130hd/config.mk]
+regexp {DONT_USE_CELLS \+=([^#]*)} [read $platform_config] -> dont_use_block
+close $platform_config
+set dont_use_cells [regexp -all -inline {sky130_fd_sc_hd__\w+} $dont_use_block]
+
+# Scan
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.68
+set padded_masters {sky130_fd_sc_hd__conb_1}
+set padding_sites 1
+
+# Repair, in percent of the slew and capacitance limits
+set slew_margin 20
+set cap_margin 20
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Global routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set congestion_iterations 30

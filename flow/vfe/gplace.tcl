@@ -1,0 +1,124 @@
+source flow/vfe/config.tcl
+source flow/common/reports.tcl
+
+set stage_dir $::env(VFE_BUILD)/gplace
+set reports $stage_dir/reports
+file mkdir $reports
+set_thread_count $threads
+
+read_db $::env(VFE_BUILD)/floorplan/vfe.odb
+source flow/common/setup.tcl
+
+source flow/vfe/scan.tcl
+
+# Constraints in the flow's own mode, which leaves scan_en and test_mode free
+unset -nocomplain MODE
+read_sdc $::env(VFE_SDC)
+set_dont_use $dont_use_cells
+
+# Port buffers
+# Synthesis buffers are taken out first so that timing-driven placement and
+# repair size the nets themselves, as the stock flow does.
+remove_buffers
+buffer_ports -buffer_cell [lindex $port_buffer 0]
+
+# Tie cells
+# Synthesis leaves one tie cell for the whole design, and repair_design never
+# buffers a constant net, so each load gets a tie cell of its own.
+foreach tie [list $tie_high $tie_low] {
+  repair_tie_fanout [lindex [get_lib_pins */[join $tie /]] 0]
+}
+
+# Port registers beside the macro pins
+# Every flop that drives or captures a macro pin directly goes just outside the
+# halo next to that pin and is held there through global placement. Read data
+# is valid only from the falling edge to the next rising edge, and the placer
+# otherwise pulls these flops towards the lanes, so that 32-bit buses cross
+# the macros on met1 to met3, which the SRAMs own. Narrow fences (dbRegion)
+# made the placer diverge, hence the held locations.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set core [$block getCoreArea]
+set held {}
+set slot_report [open $reports/port_registers.txt w]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_name} continue
+  set box [$macro getBBox]
+  set halo [[$macro getHalo] xMin]
+  set used [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^(dout0|din0|addr0|wmask0|csb0|web0)} $pin_name]} continue
+    set flop ""
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {__s?e?df} $master]} { set flop $inst; break }
+      # csb0 and web0 come through one inverter
+      if {[regexp {__(inv|clkinv)} $master]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach source [[$input getNet] getITerms] {
+              if {[$source isOutputSignal] && [regexp {__s?e?df} [[[$source getInst] getMaster] getName]]} {
+                set flop [$source getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$flop eq "" || [lsearch -exact $held $flop] >= 0} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distances [list west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
+      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    set width [[$flop getMaster] getWidth]
+    switch $side {
+      west  { set x [expr {[$box xMin] - $halo - $width}]; set y $pin_y }
+      east  { set x [expr {[$box xMax] + $halo}]; set y $pin_y }
+      south { set x $pin_x; set y [expr {[$box yMin] - $halo - $row_height}] }
+      north { set x $pin_x; set y [expr {[$box yMax] + $halo}] }
+    }
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    # Step away from the macro until the slot is free
+    set key "$x,$y"
+    while {[dict exists $used $key]} {
+      switch $side {
+        west  { set x [expr {$x - $width}] }
+        east  { set x [expr {$x + $width}] }
+        south { set y [expr {$y - $row_height}] }
+        north { set y [expr {$y + $row_height}] }
+      }
+      set key "$x,$y"
+    }
+    dict set used $key 1
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend held $flop
+    puts $slot_report [format "%-40s %-12s %-5s %s" [$macro getName] $pin_name $side [$flop getName]]
+  }
+}
+close $slot_report
+puts "port registers held beside macro pins: [llength $held]"
+
+# Global placement
+# The density is that of the spine, which holds the lanes. A lower target
+# spreads lane cells across the macros into the data channels.
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_tns
+report_wns
+
+# The held registers go to the legalizer with the rest
+foreach flop $held {
+  $flop setPlacementStatus PLACED
+}
+write_db $stage_dir/vfe.odb
+save_image -width 2000 $reports/gplace.png

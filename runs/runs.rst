@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run of the base revision that decided something. WNS and TNS are
+slow-corner setup (ss_100C_1v60) at the last stage reached, hold is the fast
+corner's, and area is the standard-cell area with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 397,550
+     - ``r01_first_synthesis.rst``
+   * - 02
+     - global route
+     - -2.882
+     - -14.529
+     - +0.031
+     - 34,699
+     - not run
+     - 527,954
+     - ``r02_first_placement.rst``
+   * - 03a
+     - global route
+     - -7.753
+     - -35.667
+     - +0.039
+     - 27,886
+     - not run
+     - 516,947
+     - ``r03_held_port_registers.rst``
+   * - 03b
+     - global route
+     - -0.021
+     - -0.021
+     - +0.021
+     - 20,246
+     - not run
+     - 500,361
+     - ``r03_held_port_registers.rst``
+   * - 03c
+     - global route
+     - -1.890
+     - -2.428
+     - +0.028
+     - 23,463
+     - not run
+     - 506,138
+     - ``r03_held_port_registers.rst``
