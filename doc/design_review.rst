@@ -83,5 +83,15 @@ D1 onwards were found while the specification and RTL were written.
    * - D3
      - The specification's port limits give ``h*`` an 8.0 ns input budget on hclk. That pattern also matches the clock port ``hclk`` and the asynchronous reset ``hresetn``, which have no budget in the requirements.
      - minor
-     - The limit stands as written. The constraints give ``hresetn`` the budget as a bound and the clock port none, and the item is listed in sign-off's pending list if the check disagrees.
-     - sign-off sdc check
+     - The limit stands as written. Sign-off's sdc check passes, because it takes ``hclk`` as a clock and ``hresetn`` as bounded by ``set_max_delay`` alone. The misstatement stays listed in the pending list.
+     - ``signoff --early`` (sdc, constrained)
+   * - D4
+     - The plan's cell counts assume an area mapping. The delay mapping that 12.5 ns needs at the slow corner gives 64,546 cells for the planned 0.40 mm2, 1.8 times the planned count.
+     - minor
+     - The lane count stays at 20, since the area matches the plan (42.1% of the free area after synthesis).
+     - run 01
+   * - D5
+     - A uniform placement density of 0.50 spreads the lanes from the 0.50 mm2 spine across the macros into the data channels, and the placer pulls the macros' port registers towards the lanes, so buses cross the SRAMs on the layers that they own.
+     - serious
+     - The flip-flops on macro pins are held beside their pins during global placement, and the target density is the spine's 0.68.
+     - run 03; overflow over the macros is still open

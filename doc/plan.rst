@@ -296,3 +296,15 @@ pin through.
 
 The design has full scan, with eight chains stitched by location after
 placement. Chain 7 holds the hclk flip-flops alone.
+
+Floorplan
+---------
+
+The macros are turned a quarter turn and grouped in two quads of four, each
+facing its read-write pins into a shared vertical data channel and its address
+pins into a shared horizontal address channel. Quad A (W0 to W3) sits against
+the west core edge and quad B (W4, W5, P0, P1) against the east, with the lane
+spine between them. Tile pins enter on the west, vector pins leave on the east,
+and the AHB, scan, clock and reset pins are at the south end of the spine. The
+outline, channel widths, pin pitches and the power grid are derived in the
+floorplan document (Batur-VFE floorplan and power grid).
