@@ -116,9 +116,13 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
-# The held registers go to the legalizer with the rest
+# The held registers go to the legalizer with the rest. Legal positions here
+# let the landing checks read this database, and repair legalizes again.
 foreach flop $held {
   $flop setPlacementStatus PLACED
 }
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+detailed_placement
+check_placement
 write_db $stage_dir/vfe.odb
 save_image -width 2000 $reports/gplace.png

@@ -9,7 +9,7 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Placed base revision](runs/images/r02_place.png)
+![Placed base revision](runs/images/r03_place.png)
 
 The block is **not signed off**. The RTL, bench and constraints pass their
 checks, and the design is placed with timing met at the slow corner, but global
@@ -22,13 +22,13 @@ have not been made yet (see Status).
 |---|---|---|---|
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840 | bench workload, `08a5faf` |
 | Lanes | 10 to 20 | 20 | bench workload, `08a5faf` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | placed setup WNS +1.359 ns (slow), +3.571 ns (fast) | run 02 |
-| Utilization | base near 42.5%, final 46% | 42.1% after synthesis, 53.9% placed with scan and repair | run 02 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | placed setup WNS +2.374 ns; at global route -0.021 ns (TNS -0.021) | run 03b, `a057669` |
+| Utilization | base near 42.5%, final 46% | 42.1% after synthesis; 51.1% placed, with scan flops, taps and repair | runs 01, 03b |
 | Outline | about 1.5:1 | core 2212.6 x 1471.5 um (1.50), die 2235.6 x 1498.7 um | run 02 |
-| Cells | about 35,500 (estimate) | 64,546 synthesized (delay mapping), 85,353 placed | runs 01, 02 |
-| Global routing | no overflow | 34,699 overflow, 322 and 547 in the address channels | run 02 |
+| Cells | about 35,500 (estimate) | 64,546 synthesized (delay mapping), 82,908 placed | runs 01, 03b |
+| Global routing | no overflow | 20,246 overflow, 1,017 and 100 in the address channels A and B, 16,874 over macros | run 03b |
 | Static IR drop | 3% per rail | not measured yet | |
-| Hold | met at ff | placed, ideal clocks: +0.015 ns | run 02 |
+| Hold | met at ff | global route, ideal clocks: +0.021 ns | run 03b |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path
 and power) are estimates.
@@ -80,6 +80,7 @@ throughput, coverage and mutants; the constraints pass `signoff --early`; the
 placed design meets setup at the slow corner.
 
 Open, each listed with its figure in `signoff/pending`: global routing
-overflow (run 02), clock tree, detailed routing, GDS and every check that
-needs them. The specification's port limit `h*` also matches `hclk` and
+overflow (run 03b: nets between quad A's data channel and the spine still
+cross the macros beside the spine), clock tree, detailed routing, GDS and
+every check that needs them. The specification's port limit `h*` also matches `hclk` and
 `hresetn`; that item is pending as well.
