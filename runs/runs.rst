@@ -62,3 +62,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 506,138
      - ``r03_held_port_registers.rst``
+   * - 04
+     - repair (failed, DPL-0036)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - ``r04_address_channel_blockage.rst``
