@@ -64,7 +64,7 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants`,
 the case generator's check and the four-state reset check, then the flow
 through global placement, `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. It takes about 35 minutes at 8 threads,
+`scripts/check_floorplan.tcl` on it. It took 31 minutes at 8 threads with synthesis reused,
 most of it in timing-driven global placement. The design is flat, so there is
 no flat-timing script of its own.
 
