@@ -143,8 +143,10 @@ set_max_delay -ignore_clock_latency 12.5 -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # Resets
-# Both resets are asserted asynchronously. In func each reaches only its reset
-# synchronizer, and in test_mode every flip-flop of its domain. The release is
+# Both resets are asserted asynchronously. In func rst_core_n reaches only its
+# reset synchronizer, and hresetn also the AHB slave's data-phase flip-flops,
+# which leave reset on the pin because the fabric releases it synchronously to
+# hclk. In test_mode each reaches every flip-flop of its domain. The release is
 # bounded to one clk_core period, well inside the shift period at which the
 # tester drives the pins, and the hold check is dropped because the pins have
 # no launching edge.

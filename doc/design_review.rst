@@ -4,7 +4,8 @@ Batur-VFE design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. The plan now carries every fix below. Rows
-D1 onwards were found while the specification and RTL were written.
+D1 to D5 were found while the specification and RTL were written, and rows R12
+to R16 in a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +96,28 @@ D1 onwards were found while the specification and RTL were written.
      - serious
      - The flip-flops on macro pins are held beside their pins during global placement, and the target density is the spine's 0.68.
      - run 03; overflow over the macros is still open
+   * - R12
+     - SRAM read capture. Read data is lost about 1 ns after the rising edge of ``clk0``, the same edge at which its capture register samples it. If that register's clock arrives after ``clk0`` (behind a clock gate, or late in the tree), it can capture data that is already lost, and static timing does not see it, because the macro's view launches ``dout0`` from the falling edge only.
+     - serious
+     - The plan states the rule (section SRAM read capture): the latest clock at every capture register plus its hold time must not exceed the earliest clock at its macro's ``clk0``, with OCV, on the extracted clock trees at both corners. All eight macros and their capture registers are already on the ungated ``clk_core``.
+     - clock-tree capture check script (``scripts/check_capture_clock.tcl``)
+   * - R13
+     - AHB access at the release of ``hresetn``. The synchronizer held the slave in reset for two edges after the pin rose, while the fabric already took address phases because ``hreadyout`` was high. A write there was lost and a read returned zero, both with OKAY.
+     - serious
+     - The slave's state machine and response registers are cleared by the pin alone, which AHB allows because it releases ``HRESETn`` synchronously to ``HCLK``. An address phase at the first two edges is held with ``hreadyout`` low and served once the bridge has settled.
+     - bench run ``host_reset``
+   * - R14
+     - A start word that cuts a tile short. The plan did not say whether the start word is dropped with the cut tile or begins the next one, which decides whether the next tile gives its own vector.
+     - minor
+     - The loader and the model already keep the start word as word 0 of the new tile. The interface now says so, with an example.
+     - bench run ``tag_errors``
+   * - R15
+     - Kernel energy in the final revision. The quality gate leaves pairs out of ``P`` and ``Ew``, but the kernel energy copied at the start of correlation summed all eight pairs, so ``rho`` and the floor test used energy from pairs that were left out. A late pair reading the loader's per-pair values would also take the next tile's.
+     - serious (final)
+     - At the start of correlation the map half receives the pair use flags, the used-pair count and the kernel energy of the used pairs. ``rho`` uses that sum, and the floor test scales it by the used-pair count.
+     - final revision test plan
+   * - R16
+     - Stale request after a short engine reset. The plan let the core accept a request once it had seen it low since its own reset, which the synchronizer's reset value could satisfy. The RTL already masked that value, but another fault remained. The slave learns of a short reset late, so it could raise a request just after the reset, see the reset afterwards and answer ERROR, while the core took the request as new and wrote the register.
+     - serious
+     - The request synchronizer resets to 1, and the core arms only on a low sample taken at the fourth ``clk_core`` edge after its reset or later, when a request raised on the slave's old view is already high and gets refused. An access that ends with ERROR now leaves no trace in the registers, whatever the length of the reset.
+     - bench run ``core_reset``

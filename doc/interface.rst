@@ -38,7 +38,7 @@ Ports
      - in
      - 1
      - async
-     - fabric reset, active low, asserted asynchronously, released through a reset synchronizer
+     - fabric reset, active low, asserted asynchronously, released synchronously to ``hclk`` as AHB requires of ``HRESETn``
    * - ``tile_data``
      - in
      - 32
@@ -162,7 +162,10 @@ In step, each word is compared with the next expected tag:
 * A word with the expected tag is stored. After word 5 of line 26 of frame 8
   the tile is complete.
 * A word whose tag is ``16'h8000`` while the current tile is incomplete ends
-  the current tile with a tag error and starts a new tile.
+  the current tile with a tag error and is kept as word 0 of a new tile. The
+  new tile then goes on exactly as if the start word had come between tiles.
+  For example, 500 words of tile N followed by all 1,458 words of tile N + 1
+  give a vector of 0 for tile N and the vector of tile N + 1.
 * Any other word ends the current tile with a tag error and is dropped, and the
   loader is out of step until the next start word.
 
@@ -313,14 +316,18 @@ has acted, and then has one cycle with ``hreadyout`` high and ``hresp`` low,
 with read data on ``hrdata``. The ERROR response is two cycles: ``hresp`` high
 with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata``
 is zero outside the last cycle of a read. ``hreadyout`` is high and ``hresp``
-low while ``hresetn`` is asserted.
+low while ``hresetn`` is asserted, and an address phase at a rising edge of
+``hclk`` at which ``hresetn`` is low is ignored, since AHB masters drive IDLE
+during reset.
 
 Resets
 ------
 
 Each reset acts at once when asserted and ends, through its own synchronizer,
-two edges of its own clock after it is released. ``test_mode`` passes both
-reset pins straight through.
+two edges of its own clock after it is released. The AHB slave's response
+logic is the exception, because it leaves reset with the ``hresetn`` pin
+itself, so that it can hold an access that comes while the synchronizer still
+runs. ``test_mode`` passes both reset pins straight through.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +340,7 @@ reset pins straight through.
      - sees the engine in reset two ``hclk`` edges later; from then until it sees the reset end, every new access and any access waiting in its data phase ends with ERROR, and writes change nothing
    * - ``hresetn`` alone
      - keeps its registers and goes on processing; a request that was not yet acted on is dropped, and an access already acted on (a write done) is not undone
-     - returns to idle, ``hreadyout`` high, ``hresp`` low
+     - returns to idle, ``hreadyout`` high, ``hresp`` low; an access in the two cycles after the release is held, see below
    * - both
      - as for ``rst_core_n``
      - as for ``hresetn``; once it ends, accesses get ERROR until the engine's reset has ended too
@@ -341,16 +348,46 @@ reset pins straight through.
 Accesses at the edge of a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* An access started in the first ``hclk`` cycle after ``hresetn`` ends is
-  served normally, provided the engine is out of reset.
-* An access started within about four ``hclk`` cycles after ``rst_core_n``
-  ends may still see the engine in reset and end with ERROR, since the slave
-  learns of the end of the engine reset through a synchronizer. In that window
-  a write answered with ERROR may or may not have taken effect. Software waits
-  for an OKAY read of ``CAPABILITY`` before relying on the engine, and a
-  testbench accepts either OKAY with correct data or ERROR for such an access,
-  never a wrong value or a hang. Outside that window an access answered with
-  ERROR never writes.
+The fabric releases ``hresetn`` just after a rising edge of ``hclk``, which we
+call h0 here, and h1, h2 and so on are the rising edges that follow. In
+functional mode the slave answers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase completes at
+     - Outcome
+   * - h0 or earlier (``hresetn`` low)
+     - ignored, with ``hreadyout`` high and ``hresp`` low in the following cycle
+   * - h1 or h2
+     - taken. ``hreadyout`` is low from the following cycle on. A byte or halfword transfer ends with ERROR at once (``hresp`` high from the following cycle, ``hreadyout`` high one cycle later). A word transfer waits until the reset synchronizer and the handshake have settled, so its request leaves for the register file at h5 at the earliest, and then it ends like any other access: OKAY with the data for a read, OKAY for a write that is done, or ERROR if the engine is in reset
+   * - h3 or later
+     - served normally
+
+Since the master sees ``hreadyout`` low, it holds ``hwdata`` and issues nothing
+new until the data phase ends. For example, a read of ``CAPABILITY`` whose
+address phase completes at h1, with the engine running, has ``hreadyout`` low
+from h1 on and typically ends after h9 with OKAY and ``0x0000_0014``. With
+``test_mode`` at 1 the synchronizer is bypassed, so every address phase from
+h1 on is served normally.
+
+For the engine reset, the rules are these.
+
+* An access whose address phase completes at the seventh or a later rising
+  edge of ``hclk`` after ``rst_core_n`` rises is served normally, unless the
+  engine is reset again. The slave learns of the start and the end of an
+  engine reset through a synchronizer, so an earlier access, including one
+  whose data phase spans the reset, may end with ERROR.
+* An access that ends with ERROR leaves no trace in the registers. Either the
+  register file never acted on it, or it acted just before an engine reset
+  that then returned every register to its reset value. This holds for an
+  engine reset of any length, however short, and wherever it falls in the
+  access. An access that ends with OKAY has been acted on, possibly also just
+  before such a reset.
+* Software waits for an OKAY read of ``CAPABILITY`` before relying on the
+  engine. A testbench accepts OKAY with correct data or ERROR for an access
+  near an engine reset, never a wrong value, a hang or a register written by
+  an access that ended with ERROR.
 * A tile word offered in the first ``clk_core`` cycle after ``rst_core_n``
   ends is not taken (``tile_ready`` rises at the earliest one cycle later). A
   vector can only appear after a full tile has been loaded after the reset.

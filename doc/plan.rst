@@ -219,6 +219,38 @@ A tile whose kernel energy is zero has ``rho = 0`` everywhere, so its peak is
 lag ``(0, 0)``, on the grid edge, and its vector is lateral -640, axial -256
 and quality 0.
 
+Final revision
+--------------
+
+The final revision adds a quality gate, which this revision does not build. A
+second pass over the normalized map finds the highest ``rho`` at least two lags
+from the peak, and the shared divider forms the peak ratio. A vector is flagged
+when that ratio is below ``RATIO_THRESHOLD`` or its kernel energy is below
+``ENERGY_FLOOR``. A frame pair whose own kernel energy ``Ek_p`` is below the
+floor is left out of ``P`` and ``Ew``, and a 4-bit quality code fills the
+reserved bits of the vector word. ``REJECT_COUNT`` counts flagged vectors.
+
+Which pairs a vector uses is decided per tile, and three vectors are alive at
+once, so that decision travels with the map half like the kernel energy of the
+base. When the sequencer takes a window buffer to start correlating a tile, the
+map half's registers receive:
+
+* the use flag of each pair (``Ek_p >= ENERGY_FLOOR``),
+* the used-pair count ``n``, from 0 to 8,
+* ``Ek_used``, the sum of ``Ek_p`` over the used pairs only.
+
+The first pair that a vector uses writes its sums without reading, and a
+vector that uses no pair never reads its half. The normalizer takes
+``Ek_used`` in place of ``Ek``, so that ``P``, ``Ew`` and the kernel energy
+cover the same pairs. The vector's floor test scales the same sum by the
+used-pair count and flags the vector when ``Ek_used < ENERGY_FLOOR x n`` or
+``n = 0``. Since every used pair passed the floor on its own, a vector fails
+this test only when it uses no pair.
+
+Every pair of the tile, the last included, takes its flag from these
+registers. The loader's own per-pair energies already belong to the next tile
+by the time the late pairs are correlated, so a pair must never read them.
+
 Unit interfaces
 ---------------
 
@@ -278,15 +310,29 @@ held at 1; in func mode both are held at 0. Only the AHB slave and the hclk
 half of the bridge run on hclk.
 
 Each reset is asserted asynchronously and released through a reset
-synchronizer. The bridge is the only crossing. An AHB access becomes a request
-level whose address and data sit in registers without reset. The request
-crosses to clk_core through a two-flop synchronizer, the register file acts,
-and an acknowledge level returns with the read data held stable, in a
-four-phase handshake that idles low. Each side's handshake flip-flops are reset
-by their own domain's reset only. The other domain's reset arrives as a
-synchronized flag. The core side accepts a request only after it has seen the
-request low since its own reset, so a reset of either domain alone can neither
-write the register file nor leave the handshake stuck.
+synchronizer. The one exception is the AHB slave's state machine and response
+registers, which are cleared by the ``hresetn`` pin itself. AHB releases
+``HRESETn`` synchronously to ``HCLK``, so these flip-flops can leave reset at
+the pin's release, and an address phase in the two cycles before the
+synchronizer ends is held in its data phase instead of being lost.
+
+The bridge is the only crossing. An AHB access becomes a request level whose
+address and data sit in registers without reset. The request crosses to
+clk_core through a two-flop synchronizer, the register file acts, and an
+acknowledge level returns with the read data held stable, in a four-phase
+handshake that idles low. Each side's handshake flip-flops are reset by their
+own domain's reset only. The other domain's reset arrives as a synchronized
+flag. The core side accepts a request only after a low sample of it that was
+taken at the fourth ``clk_core`` edge after its own reset ended or later, and
+refuses it otherwise. The request synchronizer resets to 1, so its reset value
+never counts as that low sample. The delay covers the slave's late view of a
+short engine reset. The slave may raise a request on its old view of the
+engine and answer it with ERROR once the reset reaches it. Such a request
+rises no later than one ``hclk`` period after the core's running flag, which
+is set at the first edge after the reset, so it is already high at the fourth
+edge and the core refuses it. This holds for an ``hclk`` period of up to
+35 ns. A reset of either domain alone can therefore neither write the register
+file behind an ERROR nor leave the handshake stuck.
 
 Clock gates sit behind ``vfe_clock_gate`` (an sdlclkp cell with its test enable
 on ``scan_en``) and stop the lane array, the normalizer and the loader when
@@ -296,6 +342,33 @@ pin through.
 
 The design has full scan, with eight chains stitched by location after
 placement. Chain 7 holds the hclk flip-flops alone.
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+A macro's read data stays valid only until just after the next rising edge of
+its ``clk0`` (the kit's model loses it 1 ns after the edge), and its capture
+register samples it at that same edge. The macro's timing view launches
+``dout0`` from the falling edge of ``clk0`` only, so static timing sees half a
+cycle of hold margin where the real margin is that short interval, and a late
+clock at the capture register goes unreported. The rule is therefore:
+
+* For every macro, the latest arrival of the clock at each of its read-data
+  capture registers, plus that register's hold time, must not exceed the
+  earliest arrival of the clock at the macro's ``clk0``, with the 5% OCV
+  derates applied.
+* It is checked on the extracted clock trees at the slow and the fast corner.
+  The 1 ns of the model is not counted as margin, since the macro has no
+  characterised view of it.
+
+The capture registers are ``capture`` in each bank of ``vfe_window_banks``,
+and ``read_product`` and ``read_energy`` in ``vfe_ensemble``. They and all
+eight macros are clocked by ``clk_core`` directly, with no clock gate in
+between. The gated array clock only reaches registers that take data
+from the capture registers a full cycle later. The load enables of
+``read_product`` and ``read_energy`` must stay data enables, because a clock
+gate placed in front of them would delay exactly the clock that this rule
+bounds.
 
 Floorplan
 ---------

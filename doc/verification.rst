@@ -229,7 +229,9 @@ Testbench
 The bench instantiates ``vfe`` alone. clk_core runs at ``+period_ns`` (12.5 ns)
 and hclk at 20 ns, started 3.3 ns late so that the edges of the two clocks
 stay apart. Both resets are asserted at 1 ns, and each run releases them, waits
-for an OKAY read of ``CAPABILITY`` and sets ``CONTROL.ENABLE``.
+for an OKAY read of ``CAPABILITY`` and sets ``CONTROL.ENABLE``. The bench
+drives ``hready`` as a fabric does: from ``hreadyout`` while ``vfe`` is in a
+data phase, and high while no slave is in one.
 
 The tile source offers the words of the run's tiles with their tags and holds
 each word until it is taken. The bench keeps its own copy of the tag rules and
@@ -273,20 +275,20 @@ cycles early.
      - every vector once and in order, vector held until taken, ``STATUS[3]`` while a vector waits, ``STATUS`` of 12 in the stall, the words taken at the stall, every word of the eight tiles taken, ``VECTOR_COUNT`` old or new and both seen
      - Back-pressure, Conflicts and ordering, R1
    * - ``core_reset``
-     - ``rst_core_n`` for 10 cycles in mid-tile after the first vector, source and sink running, then six short resets, each followed by a write of ``ENABLE`` one to six hclk cycles after the reset ends
-     - later vectors, no word taken for three edges after the release, a write in the first hclk cycle after each reset (OKAY and done, or ERROR and ``CONTROL`` either 0 or 1), at least one OKAY within four hclk cycles, OKAY at six, counters cleared
+     - ``rst_core_n`` for 10 cycles in mid-tile after the first vector, source and sink running, then six short resets, each followed by a write of ``ENABLE`` one to six hclk cycles after the reset ends, then writes of ``ENABLE`` cut by a core reset of one, two or three cycles 0.25 to 79.75 ns into the data phase in steps of 0.5 ns (480 writes)
+     - later vectors, no word taken for three edges after the release, a write in the first hclk cycle after each reset (OKAY and done, or ERROR and ``CONTROL`` either 0 or 1), at least one OKAY within four hclk cycles, OKAY at six, counters cleared, an OKAY read of ``CONTROL`` six hclk cycles after each cut write, reading 0 after ERROR, and after OKAY ``ENABLE`` shown on ``tile_ready`` before the reset or in ``CONTROL`` after it, at least one cut write answered with ERROR
      - Resets, Accesses at the edge of a reset, R6, R7
    * - ``host_reset``
-     - ``hresetn`` in the data phase of a write, later ``hresetn`` while idle, tiles flowing
-     - the cut access ends, a read in the first hclk cycle after each reset gets OKAY, ``CONTROL`` keeps its value, every vector
+     - ``hresetn`` in the data phase of a write, later ``hresetn`` while idle, tiles flowing, then a write of 0 to ``CONTROL`` and a read of ``CAPABILITY`` with the address phase at the first and at the second edge after ``hresetn`` rises
+     - the cut access ends, a read in the first hclk cycle after each reset gets OKAY, ``CONTROL`` keeps its value, every vector, the accesses at the release served with OKAY (``CONTROL`` reads 0 after the write, ``CAPABILITY`` reads right)
      - Resets, R7
    * - ``ahb``
      - accesses while the engine is in reset, IDLE and BUSY with ``hsel`` high, NONSEQ with ``hready`` low, byte and halfword transfers, every register, back-to-back transfers, a core reset in mid-access, ``hresetn`` while idle, a read whose address phase meets the first edge after ``hresetn`` rises, with ``test_mode`` at 0 and at 1
-     - responses and read data per register, no write from ERROR, IDLE or unselected transfers, no alias from ``haddr[11:2]``, the read at the release ignored in functional mode and served in test mode
+     - responses and read data per register, no write from ERROR, IDLE or unselected transfers, no alias from ``haddr[11:2]``, the read at the release served with OKAY and the right data in both modes
      - AHB-Lite behaviour, Registers, Resets, R2, D2
    * - ``tag_errors``
-     - tile 0 with a line left out, tile 1, tile 2 with a wrong tag, tile 3 cut short by tile 5's start word, tile 5 cut after its start word, tile 6 cut after 58 words, tile 4, with ``TAG_ERROR_COUNT`` read back to back while the tiles go in
-     - vectors 0, tile 1, 0, 0, 0, 0, tile 4, the bench's tag rules against the model's, every count read no less than the one before and no more than the tag errors sent, ``TAG_ERROR_COUNT`` of 5
+     - tile 0 with a line left out, tile 1, tile 2 with a wrong tag, tile 3 cut short by tile 5's start word, tile 5 cut after its start word, tile 6 cut after 58 words, tile 4, then tile 5 cut after 1,000 words by tile 6's start word, tile 6 and tile 7, with ``TAG_ERROR_COUNT`` read back to back while the tiles go in
+     - vectors 0, tile 1, 0, 0, 0, 0, tile 4 (the bench's tag rules against the model's), then 0, tile 6 and tile 7, ten vectors in all, every count read no less than the one before and no more than the tag errors sent, ``TAG_ERROR_COUNT`` of 6
      - Tag checking and realignment, Conflicts and ordering, R6
    * - ``extremes``
      - tiles 8 to 16, ``vec_ready`` high 90% of cycles
@@ -390,6 +392,41 @@ Review items
      - ahb run
    * - D3 input budget of ``hclk`` and ``hresetn``
      - not checked here (sign-off constraint checks)
+
+Final revision tests
+--------------------
+
+The quality gate (Batur-VFE plan, section Final revision) is not built in this
+revision, so none of these tests exists yet. With the final RTL the model
+gains the gate, and the generator adds the tiles below. As for design review
+R3 and R4, the generator refuses a tile whose vector does not change under the fault it is
+there to show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Generator check
+     - Bench check
+   * - pair 0 under the floor, pairs 0 to 3 under it, all pairs under it
+     - the vector changes if the map starts from stale sums (R4)
+     - every vector, and the tile with all pairs under the floor flagged
+   * - the pairs left out hold most of the kernel energy
+     - the vector changes if it is normalized with ``Ek`` over all eight pairs instead of ``Ek_used``
+     - every vector
+   * - pairs 0 to 5 under the floor, pairs 6 and 7 just above it
+     - the vector is not flagged, and would be if the floor test took ``Ek_used < ENERGY_FLOOR x 8``
+     - quality code of every vector, ``REJECT_COUNT``
+   * - one pair exactly at the floor
+     - the vector changes if that pair is left out
+     - every vector
+   * - consecutive tiles at full rate whose pairs 6 and 7 have opposite use flags and unlike energies
+     - each vector changes if its late pairs take the flags or the per-pair energies of the tile after it
+     - every vector
+
+Every run of the final revision also reads back ``RATIO_THRESHOLD`` and
+``ENERGY_FLOOR`` and compares ``REJECT_COUNT`` with the flagged vectors it has
+seen.
 
 Four-state reset check
 ----------------------
@@ -614,8 +651,13 @@ Not checked
   the loader). The four-state reset check does not see them either, since an
   unknown condition in Icarus leaves the register unchanged.
 * The behaviour of the bridge when a reset of one domain meets a request that
-  is in flight at particular cycles, beyond the cases of the host_reset and
-  ahb runs.
+  is in flight at particular cycles, beyond the cases of the core_reset,
+  host_reset and ahb runs.
+* A write of ``ENABLE`` done in the very ``clk_core`` cycle in which a core
+  reset is asserted, and answered with OKAY, leaves no trace, so the
+  core_reset run would take it for a lost write. No trial on the present RTL
+  met that case, because its OKAY answers came only for writes done at least
+  one cycle before the reset.
 * ``scan_out`` and ``scan_en`` (held at 0), since the chains are stitched after
   placement.
 * Design review R8, R9, R11 and D3, which the floorplan, route and sign-off

@@ -358,7 +358,7 @@ module vfe
 
   vfe_ahb_slave u_ahb_slave (
     .hclk               (hclk),
-    .hresetn_sync       (hresetn_sync),
+    .hresetn            (hresetn),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

@@ -2,10 +2,12 @@
 // address phase and handed to the bridge as soon as the handshake is free, and
 // the data phase waits for the answer from clk_core. We end the data phase as
 // soon as the answer arrives and let the handshake return to zero in the
-// background, so only a following access waits for that half.
+// background, so only a following access waits for that half. The slave itself
+// leaves reset with the hresetn pin, so an access that comes while the bridge
+// is still held by the reset synchronizer waits in its data phase.
 module vfe_ahb_slave (
   input  logic        hclk,
-  input  logic        hresetn_sync,
+  input  logic        hresetn,
 
   // AHB-Lite
   input  logic        hsel,
@@ -65,8 +67,12 @@ module vfe_ahb_slave (
   assign request_write_data = hwdata;
 
   // Data phase
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
-    if (!hresetn_sync) begin
+  // These flip-flops are cleared by the hresetn pin alone, so that an address
+  // phase at the first edges after the release is kept. They rely on the
+  // fabric releasing hresetn synchronously to hclk, as AHB requires, because
+  // a transfer at the first edge makes them leave their reset values there.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       state <= STATE_IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;

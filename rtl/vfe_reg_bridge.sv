@@ -3,7 +3,8 @@
 // idle low and pass through vfe_sync, while the address, write data and answer
 // wait in registers that hold still as long as the other side may read them.
 // Each half is reset by its own reset only, and a request that the core side
-// has not seen low since its own reset gets a refusal instead of an access.
+// has not seen low since shortly after its own reset gets a refusal instead of
+// an access.
 module vfe_reg_bridge (
   input  logic        hclk,
   input  logic        hresetn_sync,
@@ -94,12 +95,15 @@ module vfe_reg_bridge (
   // clk_core half
   logic        request_seen;
   logic        core_settled;
+  logic [2:0]  arming_delay;
   logic        armed;
   logic        answer;
   logic        refused;
   logic [31:0] read_data;
 
-  vfe_sync u_request_sync (
+  vfe_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk_core),
     .rst_n (rst_core_sync),
     .d     (request),
@@ -107,8 +111,14 @@ module vfe_reg_bridge (
   );
 
   // A request still high from before our reset shows up here looking new.
-  // armed is set only by a real low sample, and core_settled keeps the reset
-  // value of the synchronizer from counting as one.
+  // The synchronizer resets to 1, so only a low sample of the request itself
+  // sets armed. core_settled keeps that reset value from raising an answer.
+  //
+  // After a short reset the hclk side can still raise a request on its old
+  // view of core_running, and then end that access with ERROR when the reset
+  // reaches it. Such a request rises at most one hclk period after
+  // core_running, so we arm only on samples from the fourth edge after the
+  // reset ends, by which time it is already high and gets refused.
   assign answer = core_settled && request_seen && !acknowledge;
   assign reg_access = answer && armed;
 
@@ -116,13 +126,15 @@ module vfe_reg_bridge (
     if (!rst_core_sync) begin
       core_running <= 1'b0;
       core_settled <= 1'b0;
+      arming_delay <= '0;
       armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       core_running <= 1'b1;
       core_settled <= core_running;
+      arming_delay <= {arming_delay[1:0], core_settled};
 
-      if (core_settled && !request_seen) begin
+      if (arming_delay[2] && !request_seen) begin
         armed <= 1'b1;
       end
 

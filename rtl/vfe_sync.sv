@@ -1,6 +1,7 @@
 // Two-flop synchronizer
 module vfe_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module vfe_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
-      q <= '0;
+      stage <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       stage <= d;
       q <= stage;

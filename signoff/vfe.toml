@@ -43,6 +43,13 @@ from = ["*bridge.held_address*", "*bridge.held_write*", "*bridge.read_data*", "*
 reason = "request and answer registers that hold still while the synchronized request or acknowledge that selects them is high"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["*ahb_slave*"]
+modes = ["func"]
+reason = "the AHB slave's data-phase flip-flops are cleared by the pin so that an address phase before the synchronizer ends is kept; the fabric releases hresetn synchronously to hclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "hresetn"]
 modes = ["func"]

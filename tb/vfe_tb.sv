@@ -68,10 +68,12 @@ module vfe_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  // With one slave on the bus, hready follows hreadyout unless a run pretends
-  // that another slave is holding the bus.
+  // Like a real fabric, hready is the hreadyout of the slave in its data phase,
+  // and high when no slave is in one. A run can pretend that another slave is
+  // holding the bus.
   logic        other_slave_busy = 1'b0;
-  assign hready = hreadyout && !other_slave_busy;
+  bit          data_phase_ours = 1'b0;
+  assign hready = data_phase_ours ? hreadyout : !other_slave_busy;
 
   vfe dut (
     .clk_core   (clk_core),
@@ -130,10 +132,19 @@ module vfe_tb;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // hclk starts 3.3 ns late to keep its edges away from those of clk_core
+  // hclk starts 3.3 ns late to keep its edges away from those of clk_core. A
+  // run moves the phase between the clocks by stretching one low half.
+  real hclk_shift_ns = 0.0;
+
   initial begin
     #3.3;
-    forever #10.0 hclk = ~hclk;
+    forever begin
+      #10.0 hclk = ~hclk;
+      if (!hclk && hclk_shift_ns > 0.0) begin
+        #(hclk_shift_ns);
+        hclk_shift_ns = 0.0;
+      end
+    end
   end
 
   longint core_cycle = 0;
@@ -212,12 +223,13 @@ module vfe_tb;
   int          track_tile = 0;
   int          track_errors = 0;
   bit          follow_plan = 1'b0;
+  logic [31:0] planned [$];
   int          plan_outcomes = 0;
 
   function automatic void expect_vector(logic [31:0] vector);
     if (follow_plan) begin
-      if (plan_outcomes >= PLAN_LENGTH || tag_error_vectors[plan_outcomes] !== vector) begin
-        fail($sformatf("tag rules of the bench and the reference model disagree at tile %0d", plan_outcomes));
+      if (plan_outcomes >= planned.size() || planned[plan_outcomes] !== vector) begin
+        fail($sformatf("tag rules of the bench and the planned outcome disagree at tile %0d", plan_outcomes));
       end
       plan_outcomes++;
     end
@@ -325,6 +337,17 @@ module vfe_tb;
   logic [31:0] seen_vec_data = '0;
   bit          source_moved = 1'b0;
 
+  // tile_ready shows a write of ENABLE one edge after it is done. We also
+  // sample it 1 ns after the edge, because a core reset 2 ns after that edge
+  // clears it before the falling edge.
+  bit          watch_enable = 1'b0;
+  bit          enable_shown = 1'b0;
+
+  always @(posedge clk_core) begin
+    #1;
+    if (watch_enable && rst_core_n && tile_ready) enable_shown = 1'b1;
+  end
+
   // Vector sink and scoreboard
   int          sink_percent = 100;
   bit          sink_stopped = 1'b0;
@@ -360,8 +383,11 @@ module vfe_tb;
   int core_reset_edges = 0;
   int release_edges = 0;
 
+  realtime core_edge_time = 0;
+
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_time = $realtime;
     if (core_cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d clk_core cycles", core_cycle));
     end
@@ -492,6 +518,11 @@ module vfe_tb;
   bit          seen_hresp = 1'b0;
   logic [31:0] seen_hrdata = '0;
 
+  // hready as the slave samples it at a rising edge
+  function automatic bit ready_at_edge();
+    return data_phase_ours ? seen_hreadyout : !other_slave_busy;
+  endfunction
+
   always @(negedge hresetn) begin
     bit again;
 
@@ -499,6 +530,7 @@ module vfe_tb;
     host_reset_seen = 1'b1;
     host_reset_edges = 0;
     host_resets++;
+    data_phase_ours = 1'b0;
     hsel = 1'b0;
     htrans = IDLE;
     #1;
@@ -553,12 +585,23 @@ module vfe_tb;
         end
         error_first = seen_hresp && !seen_hreadyout;
 
-        if (seen_hreadyout && !other_slave_busy) begin
+        if (ready_at_edge()) begin
           phase_transfer = hsel && htrans[1];
           phase_read = hsel && htrans[1] && !hwrite;
         end
       end
     end
+  end
+
+  // Fabric select, moved 1 ns after the edge so that the slave samples the old hready
+  always @(posedge hclk) begin
+    bit select;
+    bit ready;
+
+    select = hsel;
+    ready = ready_at_edge();
+    #1;
+    if (hresetn && ready) data_phase_ours = select;
   end
 
   // AHB master
@@ -569,9 +612,10 @@ module vfe_tb;
   // Every transfer is driven at a falling edge of hclk. A phase ends at the
   // next rising edge if hready, sampled at the falling edge before it, is high.
   bit in_data_phase = 1'b0;
+  realtime data_phase_time = 0;
 
   function automatic bit bus_ready();
-    return hreadyout && !other_slave_busy;
+    return hready;
   endfunction
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -601,6 +645,7 @@ module vfe_tb;
     hwrite = 1'b0;
     hwdata = write ? data : '0;
     in_data_phase = 1'b1;
+    data_phase_time = $realtime;
     cycles = 0;
     while (!hreadyout) begin
       @(negedge hclk);
@@ -666,6 +711,10 @@ module vfe_tb;
     second_read = hrdata;
     if (hresp) fail($sformatf("second access of a pair to %03h got ERROR", second_address));
   endtask
+
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_data;
@@ -741,6 +790,41 @@ module vfe_tb;
     repeat (2) @(posedge hclk);
   endtask
 
+  // A transfer whose address phase meets the given edge after hresetn rises.
+  // No slave is in a data phase there, so hready is high whatever hreadyout is.
+  task automatic access_at_host_release(input int edge_number, input bit write, input logic [11:0] address,
+                                        input logic [31:0] data, output logic [31:0] read_data,
+                                        output bit error);
+    int cycles;
+
+    assert_host_reset();
+    repeat (4) @(posedge hclk);
+    release_host_reset();
+    repeat (edge_number - 1) @(posedge hclk);
+
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = address;
+    hwrite = write;
+    hsize = WORD;
+    if (!hready) fail("bench fault, hready low with no data phase after hresetn");
+
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hwdata = write ? data : '0;
+    cycles = 0;
+    while (!hready) begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles > AHB_TIMEOUT) fail($sformatf("access at edge %0d after hresetn rose never completes", edge_number));
+    end
+    read_data = hrdata;
+    error = hresp;
+  endtask
+
   task automatic start_engine();
     repeat (8) @(posedge hclk);
     release_host_reset();
@@ -783,8 +867,8 @@ module vfe_tb;
     check_register(LAST_VECTOR, last_vector, "LAST_VECTOR");
     check_register(TAG_ERROR_COUNT, track_errors, "TAG_ERROR_COUNT");
     check_register(STATUS, status, "STATUS");
-    if (follow_plan && plan_outcomes != PLAN_LENGTH) begin
-      fail($sformatf("%0d of %0d tiles of the tag_errors plan ended", plan_outcomes, PLAN_LENGTH));
+    if (follow_plan && plan_outcomes != planned.size()) begin
+      fail($sformatf("%0d of %0d tiles of the tag_errors stream ended", plan_outcomes, planned.size()));
     end
     $display("%0d vectors, %0d words taken, %0d cycles", vectors_received, words_taken, core_cycle);
     pass();
@@ -924,13 +1008,23 @@ module vfe_tb;
     finish_run(32'h0);
   endtask
 
+  logic [31:0] background_read = '0;
+  bit          background_error = 1'b0;
+  bit          background_aborted = 1'b0;
+  bit          background_done = 1'b0;
+
+  int answered_first_writes = 0;
+  int cut_writes = 0;
+  int done_before_writes = 0;
+  int done_after_writes = 0;
+
   task automatic run_core_reset();
     logic [31:0] data;
     bit error;
     bit aborted;
     int okay_writes;
 
-    watchdog_cycles = 70000;
+    watchdog_cycles = 100000;
     for (int tile = 0; tile < 6; tile++) add_tile(tile);
     sink_percent = 75;
     start_engine();
@@ -944,7 +1038,7 @@ module vfe_tb;
     // A first-cycle write that gets OKAY must be done. One that gets ERROR
     // may or may not have been done, but CONTROL must hold 0 or 1.
     ahb_transfer(1'b1, CONTROL, 32'h1, WORD, data, error, aborted);
-    $display("first write after core reset: %s", error ? "ERROR" : "OKAY");
+    $display("first write after core reset: %s", response_name(error));
     if (error) begin
       wait_for_engine();
       read_register(CONTROL, data);
@@ -964,7 +1058,7 @@ module vfe_tb;
       after_core_reset_ends();
       repeat (delay) @(posedge hclk);
       ahb_transfer(1'b1, CONTROL, 32'h1, WORD, data, error, aborted);
-      $display("write %0d hclk cycles after core reset: %s", delay, error ? "ERROR" : "OKAY");
+      $display("write %0d hclk cycles after core reset: %s", delay, response_name(error));
       if (error) begin
         wait_for_engine();
         read_register(CONTROL, data);
@@ -977,13 +1071,104 @@ module vfe_tb;
       if (delay == 6 && error) fail("a write six hclk cycles after core reset got ERROR");
     end
     if (okay_writes == 0) fail("no write within four hclk cycles of core reset got OKAY");
+
+    // Writes cut by short core resets at every offset from the start of the
+    // data phase up to the answer, in steps of 0.5 ns
+    pulse_core_reset(4);
+    after_core_reset_ends();
+    wait_for_engine();
+    for (int width = 1; width <= 3; width++) begin
+      for (int step = 0; step < 160; step++) begin
+        write_across_core_reset(width, 0.25 + 0.5 * step);
+      end
+    end
+    $display("writes across a core reset: %0d answered before it, %0d ERROR, %0d OKAY done before it, %0d OKAY done after it",
+             answered_first_writes, cut_writes, done_before_writes, done_after_writes);
+    if (cut_writes == 0) fail("no write of ENABLE was cut by a core reset");
+    write_register(CONTROL, 32'h1);
     finish_run(32'h0);
   endtask
 
-  logic [31:0] background_read = '0;
-  bit          background_error = 1'b0;
-  bit          background_aborted = 1'b0;
-  bit          background_done = 1'b0;
+  // A write of 1 to ENABLE, from 0, with a core reset of width cycles that
+  // starts offset_ns after the edge that opens the data phase. The reset pin
+  // still moves 2 ns after a clk_core edge, so hclk is stretched once to put
+  // that edge where the offset needs it.
+  //
+  // The access did not start in the window after a reset, so an ERROR must
+  // leave CONTROL at its reset value. An OKAY must show on tile_ready before
+  // the reset or in CONTROL after it.
+  task automatic write_across_core_reset(input int width, input real offset_ns);
+    logic [31:0] control;
+    bit error;
+    bit aborted;
+    bit answered_first;
+    realtime data_phase_start;
+    realtime reset_time;
+    real stretch;
+    string trial;
+
+    trial = $sformatf("write of ENABLE with a %0d-cycle core reset %0.2f ns into its data phase", width, offset_ns);
+
+    // The next falling edge of hclk is 15 ns away, the address phase ends 10 ns
+    // after it plus the stretch, and the reset must fall on a clk_core edge + 2 ns
+    @(negedge hclk);
+    #5;
+    data_phase_start = $realtime + 25.0;
+    reset_time = core_edge_time + 2.0;
+    while (reset_time < data_phase_start + offset_ns) reset_time += core_period_ns;
+    stretch = reset_time - (data_phase_start + offset_ns);
+    data_phase_start += stretch;
+    hclk_shift_ns = stretch;
+
+    enable_shown = 1'b0;
+    watch_enable = 1'b1;
+    background_done = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b1, CONTROL, 32'h1, WORD, background_read, background_error, background_aborted);
+        background_done = 1'b1;
+      end
+    join_none
+
+    #(reset_time - $realtime);
+    watch_enable = 1'b0;
+    answered_first = background_done;
+    rst_core_n = 1'b0;
+    repeat (width - 1) @(posedge clk_core);
+    release_core_reset();
+    after_core_reset_ends();
+    repeat (6) @(posedge hclk);
+    while (!background_done) @(posedge hclk);
+    if (data_phase_time < data_phase_start + 9.999 || data_phase_time > data_phase_start + 10.001) begin
+      fail($sformatf("bench fault, the data phase of the write opened at %0.3f ns instead of %0.3f ns",
+                     data_phase_time - 10.0, data_phase_start));
+    end
+
+    // Outside the window after the reset
+    ahb_transfer(1'b0, CONTROL, '0, WORD, control, error, aborted);
+    $display("%s: %s, then CONTROL %08h", trial, response_name(background_error), control);
+    if (error) fail($sformatf("read of CONTROL six hclk cycles after a core reset got ERROR, after a %s", trial));
+    if (control[31:1] !== '0) fail($sformatf("CONTROL reads %08h after a %s", control, trial));
+
+    if (answered_first) begin
+      if (background_error || control[0]) begin
+        fail($sformatf("%s, answered %s before the reset, then CONTROL reads %08h", trial,
+                       response_name(background_error), control));
+      end
+      answered_first_writes++;
+    end else if (background_error) begin
+      if (control[0]) fail($sformatf("%s got ERROR, and CONTROL then reads %08h", trial, control));
+      cut_writes++;
+    end else if (control[0]) begin
+      done_after_writes++;
+    end else if (enable_shown) begin
+      done_before_writes++;
+    end else begin
+      fail($sformatf("%s got OKAY, but neither tile_ready before the reset nor CONTROL after it shows ENABLE", trial));
+    end
+
+    if (control[0]) write_register(CONTROL, 32'h0);
+  endtask
 
   task automatic run_host_reset();
     logic [31:0] data;
@@ -1014,15 +1199,39 @@ module vfe_tb;
     if (!background_aborted) fail("hresetn did not reach the access in flight");
     after_host_reset_ends();
     ahb_transfer(1'b0, CONTROL, '0, WORD, data, error, aborted);
-    if (error || data !== 32'h1) fail($sformatf("first read after hresetn: %s %08h", error ? "ERROR" : "OKAY", data));
+    if (error || data !== 32'h1) fail($sformatf("first read after hresetn: %s %08h", response_name(error), data));
 
     // hresetn while idle, vectors flowing
     wait_vectors(1);
     pulse_host_reset(8);
     after_host_reset_ends();
     ahb_transfer(1'b0, CAPABILITY, '0, WORD, data, error, aborted);
-    if (error || data !== CAPABILITY_VALUE) fail($sformatf("first read after hresetn: %s %08h", error ? "ERROR" : "OKAY", data));
+    if (error || data !== CAPABILITY_VALUE) fail($sformatf("first read after hresetn: %s %08h", response_name(error), data));
     check_register(CONTROL, 32'h1, "CONTROL after hresetn");
+
+    // A write and a read at the first and at the second edge after hresetn
+    // rises, with the engine running, must be served
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      logic [31:0] control;
+
+      access_at_host_release(edge_number, 1'b1, CONTROL, 32'h0, data, error);
+      read_register(CONTROL, control);
+      $display("write of 0 to CONTROL at edge %0d after hresetn: %s, CONTROL %08h", edge_number,
+               response_name(error), control);
+      if (error || control !== 32'h0) begin
+        fail($sformatf("write of 0 to CONTROL at edge %0d after hresetn rose gets %s, and CONTROL reads %08h",
+                       edge_number, response_name(error), control));
+      end
+      engine_disabled = 1'b1;
+      write_register(CONTROL, 32'h1);
+
+      access_at_host_release(edge_number, 1'b0, CAPABILITY, '0, data, error);
+      $display("read of CAPABILITY at edge %0d after hresetn: %s %08h", edge_number, response_name(error), data);
+      if (error || data !== CAPABILITY_VALUE) begin
+        fail($sformatf("read of CAPABILITY at edge %0d after hresetn rose gives %s %08h", edge_number,
+                       response_name(error), data));
+      end
+    end
     finish_run(32'h0);
   endtask
 
@@ -1165,53 +1374,23 @@ module vfe_tb;
     after_host_reset_ends();
     check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after hresetn");
 
-    // A read whose address phase meets the first edges after hresetn rises
-    // is ignored while the synchronizer still holds the slave in reset, and
-    // taken when test_mode passes the pin straight through.
+    // A read whose address phase meets the first edge after hresetn rises is
+    // served, through the synchronizer and with test_mode passing the pin
     read_at_host_release(1'b0);
     read_at_host_release(1'b1);
     finish_run(32'h1);
   endtask
 
   task automatic read_at_host_release(input bit bypass);
-    int cycles;
+    logic [31:0] data;
+    bit error;
 
     @(negedge hclk);
     test_mode = bypass;
-    assert_host_reset();
-    repeat (4) @(posedge hclk);
-
-    @(negedge hclk);
-    hsel = 1'b1;
-    htrans = NONSEQ;
-    haddr = CAPABILITY;
-    hwrite = 1'b0;
-    hsize = WORD;
-    release_host_reset();
-
-    // The synchronizer holds the slave through both edges after the release
-    @(posedge hclk);
-    @(negedge hclk);
-    if (!bypass) begin
-      if (!hreadyout || hresp || hrdata !== '0) fail("a read at the first edge after hresetn rose was served");
-      @(posedge hclk);
-      @(negedge hclk);
-      hsel = 1'b0;
-      htrans = IDLE;
-      if (!hreadyout || hresp || hrdata !== '0) fail("a read at the second edge after hresetn rose was served");
-    end else begin
-      hsel = 1'b0;
-      htrans = IDLE;
-      if (hreadyout) fail("a read at the release of hresetn in test mode was ignored");
-      cycles = 0;
-      while (!hreadyout) begin
-        @(negedge hclk);
-        cycles++;
-        if (cycles > AHB_TIMEOUT) fail("a read in test mode never completes");
-      end
-      if (hresp || hrdata !== CAPABILITY_VALUE) begin
-        fail($sformatf("a read at the release of hresetn in test mode gives %s %08h", hresp ? "ERROR" : "OKAY", hrdata));
-      end
+    access_at_host_release(1, 1'b0, CAPABILITY, '0, data, error);
+    if (error || data !== CAPABILITY_VALUE) begin
+      fail($sformatf("a read at the first edge after hresetn rose, test_mode %0d, gives %s %08h", bypass,
+                     response_name(error), data));
     end
 
     @(negedge hclk);
@@ -1225,8 +1404,18 @@ module vfe_tb;
     int latest;
     int reads;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 110000;
     foreach (tag_error_plan[index]) add_segment(tag_error_plan[index]);
+    foreach (tag_error_vectors[index]) planned.push_back(tag_error_vectors[index]);
+
+    // Tile 5 cut after 1,000 words by the start word of a whole tile 6, then
+    // tile 7. The start word ends tile 5 with a tag error and begins tile 6.
+    add_segment({16'd5, 16'(TRUNCATE), 16'd1000, 16'h0000});
+    add_tile(6);
+    add_tile(7);
+    planned.push_back('0);
+    planned.push_back(tile_vectors[6]);
+    planned.push_back(tile_vectors[7]);
     follow_plan = 1'b1;
     start_engine();
 
@@ -1246,6 +1435,13 @@ module vfe_tb;
       reads++;
     end
     $display("%0d reads of TAG_ERROR_COUNT while tiles went in", reads);
+
+    // Five tag errors in the plan and one at the cut
+    while (expected.size() != 0) @(posedge clk_core);
+    if (vectors_received != planned.size() || track_errors != 6) begin
+      fail($sformatf("%0d vectors and %0d tag errors for the tag_errors stream, expected %0d and 6",
+                     vectors_received, track_errors, planned.size()));
+    end
     finish_run(32'h0);
   endtask
 
