@@ -10,7 +10,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan gplace place groute ci function clean FORCE
+.PHONY: kit synth floorplan gplace place stitch cts groute route final signoff ci function clean FORCE
 
 export VFE_VARIANT := $(VARIANT)
 export VFE_BUILD := $(BUILD)
@@ -38,6 +38,12 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
+# Stage times go to $(BUILD)/times.txt.
+# Usage: $(call timed,name,command)
+define timed
+	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
+endef
+
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
@@ -46,7 +52,11 @@ synth: $(BUILD)/synth/vfe.v
 floorplan: $(BUILD)/floorplan/vfe.odb
 gplace: $(BUILD)/gplace/vfe.odb
 place: $(BUILD)/place/vfe.odb
+stitch: $(BUILD)/stitch/vfe.odb
+cts: $(BUILD)/cts/vfe.odb
 groute: $(BUILD)/groute/vfe.odb
+route: $(BUILD)/route/vfe.odb
+final: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
 
 # Run-time SRAM views
 $(KIT)/signature: FORCE
@@ -60,35 +70,79 @@ $(BUILD)/synth/signature: FORCE $(KIT_VIEWS)
 	$(call signature,$(RTL_FILES) flow/vfe/synth.tcl $(SETTINGS) $(KIT_VIEWS),$(RTL_FILES) $(YOSYS_VERSION))
 
 $(BUILD)/synth/vfe.v: $(BUILD)/synth/signature
-	yosys -q -l $(@D)/synth.log -c flow/vfe/synth.tcl
+	$(call timed,synth,yosys -q -l $(@D)/synth.log -c flow/vfe/synth.tcl)
 
 # Floorplan, pins and power grid
 $(BUILD)/floorplan/signature: FORCE $(BUILD)/synth/vfe.v
 	$(call signature,$(BUILD)/synth/vfe.v flow/vfe/floorplan.tcl flow/vfe/pdn.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/floorplan/vfe.odb: $(BUILD)/floorplan/signature
-	$(OPENROAD) flow/vfe/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	$(call timed,floorplan,$(OPENROAD) flow/vfe/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log)
 
 # Scan swap and global placement
 $(BUILD)/gplace/signature: FORCE $(BUILD)/floorplan/vfe.odb
 	$(call signature,$(BUILD)/floorplan/vfe.odb flow/vfe/gplace.tcl flow/vfe/scan.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/gplace/vfe.odb: $(BUILD)/gplace/signature
-	$(OPENROAD) flow/vfe/gplace.tcl 2>&1 | tee $(@D)/gplace.log
+	$(call timed,gplace,$(OPENROAD) flow/vfe/gplace.tcl 2>&1 | tee $(@D)/gplace.log)
 
 # Design repair and legalization
 $(BUILD)/place/signature: FORCE $(BUILD)/gplace/vfe.odb
 	$(call signature,$(BUILD)/gplace/vfe.odb flow/vfe/place.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/place/vfe.odb: $(BUILD)/place/signature
-	$(OPENROAD) flow/vfe/place.tcl 2>&1 | tee $(@D)/place.log
+	$(call timed,place,$(OPENROAD) flow/vfe/place.tcl 2>&1 | tee $(@D)/place.log)
 
-# Global routing
-$(BUILD)/groute/signature: FORCE $(BUILD)/place/vfe.odb
-	$(call signature,$(BUILD)/place/vfe.odb flow/vfe/groute.tcl flow/common/reports.tcl flow/common/congestion_map.py $(STAGE_COMMON),$(OPENROAD_VERSION))
+# Scan chains by location
+$(BUILD)/stitch/signature: FORCE $(BUILD)/place/vfe.odb
+	$(call signature,$(BUILD)/place/vfe.odb flow/vfe/stitch.tcl flow/vfe/scan_chains.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/stitch/vfe.odb: $(BUILD)/stitch/signature
+	$(call timed,stitch,$(OPENROAD) flow/vfe/stitch.tcl 2>&1 | tee $(@D)/stitch.log)
+
+# Clock trees and repair
+$(BUILD)/cts/signature: FORCE $(BUILD)/stitch/vfe.odb
+	$(call signature,$(BUILD)/stitch/vfe.odb flow/vfe/cts.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/cts/vfe.odb: $(BUILD)/cts/signature
+	$(call timed,cts,$(OPENROAD) flow/vfe/cts.tcl 2>&1 | tee $(@D)/cts.log)
+
+# Global routing, repair and antennas
+$(BUILD)/groute/signature: FORCE $(BUILD)/cts/vfe.odb
+	$(call signature,$(BUILD)/cts/vfe.odb flow/vfe/groute.tcl flow/common/reports.tcl flow/common/congestion_map.py $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/groute/vfe.odb: $(BUILD)/groute/signature
-	$(OPENROAD) flow/vfe/groute.tcl 2>&1 | tee $(@D)/groute.log
+	$(call timed,groute,$(OPENROAD) flow/vfe/groute.tcl 2>&1 | tee $(@D)/groute.log)
+
+# Detailed routing and filler
+$(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
+	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/route/vfe.odb: $(BUILD)/route/signature
+	$(call timed,route,$(OPENROAD) flow/vfe/route.tcl 2>&1 | tee $(@D)/route.log)
+
+# Extraction, views and GDS
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_SOURCE)/gds/$(SRAM).gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+$(BUILD)/final/signature: FORCE $(BUILD)/route/vfe.odb
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/finish.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/final/vfe.odb: $(BUILD)/final/signature
+	$(call timed,finish,$(OPENROAD) flow/vfe/finish.tcl 2>&1 | tee $(@D)/finish.log)
+
+# The layout tech file names its LEF views relative to the DEF's folder, so it
+# is written there; streamed from elsewhere the GDS would lose its vias.
+$(BUILD)/final/vfe.gds: $(BUILD)/final/vfe.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sky130hd.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef \
+	  --reference-dir $(@D)
+	$(call timed,gds,klayout -zz -rd design_name=vfe -rd in_def=$(@D)/vfe.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log)
 
 # Landing checks: function, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan check
@@ -102,6 +156,21 @@ function:
 ci: function $(BUILD)/gplace/vfe.odb
 	signoff run signoff/vfe.toml --early $(BUILD)/gplace/vfe.odb -j $(THREADS) --out $(CHECKS)/early
 	VFE_ODB=$(BUILD)/gplace/vfe.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.txt
+
+# Sign-off: the command on the routed database, then the project's own checks.
+# Every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
+	status=0; \
+	signoff run signoff/vfe.toml -j $(THREADS) --out $(CHECKS)/signoff || status=1; \
+	bash scripts/scan_shift.sh $(BUILD)/final/vfe.v 2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
+	bash scripts/check_xprop.sh || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe.spef openroad -exit -no_init \
+	  scripts/check_capture_clock.tcl 2>&1 | tee $(CHECKS)/capture_clock.txt || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe.spef openroad -exit -no_init \
+	  scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree.txt || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SCAN=stitched openroad -exit -no_init \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -285,9 +285,21 @@ Blockages and taps
 Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
 the taps go in, so no cell and no tap can be placed there. Soft blockages keep
 global placement out of the two channel crossings (82.10 x 102.30 um in quad A
-and 123.72 x 102.30 um in quad B) and out of the last 30 um of each address
-channel before the spine (x 896.68 to 926.68 and x 1267.30 to 1297.30). Repair
-and legalization may still put cells there. There is no hard blockage.
+and 123.72 x 102.30 um in quad B). Repair and legalization may still put cells
+there.
+
+Between the spine and the address pins of the macros beside it, each address
+channel carries only the nets between its quad's data channel and the spine:
+about 200 in quad A (read data, write data, addresses and the tile input).
+Hard blockages keep that part of both channels free of cells, from 25 um past
+the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1267.30
+to 1474.18 in quad B, each 206.88 x 102.30 um). The channel is 15 global-route
+cells tall, which gives about 300 horizontal tracks on met1 and met3 after the
+layer adjustments. When the placer filled this part with cells, their local
+wiring took the tracks and the global router sent the through nets over the
+macros instead (run 03b). The address-port registers stay beside their pins
+outside the blockages. The floorplan stage derives both blockages from the
+macros' pin positions and removes the taps that the tap pass put inside them.
 
 Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed in a checkerboard at
 14 um, so every cell lies within 7 um of a tap in its own row.

@@ -435,6 +435,11 @@ if {$scan_stage ne "stitched"} {
       }
     }
     lappend chain_lengths [llength $members]
+    # A synchronizer's first stage never drives a scan output.
+    if {[llength $members] > 0
+        && [regexp {sync\.stage(\\?\[[0-9]+\\?\])?_reg} [[lindex $members end] getName]]} {
+      lappend chain_problems "chain $chain ends on [[lindex $members end] getName]"
+    }
   }
 
   # Clock domains from the constraints
@@ -448,7 +453,7 @@ if {$scan_stage ne "stitched"} {
     read_sdc $sdc_file
     set hclk_flops {}
     foreach inst [get_cells -quiet [all_registers -clock hclk -edge_triggered]] {
-      lappend hclk_flops [get_full_name $inst]
+      lappend hclk_flops [string map {\\ {}} [get_full_name $inst]]
     }
   } message]} {
     stop "clock domains: $message"
@@ -456,7 +461,8 @@ if {$scan_stage ne "stitched"} {
   set unchained [expr {[llength $flops] - [dict size $chained]}]
   set misplaced_domain 0
   dict for {name chain} $chained {
-    set on_hclk [expr {[lsearch -exact $hclk_flops $name] >= 0}]
+    # The database escapes the brackets of bus bits and the timer may not.
+    set on_hclk [expr {[lsearch -exact $hclk_flops [string map {\\ {}} $name]] >= 0}]
     if {$on_hclk != ($chain == 7)} {
       incr misplaced_domain
     }

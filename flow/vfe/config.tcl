@@ -42,3 +42,19 @@ set clock_layers met3-met4
 # Global routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set congestion_iterations 30
+
+# Clock trees
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set macro_clock_buffer {sky130_fd_sc_hd__clkbuf_2 A X}
+
+# Timing repair, in ns
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Antennas, in percent below the rule's ratio
+set antenna_margin 30
+set antenna_route_rounds 2
+
+# Filler cells
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -176,19 +176,52 @@ place_pin_row $east_pins east met3 $channel_middle 1.36
 place_pin_row $south_pins south met2 [expr {($spine_left + $spine_right) / 2}] 1.84
 
 # Soft blockages
-# Global placement stays out of the crossing of each quad's channels and out
-# of the last 30 um of each address channel before the spine, where the
-# east-west traffic of the quad leaves its channel.
-set mouth_depth 30.0
+# Global placement stays out of the crossing of each quad's channels, where
+# the data and address traffic of four macros turns.
 set crossings [list \
   [list [microns [[bank_box W0] xMax]] [microns [[bank_box W2] xMin]]] \
   [list [microns [[bank_box P0] xMax]] [microns [[bank_box W4] xMin]]]]
-set mouths [list \
-  [list [expr {$spine_left - $mouth_depth}] $spine_left] \
-  [list $spine_right [expr {$spine_right + $mouth_depth}]]]
-foreach span [concat $crossings $mouths] {
+foreach span $crossings {
   lassign $span left right
   create_blockage -region [list $left $channel_bottom $right $channel_top] -soft
+}
+
+# Transit blockages
+# Between the spine and the address pins of the macros beside it, an address
+# channel only carries the nets between the quad's data channel and the
+# spine. Cells there take the met1 and met2 tracks that these nets need, and
+# the global router then sends them over the macros (run 03b), so this part
+# of each channel is kept free of cells. The held address-port registers
+# stand beside their pins, west of the blockage in quad A and east of it in
+# quad B, with a margin for their drivers.
+set transit_margin 25.0
+proc address_pin_span {banks} {
+  set low 1e12
+  set high -1e12
+  foreach bank $banks {
+    foreach iterm [[dict get $::macros $bank] getITerms] {
+      if {![regexp {^(addr0\[[2-8]\]|csb0|web0|clk0)$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set low [expr {min($low, [microns [$box xMin]])}]
+      set high [expr {max($high, [microns [$box xMax]])}]
+    }
+  }
+  if {$low > $high} {
+    error "floorplan: no address pins found on [join $banks {, }]"
+  }
+  return [list $low $high]
+}
+set transits [list \
+  [list [expr {[lindex [address_pin_span {W2 W3}] 1] + $transit_margin}] $spine_left] \
+  [list $spine_right [expr {[lindex [address_pin_span {P0 P1}] 0] - $transit_margin}]]]
+foreach span $transits {
+  lassign $span left right
+  if {$right - $left < 50.0} {
+    error "floorplan: transit blockage $left to $right is too short"
+  }
+  create_blockage -region [list $left $channel_bottom $right $channel_top]
 }
 
 # Tap cells
@@ -196,6 +229,23 @@ foreach span [concat $crossings $mouths] {
 # within 7 um of a tap in its own row.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
+
+# The tap pass ignores placement blockages, and no cell in a transit blockage
+# needs a tap.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set region [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] < [$region xMax] && [$region xMin] < [$box xMax]
+        && [$box yMin] < [$region yMax] && [$region yMin] < [$box yMax]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
 
 # Power grid
 source flow/vfe/pdn.tcl
@@ -230,6 +280,9 @@ puts $report [format "cells    %.0f um2 with taps, utilization %.1f%%" \
   $cell_area [expr {100.0 * $cell_area / $free_area}]]
 puts $report [format "channels address %.2f, spine %.2f um" \
   [expr {$channel_top - $channel_bottom}] [expr {$spine_right - $spine_left}]]
+foreach span $transits {
+  puts $report [format "transit  x %.2f to %.2f, y %.2f to %.2f um" {*}$span $channel_bottom $channel_top]
+}
 puts $report ""
 foreach bank [dict keys $slots] {
   set inst [dict get $macros $bank]

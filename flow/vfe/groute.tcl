@@ -6,11 +6,18 @@ set reports $stage_dir/reports
 file mkdir $reports
 set_thread_count $threads
 
-read_db $::env(VFE_BUILD)/place/vfe.odb
+set source_stage cts
+if {[info exists ::env(VFE_GROUTE_FROM)]} {
+  set source_stage $::env(VFE_GROUTE_FROM)
+}
+read_db $::env(VFE_BUILD)/$source_stage/vfe.odb
 source flow/common/setup.tcl
 
 # Constraints in the flow's own mode, which leaves scan_en and test_mode free
 unset -nocomplain MODE
+if {$source_stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VFE_SDC)
 set_dont_use $dont_use_cells
 
@@ -23,11 +30,35 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Global routing
+pin_access
 tee -file $reports/global_route.txt [list global_route -allow_congestion -verbose \
-  -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
-  -guide_file $stage_dir/vfe.guide]
+  -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt]
+estimate_parasitics -global_routing
+report_timing_corners $reports
+file rename -force $reports/slack.txt $reports/slack_before_repair.txt
+
+# Repair on global-route parasitics
+# Only the nets that repair and legalization touched are routed again.
+if {$source_stage ne "place"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 20
+  global_route -start_incremental
+  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+  # Antennas
+  # The SRAM pins carry a gate area in the run-time LEF, so nets into the
+  # macros are repaired too.
+  tee -file $reports/antenna_repair.txt [list repair_antennas -iterations 5 \
+    -ratio_margin $antenna_margin]
+  check_antennas -report_file $reports/antennas.rpt
+  check_placement -verbose -report_file_name $reports/check_placement.rpt
+}
 estimate_parasitics -global_routing
 write_db $stage_dir/vfe.odb
+write_guides $stage_dir/vfe.guide
 
 # Reports
 report_timing_corners $reports

@@ -1,0 +1,42 @@
+source flow/vfe/config.tcl
+source flow/common/reports.tcl
+
+set stage_dir $::env(VFE_BUILD)/route
+set reports $stage_dir/reports
+file mkdir $reports
+set_thread_count $threads
+
+read_db $::env(VFE_BUILD)/groute/vfe.odb
+source flow/common/setup.tcl
+
+unset -nocomplain MODE
+set ::clock_tree_built 1
+read_sdc $::env(VFE_SDC)
+set_dont_use $dont_use_cells
+
+if {![grt::have_routes]} {
+  error "route: the database has no global route"
+}
+
+# Detailed routing
+set route_arguments [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas left after routing get diodes and the router runs again.
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
+       && $antenna_rounds < $antenna_route_rounds} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+check_antennas -report_file $reports/antennas.rpt
+
+# Filler cells
+filler_placement $filler_cells
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+
+write_db $stage_dir/vfe.odb
+save_image -width 2000 $reports/route.png
