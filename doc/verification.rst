@@ -456,12 +456,14 @@ On the RTL it passes in about a second.
 Results
 -------
 
-``signoff run signoff/vfe.toml --only design,bench`` passed both groups, with
-``bench_lanes`` 20 and ``bench_vector_cycles`` 8192 (163,840 lane cycles per
-vector). Every vector matched the model. The ten runs took 6.5 s of Verilator
-time in all. Every run also passed with ``+verilator+seed`` 1 and 2 and
-``+verilator+rand+reset`` 1 and 2, which change the random gaps and the
-initial values.
+``signoff run signoff/vfe.toml --only lock,design,bench`` passed all three
+groups on the RTL of the review fixes, with ``bench_lanes`` 20 and
+``bench_vector_cycles`` 8192 (163,840 lane cycles per vector). Every vector
+matched the model. Coverage and mutants passed in a separate run of the same
+RTL. The per-run seed sweeps (``+verilator+seed`` 1 and 2,
+``+verilator+rand+reset`` 1 and 2) were last made on the RTL before the review
+fixes. The new checks in ``core_reset``, ``tag_errors`` and ``host_reset`` were
+run with seed 2 and ``rand+reset`` 2 only.
 
 .. list-table::
    :header-rows: 1
@@ -469,47 +471,36 @@ initial values.
    * - Run
      - Vectors
      - clk_core cycles
-     - Verilator time (s)
    * - ``workload``
      - 8
      - 72,391
-     - 0.74
    * - ``backpressure``
      - 8
      - 87,786
-     - 0.88
    * - ``core_reset``
      - 3 (1 before the reset)
-     - 44,994
-     - 0.47
+     - 60,250
    * - ``host_reset``
      - 3
      - 31,431
-     - 0.38
    * - ``ahb``
      - 0
-     - 1,335
-     - 0.04
+     - 1,346
    * - ``tag_errors``
-     - 7
-     - 62,407
-     - 0.85
+     - 10
+     - 86,983
    * - ``extremes``
      - 9
      - 80,583
-     - 0.83
    * - ``lanes``
      - 20
      - 170,679
-     - 1.53
    * - ``pause``
      - 3
      - 45,455
-     - 0.46
    * - ``enable``
      - 3
      - 36,943
-     - 0.39
 
 In the lanes run the vectors left 8,176 to 8,208 cycles apart, because a peak
 on an axial edge skips a fit, and the last came 7,131 cycles after the one
@@ -536,6 +527,12 @@ the check were exercised.
 
 Mutants
 ~~~~~~~
+
+On the RTL of the review fixes (the AHB release, the bridge arming), the
+default draw killed 30 of 30 mutants over all modules and 19 of 20 in the
+control logic. The survivor is the known ``lag_first`` inversion below. The
+other draws were not repeated on that RTL, and the table keeps the figures of
+the RTL before it.
 
 ``signoff run signoff/vfe.toml --only coverage,mutants`` was run with all ten
 runs, with the default draw and with ``--seed`` 2 and 3. Coverage passed each

@@ -38,8 +38,12 @@ report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before_repair.txt
 
 # Repair on global-route parasitics
-# Only the nets that repair and legalization touched are routed again.
-if {$source_stage ne "place"} {
+# Only the nets that repair and legalization touched are routed again. While
+# global routing still overflows, the detours over the macros make every
+# repaired net a long incremental route and the repair takes hours for
+# figures that detailed routing will not keep, so it is left out.
+set repair_after_global_route 0
+if {$source_stage ne "place" && $repair_after_global_route} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 20
@@ -47,7 +51,8 @@ if {$source_stage ne "place"} {
   set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-
+}
+if {$source_stage ne "place"} {
   # Antennas
   # The SRAM pins carry a gate area in the run-time LEF, so nets into the
   # macros are repaired too.
