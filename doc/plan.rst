@@ -370,6 +370,37 @@ from the capture registers a full cycle later. The load enables of
 gate placed in front of them would delay exactly the clock that this rule
 bounds.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree, and the gated branches of clk_core hang off its
+tree behind their clock gates. The targets below hold at every register clock
+pin and every macro ``clk0`` pin of a clock, gated branches included. We take
+them from the late arrival of the clock's rising edge, with propagated clocks,
+the derates of the constraints and the database's own parasitics, so skew is
+the spread of the late arrivals over all those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Corners
+   * - Skew between any two registers of one clock
+     - 0.5 ns
+     - slow and fast
+   * - Insertion delay
+     - 3.0 ns
+     - slow
+   * - Read capture margin
+     - 0 ns or more
+     - slow and fast
+
+The read capture margin is the rule of the previous section, taken with the
+common part of the two clock paths counted once. The clock tree stage hangs
+each ``clk0`` behind one buffer on the leaf net of the macro's capture
+registers.
+
 Floorplan
 ---------
 

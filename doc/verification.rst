@@ -453,6 +453,93 @@ names another RTL folder. On a copy of the RTL without the reset of
 first sample on, read ``STATUS`` as ``0000000X`` and ended with ``XPROP FAIL``.
 On the RTL it passes in about a second.
 
+Back-end checks
+---------------
+
+Three scripts of our own cover what sign-off does not measure on the built
+design. Each exits non-zero on a miss, and also on a missing tool, file or
+variable, a read error or a report it cannot parse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Check
+   * - ``scripts/check_capture_clock.tcl``
+     - The read capture margin of the plan (Clock trees) for every read-data
+       bit in use of the eight macros, at the slow and fast corners. It prints
+       the worst bit of each macro and corner with its clock arrivals, hold
+       time plus uncertainty and the credited common path.
+   * - ``scripts/check_clock_tree.tcl``
+     - Skew and insertion delay of clk_core and hclk against the plan's
+       targets, at all register and ``clk0`` pins, and the same figures for
+       information at the port registers, which it takes from the timed
+       paths of func mode.
+   * - ``scripts/scan_shift.sh``
+     - Traces the eight chains in the gate netlist (``scripts/scan_chains.py``)
+       and shifts a random pattern 128 bits longer than the longest chain
+       through all of them at once (``tb/scan_shift_tb.sv``, Icarus), with
+       ``scan_en``, ``test_mode`` and both resets high. Every bit that leaves a
+       chain must equal the bit that entered it one chain length earlier.
+
+The two Tcl scripts run as ``openroad -exit -no_init scripts/NAME.tcl`` on the
+database in ``VFE_ODB``, with the parasitics of ``VFE_SPEF`` when it is set
+and the placement estimate otherwise, in func mode. The scan script takes the
+netlist as its argument (``build/base/final/vfe.v`` by default). The cell
+models are those of the PDK with ``FUNCTIONAL`` and a unit delay on the
+flip-flops only, so the clock trees have no skew in this simulation and the
+shift timing is left to the sign-off timing of shift mode. The tracer also
+fails when a scan flip-flop sits on no chain.
+
+On a clock tree database of the base revision (placement estimate) the
+capture check failed at the fast corner. Bank 4's bit 16 is
+captured on a leaf of another branch than the one that feeds its ``clk0``,
+and its margin is -0.014 ns, the only negative one. The worst margin of the
+other macros is 0.027 ns (fast, bank 2) and 0.111 ns (slow, bank 4). The
+clock tree check failed on clk_core and passed on hclk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Port registers (ns)
+   * - clk_core
+     - slow
+     - 3.917 to 6.009
+     - 2.092
+     - 4.201 to 5.142 (132)
+   * - clk_core
+     - fast
+     - 1.526 to 2.337
+     - 0.811
+     - 1.632 to 2.037 (132)
+   * - hclk
+     - slow
+     - 0.688 to 0.723
+     - 0.036
+     - 0.688 to 0.723 (49)
+   * - hclk
+     - fast
+     - 0.275 to 0.292
+     - 0.017
+     - 0.275 to 0.292 (49)
+
+The scan shift passed on a netlist written from the same database, with
+chains of 738 flip-flops (0 to 5), 739 (6) and 70 (7) and all 5,237 scan
+flip-flops on them. It took 12 s to compile and 99 s for 867 shift cycles.
+
+Each script was seen to fail on a bad input. With bank 0's ``clk0`` buffer
+moved from its leaf net to the root net of the register tree, the capture
+check gave -2.004 ns (slow) and -0.847 ns (fast) for bank 0. With the
+``SCE`` pin of flip-flop 400 of chain 3 tied low, the scan shift reported
+``scan_out x`` from the first compared cycle and 112 errors on chain 3. With
+its ``SCD`` tied low instead, the tracer stopped after 400 flip-flops. A
+missing database, a missing netlist and a SPEF with a syntax error each ended
+in a failure. The final database and its SPEF were not yet available.
+
 Results
 -------
 
@@ -655,7 +742,8 @@ Not checked
   core_reset run would take it for a lost write. No trial on the present RTL
   met that case, because its OKAY answers came only for writes done at least
   one cycle before the reset.
-* ``scan_out`` and ``scan_en`` (held at 0), since the chains are stitched after
-  placement.
+* ``scan_out`` and ``scan_en`` (held at 0) in the RTL runs, since the chains
+  are stitched after placement. The scan shift simulation covers shift on the
+  gate netlist, but no run covers capture in test mode.
 * Design review R8, R9, R11 and D3, which the floorplan, route and sign-off
   checks cover, and R10, which does not apply.

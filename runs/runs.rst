@@ -71,3 +71,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r04_address_channel_blockage.rst``
+   * - 05
+     - global route (repair stopped)
+     - -2.958
+     - -36.128
+     - -1.293
+     - 25,007
+     - not run
+     - 523,906
+     - ``r05_transit_blockages.rst``
