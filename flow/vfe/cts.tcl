@@ -22,34 +22,97 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts -out_file $reports/cts.txt
 
 # Macro clocks on the register tree
-# The tree builder gives the SRAM clock pins a tree of their own. Each clk0
-# moves to the leaf net of its read-data capture registers, behind one clock
-# buffer, so that the capture clock always arrives before the macro starts its
-# next cycle and ends the read data's validity.
+# The tree builder gives the SRAM clock pins a tree of their own. Each macro's
+# read-data capture registers move onto one leaf net, the one that already
+# clocks most of them, and clk0 hangs on that net behind one clock buffer, so
+# that the capture clock always arrives before the macro starts its next
+# cycle and ends the read data's validity.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set leaf_report [open $reports/macro_clocks.txt w]
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $sram_name} {
-    continue
-  }
-  set leaves [dict create]
+
+proc capture_registers {macro} {
+  set registers {}
   foreach iterm [$macro getITerms] {
     if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set clock_pin [[$load getInst] findITerm CLK]
-      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-        dict incr leaves [[$clock_pin getNet] getName]
+    set loads [[$iterm getNet] getITerms]
+    foreach load $loads {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![$load isInputSignal]} {
+        continue
+      }
+      # Repair may have put one buffer between the pin and its register.
+      if {[regexp {__buf_} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          foreach next [[$output getNet] getITerms] {
+            if {[$next isInputSignal]} {
+              lappend loads $next
+            }
+          }
+        }
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && [lsearch -exact $registers $inst] < 0} {
+        lappend registers $inst
       }
     }
   }
-  if {[dict size $leaves] == 0} {
+  return $registers
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return
+    }
+    set next [$input getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set registers [capture_registers $macro]
+  if {[llength $registers] == 0} {
     error "cts: no capture register found for [$macro getName]"
+  }
+  set leaves [dict create]
+  foreach register $registers {
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
   set leaf_net [$block findNet $leaf]
+  set moved 0
+  foreach register $registers {
+    set clock_input [$register findITerm CLK]
+    set old_leaf [$clock_input getNet]
+    if {$old_leaf ne $leaf_net} {
+      $clock_input disconnect
+      $clock_input connect $leaf_net
+      remove_unloaded_buffers $old_leaf
+      incr moved
+    }
+  }
 
   set clock_pin [$macro findITerm clk0]
   set old_net [$clock_pin getNet]
@@ -64,32 +127,9 @@ foreach macro [$block getInsts] {
   set pin [$clock_pin getBBox]
   $tap setLocation [$pin xMin] [$pin yMin]
   $tap setPlacementStatus PLACED
-  puts $leaf_report [format "%-56s %-40s %s" [$macro getName] $leaf [dict size $leaves]]
-
-  # Macro-tree buffers left without a load go
-  set net $old_net
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq ""} {
-      break
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set next [$input getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
+  puts $leaf_report [format "%-56s %-40s %2d registers, %2d moved from %d other leaves" \
+    [$macro getName] $leaf [llength $registers] $moved [expr {[dict size $leaves] - 1}]]
+  remove_unloaded_buffers $old_net
 }
 close $leaf_report
 
