@@ -54,7 +54,9 @@ set hold_margin 0.05
 
 # Antennas, in percent below the rule's ratio
 set antenna_margin 30
-set antenna_route_rounds 2
+# Rounds of diode repair after detailed routing. Each round routes again, so
+# none are run while global routing still overflows.
+set antenna_route_rounds 0
 
 # Filler cells
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
