@@ -224,28 +224,47 @@ foreach span $transits {
   create_blockage -region [list $left $channel_bottom $right $channel_top]
 }
 
+# The rows under a transit blockage are cut as well, so that no tap and no
+# met1 rail is placed there and its met1 tracks are left to the through nets.
+proc cut_rows_under {left bottom right top} {
+  set x0 [expr {round($left * $::dbu)}]
+  set x1 [expr {round($right * $::dbu)}]
+  set y0 [expr {round($bottom * $::dbu)}]
+  set y1 [expr {round($top * $::dbu)}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set orient [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set west_sites [expr {max(0, ($x0 - $origin_x) / $pitch)}]
+    set east_x [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
+        $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_x $origin_y $orient HORIZONTAL \
+        $east_sites $pitch
+    }
+  }
+}
+foreach span $transits {
+  lassign $span left right
+  cut_rows_under $left $channel_bottom $right $channel_top
+}
+
 # Tap cells
 # Rows inside the halos are cut first, and the checkerboard keeps every cell
 # within 7 um of a tap in its own row.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
-
-# The tap pass ignores placement blockages, and no cell in a transit blockage
-# needs a tap.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach blockage [$block getBlockages] {
-    set region [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] < [$region xMax] && [$region xMin] < [$box xMax]
-        && [$box yMin] < [$region yMax] && [$region yMin] < [$box yMax]} {
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-}
 
 # Power grid
 source flow/vfe/pdn.tcl
