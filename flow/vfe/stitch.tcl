@@ -10,7 +10,15 @@ source flow/common/setup.tcl
 
 source flow/vfe/scan_chains.tcl
 
-# Legal places for the scan port buffers
+# The chain links and the scan port nets are new, and some run far, so their
+# slew and capacitance are repaired before the clock tree.
+unset -nocomplain MODE
+read_sdc $::env(VFE_SDC)
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Legal places for the scan port buffers and the repair buffers
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt
