@@ -22,9 +22,9 @@ if {![grt::have_routes]} {
 # The router stops after a fixed number of passes, so that a design that
 # still overflows reaches the end with its violations listed.
 set route_passes 8
-set route_arguments [list -droute_end_iter $route_passes -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_arguments [list -droute_end_iter $route_passes \
+  -output_drc $reports/drc.rpt -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_arguments
 write_db $stage_dir/routed.odb
 
