@@ -57,8 +57,8 @@ two macro heights plus the address channel, rounded up to whole rows of
 
 The aspect ratio is 1.50. The die adds a margin of 11.5 um on the west and east
 and 13.6 um on the south and north, which carries the port-1 tie-offs of the
-outer macro faces and the supply pins. The 11,978 tap cells take 0.015 mm2 (1.5
-points) of the free area.
+outer macro faces and the supply pins. The 11,435 tap cells (with the rows under
+the transit blockages cut) take 0.014 mm2 (1.5 points) of the free area.
 
 The first synthesis of the base RTL has 64,538 cells with 0.398 mm2 of area.
 With the taps that gives 42.1% at the floorplan, as planned. The table shows how
@@ -299,7 +299,8 @@ layer adjustments. When the placer filled this part with cells, their local
 wiring took the tracks and the global router sent the through nets over the
 macros instead (run 03b). The address-port registers stay beside their pins
 outside the blockages. The floorplan stage derives both blockages from the
-macros' pin positions and removes the taps that the tap pass put inside them.
+macros' pin positions and cuts the rows under them, so that they carry no
+taps and no met1 rails.
 
 Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed in a checkerboard at
 14 um, so every cell lies within 7 um of a tap in its own row.

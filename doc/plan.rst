@@ -412,3 +412,39 @@ spine between them. Tile pins enter on the west, vector pins leave on the east,
 and the AHB, scan, clock and reset pins are at the south end of the spine. The
 outline, channel widths, pin pitches and the power grid are derived in the
 floorplan document (Batur-VFE floorplan and power grid).
+
+Outline
+~~~~~~~
+
+The outline follows from the utilization rule: standard-cell area with taps
+over the core area that the SRAMs leave free, 46% for the final revision and
+about 42.5% for the base, at about 1.5:1. The core height is two macro heights
+plus the address channel, the core width two quads plus the spine, and the
+spine width is what is left to meet the rule.
+
+With the cell area of the base's first full pass (run 06: 413,099 um2 with
+taps after synthesis), the outline below puts the base at 42.2%. The final
+revision's planned 8% more cells would put it near 45.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 2235.60 x 1498.72 um
+   * - Core
+     - 2212.60 x 1471.52 um, lower left at (11.50, 13.60)
+   * - Core area less the SRAMs
+     - 979,577 um2
+   * - Address channel
+     - 102.30 um
+   * - Spine
+     - 340.62 um
+   * - Aspect ratio of the die
+     - 1.49
+
+Global routing still overflows on this outline (runs 05 to 08), mostly over
+the macros. A taller address channel removes about half of it but breaks the
+utilization rule (run 08), so the outline stays as derived until the cause of
+the over-macro routes is known.
