@@ -4,6 +4,8 @@ BUILD ?= build/$(VARIANT)
 KIT ?= build/kit
 SDC ?= constraints/vfe.sdc
 PYTHON ?= python3
+# Python with the klayout module, for the layout tech file
+PYTHON_EXE ?= $(PYTHON)
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

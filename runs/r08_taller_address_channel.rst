@@ -54,7 +54,14 @@ run gave +0.131 ns slow setup and +0.052 ns fast hold (placement parasitics).
 Global routing took 13 minutes; the antenna repair after it was stopped, since
 only the overflow was wanted.
 
-Conclusion: the channel height is not the only cause. Next: find why the
-router keeps routes over macros that have a detour of equal length (for
-example by routing a few of them alone), and what holds the port-1 tie nets of
-the outer macros, before the outline is changed.
+A second global route of the same database with 100 congestion passes in
+place of 30 (run 08b; the router stopped after 68 without further gain) gave
+13,489: 249 and 95 in the address channels and 12,366 over the macros. More
+passes do not move the over-macro routes into the channels either.
+
+Conclusion: the channel height is not the only cause. Next: find which nets keep
+the over-macro routes (run 06's guides show anonymous logic, lane inputs,
+crossbar outputs and clock-tree branches over the inner macros), keep each
+unit's logic in its region (which needs instance paths on the combinational
+cells after synthesis), build the clock tree around the macros, and only then
+decide the outline.

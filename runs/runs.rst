@@ -80,3 +80,30 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 523,906
      - ``r05_transit_blockages.rst``
+   * - 06
+     - detailed route (second router pass running at landing)
+     - -2.345
+     - -2.345
+     - -1.219
+     - 26,699
+     - 92,950 after the first router pass
+     - 523,506
+     - ``r06_first_routed_pass.rst``
+   * - 07
+     - global route (stopped)
+     - +0.173 (tree)
+     - 0.000
+     - +0.043
+     - not read
+     - not run
+     -
+     - ``r07_quad_a_data_channel.rst``
+   * - 08
+     - global route (experiment)
+     - +0.131 (tree)
+     - 0.000
+     - +0.052
+     - 14,810
+     - not run
+     -
+     - ``r08_taller_address_channel.rst``
