@@ -423,9 +423,13 @@ fails or the check cannot run.
    * - scan-flops
      - every flip-flop a scan flip-flop (skipped with ``VFE_SCAN=none``)
    * - scan-chains
-     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, every flip-flop in exactly one, chain 7 holding exactly the hclk flip-flops (only with ``VFE_SCAN=stitched``)
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, every flip-flop in exactly one, chain 7 holding exactly the hclk flip-flops, no chain ending on a synchronizer's first stage (only with ``VFE_SCAN=stitched``)
    * - routing-layers
      - the flow's signal and clock layers end at met4, no signal pin above met4, supply wires on met1, met4 and met5 only
 
 Until the chains are stitched, ``VFE_SCAN`` is left at its default of
-``swapped`` and the chain item prints SKIP.
+``swapped`` and the chain item prints SKIP. On run 06's clock-tree database
+with ``VFE_SCAN=stitched`` every item passed, with chains of 738 and 739
+flip-flops and 70 on hclk. The chain item failed as it should on a copy of
+that database in which the last flip-flop of chain 7 was renamed to a
+synchronizer's first stage (``chain 7 ends on u_bridge.u_bad_sync.stage_reg``).

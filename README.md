@@ -109,8 +109,8 @@ throughput, coverage and mutants, including the review cases of the AHB
 release, the bridge arming after a short engine reset and the cut tile; the
 constraints pass `signoff --early`; the placed design meets setup at the slow
 corner with 2.7 ns to spare; the scan chains (eight, chain 7 on hclk) pass the
-floorplan check and the scan shift simulation on stitched databases before
-run 06 (not yet on a routed netlist).
+floorplan check and the scan shift simulation on run 06's clock-tree
+database (not yet on a routed netlist).
 
 Open, each listed with its figure in `signoff/pending`:
 
