@@ -531,6 +531,14 @@ The scan shift passed on a netlist written from the same database, with
 chains of 738 flip-flops (0 to 5), 739 (6) and 70 (7) and all 5,237 scan
 flip-flops on them. It took 12 s to compile and 99 s for 867 shift cycles.
 
+On run 06's clock-tree database the clock-tree check gave clk_core skew of
+1.754 ns (slow) and 0.704 ns (fast), the capture check missed by 30 ps and
+9 ps at the fast corner on W2 and W4, and the scan shift passed on all eight
+chains (5,240 flip-flops, 867 cycles). After those runs the clock-tree stage
+moved every capture register of a macro onto the leaf of its ``clk0``, and on
+run 05's stitched database the capture check then passed with 70 ps at the
+fast corner and 369 ps at the slow one.
+
 Each script was seen to fail on a bad input. With bank 0's ``clk0`` buffer
 moved from its leaf net to the root net of the register tree, the capture
 check gave -2.004 ns (slow) and -0.847 ns (fast) for bank 0. With the
