@@ -39,10 +39,10 @@ the GDS and sign-off with its violations.
      - -2.345
      - -1.219
      - 1,516
-   * - detailed route, first router pass
+   * - detailed route, two router passes
      -
      -
-     - about 2,200
+     - 4,700
 
 The stage times are at 6 threads up to the clock tree and at 10 for routing,
 with other runs beside them. The first global route stage was stopped after 40
@@ -107,9 +107,16 @@ the stitching (fixed since in the stitch stage). A leaf clock buffer drove a
 Detailed routing was started three times. The 8-pass route at 10 threads
 (``r06b``) finished its first router pass with 92,950 violations after about
 25 minutes and was stopped in its second, since 8 passes would not end in
-time for this record. A route limited to ``-droute_end_iter 1``
-(``r06c``, 5 threads) runs two passes, not one: its first pass also ended at
-92,950, and its second was at 86,595 with 30% done when this record was
-written. The routed database, the GDS and the sign-off run of this pass are
-therefore not in this record, and the extraction, GDS and sign-off stages
-have not yet run on this design.
+time for this record. A route limited to ``-droute_end_iter 1`` (``r06c``, 5
+threads) runs two passes, not one. It took 78 minutes and ended with 71,432
+violations, 2.73 m of wire and 521,552 vias, and check_antennas found 479
+nets and 511 pins over the ratio (no diode repair in this pass)::
+
+    [INFO DRT-0199]   Number of violations = 92950.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 71432.
+    [INFO ANT-0002] Found 479 net violations.
+
+Its database was written just before this record. Extraction, the GDS and the
+sign-off run of this pass had not run when the record was written, so none
+of their figures is given here.

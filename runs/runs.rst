@@ -81,12 +81,12 @@ corner's, and area is the standard-cell area with taps.
      - 523,906
      - ``r05_transit_blockages.rst``
    * - 06
-     - detailed route (second router pass running at landing)
+     - detailed route (two router passes)
      - -2.345
      - -2.345
      - -1.219
      - 26,699
-     - 92,950 after the first router pass
+     - 71,432 (router)
      - 523,506
      - ``r06_first_routed_pass.rst``
    * - 07

@@ -12,10 +12,11 @@ and an AHB-Lite register slave.
 ![Base revision after the clock tree, run 06](runs/images/r06_cts.png)
 
 The block is **not signed off**. The RTL, bench and constraints pass their
-checks and the RTL is frozen. The first full pass (run 06) reached detailed
-routing, but global routing overflows over the macros, the clock tree misses
-its skew target, and no routed database, GDS or sign-off run of this pass is
-in this landing. See Status.
+checks and the RTL is frozen. The first full pass (run 06) reached a routed
+database after two router passes with 71,432 routing violations, because
+global routing overflows over the macros. The clock tree misses its skew
+target, and the GDS, extraction and sign-off run of this pass are not in this
+landing. See Status.
 
 ## Targets and results
 
@@ -92,7 +93,7 @@ Stage times of run 06, on this machine:
 | scan stitching | 39 | 6 |
 | clock trees and repair | 153 | 6 |
 | global route (pin access, 30 congestion passes) | 1,516 | 6 |
-| detailed route, per router pass | about 1,500 to 2,200 | 10 and 5 |
+| detailed route, two router passes | 4,700 | 5 |
 
 Extraction, the GDS and the sign-off run have not yet run on this design.
 
@@ -123,7 +124,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The clock tree misses its skew target (clk_core 1.75 ns at the slow
   corner), and the SRAM capture margin was negative in run 06; the tree fix
   for the latter passes on an earlier database only.
-- Detailed routing, the GDS, extraction, the whole sign-off run and
+- A clean detailed route (71,432 violations after two router passes in run
+  06), antenna repair, the GDS, extraction, the whole sign-off run and
   `make signoff` from a clean checkout.
 - The specification's port limit `h*` also matches `hclk` and `hresetn`;
   that item is pending as well.
