@@ -52,6 +52,11 @@ set macro_clock_buffer {sky130_fd_sc_hd__clkbuf_2 A X}
 set setup_margin 0.0
 set hold_margin 0.05
 
+# Detailed routing stops after this pass (counted from 0, so 1 gives two
+# passes), so that a design whose global route still overflows reaches the
+# end with its violations listed. Raise it once global routing is clean.
+set route_end_iteration 1
+
 # Antennas, in percent below the rule's ratio
 set antenna_margin 30
 # Rounds of diode repair after detailed routing. Each round routes again, so

@@ -18,12 +18,9 @@ if {![grt::have_routes]} {
   error "route: the database has no global route"
 }
 
-# Detailed routing
-# The router stops after a fixed number of passes, so that a design that
-# still overflows reaches the end with its violations listed.
-set route_passes 8
+# Detailed routing, stopped after the pass set in the configuration
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_arguments [list -droute_end_iter $route_passes \
+set route_arguments [list -droute_end_iter $route_end_iteration \
   -output_drc $reports/drc.rpt -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_arguments
 write_db $stage_dir/routed.odb
