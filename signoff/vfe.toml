@@ -2,6 +2,9 @@ include = "signoff/vfe.limits.toml"
 design = "design.json"
 name = "vfe-$variant"
 
+# About 90,000 cells on 3.3 mm2 of core, so every tool gets four times its time-out
+patience = 4
+
 [vars]
 variant = "base"
 
