@@ -52,15 +52,28 @@ if {$source_stage ne "place" && $repair_after_global_route} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 }
-if {$source_stage ne "place"} {
-  # Antennas
-  # The SRAM pins carry a gate area in the run-time LEF, so nets into the
-  # macros are repaired too.
+# Antennas
+# The SRAM pins carry a gate area in the run-time LEF, so nets into the
+# macros are repaired too. The diodes move cells, and the incremental route
+# that follows did not end within 40 minutes on an overflowing route (runs 06
+# and 13), so the repair waits for a route without overflow.
+set report [open $reports/global_route.txt]
+set overflow ""
+foreach line [split [read $report] \n] {
+  regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+close $report
+if {$overflow eq ""} {
+  error "groute: no total overflow in $reports/global_route.txt"
+}
+if {$source_stage ne "place" && $overflow == 0} {
   tee -file $reports/antenna_repair.txt [list repair_antennas -iterations 5 \
     -ratio_margin $antenna_margin]
-  check_antennas -report_file $reports/antennas.rpt
   check_placement -verbose -report_file_name $reports/check_placement.rpt
+} elseif {$source_stage ne "place"} {
+  puts "groute: antenna repair skipped, global route overflow $overflow"
 }
+check_antennas -report_file $reports/antennas.rpt
 estimate_parasitics -global_routing
 write_db $stage_dir/vfe.odb
 write_guides $stage_dir/vfe.guide
