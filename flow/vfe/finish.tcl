@@ -13,6 +13,11 @@ unset -nocomplain MODE
 set ::clock_tree_built 1
 read_sdc $::env(VFE_SDC)
 
+# Supply pins of the cells added after the floorplan
+# Repair, the clock trees and filler placement add cells whose supply pins
+# global_connect has not seen yet.
+global_connect
+
 # Extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/vfe.spef
