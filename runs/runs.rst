@@ -107,3 +107,48 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r08_taller_address_channel.rst``
+   * - 09
+     - global placement (diverged, GPL-0305)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - ``r09_placement_fences.rst``
+   * - 10
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - ``r09_placement_fences.rst``
+   * - 11
+     - global route (larger outline)
+     - +1.002 (tree)
+     - 0.000
+     - +0.048
+     - 16,435
+     - not run
+     - 528,909
+     - ``r11_larger_outline.rst``
+   * - 12
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - ``r09_placement_fences.rst``
+   * - 13
+     - sign-off run on the routed database
+     - -0.095 (extracted)
+     - -0.645
+     - -1.030
+     - 25,244
+     - 32,998 (KLayout deck)
+     - 525,448
+     - ``r13_first_signoff_run.rst``
