@@ -139,7 +139,7 @@ tree, which runs through nine buffers in series::
 The register tree starts behind a chain of six delay buffers, which the tree
 builder added to match the separate tree it made for the SRAM clock pins and
 the clock gates. That chain is why the gated branches arrive early and the
-skew is large (run 11 takes the SRAM pins off the tree builder).
+skew is large (run 14 takes the SRAM pins off the tree builder).
 
 Project scripts on this pass: the scan shift simulation on the routed
 netlist passes (eight chains, 5,240 flip-flops, 867 cycles), the four-state

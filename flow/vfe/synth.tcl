@@ -61,6 +61,13 @@ abc -script $abc_script -liberty $slow_lib {*}$dont_use_args \
 splitnets
 opt_clean -purge
 
+# Cell names
+# Every mapped cell takes a public name here, while the hierarchy still
+# stands, so that flattening prefixes it with its instance path. Placement can
+# then find the cells of a unit by name, where write_verilog would otherwise
+# number them anonymously.
+yosys rename -enumerate -pattern _%_ t:*
+
 # Cells per unit
 proc count_cells {selection} {
   set text [tee -q -s result.string select -count $selection]
