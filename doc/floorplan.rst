@@ -1,7 +1,7 @@
 Batur-VFE floorplan and power grid
 ==================================
 
-The vfe block is a 2235.6 x 1498.72 um die with a core of 2212.6 x 1471.52 um.
+The vfe block is a 2325.3 x 1561.28 um die with a core of 2302.3 x 1534.08 um.
 Eight SRAM macros, turned a quarter turn, fill most of it in two quads of four.
 Quad A holds the window banks W0 to W3 against the west core edge, and quad B
 holds the map banks P0 and P1 and the window banks W4 and W5 against the east
@@ -18,8 +18,10 @@ Outline
 ~~~~~~~
 
 Utilization here is the standard-cell area, taps included and fill excluded,
-over the core area that the SRAMs leave free. The outline is sized so that the
-final revision reaches 46% and the base revision lands near 42.5%.
+over the core area that the SRAMs leave free, counted after the clock tree.
+The outline is sized so that the final revision reaches 46% and the base
+revision lands near 42.5%, from the cell area of the base's first full pass
+(the plan gives the derivation).
 
 Each macro is 683.1 x 416.54 um, so after the quarter turn it is 416.54 um wide
 and 683.1 um tall, and a quad is two macro widths plus its data channel. The
@@ -34,35 +36,35 @@ two macro heights plus the address channel, rounded up to whole rows of
      - Derivation
      - Value
    * - Core width
-     - 915.18 (quad A) + 340.62 (spine) + 956.80 (quad B)
-     - 2212.60 um
+     - 915.18 (quad A) + 395.82 (spine) + 991.30 (quad B)
+     - 2302.30 um
    * - Core height
-     - 2 x 683.1 + 102.3 (address channel) + 3.02, which is 541 rows
-     - 1471.52 um
+     - 2 x 683.1 + 164.86 (address channel) + 3.02, which is 564 rows
+     - 1534.08 um
    * - Core area
-     - 2212.60 x 1471.52
-     - 3.256 mm2
+     - 2302.30 x 1534.08
+     - 3.532 mm2
    * - Macro area
      - 8 x 683.1 x 416.54
      - 2.276 mm2
    * - Free area
      - core area less macro area
-     - 0.980 mm2
+     - 1.256 mm2
    * - Cell area at 46% (final)
-     - 0.46 x 0.980
-     - 0.451 mm2
+     - 0.46 x 1.256
+     - 0.578 mm2
    * - Cell area at 42.5% (base)
-     - 0.425 x 0.980
-     - 0.416 mm2
+     - 0.425 x 1.256
+     - 0.534 mm2
 
-The aspect ratio is 1.50. The die adds a margin of 11.5 um on the west and east
+The aspect ratio of the core is 1.50. The die adds a margin of 11.5 um on the west and east
 and 13.6 um on the south and north, which carries the port-1 tie-offs of the
-outer macro faces and the supply pins. The 11,435 tap cells (with the rows under
-the transit blockages cut) take 0.014 mm2 (1.5 points) of the free area.
+outer macro faces and the supply pins. The 14,625 tap cells (with the rows under
+the transit blockages cut) take 0.018 mm2 (1.5 points) of the free area.
 
-The first synthesis of the base RTL has 64,538 cells with 0.398 mm2 of area.
-With the taps that gives 42.1% at the floorplan, as planned. The table shows how
-utilization grows in the later stages of the same netlist.
+The first synthesis of the base RTL has 64,638 cells with 0.399 mm2 of area,
+which with the taps fills 33.2% at the floorplan. The table shows how
+utilization grows in the later stages of the same netlist (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +74,24 @@ utilization grows in the later stages of the same netlist.
      - Cell area with taps (mm2)
      - Utilization
    * - Floorplan, after taps
-     - 76,516
-     - 0.413
+     - 79,263
+     - 0.417
+     - 33.2%
+   * - Global placement, after the scan swap and port buffers
+     - 85,608
+     - 0.504
+     - 40.1%
+   * - Repair and legalization
+     - 85,707
+     - 0.506
+     - 40.3%
+   * - Clock trees and repair
+     - 87,439
+     - 0.529
      - 42.1%
-   * - Placed, after the scan swap (5,237 flip-flops)
-     - 76,516
-     - 0.445
-     - 45.5%
-   * - Placed, after port buffers and repair
-     - 85,353
-     - 0.528
-     - 53.9%
 
-The clock tree and the final revision's logic come on top of this. If the final
-revision adds the planned 8% of cell area, it will place near 58%, which still
-leaves room below the 68% that has routed clean on met1 to met4.
+If the final revision adds the planned 8% of cell area, it will reach about
+45.5%, which leaves room below the 68% that has routed clean on met1 to met4.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -129,7 +134,7 @@ the spine along quad B's address channel.
      - ``u_window_bank[1]``
      - quad A, north-west
      - R90
-     - 11.50, 799.83
+     - 11.50, 862.39
      - east
      - south
    * - W2
@@ -143,35 +148,35 @@ the spine along quad B's address channel.
      - ``u_window_bank[3]``
      - quad A, north-east
      - MXR90
-     - 510.14, 799.83
+     - 510.14, 862.39
      - west
      - south
    * - P0
      - ``u_map_products``
      - quad B, south-west
      - MYR90
-     - 1267.30, 14.43
+     - 1322.50, 14.43
      - east
      - north
    * - P1
      - ``u_map_energies``
      - quad B, north-west
      - R90
-     - 1267.30, 799.83
+     - 1322.50, 862.39
      - east
      - south
    * - W4
      - ``u_window_bank[4]``
      - quad B, south-east
      - R270
-     - 1807.56, 14.43
+     - 1897.26, 14.43
      - west
      - north
    * - W5
      - ``u_window_bank[5]``
      - quad B, north-east
      - MXR90
-     - 1807.56, 799.83
+     - 1897.26, 862.39
      - west
      - south
 
@@ -184,7 +189,7 @@ Three grids set the exact positions. Global routing counts capacity in cells of
 6.9 um (15 met2 pitches) from the die origin. On sky130hd an SRAM edge 0.8 um
 past a multiple of 6.9 um is known to route, while 2.5 and 3.6 um past it
 overflowed. Every macro edge that faces a data or address channel therefore
-reaches at most 0.8 um into the channel's routing cell (0.24 to 0.63 um here).
+reaches at most 0.8 um into the channel's routing cell (0.11 to 0.63 um here).
 The macro height is exactly 99 routing cells, so both faces of a row line up.
 The data pins lie on a 0.68 um grid within the macro, and every macro sits at
 0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track.
@@ -201,37 +206,39 @@ Channels
      - Contents
    * - Quad A data channel
      - x 428.04 to 510.14
-     - 82.10 x 1471.52
+     - 82.10 x 1534.08
      - loader, W0 to W3 capture registers
    * - Spine
-     - x 926.68 to 1267.30
-     - 340.62 x 1471.52
+     - x 926.68 to 1322.50
+     - 395.82 x 1534.08
      - crossbar, lanes, sequencer, AHB slave and scan at the south end
    * - Quad B data channel
-     - x 1683.84 to 1807.56
-     - 123.72 x 1471.52
+     - x 1739.04 to 1897.26
+     - 158.22 x 1534.08
      - ensemble, normalizer, peak fit, W4 and W5 capture registers
    * - Address channels
-     - y 697.53 to 799.83
-     - 915.18 and 956.80 x 102.30
+     - y 697.53 to 862.39
+     - 915.18 and 991.30 x 164.86
      - east-west traffic, bridge, vector output register, tie cells
 
 The address channel width follows from its track count. The horizontal layers
 met1 (0.34 um pitch) and met3 (0.68 um) give 4.41 tracks per um, and the flow's
-layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 102.3 um that is
-about 300 tracks against the 190 nets that cross quad A's east half and the
-180 of quad B's west half, so about 63% are used. A 50 um channel would have
-only 147.
+layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 164.86 um that
+is about 485 tracks. The plan expected 190 nets across quad A's east half and
+180 across quad B's west half, but the first full pass has 432 and 308 (run
+11), mostly captured rows and write data that the repair buffers, plus the
+tile input, addresses and clock branches. At 102.3 um the channel had only
+about 300 tracks.
 
 The data channels carry their traffic lengthwise on met2 (0.46 um pitch,
 adjustment 0.35) and met4 (0.92 um, adjustment 0.10, less the power straps),
 about 2.2 tracks per um. Quad A's channel has about 180 tracks for the captured
 rows (64 nets in each half) and the loader's write data and masks (up to 72 in
-each half), and its rows between the halos (72.1 x 1471.5 um) hold the loader
+each half), and its rows between the halos (72.1 x 1534.1 um) hold the loader
 and the captures at about 25%. Quad B's channel is wider for its logic. Its
-rows between the halos (113.7 x 1471.5 um, 0.167 mm2) were planned for the final
-revision's ensemble, normalizer and peak fit (about 9,000 cells) at about 60%.
-The first base netlist already has about 13,200 cells in these three units.
+rows between the halos (148.2 x 1534.1 um, 0.227 mm2) hold the ensemble,
+normalizer and peak fit, which have about 13,300 cells in the base netlist
+(0.083 mm2 after synthesis).
 
 Pins
 ~~~~
@@ -255,19 +262,19 @@ south pins are centred on the spine.
      - 50
      - met3
      - 1.36
-     - y 715.70 to 782.34
+     - y 746.64 to 813.28
    * - East
      - ``vec_data[0]`` to ``[31]``, ``vec_valid``, ``vec_ready`` (south to north)
      - 34
      - met3
      - 1.36
-     - y 726.58 to 771.46
+     - y 757.52 to 802.40
    * - South
      - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``haddr``, ``hwdata``, then ``hclk``, ``hresetn``, ``clk_core``, ``rst_core_n``, then ``hreadyout``, ``hresp``, ``hrdata``, then ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (west to east)
      - 108
      - met2
      - 1.84
-     - x 998.43 to 1195.31
+     - x 1026.15 to 1223.03
    * - North
      - none
      - 0
@@ -284,17 +291,18 @@ Blockages and taps
 
 Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
 the taps go in, so no cell and no tap can be placed there. Soft blockages keep
-global placement out of the two channel crossings (82.10 x 102.30 um in quad A
-and 123.72 x 102.30 um in quad B). Repair and legalization may still put cells
+global placement out of the two channel crossings (82.10 x 164.86 um in quad A
+and 158.22 x 164.86 um in quad B). Repair and legalization may still put cells
 there.
 
 Between the spine and the address pins of the macros beside it, each address
 channel carries only the nets between its quad's data channel and the spine:
-about 200 in quad A (read data, write data, addresses and the tile input).
+about 430 in quad A (read data, write data, addresses, the tile input and
+clock branches).
 Hard blockages keep that part of both channels free of cells, from 25 um past
-the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1267.30
-to 1474.18 in quad B, each 206.88 x 102.30 um). The channel is 15 global-route
-cells tall, which gives about 300 horizontal tracks on met1 and met3 after the
+the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1322.50
+to 1529.38 in quad B, each 206.88 x 164.86 um). The channel is 24 global-route
+cells tall, which gives about 485 horizontal tracks on met1 and met3 after the
 layer adjustments. When the placer filled this part with cells, their local
 wiring took the tracks and the global router sent the through nets over the
 macros instead (run 03b). The address-port registers stay beside their pins
@@ -342,8 +350,8 @@ met4 only.
 
 The regular met5 straps start 13.8 um above the core's south edge. Any that
 would come within 6.9 um of a face strap is left out, because pdngen drops one
-of two straps that crowd each other. This leaves 29 full-width straps on VPWR
-and 30 on VGND, and the stage stops if pdngen makes fewer than it was asked
+of two straps that crowd each other. This leaves 31 full-width straps on each
+net, face straps included, and the stage stops if pdngen makes fewer than it was asked
 for.
 
 How the macros reach the grid
@@ -372,11 +380,11 @@ all sixteen faces.
      - 695.30
      - 691.90
    * - North row, south faces
-     - 802.06
-     - 805.46
+     - 864.62
+     - 868.02
    * - North row, north faces
-     - 1480.70
-     - 1477.30
+     - 1543.26
+     - 1539.86
 
 The stage runs ``check_power_grid`` on VPWR and VGND and stops if either
 fails.
@@ -386,12 +394,12 @@ Feed points
 
 The chip grid joins the block at the ends of the met5 straps on the west and
 east die edges. Every full-width met5 strap ends in a 2 um block pin on met5 at
-both edges, which gives 58 pins on VPWR and 60 on VGND, at x = 1.00 um and
-x = 2234.60 um (pin centres). The IR analysis of sign-off feeds each net over
+both edges, which gives 62 pins on each net, at x = 1.00 um and
+x = 2324.30 um (pin centres). The IR analysis of sign-off feeds each net over
 its block pins on their top layer, so these pins are the power sources and no
 ``[power]`` sources entry is needed. The floorplan stage lists every pin as
 net, layer, x and y in ``reports/supply_feeds.txt``, for example
-``VPWR met5 1.00 27.40`` and ``VGND met5 2234.60 16.66``.
+``VPWR met5 1.00 27.40`` and ``VGND met5 2324.30 16.66``.
 
 Floorplan check
 ---------------
@@ -409,7 +417,7 @@ fails or the check cannot run.
    * - Item
      - Rule
    * - utilization
-     - from 2.5 points below to 12.5 points above the target (42.5% for base, 46% for final, by ``VFE_VARIANT``), since a placed database also holds the scan flip-flops and the repair buffers
+     - from 5 points below to 2.5 points above the target (42.5% for base, 46% for final, by ``VFE_VARIANT``), since the target counts the clock trees and repair that a placed database does not hold yet
    * - placed
      - every standard cell placed
    * - keep-outs

@@ -422,9 +422,19 @@ about 42.5% for the base, at about 1.5:1. The core height is two macro heights
 plus the address channel, the core width two quads plus the spine, and the
 spine width is what is left to meet the rule.
 
-With the cell area of the base's first full pass (run 06: 413,099 um2 with
-taps after synthesis), the outline below puts the base at 42.2%. The final
-revision's planned 8% more cells would put it near 45.5%.
+The cell area is that of the placed and repaired design with its clock
+trees and taps, since that is what the core must hold. The first full pass of
+the base (run 06) has 523,506 um2 after the clock tree. The final revision's
+planned 8% more cells (38,300 against 35,500) bring that to about 565,000
+um2, so 46% needs a free area of about 1.23 mm2. With the eight macros (2.276
+mm2) the core is then about 3.51 mm2, or 2.29 x 1.53 mm at 1.5:1.
+
+The core height is two macro heights plus the address channel, rounded to
+whole rows, and the core width is two quads plus the spine. Compared with the
+outline sized from the synthesized area alone (2212.60 x 1471.52 um, on which
+the pass placed at 53.4%), the extra height goes to the address channels and
+the extra width to the spine and to quad B's data channel, which are the
+places that overflowed in that pass.
 
 .. list-table::
    :header-rows: 1
@@ -432,19 +442,20 @@ revision's planned 8% more cells would put it near 45.5%.
    * - Quantity
      - Value
    * - Die
-     - 2235.60 x 1498.72 um
+     - 2325.30 x 1561.28 um
    * - Core
-     - 2212.60 x 1471.52 um, lower left at (11.50, 13.60)
+     - 2302.30 x 1534.08 um, lower left at (11.50, 13.60)
    * - Core area less the SRAMs
-     - 979,577 um2
+     - 1,255,605 um2
    * - Address channel
-     - 102.30 um
+     - 164.86 um
    * - Spine
-     - 340.62 um
+     - 395.82 um
+   * - Quad B data channel
+     - 158.22 um
    * - Aspect ratio of the die
      - 1.49
-
-Global routing still overflows on this outline (runs 05 to 08), mostly over
-the macros. A taller address channel removes about half of it but breaks the
-utilization rule (run 08), so the outline stays as derived until the cause of
-the over-macro routes is known.
+   * - Base, run 06 cell area
+     - 41.7%
+   * - Final, with 8% more
+     - 45.0%

@@ -109,12 +109,12 @@ if {[lsort [dict keys $macros]] ne [lsort $banks]} {
 
 # Utilization
 # Standard cells with taps, without fill, over the core area the SRAMs leave.
-# The outline targets count the synthesized cells and the taps only. A placed
-# database also carries the scan flip-flops and the placement repair, about 12
-# points on the first base netlist, so the band reaches that far above target.
+# The outline targets count the design after its clock trees. A placed
+# database lacks the trees and their repair, 2 points on the first base
+# netlist, so the band reaches further below the target than above it.
 set targets {base 42.5 final 46.0}
-set below 2.5
-set above 12.5
+set below 5.0
+set above 2.5
 set cell_area 0.0
 set tap_count 0
 foreach inst $cells {

@@ -25,8 +25,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The core edges are on the site and row grid, which initialize_floorplan
 # enforces from the die origin.
 initialize_floorplan -site unithd \
-  -die_area {0 0 2235.6 1498.72} \
-  -core_area {11.5 13.6 2224.1 1485.12}
+  -die_area {0 0 2325.3 1561.28} \
+  -core_area {11.5 13.6 2313.8 1547.68}
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -37,13 +37,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The gaps to the south and north core edges are less than one row.
 set slots {
   W0 {11.5    14.43  MYR90}
-  W1 {11.5    799.83 R90}
+  W1 {11.5    862.39 R90}
   W2 {510.14  14.43  R270}
-  W3 {510.14  799.83 MXR90}
-  P0 {1267.3  14.43  MYR90}
-  P1 {1267.3  799.83 R90}
-  W4 {1807.56 14.43  R270}
-  W5 {1807.56 799.83 MXR90}
+  W3 {510.14  862.39 MXR90}
+  P0 {1322.5  14.43  MYR90}
+  P1 {1322.5  862.39 R90}
+  W4 {1897.26 14.43  R270}
+  W5 {1897.26 862.39 MXR90}
 }
 
 # Macros by master and instance name
