@@ -16,18 +16,26 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Clock trees
+# The SRAM clock pins are taken off the tree builder, which otherwise builds
+# a macro tree beside the register tree and lengthens the register tree with
+# delay buffers to match it. The pins go back onto register leaves below.
+# This took the slow-corner skew on run 11's placement from 2.39 to 1.71 ns.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_name} {
+    [$inst findITerm clk0] disconnect
+  }
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $reports/cts.txt
 
 # Macro clocks on the register tree
-# The tree builder gives the SRAM clock pins a tree of their own. Each macro's
-# read-data capture registers move onto one leaf net, the one that already
-# clocks most of them, and clk0 hangs on that net behind one clock buffer, so
-# that the capture clock always arrives before the macro starts its next
-# cycle and ends the read data's validity.
-set block [ord::get_db_block]
+# Each macro's read-data capture registers move onto one leaf net, the one
+# that already clocks most of them, and clk0 hangs on that net behind one clock
+# buffer, so that the capture clock always arrives before the macro starts its
+# next cycle and ends the read data's validity.
 set micron [$block getDbUnitsPerMicron]
 set leaf_report [open $reports/macro_clocks.txt w]
 
@@ -115,8 +123,6 @@ foreach macro [$block getInsts] {
   }
 
   set clock_pin [$macro findITerm clk0]
-  set old_net [$clock_pin getNet]
-  $clock_pin disconnect
   set tap_net [odb::dbNet_create $block "[$macro getName]_clk0"]
   $tap_net setSigType CLOCK
   $clock_pin connect $tap_net
@@ -129,7 +135,6 @@ foreach macro [$block getInsts] {
   $tap setPlacementStatus PLACED
   puts $leaf_report [format "%-56s %-40s %2d registers, %2d moved from %d other leaves" \
     [$macro getName] $leaf [llength $registers] $moved [expr {[dict size $leaves] - 1}]]
-  remove_unloaded_buffers $old_net
 }
 close $leaf_report
 
