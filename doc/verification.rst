@@ -546,7 +546,16 @@ check gave -2.004 ns (slow) and -0.847 ns (fast) for bank 0. With the
 ``scan_out x`` from the first compared cycle and 112 errors on chain 3. With
 its ``SCD`` tied low instead, the tracer stopped after 400 flip-flops. A
 missing database, a missing netlist and a SPEF with a syntax error each ended
-in a failure. The final database and its SPEF were not yet available.
+in a failure.
+
+On the routed database of run 13 and its extraction, the scan shift passed
+on the routed netlist (eight chains, 5,240 flip-flops, 867 cycles, 9 s to
+compile and 55 s to simulate), the four-state reset check passed, and the
+capture check passed with 78 ps at the fast corner (bank 2, bit 31) and 374
+ps at the slow one. The clock-tree check failed with clk_core skew of 4.708 ns
+(slow) and 1.958 ns (fast) and insertion up to 9.017 ns, since the clock nets
+detour in the unfinished route. The sign-off command's gatesim, equiv and rtl
+checks passed on the same netlist.
 
 Results
 -------
