@@ -55,7 +55,7 @@ to R16 in a second reading of the plan.
      - Rotated macros cannot reach the grid. Each macro's supplies are met4 stripes inside its short faces, which after the quarter turn run parallel to the met5 straps.
      - serious
      - Each macro gets its own pair of met5 straps over those stripes, joined to the core grid in the channels; core met4 straps stop at the macro halos.
-     - floorplan stage ``check_power_grid`` on both nets; sign-off grid and macros checks
+     - floorplan stage ``check_power_grid`` on both nets; sign-off macros and grid checks pass on the routed database of run 13, with 0.70% and 0.73% of IR drop
    * - R9
      - Address channels too narrow. At 50 um a channel has about 147 usable tracks, but each carries about 180 to 190 nets.
      - serious
