@@ -74,7 +74,9 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants`,
 the case generator's check and the four-state reset check, then the flow
 through global placement, `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. The design is flat, so there is no
+`scripts/check_floorplan.tcl` on it. From a fresh clone with an empty `HOME`,
+`.ci/run` passed in 1,217 s at 8 threads (commit `de26c53`), most of it in
+timing-driven global placement. The design is flat, so there is no
 flat-timing script of its own.
 
 The flow stages, each saving a database under `build/base/STAGE/`:
