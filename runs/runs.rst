@@ -152,3 +152,12 @@ corner's, and area is the standard-cell area with taps.
      - 32,998 (KLayout deck)
      - 525,448
      - ``r13_first_signoff_run.rst``
+   * - 14
+     - clock trees (on run 11's placement)
+     - +1.041 (tree)
+     - 0.000
+     - +0.044
+     -
+     - not run
+     -
+     - ``r14_clock_tree_sram_pins.rst``
