@@ -76,5 +76,6 @@ The skew left comes from the register tree's shape. Its fifth level reaches
 the loader's registers in quad A over an unbuffered wire of about 830 um
 (``clkbuf_4_6_0`` at 954, 1028 to ``clkbuf_5_12`` at 312, 840), while its
 sibling branches stay near the spine, and each ``clk0`` sits one
-``clkbuf_2`` after its leaf (the SRAMs are the latest sinks, about 4.9 to 5.6 ns).
+``clkbuf_2`` after its leaf, so the SRAMs are the latest sinks (about 4.9 to
+5.6 ns).
 Not checked here: the tree on extracted parasitics, which run 15 gives.
