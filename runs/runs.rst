@@ -161,3 +161,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r14_clock_tree_sram_pins.rst``
+   * - 15
+     - sign-off run on the routed database (larger outline)
+     - -1.082 (extracted)
+     - -1.803
+     - -0.630
+     - 15,985
+     - 21,401 (KLayout deck)
+     - 526,994
+     - ``r15_larger_outline_signoff.rst``
