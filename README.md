@@ -9,15 +9,14 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision routed in the first full pass, run 13](runs/images/r13_final.png)
+![Base revision routed on the larger outline, run 15](runs/images/r15_final.png)
 
 The block is **not signed off**. The RTL, bench and constraints pass their
-checks and the RTL is frozen. The first full pass (run 13, from a clean
-checkout) reached the GDS and the whole sign-off run, which fails on routing,
-antennas, DRC, LVS, slack, clocks and electrical limits, because global
-routing still overflows and detailed routing stops after two passes. The
-outline has since been derived from that pass's cell area (larger, run 11).
-See Status.
+checks and the RTL is frozen. The latest full pass (run 15, from a clean
+checkout on the outline derived from the first pass) ends in SIGNOFF OPEN:
+22 checks pass, and routing, antennas, DRC, LVS, slack, clocks and
+electrical limits are open, because global routing still overflows and
+detailed routing stops after two passes. See Status.
 
 ## Targets and results
 
@@ -25,20 +24,20 @@ See Status.
 |---|---|---|---|
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840 | bench workload, `e24e268` |
 | Lanes | 10 to 20 | 20 | bench workload, `e24e268` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | run 13, `2952a49` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | extracted setup -0.095 ns (no repair after global route); after the tree +1.041 ns on the larger outline | runs 13, 14 |
-| Hold | met at every corner | extracted -3.036 ns at ss, -1.030 ns at ff; after the tree +0.044 ns | runs 13, 14 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | 53.6% on the old outline; 42.1% on the larger outline | runs 13, 11 |
-| Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 11, `37c8b69` |
-| Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), 87,439 after the tree | run 11 |
-| Global routing | no overflow in the address channels | 318 (quad A) and 199 (quad B); 16,435 in all, 13,837 over the macros | run 11 |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 1.712 ns at ss, 0.681 ns at ff (placement estimate); 4.708 ns extracted on the unfinished route of run 13 | runs 14, 13 |
-| Port register skew | 0.5 ns about the mean | 1.880 ns at ss (run 13, extracted) | run 13 |
-| SRAM read capture margin | 0 ns or more (plan) | +0.078 ns at ff, extracted | run 13 |
-| Static IR drop | 3% per rail | 0.70% VPWR, 0.73% VGND (estimate) | run 13 |
-| Power | none given | 118 mW on the workload (estimate, 58 mW of it the SRAMs' 5 mW each) | run 13 |
-| DRC, LVS, antennas | clean | 32,998 DRC markers, 2,717 shorts, 442 antenna nets | run 13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 13 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | run 15, `de26c53` |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | after the tree +1.041 ns; extracted -1.082 ns (no repair after global route) | run 15 |
+| Hold | met at every corner | after the tree +0.044 ns; extracted -2.030 ns at ss, -0.630 ns at ff | run 15 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 15 |
+| Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
+| Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
+| Global routing | no overflow in the address channels | 295 (quad A) and 180 (quad B); 15,985 in all, 13,852 over the macros | run 15 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 1.712 ns at ss, 0.681 ns at ff after the tree; 4.842 ns extracted on the unfinished route | runs 14, 15 |
+| Port register skew | 0.5 ns about the mean | 1.156 ns at ss, 0.648 ns at tt, met at ff | run 15 |
+| SRAM read capture margin | 0 ns or more (plan) | +0.085 ns at ff, extracted | run 15 |
+| Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
+| Power | none given | 118 mW on the workload (estimate, 58 mW of it the SRAMs' 5 mW each) | run 15 |
+| DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | run 15 |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -120,25 +119,24 @@ cell area (commit `37c8b69`).
 Closed: the full RTL at 20 lanes passes its bench with the stated throughput,
 coverage and mutants, also as the routed netlist (gatesim), and the routed
 netlist is proved equal to the synthesized one and to the RTL (equiv, rtl).
-Crossings, constraints, exceptions, placement, macros and power pass on run
-13, and the power grid and IR drop once the finish stage connected the late
-cells' supplies (a second run of those checks on the same route). The scan chains (eight, chain 7 on hclk) pass the
-shift simulation on the routed netlist, and the SRAM capture check passes on
-extracted parasitics. `make signoff` ran from a clean checkout to the end
-(run 13).
+Structure, crossings, constraints, exceptions, placement, macros, the power
+grid, power and IR drop pass on run 15. The scan chains (eight, chain 7 on
+hclk) pass the shift simulation on the routed netlist, and the SRAM capture
+check passes on extracted parasitics. `make signoff` ran from a clean
+checkout to the end (runs 13 and 15).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Global routing overflows (run 11: 16,435, of which 13,837 over the macros
-  and 318 and 199 in the address channels, so design review R9 is not met).
-  The nets between the data channels and the spine (captured rows and write
-  data, split by repair buffers) cross the inner macros straight, and 432
-  nets cross quad A's address channel against about 485 tracks.
+- Global routing overflows (run 15: 15,985, of which 13,852 over the macros
+  and 295 and 180 in the address channels, so design review R9 is not met).
+  The nets between the data channels and the spine cross the inner macros
+  straight, and 430 nets cross quad A's address channel against about 485
+  tracks, because the reuse network is placed on both sides of it.
 - Because of that, detailed routing stops after two passes with about 60,000
   violations, so routing, antennas, DRC and LVS fail, and repair after global
   routing is left out, so extracted hold misses by up to 3 ns.
-- Clock skew (1.7 ns at ss after the tree on the larger outline) and port
-  register skew, clock slew on the capture registers' leaves.
+- Clock skew (1.7 ns at ss after the tree) and port register skew, and
+  clock slew on the capture registers' leaves.
 - `runs/signoff.csv` waits for a sign-off run whose figures stand.
 - The specification's port limit `h*` also matches `hclk` and `hresetn`;
   that item is pending as well.
