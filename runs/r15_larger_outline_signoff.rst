@@ -78,8 +78,9 @@ unfinished route.
    :width: 600
 
 The overflow map is that of run 11. Tracing the nets that cross quad A's
-transit part back through their buffers to the cell that drives them shows
-what crosses (430 nets)::
+transit part back through their buffers to the cell that drives them
+(``scripts/report_crossings.tcl`` on the clock-tree database) shows what
+crosses (430 nets)::
 
     127 u_reuse_network -> u_reuse_network
      50 u_correlator -> (buffers)
