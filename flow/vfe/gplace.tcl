@@ -108,10 +108,60 @@ foreach macro [$block getInsts] {
 close $slot_report
 puts "port registers held beside macro pins: [llength $held]"
 
+# Channel density for global placement
+# Crossbar and lane cells that the placer spreads into quad A's channels and
+# quad B's address channel are joined to the spine by nets that cross the
+# address channels (run 15). Partial blockages lower the density the placer
+# may use there, which took quad A's crossing nets from 430 to 257 (run 16).
+# They are removed before legalization, which would take them as hard ones
+# (run 04).
+set channel_density 30
+set macro_boxes {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] eq $sram_name} {
+    lappend macro_boxes [$macro getBBox]
+  }
+}
+set xs {}
+foreach box $macro_boxes {
+  lappend xs [$box xMin] [$box xMax]
+}
+set xs [lsort -integer -unique $xs]
+# Macro x edges from west to east: W0/W1, W2/W3, P0/P1, W4/W5
+lassign $xs quad_a_west data_a_west data_a_east spine_west spine_east data_b_west data_b_east quad_b_east
+set ys {}
+foreach box $macro_boxes {
+  lappend ys [$box yMin] [$box yMax]
+}
+set ys [lsort -integer -unique $ys]
+lassign $ys south_bottom channel_bottom channel_top north_top
+set transit_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend transit_blockages [$blockage getBBox]
+  }
+}
+set transit_a [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $transit_blockages] 0]
+set transit_b [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $transit_blockages] end]
+set channel_boxes [list \
+  [list $data_a_west [$core yMin] $data_a_east $channel_bottom] \
+  [list $data_a_west $channel_top $data_a_east [$core yMax]] \
+  [list [$core xMin] $channel_bottom [$transit_a xMin] $channel_top] \
+  [list [$transit_b xMax] $channel_bottom [$core xMax] $channel_top]]
+set density_blockages {}
+foreach box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $channel_density
+  lappend density_blockages $blockage
+}
+
 # Global placement
 # The density is that of the spine, which holds the lanes. A lower target
 # spreads lane cells across the macros into the data channels.
 global_placement -timing_driven -density $place_density
+foreach blockage $density_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_tns
 report_wns
