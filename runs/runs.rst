@@ -170,3 +170,12 @@ corner's, and area is the standard-cell area with taps.
      - 21,401 (KLayout deck)
      - 526,994
      - ``r15_larger_outline_signoff.rst``
+   * - 16
+     - global route (channel density 30%)
+     - -1.181
+     - -3.951
+     - -0.678
+     - 3,768
+     - not run
+     - 528,569
+     - ``r16_channel_density.rst``
