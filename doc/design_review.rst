@@ -59,8 +59,8 @@ to R16 in a second reading of the plan.
    * - R9
      - Address channels too narrow. At 50 um a channel has about 147 usable tracks, but each carries about 180 to 190 nets.
      - serious
-     - Macros sit flush with the north and south core edges, so each address channel takes the remaining height, and the outline sized from the first full pass's cell area makes it 164.86 um. The part of each channel between the spine and the inner macros' address pins is hard-blocked, with its rows cut, so that only through nets use it. Not yet met: 430 nets cross quad A's channel and 308 quad B's against about 485 tracks, because the reuse network and some lane logic are placed on both sides, and global routing overflows by 295 and 180 in the two channels and by 13,852 over the macros (run 15; 525, 220 and 18,791 on the old outline in run 13).
-     - global route of the full netlist on the scripted floorplan, overflow per channel (runs 05 to 15)
+     - Macros sit flush with the north and south core edges, so each address channel takes the remaining height, and the outline sized from the first full pass's cell area makes it 164.86 um. The part of each channel between the spine and the inner macros' address pins is hard-blocked, with its rows cut, so that only through nets use it. Global placement is held to 30% density in quad A's data channel and in the address channels outside the transit parts, so that the crossbar and the lanes stay in the spine. Not yet met: quad A's channel is clean (257 nets cross it), but quad B's overflows by 4, with 3,485 over its inner macros (run 16; 295 and 180 in run 15, 525 and 220 on the old outline in run 13).
+     - global route of the full netlist on the scripted floorplan, overflow per channel (runs 05 to 16)
    * - R10
      - At 10 lanes the second pass starts at line 10, which is not word aligned, so the byte crossbar cannot load lags 10 to 19.
      - minor

@@ -295,9 +295,15 @@ global placement out of the two channel crossings (82.10 x 164.86 um in quad A
 and 158.22 x 164.86 um in quad B). Repair and legalization may still put cells
 there.
 
+During global placement only, partial blockages hold the placer to 30% density
+in quad A's data channel and in both address channels outside the transit
+parts. The loader, the bank logic and the tile and vector port logic fit in
+that, while the crossbar and the lanes stay in the spine. The blockages are
+removed before legalization, which would treat them as hard.
+
 Between the spine and the address pins of the macros beside it, each address
 channel carries only the nets between its quad's data channel and the spine:
-about 430 in quad A (read data, write data, addresses, the tile input and
+about 260 in quad A (read data, write data, addresses, the tile input and
 clock branches).
 Hard blockages keep that part of both channels free of cells, from 25 um past
 the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1322.50

@@ -30,7 +30,7 @@ detailed routing stops after two passes. See Status.
 | Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 15 |
 | Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
 | Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
-| Global routing | no overflow in the address channels | 295 (quad A) and 180 (quad B); 15,985 in all, 13,852 over the macros | run 15 |
+| Global routing | no overflow in the address channels | 0 (quad A) and 4 (quad B); 3,768 in all, 3,485 over quad B's inner macros | run 16, `633c7a3` |
 | Clock skew | 0.5 ns at every register (plan) | clk_core 1.712 ns at ss, 0.681 ns at ff after the tree; 4.842 ns extracted on the unfinished route | runs 14, 15 |
 | Port register skew | 0.5 ns about the mean | 1.156 ns at ss, 0.648 ns at tt, met at ff | run 15 |
 | SRAM read capture margin | 0 ns or more (plan) | +0.085 ns at ff, extracted | run 15 |
@@ -127,11 +127,11 @@ checkout to the end (runs 13 and 15).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Global routing overflows (run 15: 15,985, of which 13,852 over the macros
-  and 295 and 180 in the address channels, so design review R9 is not met).
-  The nets between the data channels and the spine cross the inner macros
-  straight, and 430 nets cross quad A's address channel against about 485
-  tracks, because the reuse network is placed on both sides of it.
+- Global routing overflows (run 16: 3,768, of which 3,485 over quad B's
+  inner macros and 4 in quad B's address channel, so design review R9 is not
+  met yet). Holding the placement density down in the channels cleared quad
+  A; quad B's normalizer and lanes still straddle its transit part. Run 15,
+  the last routed pass, still had 15,985.
 - Because of that, detailed routing stops after two passes with about 60,000
   violations, so routing, antennas, DRC and LVS fail, and repair after global
   routing is left out, so extracted hold misses by up to 3 ns.
