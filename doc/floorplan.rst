@@ -225,10 +225,12 @@ The address channel width follows from its track count. The horizontal layers
 met1 (0.34 um pitch) and met3 (0.68 um) give 4.41 tracks per um, and the flow's
 layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 164.86 um that
 is about 485 tracks. The plan expected 190 nets across quad A's east half and
-180 across quad B's west half, but the first full pass has 432 and 308 (run
-11), mostly captured rows and write data that the repair buffers, plus the
-tile input, addresses and clock branches. At 102.3 um the channel had only
-about 300 tracks.
+180 across quad B's west half. The first full pass had 432 and 308 (run 11),
+since crossbar and lane cells were placed in the channels, and with the
+channel density held down in placement 257 and 343 (run 16): the captured
+rows, write data, addresses, the tile input and clock branches in quad A,
+and the captured rows, the drain chain and part of the normalizer in quad B.
+At 102.3 um the channel had only about 300 tracks.
 
 The data channels carry their traffic lengthwise on met2 (0.46 um pitch,
 adjustment 0.35) and met4 (0.92 um, adjustment 0.10, less the power straps),
