@@ -79,5 +79,9 @@ channel). Global-route slack before repair is -1.181 ns setup at ss and
 -0.678 ns hold at ff. Detailed routing of this run was started and stopped
 for CI, so there is no routed figure.
 
-Next: the same treatment for quad B, with the normalizer kept in its
-channel (run 17 tries a 55% partial blockage there).
+Run 17 added a 55% partial blockage over quad B's data channel as well. It
+pushed the normalizer and the ensemble out of their channel instead: 522 nets
+crossed quad B's transit part on the clock-tree database (117 normalizer to
+normalizer, 60 ensemble to ensemble), against 343, so it was stopped before
+global routing. Quad B needs the opposite, its own units held in the channel
+and the lanes kept out, which is the next step.

@@ -179,3 +179,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 528,569
      - ``r16_channel_density.rst``
+   * - 17
+     - clock trees (stopped before global route)
+     - +0.895 (tree)
+     - 0.000
+     - +0.042
+     - not run
+     - not run
+     -
+     - ``r16_channel_density.rst``
