@@ -30,6 +30,15 @@ set scan_enable_port scan_en
 set place_density 0.68
 set padded_masters {sky130_fd_sc_hd__conb_1}
 set padding_sites 1
+# Home regions of units for global placement (gplace.tcl)
+set unit_homes {
+  u_correlator spine
+  u_reuse_network spine
+  u_sequencer spine
+  u_ensemble quad_b_data
+  u_normalizer quad_b_data
+  u_peak_fit quad_b_data
+}
 
 # Repair, in percent of the slew and capacitance limits
 set slew_margin 20
@@ -52,10 +61,15 @@ set macro_clock_buffer {sky130_fd_sc_hd__clkbuf_2 A X}
 set setup_margin 0.0
 set hold_margin 0.05
 
-# Detailed routing stops after this pass (counted from 0, so 1 gives two
+# Timing repair on global-route parasitics runs when the global route's
+# total overflow is at most this many gcells. Runs 06 and 13 (25,000) did
+# not finish it; run 18 has 3,106, from about 60 nets over the macros.
+set groute_repair_overflow 5000
+
+# Detailed routing stops after this pass (counted from 0, so 11 gives twelve
 # passes), so that a design whose global route still overflows reaches the
-# end with its violations listed. Raise it once global routing is clean.
-set route_end_iteration 1
+# end with its violations listed.
+set route_end_iteration 11
 
 # Antennas, in percent below the rule's ratio
 set antenna_margin 30

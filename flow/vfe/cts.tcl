@@ -122,6 +122,15 @@ foreach macro [$block getInsts] {
     }
   }
 
+  # The leaf now runs the length of the macro face with the captures on it,
+  # which a leaf buffer of the tree drove with a slew of 702 ps at tt
+  # (run 15), so its driver becomes the root buffer's cell.
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    }
+  }
+
   set clock_pin [$macro findITerm clk0]
   set tap_net [odb::dbNet_create $block "[$macro getName]_clk0"]
   $tap_net setSigType CLOCK

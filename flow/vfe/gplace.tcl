@@ -155,10 +155,57 @@ foreach box $channel_boxes {
   lappend density_blockages $blockage
 }
 
-# Global placement
+# Unit homes
+# The quadratic initial placement sees no macros and puts some cells of a
+# unit on the far side of a macro column from the rest: lanes in quad B's
+# data channel, normalizer and peak fit cells in the spine (run 16). Nets
+# between them then cross the macro or queue for the transit part. Each cell
+# of a unit with a home region that lies outside it after the initial
+# placement is moved to the nearest x inside it, at the same y, before the
+# Nesterov passes spread the cells. Run 18 took the address channels' global
+# route overflow from 0 and 4 to 0 and 0 with it. The Nesterov passes still
+# pull some cells back (lane 0, the head of the drain chain, into quad B's
+# channel); moving those home again after them broke lane 0's timing by
+# 2.7 ns (run 19), so they stay.
+set halo_dbu [expr {round(5.0 * $micron)}]
+set home_spans [dict create \
+  spine [list [expr {$spine_west + $halo_dbu}] [expr {$spine_east - $halo_dbu}]] \
+  quad_b_data [list [expr {$data_b_west + $halo_dbu}] [expr {$data_b_east - $halo_dbu}]]]
+proc move_home {block unit_homes home_spans rehomed_var} {
+  upvar $rehomed_var rehomed
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {![dict exists $unit_homes $unit] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $home_spans [dict get $unit_homes $unit]] left right
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x < $left} {
+      $inst setLocation $left $y
+    } elseif {$x + $width > $right} {
+      $inst setLocation [expr {$right - $width}] $y
+    } else {
+      continue
+    }
+    dict incr rehomed $unit
+  }
+}
+global_placement -skip_nesterov_place -density $place_density
+set rehomed [dict create]
+move_home $block $unit_homes $home_spans rehomed
+set home_report [open $reports/unit_homes.txt w]
+foreach unit [dict keys $unit_homes] {
+  set count [expr {[dict exists $rehomed $unit] ? [dict get $rehomed $unit] : 0}]
+  puts $home_report [format "%-18s %-12s %6d cells moved home" $unit [dict get $unit_homes $unit] $count]
+}
+close $home_report
+puts "cells moved to their unit's home region: [tcl::mathop::+ 0 {*}[dict values $rehomed]]"
+
+# Global placement from the homed initial placement
 # The density is that of the spine, which holds the lanes. A lower target
 # spreads lane cells across the macros into the data channels.
-global_placement -timing_driven -density $place_density
+global_placement -skip_initial_place -timing_driven -density $place_density
 foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage
 }

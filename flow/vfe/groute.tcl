@@ -37,26 +37,7 @@ estimate_parasitics -global_routing
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before_repair.txt
 
-# Repair on global-route parasitics
-# Only the nets that repair and legalization touched are routed again. While
-# global routing still overflows, the detours over the macros make every
-# repaired net a long incremental route and the repair takes hours for
-# figures that detailed routing will not keep, so it is left out.
-set repair_after_global_route 0
-if {$source_stage ne "place" && $repair_after_global_route} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent 20
-  global_route -start_incremental
-  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-}
-# Antennas
-# The SRAM pins carry a gate area in the run-time LEF, so nets into the
-# macros are repaired too. The diodes move cells, and the incremental route
-# that follows did not end within 40 minutes on an overflowing route (runs 06
-# and 13), so the repair waits for a route without overflow.
+# Total overflow of the global route
 set report [open $reports/global_route.txt]
 set overflow ""
 foreach line [split [read $report] \n] {
@@ -66,6 +47,31 @@ close $report
 if {$overflow eq ""} {
   error "groute: no total overflow in $reports/global_route.txt"
 }
+
+# Repair on global-route parasitics
+# Only the nets that repair and legalization touched are routed again. While
+# global routing still overflows, the detours over the macros make every
+# repaired net a long incremental route and the repair takes hours for
+# figures that detailed routing will not keep (runs 06 and 13), so it waits
+# for a route with little overflow.
+if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 20
+  global_route -start_incremental
+  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+} elseif {$source_stage ne "place"} {
+  puts "groute: repair skipped, global route overflow $overflow"
+}
+
+# Antennas
+# The SRAM pins carry a gate area in the run-time LEF, so nets into the
+# macros are repaired too. The diodes move cells, and the incremental route
+# that follows did not end within 40 minutes on an overflowing route (runs 06
+# and 13), so the repair waits for a route without overflow.
 if {$source_stage ne "place" && $overflow == 0} {
   tee -file $reports/antenna_repair.txt [list repair_antennas -iterations 5 \
     -ratio_margin $antenna_margin]
