@@ -27,7 +27,7 @@ set dont_use_cells [regexp -all -inline {sky130_fd_sc_hd__\w+} $dont_use_block]
 set scan_enable_port scan_en
 
 # Placement
-set place_density 0.68
+set place_density 0.75
 set padded_masters {sky130_fd_sc_hd__conb_1}
 set padding_sites 1
 # Home regions of units for global placement (gplace.tcl)

@@ -26,8 +26,12 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk0] disconnect
   }
 }
+# The trunk is built from the root buffer's cell, which took the mean
+# insertion delay at ss from 4.29 to 3.93 ns on run 18's placement, at the
+# same skew.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $reports/cts.txt
 

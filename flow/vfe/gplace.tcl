@@ -163,10 +163,14 @@ foreach box $channel_boxes {
 # of a unit with a home region that lies outside it after the initial
 # placement is moved to the nearest x inside it, at the same y, before the
 # Nesterov passes spread the cells. Run 18 took the address channels' global
-# route overflow from 0 and 4 to 0 and 0 with it. The Nesterov passes still
-# pull some cells back (lane 0, the head of the drain chain, into quad B's
-# channel); moving those home again after them broke lane 0's timing by
-# 2.7 ns (run 19), so they stay.
+# route overflow from 0 and 4 to 0 and 0 with it. Where the spine runs full,
+# the Nesterov passes still push cells out again: the logic that synthesis
+# shares between lanes 0 to 9 (1,350 cells named after lane 0) ends in quad
+# B's data channel. Moving those home once more before legalization, with or
+# without the buffers on their nets, left lane 0's square path at -10.7 and
+# -4.7 ns after the placement stage (runs 19 and 20), so they stay. The
+# higher density below keeps more of them in the spine (956 cells left out
+# in run 21).
 set halo_dbu [expr {round(5.0 * $micron)}]
 set home_spans [dict create \
   spine [list [expr {$spine_west + $halo_dbu}] [expr {$spine_east - $halo_dbu}]] \
@@ -204,7 +208,10 @@ puts "cells moved to their unit's home region: [tcl::mathop::+ 0 {*}[dict values
 
 # Global placement from the homed initial placement
 # The density is that of the spine, which holds the lanes. A lower target
-# spreads lane cells across the macros into the data channels.
+# spreads lane cells across the macros into the data channels: at 0.68 the
+# spine's bins stood at 55 to 66% after placement and the shared lane logic
+# left it, while 0.75 took the global route's overflow from 3,106 to 885
+# (run 21).
 global_placement -skip_initial_place -timing_driven -density $place_density
 foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage

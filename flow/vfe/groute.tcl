@@ -60,7 +60,9 @@ if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
     -max_buffer_percent 20
   global_route -start_incremental
   set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-  detailed_placement
+  # Repair puts some buffers on the straight line across a macro, more than
+  # the default 500 sites from a legal row (run 21), so they may move further.
+  detailed_placement -max_displacement {600 400}
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 } elseif {$source_stage ne "place"} {
