@@ -226,10 +226,12 @@ met1 (0.34 um pitch) and met3 (0.68 um) give 4.41 tracks per um, and the flow's
 layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 164.86 um that
 is about 485 tracks. The plan expected 190 nets across quad A's east half and
 180 across quad B's west half. The first full pass had 432 and 308 (run 11),
-since crossbar and lane cells were placed in the channels, and with the
-channel density held down in placement 257 and 343 (run 16): the captured
+since crossbar and lane cells were placed in the channels, with the
+channel density held down in placement 257 and 343 (run 16), and with the
+units started in their home regions 244 and 306 (run 21): the captured
 rows, write data, addresses, the tile input and clock branches in quad A,
-and the captured rows, the drain chain and part of the normalizer in quad B.
+and the captured rows, the drain chain, the vector output's status bits and
+part of the normalizer in quad B.
 At 102.3 um the channel had only about 300 tracks.
 
 The data channels carry their traffic lengthwise on met2 (0.46 um pitch,
@@ -302,6 +304,19 @@ in quad A's data channel and in both address channels outside the transit
 parts. The loader, the bank logic and the tile and vector port logic fit in
 that, while the crossbar and the lanes stay in the spine. The blockages are
 removed before legalization, which would treat them as hard.
+
+Units have home regions in global placement: the spine for the correlator,
+the crossbar and the sequencer, and quad B's data channel for the ensemble,
+the normalizer and the peak fit (``unit_homes`` in the flow settings). The
+quadratic initial placement sees no macros, so it puts some of a unit's cells
+on the far side of a macro column; each such cell moves to the nearest x in
+its home at the same y before the Nesterov passes, which then push cells
+away from the macros rather than across them. The target density is 0.75,
+since at 0.68 the spine ran full and pushed cells out again. With both, the
+global route has no overflow in either address channel and 885 gcells in all
+(run 21). Fences, which would hold the units throughout, stall or break
+global placement here (runs 09 to 12, and the regions tried with runs 18
+to 22).
 
 Between the spine and the address pins of the macros beside it, each address
 channel carries only the nets between its quad's data channel and the spine:

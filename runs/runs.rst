@@ -188,3 +188,66 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r16_channel_density.rst``
+   * - 18
+     - global route (unit homes)
+     - -5.315
+     - -28.502
+     - -0.372
+     - 3,106
+     - not run
+     - 528,360
+     - ``r18_unit_homes.rst``
+   * - 18a
+     - clock trees (tenfold initial density penalty; stopped)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     -
+     - ``r18_unit_homes.rst``
+   * - 18b
+     - global route without clock trees (buffers moved to the channels)
+     - not read
+     - not read
+     - not read
+     - 1,223 over the macros, 29 and 178 in quad B's channels
+     - not run
+     -
+     - ``r18_unit_homes.rst``
+   * - 19
+     - repair and legalization (homes again; stopped)
+     - -10.714
+     - -252.136
+     - -0.013
+     - not run
+     - not run
+     -
+     - ``r18_unit_homes.rst``
+   * - 20
+     - repair and legalization (homes again with buffers; stopped)
+     - -4.677
+     - -70.272
+     - -0.013
+     - not run
+     - not run
+     -
+     - ``r18_unit_homes.rst``
+   * - 21
+     - global route (density 0.75); repair stopped in legalization
+     - -1.307 (before repair)
+     - -4.609
+     - -0.647
+     - 885
+     - not run
+     - 522,839 (after the tree)
+     - ``r18_unit_homes.rst``
+   * - 22
+     - global route (not timing-driven)
+     - -6.883 (before repair)
+     - -70.847
+     - -0.735
+     - 2,957
+     - not run
+     - 536,675 (after the tree)
+     - ``r18_unit_homes.rst``
