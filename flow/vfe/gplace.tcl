@@ -155,6 +155,25 @@ foreach box $channel_boxes {
   lappend density_blockages $blockage
 }
 
+# Mouths of quad B's data channel
+# Every net between quad B's data channel and the spine turns into the
+# address channel at the crossing, so the routes funnel there. With the
+# normalizer placed at full density around it, global routing overflowed by
+# 118 gcells in quad B's data channel, all within 200 um of the crossing
+# (run 21). Held to 40% there in global placement, the channel had 1 and the
+# whole route 131 (run 25). The same limit at the spine's end of the transit
+# part pushed cells into quad B's address channel (60, run 26), so it is not
+# used.
+set mouth_density 40
+set mouth_length [expr {200 * $micron}]
+foreach box [list \
+  [list $data_b_west [expr {$channel_bottom - $mouth_length}] $data_b_east $channel_bottom] \
+  [list $data_b_west $channel_top $data_b_east [expr {$channel_top + $mouth_length}]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $mouth_density
+  lappend density_blockages $blockage
+}
+
 # Unit homes
 # The quadratic initial placement sees no macros and puts some cells of a
 # unit on the far side of a macro column from the rest: lanes in quad B's

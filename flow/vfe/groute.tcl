@@ -38,33 +38,41 @@ report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before_repair.txt
 
 # Total overflow of the global route
-set report [open $reports/global_route.txt]
-set overflow ""
-foreach line [split [read $report] \n] {
-  regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+proc total_overflow {file} {
+  set report [open $file]
+  set overflow ""
+  foreach line [split [read $report] \n] {
+    regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  }
+  close $report
+  if {$overflow eq ""} {
+    error "groute: no total overflow in $file"
+  }
+  return $overflow
 }
-close $report
-if {$overflow eq ""} {
-  error "groute: no total overflow in $reports/global_route.txt"
-}
+set overflow [total_overflow $reports/global_route.txt]
 
 # Repair on global-route parasitics
-# Only the nets that repair and legalization touched are routed again. While
-# global routing still overflows, the detours over the macros make every
-# repaired net a long incremental route and the repair takes hours for
-# figures that detailed routing will not keep (runs 06 and 13), so it waits
-# for a route with little overflow.
+# While global routing overflows heavily, the detours over the macros make
+# the repair take hours for figures that detailed routing will not keep
+# (runs 06 and 13), so it waits for a route with little overflow. The
+# repaired design is then routed again from scratch: an incremental route of
+# the repaired nets had not ended after 22 and 20 minutes (runs 23 and 25),
+# while the whole global route takes 3 to 6.
 if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 20
-  global_route -start_incremental
   set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
   # Repair puts some buffers on the straight line across a macro, more than
   # the default 500 sites from a legal row (run 21), so they may move further.
   detailed_placement -max_displacement {600 400}
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  file rename -force $reports/global_route.txt $reports/global_route_before_repair.txt
+  file rename -force $reports/congestion.rpt $reports/congestion_before_repair.rpt
+  tee -file $reports/global_route.txt [list global_route -allow_congestion -verbose \
+    -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt]
   estimate_parasitics -global_routing
+  set overflow [total_overflow $reports/global_route.txt]
 } elseif {$source_stage ne "place"} {
   puts "groute: repair skipped, global route overflow $overflow"
 }
