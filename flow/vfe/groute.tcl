@@ -57,8 +57,8 @@ set overflow [total_overflow $reports/global_route.txt]
 # the repair take hours for figures that detailed routing will not keep
 # (runs 06 and 13), so it waits for a route with little overflow. The
 # repaired design is then routed again from scratch: an incremental route of
-# the repaired nets had not ended after 22 and 20 minutes (runs 23 and 25),
-# while the whole global route takes 3 to 6.
+# the repaired nets had not ended after 22 minutes in runs 23 and 25, while
+# the whole global route takes 3 to 6.
 if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
