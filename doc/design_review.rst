@@ -59,8 +59,8 @@ to R16 in a second reading of the plan.
    * - R9
      - Address channels too narrow. At 50 um a channel has about 147 usable tracks, but each carries about 180 to 190 nets.
      - serious
-     - Macros sit flush with the north and south core edges, so each address channel takes the remaining height, and the outline sized from the first full pass's cell area makes it 164.86 um. The part of each channel between the spine and the inner macros' address pins is hard-blocked, with its rows cut, so that only through nets use it. Global placement is held to 30% density in quad A's data channel and in the address channels outside the transit parts, so that the crossbar and the lanes stay in the spine. Not yet met: quad A's channel is clean (257 nets cross it), but quad B's overflows by 4, with 3,485 over its inner macros (run 16; 295 and 180 in run 15, 525 and 220 on the old outline in run 13).
-     - global route of the full netlist on the scripted floorplan, overflow per channel (runs 05 to 16)
+     - Macros sit flush with the north and south core edges, so each address channel takes the remaining height, and the outline sized from the first full pass's cell area makes it 164.86 um. The part of each channel between the spine and the inner macros' address pins is hard-blocked, with its rows cut, so that only through nets use it. In global placement the address channels outside the transit parts and quad A's data channel are held to 30% density, quad B's data channel to 40% within 200 um of the crossing, and the cells of the lanes, crossbar and sequencer, and of the ensemble, normalizer and peak fit, start in their home regions. Met: no overflow in either address channel (runs 18 and 21 to 25; 244 and 306 nets cross the transit parts in run 21), against 295 and 180 in run 15 and 525 and 220 on the old outline in run 13. The rest of the route still overflows by 170 (run 25), 61 of it at the spine's end of quad B's transit part.
+     - global route of the full netlist on the scripted floorplan, overflow per channel (runs 05 to 27)
    * - R10
      - At 10 lanes the second pass starts at line 10, which is not word aligned, so the byte crossbar cannot load lags 10 to 19.
      - minor

@@ -318,6 +318,14 @@ global route has no overflow in either address channel and 885 gcells in all
 global placement here (runs 09 to 12, and the regions tried with runs 18
 to 22).
 
+Every net between quad B's data channel and the spine turns into the address
+channel at the crossing, so quad B's data channel is also held to 40% for
+200 um either side of the crossing. Without it the normalizer sat densest
+there and the channel overflowed by 118 gcells, all within that span (run
+21); with it by 1, and the whole route by 170 (run 25). The same limit at the
+spine's end of the transit part, where the rest of the overflow is, pushed
+cells into quad B's address channel (run 26).
+
 Between the spine and the address pins of the macros beside it, each address
 channel carries only the nets between its quad's data channel and the spine:
 about 260 in quad A (read data, write data, addresses, the tile input and

@@ -251,3 +251,39 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 536,675 (after the tree)
      - ``r18_unit_homes.rst``
+   * - 23
+     - global route, repair (incremental route stalled; stopped)
+     - -3.741 (before repair)
+     - -10.749
+     - -0.629
+     - 838
+     - not run
+     -
+     - ``r23_crossing_mouths.rst``
+   * - 24
+     - global route (routability-driven placement; stopped)
+     - -1.805 (before repair)
+     - -9.464
+     - -0.201
+     - 301
+     - not run
+     - 525,941 (after the tree)
+     - ``r23_crossing_mouths.rst``
+   * - 25
+     - global route, repair (incremental route stalled; stopped)
+     - -2.312 (before repair)
+     - -6.464
+     - -0.352
+     - 170
+     - not run
+     - 526,904 (after the tree)
+     - ``r23_crossing_mouths.rst``
+   * - 26
+     - global route (spine end of the transit part held too; stopped)
+     - -1.245 (before repair)
+     - -6.868
+     - -0.575
+     - 707
+     - not run
+     -
+     - ``r23_crossing_mouths.rst``
