@@ -324,7 +324,9 @@ channel at the crossing, so quad B's data channel is also held to 40% for
 there and the channel overflowed by 118 gcells, all within that span (run
 21); with it by 1, and the whole route by 170 (run 25). The same limit at the
 spine's end of the transit part, where the rest of the overflow is, pushed
-cells into quad B's address channel (run 26).
+cells into quad B's address channel (run 26). After timing repair on the
+global route the route overflows by 498, most of it at that turn and over
+the corners of P0 and P1 beside it (run 27).
 
 Between the spine and the address pins of the macros beside it, each address
 channel carries only the nets between its quad's data channel and the spine:

@@ -55,10 +55,10 @@ placement, as the address channels are held to 30%.
      - rejected
    * - 27
      - 25 with a second whole global route after repair (commit ``1a929f8``)
-     - see below
-     - see below
-     - see below
-     - see below
+     - +0.806 / +0.040
+     - 170 / 0, 0 / 1 / 61 / 49 / 20; after repair 498 / 0, 0 / 2 / 89 / 357 / 21
+     - -2.312 / -0.352; after repair -1.213 / -0.310
+     - the landed flow; not routed in detail
 
 The first overflow figure is the router's total over all layers; the
 regions are counted per gcell from its congestion report
@@ -81,3 +81,25 @@ although the first route had taken about 6 minutes. A second whole global
 route of the same database took 3 minutes in a separate session (run 25's
 clock-tree database, 4 threads), so the stage now routes the repaired design
 again from scratch.
+
+Run 27 is the landed flow (commit ``1a929f8``) from an empty build folder at
+8 threads, through the global-route stage. Up to the first global route it
+equals run 25, figure for figure. Repair on the global-route parasitics then
+inserted 394 buffers and resized 1,276 cells for slew, which left setup at
+-3.659 ns, and timing repair took that to -0.895 ns before it stopped
+(RSZ-0062); hold repair found 186
+endpoints and inserted one buffer (RSZ-0064), and legalization moved one
+buffer by 443.7 um. The second whole route of the repaired design overflowed
+by 498: still none in the address channels, but 89 at the spine's end of
+quad B's transit part and 357 over the corners of P0 and P1 beside it, with
+setup -1.213 ns at ss (the normalizer's adder tree) and hold -0.310 ns at ff.
+Utilization rose from 42.0% after the tree to 43.2%. The stage took 1,754 s.
+
+.. image:: images/r27_congestion.png
+   :width: 600
+
+Run 27 after repair: the overflow gathers where the crossing nets turn from
+the spine into quad B's transit part. Detailed routing was not started on
+it. Next: thin the spine's cells at that turn without pushing them into quad
+B's address channel (run 26 did), keep the shared lane logic in the spine,
+and have the repair keep its buffers off the macros.

@@ -287,3 +287,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r23_crossing_mouths.rst``
+   * - 27
+     - global route, repair and a second global route (landed flow)
+     - -1.213
+     - -3.794
+     - -0.310
+     - 498 (170 before repair)
+     - not run
+     - 542,381
+     - ``r23_crossing_mouths.rst``

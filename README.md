@@ -15,8 +15,12 @@ The block is **not signed off**. The RTL, bench and constraints pass their
 checks and the RTL is frozen. The latest full pass (run 15, from a clean
 checkout on the outline derived from the first pass) ends in SIGNOFF OPEN:
 22 checks pass, and routing, antennas, DRC, LVS, slack, clocks and
-electrical limits are open, because global routing still overflows and
-detailed routing stops after two passes. See Status.
+electrical limits are open, because global routing overflowed and detailed
+routing stopped after two passes. Since then placement has brought the
+global route to no overflow in either address channel (design review R9)
+and 170 in all (runs 25 and 27; 498 after timing repair), which has not
+been routed in detail yet.
+See Status.
 
 ## Targets and results
 
@@ -25,14 +29,14 @@ detailed routing stops after two passes. See Status.
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840 | bench workload, `e24e268` |
 | Lanes | 10 to 20 | 20 | bench workload, `e24e268` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | run 15, `de26c53` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | after the tree +1.041 ns; extracted -1.082 ns (no repair after global route) | run 15 |
-| Hold | met at every corner | after the tree +0.044 ns; extracted -2.030 ns at ss, -0.630 ns at ff | run 15 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 15 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | placed +1.563 ns; after the tree +0.806 ns; global route -2.312 ns before repair, -1.213 ns after it; extracted -1.082 ns on run 15 | run 27, `1a929f8`; run 15 |
+| Hold | met at every corner | after the tree +0.040 ns at ff; global route -0.310 ns at ff after repair; extracted -2.030 ns at ss, -0.630 ns at ff on run 15 | run 27; run 15 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 27 |
 | Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
 | Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
-| Global routing | no overflow in the address channels | 0 (quad A) and 4 (quad B); 3,768 in all, 3,485 over quad B's inner macros | run 16, `633c7a3` |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 1.712 ns at ss, 0.681 ns at ff after the tree; 4.842 ns extracted on the unfinished route | runs 14, 15 |
-| Port register skew | 0.5 ns about the mean | 1.156 ns at ss, 0.648 ns at tt, met at ff | run 15 |
+| Global routing | no overflow in the address channels | 0 and 0; 170 in all before repair (61 at the spine's end of quad B's transit part), 498 after repair | runs 25 and 27, `1a929f8` |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 1.211 ns at ss, 0.519 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 27, 15 |
+| Port register skew | 0.5 ns about the mean | 0.491 ns at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 27, 15 |
 | SRAM read capture margin | 0 ns or more (plan) | +0.085 ns at ff, extracted | run 15 |
 | Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
 | Power | none given | 118 mW on the workload (estimate, 58 mW of it the SRAMs' 5 mW each) | run 15 |
@@ -127,16 +131,20 @@ checkout to the end (runs 13 and 15).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Global routing overflows (run 16: 3,768, of which 3,485 over quad B's
-  inner macros and 4 in quad B's address channel, so design review R9 is not
-  met yet). Holding the placement density down in the channels cleared quad
-  A; quad B's normalizer and lanes still straddle its transit part. Run 15,
-  the last routed pass, still had 15,985.
-- Because of that, detailed routing stops after two passes with about 60,000
-  violations, so routing, antennas, DRC and LVS fail, and repair after global
-  routing is left out, so extracted hold misses by up to 3 ns.
-- Clock skew (1.7 ns at ss after the tree) and port register skew, and
-  clock slew on the capture registers' leaves.
+- Global routing still overflows by 170 (runs 25 and 27): none in the
+  address channels, so design review R9 is met, but 61 gcells at the spine's
+  end of quad B's transit part, 49 over the macros and 20 in the die margin
+  beside the second ports' tied address pins. After timing repair and a
+  second route it is 498, most of it at the same turn (run 27). Detailed routing has not been
+  run on it while it overflows, so run 15's routed figures stand: about 43,000
+  router violations after two passes, so routing, antennas, DRC and LVS
+  fail, and extracted hold misses by up to 2 ns.
+- Logic that synthesis shares between lanes 0 to 9 is still placed in quad
+  B's data channel, so lane 0's product paths go there and back through
+  the transit part (-2.3 ns at global route before repair, run 27).
+- Clock skew (1.2 ns at ss after the tree, run 27) and port register skew,
+  and clock slew on the capture registers' leaves (their drivers are
+  `clkbuf_16` since commit `13b9460`; not yet measured by sign-off).
 - `runs/signoff.csv` waits for a sign-off run whose figures stand.
 - The specification's port limit `h*` also matches `hclk` and `hresetn`;
   that item is pending as well.
