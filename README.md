@@ -110,6 +110,11 @@ Stage times of run 13, from a clean checkout at 8 threads on this machine:
 | sign-off command | about 1,200 |
 | project scripts | about 300 |
 
+Since commit `13b9460` the global-route stage also repairs timing when the
+first route overflows by at most 5,000 gcells, and since `1a929f8` it routes
+the repaired design again; in run 27 it took 1,754 s in all, and the stages
+before it 1,142 s.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e24e268` (the review fixes of the AHB release and
