@@ -1,4 +1,4 @@
-Runs 23 to 27: the mouths of quad B's crossing
+Runs 23 to 28: the mouths of quad B's crossing
 ==============================================
 
 Run 23 is the flow of commit ``2d02344`` (unit homes, placement density 0.75,
@@ -103,3 +103,15 @@ the spine into quad B's transit part. Detailed routing was not started on
 it. Next: thin the spine's cells at that turn without pushing them into quad
 B's address channel (run 26 did), keep the shared lane logic in the spine,
 and have the repair keep its buffers off the macros.
+
+Run 28 repeated run 27's global-route stage on its clock-tree database with
+timing repair alone (no ``repair_design``), in a separate session at 8
+threads. After repair and the second route it overflowed by 200 in all: 1 in
+quad B's address channel, 54 at the spine's end of quad B's transit part, 66
+over the macros and 7 in the die margin, with setup -0.848 ns at ss and hold
+-0.301 ns at ff. So most of run 27's growth from 170 to 498 comes from the
+394 slew buffers and 1,276 resized cells of ``repair_design``, which also
+made setup worse (-2.312 to -3.659 ns) before timing repair. Without it the
+slew violations stay for a later stage. In both runs hold repair stopped
+after one buffer (RSZ-0064) with 186 to 192 endpoints at ff still below the
+margin; the reason was not found. The flow keeps ``repair_design``.

@@ -296,3 +296,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 542,381
      - ``r23_crossing_mouths.rst``
+   * - 28
+     - global route on run 27's tree, timing repair without ``repair_design``
+     - -0.848
+     - -2.403
+     - -0.301
+     - 200 (1 in quad B's address channel)
+     - not run
+     -
+     - ``r23_crossing_mouths.rst``
