@@ -1,4 +1,4 @@
-Runs 23 to 28: the mouths of quad B's crossing
+Runs 23 to 29: the mouths of quad B's crossing
 ==============================================
 
 Run 23 is the flow of commit ``2d02344`` (unit homes, placement density 0.75,
@@ -115,3 +115,11 @@ made setup worse (-2.312 to -3.659 ns) before timing repair. Without it the
 slew violations stay for a later stage. In both runs hold repair stopped
 after one buffer (RSZ-0064) with 186 to 192 endpoints at ff still below the
 margin; the reason was not found. The flow keeps ``repair_design``.
+
+Run 29 put the cells of quad B's units that run 27's global placement had
+left outside quad B's data channel (4,820 normalizer cells, most of them in
+the address channel east of it, and 585 buffers on their nets) back into the
+channel before legalization. Placed setup fell to -3.689 ns and -0.789 ns
+after the tree, and the global route overflowed by 91,939 with setup at
+-20.240 ns, so it was stopped there: the channel cannot take the normalizer
+whole at the legalizer's spread.

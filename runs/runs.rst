@@ -305,3 +305,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r23_crossing_mouths.rst``
+   * - 29
+     - global route (quad B's units home again before legalization; stopped)
+     - -20.240 (before repair)
+     - -981.394
+     - -0.545
+     - 91,939
+     - not run
+     -
+     - ``r23_crossing_mouths.rst``
