@@ -121,5 +121,4 @@ left outside quad B's data channel (4,820 normalizer cells, most of them in
 the address channel east of it, and 585 buffers on their nets) back into the
 channel before legalization. Placed setup fell to -3.689 ns and -0.789 ns
 after the tree, and the global route overflowed by 91,939 with setup at
--20.240 ns, so it was stopped there: the channel cannot take the normalizer
-whole at the legalizer's spread.
+-20.240 ns, so it was stopped there. The cause was not read further.
