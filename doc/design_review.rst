@@ -1,11 +1,13 @@
 Batur-VFE design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults that they could show. The plan now carries every fix below. Rows
-D1 to D5 were found while the specification and RTL were written, and rows R12
-to R16 in a second reading of the plan.
+The plan was read against the requirements before any design work, case by
+case: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept, and
+the plan now carries every fix below. Rows D1 to D5 were found while the
+specification and RTL were written, rows R12 to R16 in a second reading of
+the plan, and rows R17 on in the closure runs.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +84,9 @@ to R16 in a second reading of the plan.
      - Only word transfers are supported; others get the ERROR response and change nothing.
      - bench run ``ahb``
    * - D3
-     - The specification's port limits give ``h*`` an 8.0 ns input budget on hclk. That pattern also matches the clock port ``hclk`` and the asynchronous reset ``hresetn``, which have no budget in the requirements.
+     - The specification's AHB port limit named ``h*``, which also matched the clock port ``hclk`` and the asynchronous reset ``hresetn``, neither of which has a budget in the requirements.
      - minor
-     - The limit stands as written. Sign-off's sdc check passes, because it takes ``hclk`` as a clock and ``hresetn`` as bounded by ``set_max_delay`` alone. The misstatement stays listed in the pending list.
+     - The specification's limit now names the bus ports one by one. ``hclk`` is constrained only as a clock, and ``hresetn`` falls to the last entry and keeps its ``set_max_delay`` bound.
      - ``signoff --early`` (sdc, constrained)
    * - D4
      - The plan's cell counts assume an area mapping. The delay mapping that 12.5 ns needs at the slow corner gives 64,546 cells for the planned 0.40 mm2, 1.8 times the planned count.

@@ -151,5 +151,3 @@ Open, each listed with its figure in `signoff/pending`:
   and clock slew on the capture registers' leaves (their drivers are
   `clkbuf_16` since commit `13b9460`; not yet measured by sign-off).
 - `runs/signoff.csv` waits for a sign-off run whose figures stand.
-- The specification's port limit `h*` also matches `hclk` and `hresetn`;
-  that item is pending as well.
