@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan gplace place stitch cts groute route final signoff ci function clean FORCE
+.PHONY: kit synth floorplan gplace place stitch cts groute route eco final signoff ci function clean FORCE
 
 export VFE_VARIANT := $(VARIANT)
 export VFE_BUILD := $(BUILD)
@@ -58,6 +58,7 @@ stitch: $(BUILD)/stitch/vfe.odb
 cts: $(BUILD)/cts/vfe.odb
 groute: $(BUILD)/groute/vfe.odb
 route: $(BUILD)/route/vfe.odb
+eco: $(BUILD)/eco/vfe.odb
 final: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
 
 # Run-time SRAM views
@@ -118,18 +119,27 @@ $(BUILD)/groute/vfe.odb: $(BUILD)/groute/signature
 
 # Detailed routing and filler
 $(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
-	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl flow/vfe/route_watch.sh $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
 
 $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
-	$(call timed,route,$(OPENROAD) flow/vfe/route.tcl 2>&1 | tee $(@D)/route.log)
+	$(call timed,route,bash flow/vfe/route_watch.sh $(@D)/route.log $(ROUTE_STALL_PASSES) $(OPENROAD) flow/vfe/route.tcl)
+
+# ECO on the routed database
+$(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/eco/vfe.odb: $(BUILD)/eco/signature
+	$(call timed,eco,$(OPENROAD) flow/vfe/eco.tcl 2>&1 | tee $(@D)/eco.log)
 
 # Extraction, views and GDS
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_SOURCE)/gds/$(SRAM).gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-$(BUILD)/final/signature: FORCE $(BUILD)/route/vfe.odb
-	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/finish.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+$(BUILD)/final/signature: FORCE $(BUILD)/eco/vfe.odb
+	$(call signature,$(BUILD)/eco/vfe.odb flow/vfe/finish.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/final/vfe.odb: $(BUILD)/final/signature
 	$(call timed,finish,$(OPENROAD) flow/vfe/finish.tcl 2>&1 | tee $(@D)/finish.log)

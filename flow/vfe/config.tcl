@@ -66,16 +66,17 @@ set hold_margin 0.05
 # not finish it; run 18 has 3,106, from about 60 nets over the macros.
 set groute_repair_overflow 5000
 
-# Detailed routing stops after this pass (counted from 0, so 11 gives twelve
-# passes), so that a design whose global route still overflows reaches the
-# end with its violations listed.
-set route_end_iteration 11
+# Detailed routing: upper bound on the router's passes, counted from 0, and
+# the number of passes without a new lowest violation count after which the
+# route is stopped as not converging (flow/vfe/route_watch.sh)
+set route_end_iteration 63
+set route_stall_passes 8
 
 # Antennas, in percent below the rule's ratio
 set antenna_margin 30
-# Rounds of diode repair after detailed routing. Each round routes again, so
-# none are run while global routing still overflows.
-set antenna_route_rounds 0
+# Rounds of diode repair after detailed routing, each followed by another
+# detailed route
+set antenna_route_rounds 2
 
 # Filler cells
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -6,7 +6,7 @@ set reports $stage_dir/reports
 file mkdir $reports
 set_thread_count $threads
 
-read_db $::env(VFE_BUILD)/route/vfe.odb
+read_db $::env(VFE_BUILD)/eco/vfe.odb
 source flow/common/setup.tcl
 
 unset -nocomplain MODE

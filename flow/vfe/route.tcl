@@ -18,7 +18,10 @@ if {![grt::have_routes]} {
   error "route: the database has no global route"
 }
 
-# Detailed routing, stopped after the pass set in the configuration
+# Detailed routing
+# The router ends by itself once a pass leaves no violation. The make rule
+# watches its passes and stops a route whose violations have not fallen for
+# several passes, so the pass limit here is only an upper bound.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list -droute_end_iter $route_end_iteration \
   -output_drc $reports/drc.rpt -drc_report_iter_step 4 -verbose 1]

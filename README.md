@@ -84,7 +84,7 @@ flat-timing script of its own.
 
 The flow stages, each saving a database under `build/base/STAGE/`:
 
-    make synth floorplan gplace place stitch cts groute route final
+    make synth floorplan gplace place stitch cts groute route eco final
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/vfe.toml` and the project's own scripts (scan shift on
