@@ -179,3 +179,17 @@ proc report_overflow_by_region {congestion_file file outline_file} {
   }
   close $report
 }
+
+# Extraction at the corners that sign-off uses: maximum RC with the slow
+# cells, minimum RC with the fast ones, and nominal RC for the typical SPEF
+# of the hand-off. Each run of the extractor replaces the last one's
+# parasitics, so every SPEF is written and then read back by corner.
+proc extract_corners {directory} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner rc} {typical nom fast min slow max} {
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $directory/vfe_$corner.spef
+  }
+  read_spef -corner slow $directory/vfe_slow.spef
+  read_spef -corner fast $directory/vfe_fast.spef
+}

@@ -21,7 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Slack on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $stage_dir
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
 
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent 5 -verbose
@@ -101,15 +101,15 @@ dict for {name net} $touched {
 }
 puts "eco: [expr {[dict size $touched]}] nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 check_antennas -report_file $reports/antennas.rpt
 filler_placement $filler_cells
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 global_connect
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_db $stage_dir/vfe.odb
+extract_corners $stage_dir
 
 # Reports
 report_timing_corners $reports

@@ -18,16 +18,17 @@ read_sdc $::env(VFE_SDC)
 # global_connect has not seen yet.
 global_connect
 
-# Extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/vfe.spef
-read_spef $stage_dir/vfe.spef
-
 # Views for sign-off, the scan simulation and the GDS
+# The database and DEF are written before extraction, which drops the
+# wires' patches.
 write_db $stage_dir/vfe.odb
 write_def $stage_dir/vfe.def
 write_verilog $stage_dir/vfe.v
 write_verilog -include_pwr_gnd $stage_dir/vfe_power.v
+
+# Extraction at the three corners
+extract_corners $stage_dir
+file copy -force $stage_dir/vfe_slow.spef $stage_dir/vfe.spef
 
 # Reports on extracted parasitics
 report_timing_corners $reports
