@@ -7,7 +7,10 @@ PYTHON ?= python3
 # Python with the klayout module, for the layout tech file
 PYTHON_EXE ?= $(PYTHON)
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The final revision has its own design file, which names the RTL that the
+# quality gate changes.
+DESIGN ?= $(if $(filter base,$(VARIANT)),design.json,design-$(VARIANT).json)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
