@@ -203,11 +203,70 @@ Vector format
      - 0 to 15, from the peak correlation (plan, section Arithmetic)
    * - 31:28
      - reserved
-     - 0 in this revision
+     - 0 in the base revision, the quality code in the final revision (see Quality code)
 
 A positive lateral displacement means the speckle moved to higher line numbers
 from frame ``p`` to frame ``p + 1``, and a positive axial displacement to
 higher rows. Vectors leave in tile order, one per tile.
+
+Quality code
+~~~~~~~~~~~~
+
+In the final revision bits 31:28 carry the result of the quality gate (plan,
+section Final revision). Each bit has its own meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 28
+     - ratio low
+     - the peak ratio is below ``RATIO_THRESHOLD``
+   * - 29
+     - energy low
+     - the kernel energy of the used pairs is below ``ENERGY_FLOOR`` times their count, which happens only when no pair is used
+   * - 30
+     - pairs left out
+     - fewer than eight pairs are used
+   * - 31
+     - measured
+     - always, except for a tile that ended with a tag error
+
+A vector is flagged when bit 28 or 29 is set. The quality field (bits 27:24)
+keeps its base definition, taken from the peak of the map over the used pairs.
+A tile that uses no pair gives 0 in bits 27:0. A tile that ended with a tag
+error still gives ``vec_data = 0``, so bit 31 tells it apart from a measured
+vector of zero displacement and quality 0. The codes that can occur are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 31:28
+     - Vector
+   * - ``0000``
+     - tile with a tag error, the whole word is 0
+   * - ``0001`` to ``0111``
+     - never given
+   * - ``1000``
+     - all eight pairs used, not flagged
+   * - ``1001``
+     - all eight pairs used, ratio low
+   * - ``1010``, ``1011``
+     - never given, since eight used pairs always pass the floor test
+   * - ``1100``
+     - one to seven pairs used, not flagged
+   * - ``1101``
+     - one to seven pairs used, ratio low
+   * - ``1110``
+     - no pair used, ``RATIO_THRESHOLD`` sampled as 0
+   * - ``1111``
+     - no pair used, ``RATIO_THRESHOLD`` sampled above 0, since the ratio of such a tile counts as 0
+
+With ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` at their reset value of 0, every
+measured vector has code ``1000`` and bits 27:0 equal to those of the base
+revision.
 
 Throughput
 ~~~~~~~~~~
@@ -223,6 +282,16 @@ at least 1,458 cycles per tile, so the tile source has more than five times the
 bandwidth it needs. The latency from the last word of a tile to its vector is
 at most about 8,192 cycles for the correlator plus 6,000 for the normalizer
 and peak fit, when nothing waits.
+
+In the final revision the second pass and the peak ratio add at most about
+270 cycles to the normalizer and peak fit, so the latency above still holds. A
+tile that uses no pair skips them and its vector leaves a few cycles after its
+map closes, as for a tag error. A vector whose ratio needs no division (a peak
+of 0 or below, or a second value of 0 or below) leaves 14 cycles early. The
+drain words of unused pairs leave the map banks free, so the normalizer of the
+vector before such a tile can finish a little earlier. Vectors still leave
+8,192 cycles apart whenever consecutive tiles use every pair and their peak
+fits and ratios do the same work.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -246,7 +315,9 @@ few wait states (typically six to eight ``hclk`` cycles). Addresses are byte
 addresses in a 4 KB window. Only word transfers (``hsize = 3'b010``) are
 supported; a byte or halfword transfer gets the ERROR response and changes
 nothing. ``haddr[1:0]`` is ignored. An address that no register uses reads as
-zero and ignores writes, with an OKAY response.
+zero and ignores writes, with an OKAY response. The table gives the registers
+of the base revision, and Final revision registers below gives the
+differences.
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +376,66 @@ zero and ignores writes, with an OKAY response.
 A write to a read-only register is ignored with an OKAY response. Every
 register's reset is that of ``rst_core_n``. The status bits are sampled when
 the register file acts on the read.
+
+Final revision registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision changes these registers and keeps the others as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x000``
+     - ``CAPABILITY``
+     - RO
+     - ``0x0000_0114``
+     - [7:0] lane count (20), [15:8] revision (1), others 0
+   * - ``0x020``
+     - ``RATIO_THRESHOLD``
+     - RW
+     - 0
+     - [11:0] peak-ratio threshold, unsigned with eight fraction bits (``0x180`` is 1.5), others read 0
+   * - ``0x024``
+     - ``ENERGY_FLOOR``
+     - RW
+     - 0
+     - [21:0] kernel-energy floor of a frame pair, others read 0
+   * - ``0x028``
+     - ``REJECT_COUNT``
+     - RW
+     - 0
+     - flagged vectors transferred on the vector output, stops at ``0xFFFF_FFFF``; a write loads the written value
+
+A write sets only the bits listed and ignores the others. A threshold register
+reads back what was last written to its bits, even while tiles in flight still
+use older values.
+
+The engine samples ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` together when it
+starts to correlate a tile, and the tile keeps the sampled values until its
+vector has left. A write therefore applies to every tile whose correlation
+starts after the register file has acted on it, and never to a tile that is
+being correlated, normalized or fitted, or waits at the output. With tiles at
+full rate and ``vec_ready`` high, tile ``k`` starts to correlate when the
+correlation of tile ``k - 1`` ends, every 8,192 cycles. Vector ``k - 1``
+leaves between about 60 cycles (a tile that uses no pair, or one with a tag
+error) and 5,100 cycles after that start, and at least 3,000 cycles before
+tile ``k + 1`` starts. A write made when vector ``k - 1`` leaves thus applies
+from tile ``k + 1`` on. For example, with
+``ENERGY_FLOOR`` at 0 and a write of 100,000 done as vector 4 leaves, tiles 0
+to 5 use every pair and tiles 6 onward leave out each pair whose kernel energy
+is below 100,000.
+
+``REJECT_COUNT`` counts a vector whose bit 28 or 29 is set when it moves on
+the vector output, one cycle after the transfer, like ``VECTOR_COUNT``. Tiles
+with a tag error are never counted. At ``0xFFFF_FFFF`` the count stops and
+stays until a write. A write of 0 clears it, and a test can preset it near its
+end. If a count falls in the cycle in which the register file acts on a write,
+the register takes the written value plus one, limited to ``0xFFFF_FFFF``.
 
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -410,5 +541,9 @@ Conflicts and ordering
      - the word is taken or not according to ``ENABLE`` as it was before the write
    * - a register read of a counter in the cycle the counter changes
      - returns either the value before or the value after the change
+   * - an AHB write to ``RATIO_THRESHOLD`` or ``ENERGY_FLOOR`` acted on at the edge at which a tile starts to correlate (final revision)
+     - the tile takes the value from before the write
+   * - an AHB write to ``REJECT_COUNT`` in the cycle in which a flagged vector is counted (final revision)
+     - the written value plus one, limited to ``0xFFFF_FFFF``
    * - a tag error and a read of ``TAG_ERROR_COUNT``
      - the count follows the offending word by up to one vector period, because tags are checked as words leave the skid buffer and the loader waits there for a free window buffer

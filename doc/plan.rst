@@ -222,34 +222,244 @@ and quality 0.
 Final revision
 --------------
 
-The final revision adds a quality gate, which this revision does not build. A
-second pass over the normalized map finds the highest ``rho`` at least two lags
-from the peak, and the shared divider forms the peak ratio. A vector is flagged
-when that ratio is below ``RATIO_THRESHOLD`` or its kernel energy is below
-``ENERGY_FLOOR``. A frame pair whose own kernel energy ``Ek_p`` is below the
-floor is left out of ``P`` and ``Ew``, and a 4-bit quality code fills the
-reserved bits of the vector word. ``REJECT_COUNT`` counts flagged vectors.
+The final revision adds a quality gate, which this revision does not build.
+Everything in this section applies to the final revision only. A frame pair
+whose own kernel energy ``Ek_p`` is below ``ENERGY_FLOOR`` is left out of
+``P`` and ``Ew``. After normalization a second pass over the map finds the
+highest ``rho`` at least two lags from the peak, and the peak fit's divider
+forms the peak ratio. A vector is flagged when that ratio is below
+``RATIO_THRESHOLD`` or the mean kernel energy of its used pairs is below the
+floor, and a 4-bit quality code in the reserved bits of the vector word says
+which.
+``REJECT_COUNT`` counts flagged vectors. The registers and the code are given
+in Batur-VFE interface, sections Vector format and Registers.
+
+With both registers at their reset value of 0, every pair is used and no
+vector is flagged. Bits 27:0 of every vector word are then those of the base
+revision, and bits 31:28 are ``1000``.
+
+Pair use
+~~~~~~~~
 
 Which pairs a vector uses is decided per tile, and three vectors are alive at
 once, so that decision travels with the map half like the kernel energy of the
-base. When the sequencer takes a window buffer to start correlating a tile, the
-map half's registers receive:
+base. The loader keeps the kernel energy of each pair (``Ek_p``, at most 2^21,
+22 bits) for each window buffer. When the sequencer takes a window buffer to
+start correlating a tile, it samples ``ENERGY_FLOOR`` (``F`` below) and
+``RATIO_THRESHOLD``, and the map half's registers receive:
 
-* the use flag of each pair (``Ek_p >= ENERGY_FLOOR``),
+* the use flag of each pair (``Ek_p >= F``),
 * the used-pair count ``n``, from 0 to 8,
-* ``Ek_used``, the sum of ``Ek_p`` over the used pairs only.
+* ``Ek_used``, the sum of ``Ek_p`` over the used pairs only (at most 2^24),
+* the sampled ``RATIO_THRESHOLD``.
 
-The first pair that a vector uses writes its sums without reading, and a
-vector that uses no pair never reads its half. The normalizer takes
-``Ek_used`` in place of ``Ek``, so that ``P``, ``Ew`` and the kernel energy
-cover the same pairs. The vector's floor test scales the same sum by the
-used-pair count and flags the vector when ``Ek_used < ENERGY_FLOOR x n`` or
-``n = 0``. Since every used pair passed the floor on its own, a vector fails
-this test only when it uses no pair.
+A register write that the register file acts on at the sampling edge itself is
+not seen by that tile. The eight comparisons with the floor and the sum of up
+to eight energies sit in front of the ensemble's use of the flags, a known
+timing risk, so they may be registered over a few cycles. The first drain word
+of a tile reaches the ensemble more than 130 cycles after the start, which
+leaves room for that. The flags, ``n`` and ``Ek_used`` must be formed from the
+sampled values, never from the registers of a later cycle.
 
 Every pair of the tile, the last included, takes its flag from these
 registers. The loader's own per-pair energies already belong to the next tile
 by the time the late pairs are correlated, so a pair must never read them.
+
+The correlator runs all eight pairs whatever the flags, so a vector still takes
+8,192 cycles. The ensemble drops the drain words of an unused pair without
+touching the bank. The first pair that a vector uses writes its sums without
+reading, each later used pair reads, adds and writes, and a vector that uses no
+pair never reads or writes its half. For example, with pairs 0 and 1 under the
+floor, pair 2 writes, pairs 3 to 7 accumulate, and the rho and energy values
+that the vector two before left in the half never enter the sums.
+
+``P`` and ``Ew`` are then sums over the ``n`` used pairs, and the normalizer
+takes ``Ek_used`` in place of ``Ek``, so that the three sums cover the same
+pairs. Its five steps are unchanged. Each of the three sums grows with the
+number of pairs, and ``rho`` divides ``P`` by the root of the product of the
+other two, so the pair count cancels and ``rho`` needs no scaling by it. The
+floor test of the vector does scale by it. It flags the vector when
+``Ek_used < F x n`` or ``n = 0``, that is, when the mean kernel energy of the
+used pairs is below the floor. Since every used pair passed the floor on its
+own, ``Ek_used >= F x n`` whenever ``n >= 1``, so a vector fails this test
+only when it uses no pair, and a test of ``n = 0`` alone gives the same
+result.
+
+A tile with no used pair has no map. Its vector skips the normalizer, the
+second pass and the peak fit, as a tile with a tag error does, so its half is
+neither read nor written. Bits 27:0 of its vector word are 0, and the quality
+code is ``1110``, or ``1111`` when the sampled ``RATIO_THRESHOLD`` is above 0,
+because its ratio counts as 0.
+
+Second pass
+~~~~~~~~~~~
+
+Once the normalizer has written the last ``rho`` of a map, it reads the 160
+``rho`` words of the half again, in the peak's scan order (``a`` from 0 to 7,
+``j`` from 0 to 19 within each ``a``). A lag takes part when its Chebyshev
+distance from the peak ``(jp, ap)`` is at least two lags, that is, when
+``max(|j - jp|, |a - ap|) >= 2``. This leaves out the peak and its eight
+neighbours, the diagonal ones included, which hold the main lobe of a speckle
+peak. At a grid edge fewer lags are left out, six on an edge and four in a
+corner. For a peak at ``(0, 7)`` they are ``(0, 6)``, ``(1, 6)``, ``(0, 7)``
+and ``(1, 7)``. At most nine of the 160 lags are left out, so at least 151
+take part and there is always a second value.
+
+``rho`` values are compared as signed numbers, so the second value ``s`` can
+be 0 or negative. A lag replaces the value kept so far only if its ``rho`` is
+strictly larger, so ties go to the first lag in scan order, as in the first
+pass. Only the value ``s`` is used, so the tie rule changes no result.
+
+For example, take a peak ``c = 12,000`` at ``(10, 3)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lag
+     - ``rho``
+     - Distance
+     - Second pass
+   * - ``(11, 4)``
+     - 9,000
+     - 1
+     - left out, although larger than ``s``
+   * - ``(12, 3)``
+     - 8,000
+     - 2
+     - ``s``, if no lag that takes part is larger
+   * - ``(8, 5)``
+     - 8,000
+     - 2
+     - takes part, but comes later in scan order than ``(12, 3)``
+
+Peak ratio
+~~~~~~~~~~
+
+With ``c`` the peak's ``rho`` and ``s`` the second value, the peak ratio is a
+12-bit unsigned number with eight fraction bits (256 is 1.0):
+
+* ``ratio = 0`` if ``c <= 0``,
+* ``ratio = 4095`` if ``c > 0`` and ``s <= 0``,
+* ``ratio = min(4095, floor(256 x c / s))`` otherwise.
+
+The quotient is rounded down. Since ``c`` is the largest ``rho`` of the map,
+``c >= s``, so the ratio of a map with ``c > 0`` is at least 256, and exactly
+256 when the second value equals the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``c``
+     - ``s``
+     - Ratio
+   * - 12,000
+     - 8,000
+     - 384 (1.5)
+   * - 16,384
+     - 16,384
+     - 256, a flat map (every sample -128, ``rho = 1.0`` at every lag)
+   * - 16,383
+     - 1,024
+     - ``floor(4,194,048 / 1,024) = 4,095``
+   * - 16,384
+     - 1,024
+     - 4,096, limited to 4,095
+   * - 9,000
+     - 0 or -500
+     - 4,095
+   * - 0 or -200
+     - any
+     - 0 (a tile of zero kernel energy has ``c = 0``)
+
+The peak fit forms the ratio on its restoring divider after the two offsets.
+The dividend ``256 x c`` is at most 2^22 and the divisor ``s`` at most 2^14.
+The divider finds 13 quotient bits, from bit 12 down to bit 0, one per cycle.
+A 1 in bit 12 means ``256 x c >= 4096 x s``, and the ratio is then 4095.
+Otherwise it is bits 11:0. The remainder needs 23 bits and the divisor 27
+(``s`` shifted left by 12 for the first step), against 22 and 24 for the
+offsets. When ``c <= 0`` or ``s <= 0`` the division is skipped.
+
+Flags
+~~~~~
+
+A vector is flagged when either of these holds, with the register values
+sampled for its tile:
+
+* ratio flag, ``ratio < RATIO_THRESHOLD``, so a threshold of 0 flags nothing
+  and a threshold of 4095 flags every vector whose ratio is below 4095,
+* energy flag, ``Ek_used < F x n`` or ``n = 0``.
+
+A comparison "below" is strictly less throughout. A ratio equal to the
+threshold, or a pair energy equal to the floor, passes. The flags change no
+other field. A flagged vector still carries its displacement and its quality,
+and every tile still gives exactly one vector. A tile that ended with a tag
+error gives ``vec_data = 0`` as in the base, with no flag, and is not counted
+in ``REJECT_COUNT``.
+
+Cycles
+~~~~~~
+
+In the base revision's workload run, with every vector normalized while the
+next tile is correlated, the normalizer takes 4,734 cycles (3,689 when the map
+banks are its own) and the peak fit 35, so a vector reaches the result register
+4,772 cycles after its map closes. A map closes 52 cycles after the next
+tile's correlation starts, so the half is needed again by the tile after next
+8,140 cycles after its map closes.
+
+The gate adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Derivation
+   * - Second pass
+     - at most 250
+     - 160 reads, one in every cycle that the ensemble leaves the port free, plus three cycles of read latency. The ensemble uses at most 40 of every 128 cycles, one read and one write for each of the 20 drain words of a lag, so two of its bursts can fall into the pass.
+   * - Ratio
+     - 15
+     - one setup cycle, 13 divider steps and the result
+   * - Pair use
+     - none
+     - formed in the 130 cycles before the first drain word
+
+A vector then reaches the result register at most about 5,040 cycles after its
+map closes, which leaves about 3,100 cycles (38% of the 8,192-cycle vector
+period) before its half is needed again. A second pass that waited for each
+read to land before issuing the next, at four cycles per read, would take
+about 930 cycles with the drain traffic and still finish about 2,400 cycles
+early.
+
+Unit interfaces of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These signals are added to or change in the unit interfaces below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - loader to sequencer
+     - ``window_pair_energy[0:7][21:0]``
+     - ``Ek_p`` of each pair of the window buffer being taken
+   * - register file to sequencer
+     - ``ratio_threshold[11:0]``, ``energy_floor[21:0]``
+     - register values, sampled at the start of correlation
+   * - correlator to ensemble
+     - ``drain_use``, ``drain_first``
+     - the word's pair is used; ``drain_first`` now marks the first used pair instead of pair 0
+   * - sequencer to ensemble, ensemble to normalizer
+     - ``map_kernel_energy``, ``map_pair_count[3:0]``, ``map_ratio_threshold[11:0]`` and the same on ``norm_``
+     - the kernel energy is now ``Ek_used``; a count of 0 takes the path of ``map_error``, with its own vector word
+   * - normalizer to peak fit
+     - ``second_rho[15:0]``, ``fit_pair_count[3:0]``, ``fit_ratio_threshold[11:0]``
+     - the second pass's value and the half's gate values
+
+``REJECT_COUNT`` needs no signal of its own, since the register file already
+sees ``vec_data`` at each transfer.
 
 Unit interfaces
 ---------------
