@@ -153,6 +153,7 @@ CHECKS := build/checks
 function:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/function
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_cases.py --variant final --check
 	bash scripts/check_xprop.sh
 
 ci: function $(BUILD)/gplace/vfe.odb

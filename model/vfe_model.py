@@ -27,6 +27,22 @@ WINDOW_ROWS = 23
 
 RHO_ONE = 1 << 14
 
+VARIANTS = ("base", "final")
+
+# Quality gate of the final revision
+SECOND_DISTANCE = 2
+RATIO_FRACTION_BITS = 8
+RATIO_MAX = (1 << 12) - 1
+RATIO_THRESHOLD_MAX = (1 << 12) - 1
+ENERGY_FLOOR_MAX = (1 << 22) - 1
+REJECT_COUNT_MAX = (1 << 32) - 1
+
+CODE_RATIO_LOW = 1 << 28
+CODE_ENERGY_LOW = 1 << 29
+CODE_PAIRS_LEFT_OUT = 1 << 30
+CODE_MEASURED = 1 << 31
+CODE_FLAGS = CODE_RATIO_LOW | CODE_ENERGY_LOW
+
 
 def tile_tag(frame, line, word):
     start = 1 if (frame, line, word) == (0, 0, 0) else 0
@@ -167,9 +183,120 @@ def vector_from_rho(rho):
     return (lateral & 0xFFF) | ((axial & 0xFFF) << 12) | (quality << 24)
 
 
-def tile_vector(samples):
+def tile_vector(samples, variant="base", ratio_threshold=0, energy_floor=0):
+    """Vector word of a complete tile; the final revision takes the gate's two register values."""
+    if variant == "final":
+        return gate(samples, ratio_threshold, energy_floor).vector
+    assert variant == "base"
     products, energies, kernel_energy = map_sums(samples)
     return vector_from_rho(rho_map(products, energies, kernel_energy))
+
+
+# Quality gate (final revision)
+
+def pair_use(kernel_energies, energy_floor):
+    """Use flag of each pair, the used-pair count n and Ek_used, as the map half receives them."""
+    flags = [int(energy) >= energy_floor for energy in kernel_energies]
+    used_energy = sum(int(energy) for energy, flag in zip(kernel_energies, flags) if flag)
+    return flags, sum(flags), used_energy
+
+
+def used_map_sums(samples, energy_floor):
+    """P and Ew over the used pairs only, Ek_used and the use flags."""
+    sums = pair_sums(samples)
+    flags, _, used_energy = pair_use([kernel_energy for _, _, kernel_energy in sums], energy_floor)
+    products = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    energies = np.zeros((AXIAL_LAGS, LATERAL_LAGS), dtype=np.int64)
+    for flag, (pair_products, pair_energies, _) in zip(flags, sums):
+        if flag:
+            products += pair_products
+            energies += pair_energies
+    return products, energies, used_energy, flags
+
+
+def lag_distance(j, a, other_j, other_a):
+    return max(abs(j - other_j), abs(a - other_a))
+
+
+def second_peak(rho, peak_j, peak_a):
+    """Highest rho at least two lags from the peak, in the peak's scan order and tie rule."""
+    best = None
+    for a in range(AXIAL_LAGS):
+        for j in range(LATERAL_LAGS):
+            if lag_distance(j, a, peak_j, peak_a) < SECOND_DISTANCE:
+                continue
+            if best is None or rho[a][j] > best[2]:
+                best = (j, a, rho[a][j])
+    # At most nine lags lie within one lag of the peak, so 151 or more always qualify
+    assert best is not None
+    return best
+
+
+def peak_ratio(centre, second):
+    """floor(256 c / s) limited to 4095, or the fixed values for c <= 0 and s <= 0."""
+    if centre <= 0:
+        return 0
+    if second <= 0:
+        return RATIO_MAX
+    return min(RATIO_MAX, (centre << RATIO_FRACTION_BITS) // second)
+
+
+class GateResult:
+    """Vector word and the intermediate values of the gate, for the case checks."""
+
+    def __init__(self, vector, flags, used_energy, rho=None, peak=None, second=None, ratio=0):
+        self.vector = vector
+        self.flags = flags
+        self.used = sum(flags)
+        self.used_energy = used_energy
+        self.rho = rho
+        self.peak = peak
+        self.second = second
+        self.ratio = ratio
+
+
+def gate_from_sums(products, energies, used_energy, flags, ratio_threshold, energy_floor):
+    assert 0 <= ratio_threshold <= RATIO_THRESHOLD_MAX
+    assert 0 <= energy_floor <= ENERGY_FLOOR_MAX
+    used = sum(flags)
+
+    code = CODE_MEASURED
+    if used < PAIRS:
+        code |= CODE_PAIRS_LEFT_OUT
+    if used == 0 or used_energy < energy_floor * used:
+        code |= CODE_ENERGY_LOW
+
+    # A tile that uses no pair never forms a map, and its ratio counts as 0
+    if used == 0:
+        if 0 < ratio_threshold:
+            code |= CODE_RATIO_LOW
+        return GateResult(code, flags, used_energy)
+
+    rho = rho_map(products, energies, used_energy)
+    peak = find_peak(rho)
+    second = second_peak(rho, peak[0], peak[1])
+    ratio = peak_ratio(peak[2], second[2])
+    if ratio < ratio_threshold:
+        code |= CODE_RATIO_LOW
+    return GateResult(vector_from_rho(rho) | code, flags, used_energy, rho, peak, second, ratio)
+
+
+def gate(samples, ratio_threshold=0, energy_floor=0):
+    products, energies, used_energy, flags = used_map_sums(samples, energy_floor)
+    return gate_from_sums(products, energies, used_energy, flags, ratio_threshold, energy_floor)
+
+
+def flagged(vector):
+    return bool(vector & CODE_FLAGS)
+
+
+def count_rejects(vectors, start=0):
+    """REJECT_COUNT after the given vectors have been transferred, from a start value."""
+    count = start
+    for vector in vectors:
+        if flagged(vector):
+            count = min(REJECT_COUNT_MAX, count + 1)
+    return count
 
 
 def decode_vector(word):
@@ -183,7 +310,11 @@ def decode_vector(word):
 class Loader:
     """Tag checking and realignment of the tile input, one accepted word at a time."""
 
-    def __init__(self):
+    def __init__(self, variant="base", ratio_threshold=0, energy_floor=0):
+        # The gate's register values may be changed between tiles
+        self.variant = variant
+        self.ratio_threshold = ratio_threshold
+        self.energy_floor = energy_floor
         self.reset()
 
     def reset(self):
@@ -213,7 +344,7 @@ class Loader:
             self.words.append(data)
             if len(self.words) == TILE_WORDS:
                 self.in_tile = False
-                return tile_vector(unpack_tile(self.words))
+                return tile_vector(unpack_tile(self.words), self.variant, self.ratio_threshold, self.energy_floor)
             return None
 
         if tag == START_TAG:
@@ -232,9 +363,9 @@ class Loader:
         return None
 
 
-def run_stream(tagged_words):
+def run_stream(tagged_words, variant="base", ratio_threshold=0, energy_floor=0):
     """Expected vectors for a stream of (tag, data) words taken by the engine after a reset."""
-    loader = Loader()
+    loader = Loader(variant, ratio_threshold, energy_floor)
     vectors = []
     for tag, data in tagged_words:
         vector = loader.push(tag, data)
@@ -301,6 +432,62 @@ def self_test():
     expect("missing line", run_stream(missing + good), ([0, vector], 1))
     expect("restart", run_stream(good[:500] + good), ([0, vector], 1))
     expect("out of step", run_stream(good[7:] + good), ([vector], 0))
+
+    # Peak ratio, 256 x c / s rounded down and limited to 4095
+    expect("ratio", peak_ratio(12000, 8000), 384)
+    expect("flat ratio", peak_ratio(16384, 16384), 256)
+    expect("ratio under the limit", peak_ratio(16383, 1024), 4095)
+    expect("ratio over the limit", peak_ratio(16384, 1024), 4095)
+    expect("ratio below the limit", peak_ratio(16384, 1025), 4092)
+    expect("zero second value", peak_ratio(9000, 0), 4095)
+    expect("negative second value", peak_ratio(9000, -500), 4095)
+    expect("zero peak", peak_ratio(0, -5), 0)
+    expect("negative peak", peak_ratio(-200, -300), 0)
+
+    # Second pass: the diagonal neighbour is left out and ties go to the first lag
+    ring = [[0] * LATERAL_LAGS for _ in range(AXIAL_LAGS)]
+    ring[3][10], ring[4][11], ring[3][12], ring[5][8] = 12000, 9000, 8000, 8000
+    expect("second value", second_peak(ring, 10, 3), (12, 3, 8000))
+    corner = [[-100] * LATERAL_LAGS for _ in range(AXIAL_LAGS)]
+    corner[7][0], corner[6][1], corner[7][2] = 9000, 500, 400
+    expect("corner second value", second_peak(corner, *find_peak(corner)[:2]), (2, 7, 400))
+    expect("flat second value", second_peak(tied, 0, 0), (2, 0, 100))
+
+    # Gate at the reset values is the base vector with the measured bit
+    expect("gate at reset", tile_vector(samples, "final"), vector | CODE_MEASURED)
+    expect("gate stream", run_stream(missing + good, "final"), ([0, vector | CODE_MEASURED], 1))
+
+    # Pair 0 of this tile moves on its own at half amplitude. A floor at its
+    # energy keeps it, and one above leaves it out.
+    starts = [(30, 30), (32, 29)] + [(35 - 3 * frame, 28 + frame) for frame in range(2, FRAMES)]
+    mixed = np.array([field[line:line + LINES, row:row + ROWS] for line, row in starts])
+    mixed[0] //= 2
+    mixed_vector = tile_vector(mixed)
+    pair_energies = [kernel_energy for _, _, kernel_energy in pair_sums(mixed)]
+    lowest = pair_energies[0]
+    expect("pair 0 lowest", lowest < min(pair_energies[1:]), True)
+    expect("pair at the floor", tile_vector(mixed, "final", 0, lowest), mixed_vector | CODE_MEASURED)
+    result = gate(mixed, 0, lowest + 1)
+    expect("pair under the floor", (result.used, result.used_energy), (7, sum(pair_energies) - lowest))
+    expect("pair left out", result.vector >> 28, 0b1100)
+    kept = pair_sums(mixed)[1:]
+    rho = rho_map(sum(sums[0] for sums in kept), sum(sums[1] for sums in kept), sum(pair_energies) - lowest)
+    expect("map without that pair", result.rho == rho, True)
+    expect("vector without that pair", result.vector & 0xFFFFFFF, vector_from_rho(rho))
+    everything = max(pair_energies) + 1
+    expect("no pair used", tile_vector(mixed, "final", 0, everything), 0xE0000000)
+    expect("no pair used, threshold", tile_vector(mixed, "final", 1, everything), 0xF0000000)
+
+    # Ratio flag at, below and above the threshold
+    ratio = gate(mixed).ratio
+    expect("ratio at the threshold", flagged(tile_vector(mixed, "final", ratio)), False)
+    expect("ratio under the threshold", flagged(tile_vector(mixed, "final", ratio + 1)), True)
+    expect("ratio over the threshold", flagged(tile_vector(mixed, "final", ratio - 1)), False)
+
+    # REJECT_COUNT stops at its end
+    marked = [CODE_MEASURED | CODE_RATIO_LOW, CODE_MEASURED, 0, 0xE0000000, 0xF0000000]
+    expect("reject count", count_rejects(marked), 3)
+    expect("reject count end", count_rejects(marked, REJECT_COUNT_MAX - 1), REJECT_COUNT_MAX)
 
     for failure in failures:
         print("FAIL", failure)
