@@ -641,6 +641,8 @@ def gate_plan(samples):
         ("pairs 6 and 7 left out", LATE_WEAK, 0, LATE_FLOOR, (LATE,)),
         ("pairs 6 and 7 used", LATE_STRONG, 0, LATE_FLOOR, (LATE,)),
         ("pairs 6 and 7 left out", LATE_WEAK, 0, LATE_FLOOR, (LATE,)),
+        ("pair 0 left out, ratio one below the threshold", GRADED,
+         model.gate(samples[GRADED], 0, graded[0] + 1).ratio + 1, graded[0] + 1, ()),
         ("reset values again", SPREAD, 0, 0, ()),
     ]
     return plan
@@ -827,6 +829,11 @@ def check_base_library():
         base = model.tile_vector(samples)
         if model.tile_vector(samples, "final") != base | model.CODE_MEASURED:
             problems.append(f"base tile {index} gives another vector in the final revision at reset values")
+
+        # Every workload vector must take the ratio division, or it leaves early
+        result = model.gate(samples)
+        if index in WORKLOAD and not (result.peak[2] > 0 and result.second[2] > 0):
+            problems.append(f"base tile {index} skips the ratio division")
     return problems
 
 
