@@ -54,6 +54,40 @@ same kinds of tile was also run through a behavioural stand-in for ``vfe``
 arithmetic, which produced every expected vector. The present library has been
 checked against the RTL only.
 
+The model also holds the quality gate of the final revision (Batur-VFE plan,
+section Final revision). ``tile_vector``, the loader part and ``run_stream``
+take ``variant="final"`` and the values of ``RATIO_THRESHOLD`` and
+``ENERGY_FLOOR`` that a tile samples, and a caller may change them between
+tiles. The base results do not change. The self-test adds these worked
+results for the final revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Worked result
+   * - ``c = 12000``, ``s = 8000``
+     - ratio ``floor(3072000 / 8000) = 384``
+   * - ``c = 16384``, ``s = 1025`` and ``s = 1024``
+     - ratio ``floor(4194304 / 1025) = 4092``, and 4096 limited to 4095
+   * - peak 12000 at ``(10, 3)``, 9000 at ``(11, 4)``, 8000 at ``(12, 3)`` and ``(8, 5)``
+     - second value 8000 at ``(12, 3)``, the diagonal neighbour left out
+   * - peak 9000 at ``(0, 7)``, 500 at ``(1, 6)``, 400 at ``(2, 7)``, -100 elsewhere
+     - second value 400 at ``(2, 7)``
+   * - the shifted tile at both register values 0
+     - the base vector with bit 31 set
+   * - a tile whose pair 0 moves on its own at half amplitude, with the floor at ``Ek_0`` and at ``Ek_0 + 1``
+     - the base vector with code ``1000``, then seven pairs, ``Ek_used = Ek - Ek_0``, the rho map of pairs 1 to 7 and code ``1100``
+   * - the same tile with the floor above every pair
+     - ``0xE000_0000``, and ``0xF000_0000`` with ``RATIO_THRESHOLD`` at 1
+   * - ``REJECT_COUNT`` at ``0xFFFF_FFFE`` and three flagged vectors
+     - ``0xFFFF_FFFF``
+
+With the distance rule of the second pass set to one lag, the self-test failed
+on all three second values. With the floor left out of the sums, it failed on
+the rho map of pairs 1 to 7. It compares the whole map because the vector
+alone did not show that fault in this tile, whose peak sits at 1.0.
+
 Test cases
 ----------
 
@@ -223,6 +257,95 @@ only across the axial lags of one lane, and a stuck bit in that lane moves all
 of those lags together, which the offset does not see. The whole library takes
 about 8 s to build or check.
 
+Final revision cases
+~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/gen_cases.py --variant final`` writes the cases of the quality
+gate in ``tests/cases/final``, and ``--check`` compares them as for the base.
+CI runs both checks. The whole library takes about 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tiles.hex``
+     - 25 tiles of 1,458 words, with only the nonzero words listed after their word address, then an end marker
+   * - ``cases.hex``
+     - the 53 cases of the gate run in stream order, one per line: tile (16 bits), ``RATIO_THRESHOLD`` (16), ``ENERGY_FLOOR`` (32) and the expected vector (32), and a comment with the name and the decoded vector
+
+The ratio itself never leaves the engine, only its comparison with the
+threshold. A case therefore pins the ratio ``R`` of its tile by running it
+twice, with the threshold at ``R`` (not flagged) and at ``R + 1`` (flagged),
+so any other ratio fails one of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Content
+     - Used for
+   * - 0 to 2
+     - speckle with one motion, with the workload's offset in each pair, and with two motions (five pairs and three)
+     - ratios 923 and 415 (tiles 0 and 2) at and next to the threshold, strong maps ahead of the floor cases (tiles 0 and 1)
+   * - 3 to 6
+     - all samples -128 (``rho = 1.0`` everywhere), unrelated frames, zero data, alternating +127 and -128 frames
+     - ratio 256 of a flat map, 347 of a map with no peak, and 0 for a peak of 0 and of -16383
+   * - 7 to 14
+     - pixel tiles with the second value on lateral lags 0 and 19, axial lags 0 and 7, and in the four corners
+     - eight different ratios, 333 to 572
+   * - 15, 16
+     - pixel tiles with the second value two lags from the peak and a diagonal neighbour above it, with the peak inside the grid and in corner ``(0, 0)``
+     - the distance rule
+   * - 17 to 20
+     - pixel tiles with a negative second value, none above 0, one below a sixteenth of the peak, and one just above it
+     - ratio 4095 without a division and through bit 12 of the divider, and 3621 from the divider's high bits
+   * - 21, 22
+     - speckle whose pair energies rise from pair 0 to pair 7, and whose pairs 6 and 7 lie above the others
+     - the floor at a pair's energy and one above it, pair 0, pairs 0 to 3 and all pairs left out, and the floor test scaled by ``n``
+   * - 23, 24
+     - speckle with pairs 6 and 7 strong, and weak
+     - consecutive tiles whose late pairs have opposite use flags at a floor of 120,000
+
+In a pixel tile frame 0 holds one kernel sample and frame 1 a few samples, so
+that ``P`` at lag ``(j, a)`` is that kernel sample times window sample
+``(j, a)`` and the map is drawn lag by lag. Samples outside rows 0 to 7 only
+add energy to the lags whose footprint covers them, which sets the ``rho`` of
+each drawn lag.
+
+The generator refuses a library in which:
+
+* a second-value tile has its second value elsewhere than intended, or keeps
+  its ratio when the second pass skips the grid edge of that value (unless the
+  ratio is 4095), or, for tiles 15 and 16, when the pass takes lags one or
+  three lags away or counts the diagonal neighbours as two lags away,
+* a tile misses its purpose (for example a ratio of 256 for the flat map, a
+  negative second value for tile 17, a ratio from 3072 to 4094 for tile 20) or
+  the eight edge tiles share a ratio,
+* the pair energies of tiles 21 to 24 do not lie where the floor cases need
+  them,
+* a floor case with pairs left out, or with none used, keeps its vector when
+  its first used pair adds onto the rho and energy values that the last vector
+  of its half left there (design review R4),
+* the case with a pair at the floor keeps its vector when that pair is left
+  out, the case with pairs 0 to 5 left out keeps its vector when normalized
+  with the kernel energy of all eight pairs, or would pass a floor test scaled
+  by 8 instead of ``n`` (design review R15),
+* a case of tiles 23 and 24 keeps its vector when its pairs 6 and 7 take the
+  use flags, or the energies, of the tile after it,
+* the first two cases differ in their register values, or fewer than three
+  changes of either register would show if the write landed one tile late or
+  one tile early,
+* a tile of the base library gives another vector in the final revision at
+  both register values 0 than its base vector with bit 31 set, or a workload
+  tile skips the ratio division.
+
+In the present library 30 changes of ``RATIO_THRESHOLD`` and 8 of
+``ENERGY_FLOOR`` show either way, and 20 vectors are flagged. With the
+distance rule of the model set to one lag, the generator refused the library
+on tiles 15, 16 and 17. ``--check`` failed with one expected vector changed,
+with ``tiles.hex`` missing and with a stray file in the folder.
+
 Testbench
 ---------
 
@@ -371,7 +494,9 @@ Review items
    * - R3 kernel energy lifetime
      - workload run, with the generator's check that a kernel energy from two tiles away changes every workload vector
    * - R4 stale map
-     - every vector of the workload run follows a vector with a strong peak, and the generator checks that a map starting from stale sums changes the vector. The final revision's skipped pairs are not part of this revision.
+     - every vector of the workload run follows a vector with a strong peak, and the generator checks that a map starting from stale sums changes the vector. In the final revision, gate run cases 42 to 46 (planned, not yet run)
+   * - R15 kernel energy in the final revision
+     - gate run cases 41 to 50 (planned, not yet run)
    * - R5 clock gate and drain
      - pause run
    * - R6 realignment
@@ -397,36 +522,82 @@ Final revision tests
 --------------------
 
 The quality gate (Batur-VFE plan, section Final revision) is not built in this
-revision, so none of these tests exists yet. With the final RTL the model
-gains the gate, and the generator adds the tiles below. As for design review
-R3 and R4, the generator refuses a tile whose vector does not change under the fault it is
-there to show.
+revision, so none of the runs below exists yet and none has been run. The
+cases they need are generated and checked against the model only (Final
+revision cases). The final bench keeps the ten runs above and adds two, which
+makes twelve.
+
+The ten runs keep their tiles and checks, with these changes. A vector of a
+complete tile is expected as its base vector with bit 31 set, and a tile with
+a tag error still as 0, since both gate registers stay at their reset value of
+0. Every workload tile takes the ratio division, so the workload run still
+expects vectors 8,192 cycles apart. The ahb run reads ``CAPABILITY`` as
+``0x0000_0114`` and treats ``RATIO_THRESHOLD``, ``ENERGY_FLOOR`` and
+``REJECT_COUNT`` as RW registers. The bench can no longer tell a short vector
+file by bits 31:28 and must count the entries instead.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tiles
-     - Generator check
-     - Bench check
-   * - pair 0 under the floor, pairs 0 to 3 under it, all pairs under it
-     - the vector changes if the map starts from stale sums (R4)
-     - every vector, and the tile with all pairs under the floor flagged
-   * - the pairs left out hold most of the kernel energy
-     - the vector changes if it is normalized with ``Ek`` over all eight pairs instead of ``Ek_used``
-     - every vector
-   * - pairs 0 to 5 under the floor, pairs 6 and 7 just above it
-     - the vector is not flagged, and would be if the floor test took ``Ek_used < ENERGY_FLOOR x 8``
-     - quality code of every vector, ``REJECT_COUNT``
-   * - one pair exactly at the floor
-     - the vector changes if that pair is left out
-     - every vector
-   * - consecutive tiles at full rate whose pairs 6 and 7 have opposite use flags and unlike energies
-     - each vector changes if its late pairs take the flags or the per-pair energies of the tile after it
-     - every vector
+   * - Run
+     - What it does
+     - What it checks
+   * - ``gate``
+     - the 53 cases of ``cases.hex`` at full rate with ``vec_ready`` high. The registers of the first two cases are written before the first tile, and those of case ``k + 1``, when they differ from case ``k``'s, as vector ``k - 1`` leaves. ``REJECT_COUNT``, ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` are read at the end
+     - every vector and its quality code, ``REJECT_COUNT`` of 20, both registers read back as last written
+   * - ``gate_counter``
+     - reads the registers after reset, writes all ones to each of the three and reads them back, presets ``REJECT_COUNT`` to ``0xFFFF_FFFD`` and runs four cases whose vectors are flagged, reading the counter after each vector, writes 0 to it, then sets all three registers and asserts ``rst_core_n``
+     - reset values 0 and ``CAPABILITY`` of ``0x0000_0114``, read-back values ``0x0000_0FFF``, ``0x003F_FFFF`` and ``0xFFFF_FFFF``, counts ``0xFFFF_FFFE``, ``0xFFFF_FFFF``, ``0xFFFF_FFFF`` and ``0xFFFF_FFFF``, 0 after the write, and 0 in all three after the reset
 
-Every run of the final revision also reads back ``RATIO_THRESHOLD`` and
-``ENERGY_FLOOR`` and compares ``REJECT_COUNT`` with the flagged vectors it has
-seen.
+The gate run is about 53 x 8,192 cycles plus the first tile's load, about
+450,000 cycles. The ten runs above took 5.6 s of simulation for about 670,000
+cycles in ``signoff run signoff/vfe.toml --only design,bench``, so the twelve
+runs should stay well within the 40 s that sign-off allows.
+
+The write rule of the gate run follows from the sampling point in Batur-VFE
+interface, section Final revision registers. Vector ``k - 1`` leaves after
+tile ``k`` has started to correlate and well before tile ``k + 1`` does, so
+every register change in the run is a write made while vectors are in flight.
+A write that landed one tile early or late would change a vector at 30 of the
+changes of ``RATIO_THRESHOLD`` and at 8 of those of ``ENERGY_FLOOR``.
+
+Each limit of the gate is covered by these cases of the gate run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Cases
+   * - ratio one above, at and one below the threshold
+     - 4, 5 and 6, and each ratio pinned at ``R`` and ``R + 1`` in cases 2 and 3, 7 to 12 and 14 to 35
+   * - ratio 256 of a flat map, ratio 0 for a peak of 0 and below 0
+     - 7 and 8, 11 to 13
+   * - second value on each grid edge and in each corner
+     - 14 to 29
+   * - distance rule, with the peak inside the grid and in a corner
+     - 30 to 33
+   * - ratio at its limit of 4095, through the divider's bit 12 and without a division, and just below it
+     - 36 to 38, 34 and 35
+   * - a pair's energy at the floor and one below it
+     - 41 and 42
+   * - pair 0 alone, pairs 0 to 3, and all eight pairs under the floor
+     - 42, 43, 44 and 46, each after a strong map in its half (R4)
+   * - ``Ek_used`` in ``rho`` and the floor test scaled by ``n``, with the pairs left out holding most of the energy
+     - 45 (R15)
+   * - late pairs taking their flags and energies from their own tile
+     - 47 to 50 (R15)
+   * - quality codes ``1000``, ``1001``, ``1100``, ``1101``, ``1110`` and ``1111``
+     - 0, 3, 42, 51, 44 and 46
+   * - register writes while vectors are in flight
+     - every change of register values in the run
+   * - register reset values and read-back, ``REJECT_COUNT`` at its end, its clear by a write
+     - gate_counter run
+
+The code ``0000`` of a tag error is covered by the tag_errors run. No planned
+run covers a write to ``REJECT_COUNT`` in the very cycle of a count, nor a
+write to ``RATIO_THRESHOLD`` or ``ENERGY_FLOOR`` at the very edge at which a
+tile starts to correlate, since the bench cannot place an access on a given
+``clk_core`` cycle.
 
 Four-state reset check
 ----------------------
@@ -567,7 +738,9 @@ matched the model. Coverage and mutants passed in a separate run of the same
 RTL. The per-run seed sweeps (``+verilator+seed`` 1 and 2,
 ``+verilator+rand+reset`` 1 and 2) were last made on the RTL before the review
 fixes. The new checks in ``core_reset``, ``tag_errors`` and ``host_reset`` were
-run with seed 2 and ``rand+reset`` 2 only.
+run with seed 2 and ``rand+reset`` 2 only. After the final revision's model
+and cases were added, ``--only design,bench`` passed again on the same RTL and
+bench, with 5.6 s of simulation for the ten runs.
 
 .. list-table::
    :header-rows: 1

@@ -75,9 +75,10 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs `signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants`,
-the case generator's check and the four-state reset check, then the flow
-through global placement, `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. From a fresh clone with an empty `HOME`,
+the case generator's checks of both revisions and the four-state reset check,
+then the flow through global placement, `signoff run --early` on the placed
+database and `scripts/check_floorplan.tcl` on it. From a fresh clone with an
+empty `HOME`,
 `.ci/run` passed in 1,139 s at 8 threads (commit `2d02344`), most of it in
 timing-driven global placement. The design is flat, so there is no
 flat-timing script of its own.
