@@ -1,0 +1,88 @@
+include = "signoff/vfe.limits.toml"
+design = "design-final.json"
+name = "vfe-$variant"
+
+# About 90,000 cells on 3.3 mm2 of core, so every tool gets four times its time-out
+patience = 4
+
+[vars]
+variant = "final"
+
+[files]
+synth = "build/$variant/synth/vfe.v"
+odb = "build/$variant/final/vfe.odb"
+gds = "build/$variant/final/vfe.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vfe.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfe.sdc"]
+vars = { MODE = "shift" }
+
+[timing]
+max_delay_ns = 12.5
+max_slew_ns = 0.5
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, the end of its characterised range, which no sky130hd driver reaches at the slow corner; they are held to the SDC's 0.5 ns instead (port 1 is tied off)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*bridge.request", "*bridge.acknowledge", "*bridge.core_running"]
+reason = "the request and acknowledge levels of the four-phase handshake and the core's running flag, each through a vfe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*bridge.held_address*", "*bridge.held_write*", "*bridge.read_data*", "*bridge.refused*"]
+reason = "request and answer registers that hold still while the synchronized request or acknowledge that selects them is high"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["*ahb_slave*"]
+modes = ["func"]
+reason = "the AHB slave's data-phase flip-flops are cleared by the pin so that an address phase before the synchronizer ends is kept; the fabric releases hresetn synchronously to hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is released through its own vfe_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode passes both reset pins straight to the flip-flops, and the tester holds them released while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]",
+  "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]",
+  "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+  "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"
+]
+reason = "registers are word-addressed, so haddr[1:0] is ignored, and the slave tells a transfer by htrans[1] alone; the only writable field of the base revision is CONTROL[0], and the final revision's threshold registers will read the other write-data bits"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# The final revision keeps the base's pins, their order and the outline
+[frozen]
+start = "build/base/final/vfe.odb"
+keep = ["pins", "pin_order", "outline"]
