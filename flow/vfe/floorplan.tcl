@@ -35,16 +35,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # at most 0.8 um into the channel's 6.9 um global-routing cell, and each row
 # sits at 0.15 um modulo 0.68 um so that the data pins land on met3 tracks.
 # The gaps to the south and north core edges are less than one row.
+# W4 and W5 open their data pins onto the spine, beside the crossbar, and P0
+# and P1 face quad B's data channel, which holds the ensemble, normalizer and
+# peak fit. Only the drain chain and control then cross quad B's transit part.
 set slots {
   W0 {11.5    14.43  MYR90}
   W1 {11.5    862.39 R90}
   W2 {510.14  14.43  R270}
   W3 {510.14  862.39 MXR90}
-  P0 {1322.5  14.43  MYR90}
-  P1 {1322.5  862.39 R90}
-  W4 {1897.26 14.43  R270}
-  W5 {1897.26 862.39 MXR90}
+  W4 {1322.5  14.43  R270}
+  W5 {1322.5  862.39 MXR90}
+  P0 {1897.26 14.43  R270}
+  P1 {1897.26 862.39 MXR90}
 }
+
+# Columns from west to east, each a south and a north bank
+set columns {{W0 W1} {W2 W3} {W4 W5} {P0 P1}}
 
 # Macros by master and instance name
 # The netlist may separate hierarchy with '.' or '/', so only the local
@@ -124,8 +130,9 @@ proc microns {value} {
 set channel_bottom [microns [[bank_box W0] yMax]]
 set channel_top [microns [[bank_box W1] yMin]]
 set channel_middle [expr {($channel_bottom + $channel_top) / 2}]
-set spine_left [microns [[bank_box W2] xMax]]
-set spine_right [microns [[bank_box P0] xMin]]
+lassign $columns quad_a_west quad_a_east quad_b_west quad_b_east
+set spine_left [microns [[bank_box [lindex $quad_a_east 0]] xMax]]
+set spine_right [microns [[bank_box [lindex $quad_b_west 0]] xMin]]
 
 # Pins
 # Each group is centred on its channel mouth or the spine and placed bit by
@@ -179,8 +186,8 @@ place_pin_row $south_pins south met2 [expr {($spine_left + $spine_right) / 2}] 1
 # Global placement stays out of the crossing of each quad's channels, where
 # the data and address traffic of four macros turns.
 set crossings [list \
-  [list [microns [[bank_box W0] xMax]] [microns [[bank_box W2] xMin]]] \
-  [list [microns [[bank_box P0] xMax]] [microns [[bank_box W4] xMin]]]]
+  [list [microns [[bank_box [lindex $quad_a_west 0]] xMax]] [microns [[bank_box [lindex $quad_a_east 0]] xMin]]] \
+  [list [microns [[bank_box [lindex $quad_b_west 0]] xMax]] [microns [[bank_box [lindex $quad_b_east 0]] xMin]]]]
 foreach span $crossings {
   lassign $span left right
   create_blockage -region [list $left $channel_bottom $right $channel_top] -soft
@@ -213,9 +220,17 @@ proc address_pin_span {banks} {
   }
   return [list $low $high]
 }
-set transits [list \
-  [list [expr {[lindex [address_pin_span {W2 W3}] 1] + $transit_margin}] $spine_left] \
-  [list $spine_right [expr {[lindex [address_pin_span {P0 P1}] 0] - $transit_margin}]]]
+# The transit part of a column lies between its address pins and the face
+# opposite its data pins.
+proc transit_span {column margin} {
+  set box [bank_box [lindex $column 0]]
+  lassign [address_pin_span $column] low high
+  if {[[dict get $::macros [lindex $column 0]] getOrient] in {R270 MXR90}} {
+    return [list [expr {$high + $margin}] [microns [$box xMax]]]
+  }
+  return [list [microns [$box xMin]] [expr {$low - $margin}]]
+}
+set transits [list [transit_span $quad_a_east $transit_margin] [transit_span $quad_b_west $transit_margin]]
 foreach span $transits {
   lassign $span left right
   if {$right - $left < 50.0} {
