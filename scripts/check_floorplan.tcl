@@ -257,17 +257,18 @@ foreach bank $banks {
 verdict [expr {[llength $problems] == 0}] macro-legal "8 macros on the [microns $grid] um grid, inside the core, apart, fixed [lsort -unique $problems]"
 
 # Macro quads and orientation
-# Quad A holds W0 to W3 against the west core edge, quad B holds P0 and P1 in
-# its west column and W4 and W5 in its east column against the east edge.
-# Every macro faces its data pins into its quad's data channel and its
-# address pins into the address channel, and touches the north or south core
-# edge to within one row.
+# Quad A holds W0 to W3 against the west core edge. Quad B holds W4 and W5 in
+# its west column, with their data pins on the spine, and P0 and P1 in its
+# east column against the east edge, facing quad B's data channel. Every
+# macro faces its address pins into the address channel and touches the
+# north or south core edge to within one row.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set quads {
   A {west {W0 W1} east {W2 W3}}
-  B {west {P0 P1} east {W4 W5}}
+  B {west {W4 W5} east {P0 P1}}
 }
+set data_faces {W0 east W1 east W2 west W3 west W4 west W5 west P0 west P1 west}
 set problems {}
 set orientations {}
 dict for {quad columns} $quads {
@@ -275,7 +276,6 @@ dict for {quad columns} $quads {
   set east_x [[[dict get $macros [lindex [dict get $columns east] 0]] getBBox] xMin]
   dict for {column members} $columns {
     set column_x [expr {$column eq "west" ? $west_x : $east_x}]
-    set channel_face [expr {$column eq "west" ? "east" : "west"}]
     set south_y [[[dict get $macros [lindex $members 0]] getBBox] yMin]
     foreach bank $members {
       set inst [dict get $macros $bank]
@@ -295,7 +295,8 @@ dict for {quad columns} $quads {
           lappend problems "$bank off the north core edge"
         }
       }
-      foreach {pin face} [list din0\[0\] $channel_face dout0\[31\] $channel_face addr0\[8\] $address_face csb0 $address_face] {
+      set data_face [dict get $data_faces $bank]
+      foreach {pin face} [list din0\[0\] $data_face dout0\[31\] $data_face addr0\[8\] $address_face csb0 $address_face] {
         set pin_box [[$inst findITerm $pin] getBBox]
         set side [dict create \
           west [expr {[$pin_box xMin] == [$box xMin]}] \
@@ -312,10 +313,10 @@ dict for {quad columns} $quads {
 if {[[[dict get $macros W0] getBBox] xMin] != [$core xMin]} {
   lappend problems "quad A off the west core edge"
 }
-if {[[[dict get $macros W4] getBBox] xMax] != [$core xMax]} {
+if {[[[dict get $macros P0] getBBox] xMax] != [$core xMax]} {
   lappend problems "quad B off the east core edge"
 }
-if {[[[dict get $macros W2] getBBox] xMax] >= [[[dict get $macros P0] getBBox] xMin]} {
+if {[[[dict get $macros W2] getBBox] xMax] >= [[[dict get $macros W4] getBBox] xMin]} {
   lappend problems "quad A not west of quad B"
 }
 verdict [expr {[llength $problems] == 0}] macro-quads "$orientations [lrange $problems 0 5]"
