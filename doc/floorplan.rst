@@ -4,7 +4,7 @@ Batur-VFE floorplan and power grid
 The vfe block is a 2325.3 x 1561.28 um die with a core of 2302.3 x 1534.08 um.
 Eight SRAM macros, turned a quarter turn, fill most of it in two quads of four.
 Quad A holds the window banks W0 to W3 against the west core edge, and quad B
-holds the map banks P0 and P1 and the window banks W4 and W5 against the east
+holds the window banks W4 and W5 and the map banks P0 and P1 against the east
 core edge. Between the quads runs the spine, which holds the crossbar, the 20
 lanes and the sequencer, with the AHB slave and the scan logic at its south
 end. The floorplan stage (``flow/vfe/floorplan.tcl`` with the grid in
@@ -99,19 +99,29 @@ Macro placement
 A macro has its port-0 data pins (``din0``, ``dout0``, ``wmask0`` and
 ``addr0[1:0]``) on one long face and its address and control pins
 (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) on the short face that meets it
-at the corner. In each quad the two columns face their data pins into one
-shared vertical data channel, and the two rows face their address pins into
-one shared horizontal address channel. The capture registers, which get only
+at the corner. In quad A the two columns face their data pins into one
+shared vertical data channel, and in quad B only the east column does, while
+the west column faces the spine. In each quad the two rows face their
+address pins into one shared horizontal address channel. The capture registers, which get only
 half a cycle after the falling edge, stand beside the data pins in the data
 channel. The captured rows, the loader writes and the drain chain run east and
 west along the address channel to the spine. Port 1 is held deselected and
-its pins lie on the outer faces. These are the die margin for W0, W1, W4 and
-W5 and the spine for W2, W3, P0 and P1.
+its pins lie on the outer faces. These are the die margin for W0, W1, P0 and
+P1, the spine for W2 and W3, and quad B's data channel for W4 and W5.
 
-P0 and P1 are placed in the west column of quad B, so the ensemble accumulator,
-the normalizer and the peak fit in quad B's data channel sit beside both map
-banks and beside the captures of W4 and W5. The drain chain reaches them from
-the spine along quad B's address channel.
+W4 and W5 stand in the west column of quad B with their data pins on the
+spine, so their captures sit beside the crossbar and no window data crosses
+quad B's address channel.
+P0 and P1 stand in the east column and face quad B's data channel, which
+holds the ensemble accumulator, the normalizer and the peak fit beside both
+map banks. Only the drain chain, the sequencer's control and the vector
+output's status reach quad B's data channel from the spine, along quad B's
+address channel. The first arrangement had P0 and P1 in the west column and
+W4 and W5 in the east one, so each captured row of W4 and W5 crossed quad B
+twice on its way to the crossbar. With the same netlist and flow, the new
+arrangement took the global route before repair from 170 to 111 overflowing
+gcells and the slow-corner setup slack on global-route parasitics from
+-2.312 to +0.208 ns (runs 27 and 30).
 
 .. list-table::
    :header-rows: 1
@@ -151,36 +161,36 @@ the spine along quad B's address channel.
      - 510.14, 862.39
      - west
      - south
-   * - P0
-     - ``u_map_products``
-     - quad B, south-west
-     - MYR90
-     - 1322.50, 14.43
-     - east
-     - north
-   * - P1
-     - ``u_map_energies``
-     - quad B, north-west
-     - R90
-     - 1322.50, 862.39
-     - east
-     - south
    * - W4
      - ``u_window_bank[4]``
+     - quad B, south-west
+     - R270
+     - 1322.50, 14.43
+     - west
+     - north
+   * - W5
+     - ``u_window_bank[5]``
+     - quad B, north-west
+     - MXR90
+     - 1322.50, 862.39
+     - west
+     - south
+   * - P0
+     - ``u_map_products``
      - quad B, south-east
      - R270
      - 1897.26, 14.43
      - west
      - north
-   * - W5
-     - ``u_window_bank[5]``
+   * - P1
+     - ``u_map_energies``
      - quad B, north-east
      - MXR90
      - 1897.26, 862.39
      - west
      - south
 
-W0 and W1 are flush with the west core edge and W4 and W5 with the east one.
+W0 and W1 are flush with the west core edge and P0 and P1 with the east one.
 The core edges sit on the 2.72 um row grid, counted from the die origin, so the
 macros sit 0.83 um inside the south core edge and 2.19 um inside the north one.
 No row fits in either gap, so no row shorter than 14 um appears beside a macro.
@@ -215,7 +225,7 @@ Channels
    * - Quad B data channel
      - x 1739.04 to 1897.26
      - 158.22 x 1534.08
-     - ensemble, normalizer, peak fit, W4 and W5 capture registers
+     - ensemble, normalizer, peak fit, the map banks' port registers
    * - Address channels
      - y 697.53 to 862.39
      - 915.18 and 991.30 x 164.86
