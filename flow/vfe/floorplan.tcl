@@ -34,19 +34,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Lower-left corner and orientation. A macro edge that faces a channel reaches
 # at most 0.8 um into the channel's 6.9 um global-routing cell, and each row
 # sits at 0.15 um modulo 0.68 um so that the data pins land on met3 tracks.
-# The gaps to the south and north core edges are less than one row.
+# A macro is exactly 99 routing cells tall, so its outer face then lies just
+# short of a cell edge. At 0.11 um short, the north row's outer cells had no
+# capacity for the tied second-port pins there (29 gcells of overflow, run
+# 30), so that row sits one track lower and leaves 0.79 um, as the south
+# row's outer faces leave 0.63 um.
 # W4 and W5 open their data pins onto the spine, beside the crossbar, and P0
 # and P1 face quad B's data channel, which holds the ensemble, normalizer and
 # peak fit. Only the drain chain and control then cross quad B's transit part.
 set slots {
   W0 {11.5    14.43  MYR90}
-  W1 {11.5    862.39 R90}
+  W1 {11.5    861.71 R90}
   W2 {510.14  14.43  R270}
-  W3 {510.14  862.39 MXR90}
+  W3 {510.14  861.71 MXR90}
   W4 {1322.5  14.43  R270}
-  W5 {1322.5  862.39 MXR90}
+  W5 {1322.5  861.71 MXR90}
   P0 {1897.26 14.43  R270}
-  P1 {1897.26 862.39 MXR90}
+  P1 {1897.26 861.71 MXR90}
 }
 
 # Columns from west to east, each a south and a north bank
