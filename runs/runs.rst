@@ -314,3 +314,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r23_crossing_mouths.rst``
+   * - 30
+     - global route, repair and a second global route (W4 and W5 beside the spine)
+     - -0.967
+     - -4.180
+     - -0.259
+     - 118 (111 before repair)
+     - not run
+     - 535,527
+     - ``r30_quad_b_arrangement.rst``
