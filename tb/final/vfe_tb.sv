@@ -8,6 +8,10 @@ module vfe_tb;
   localparam int LINES = 27;
   localparam int TILE_COUNT = 17;
   localparam int SWEEP_COUNT = 20;
+  localparam int GATE_TILE_COUNT = 25;
+  localparam int GATE_CASE_COUNT = 53;
+  localparam int GATE_CASE_SLOTS = 64;
+  localparam int GATE_FIRST_TILE = TILE_COUNT + SWEEP_COUNT;
   localparam int VECTOR_CYCLES = 8192;
   localparam int PLAN_LENGTH = 7;
   localparam logic [15:0] START_TAG = 16'h8000;
@@ -24,7 +28,15 @@ module vfe_tb;
   localparam logic [11:0] RATIO_THRESHOLD = 12'h020;
   localparam logic [11:0] ENERGY_FLOOR = 12'h024;
   localparam logic [11:0] REJECT_COUNT = 12'h028;
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h0000_0014;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h0000_0114;
+
+  // Quality gate
+  localparam logic [31:0] MEASURED = 32'h8000_0000;
+  localparam logic [31:0] THRESHOLD_BITS = 32'h0000_0FFF;
+  localparam logic [31:0] FLOOR_BITS = 32'h003F_FFFF;
+  localparam logic [31:0] COUNT_END = 32'hFFFF_FFFF;
+  localparam logic [31:0] NO_PAIR_RATIO_LOW = 32'hF000_0000;
+  localparam logic [31:0] PAIR_ENERGY_MAX = 32'h0020_0000;
 
   // AHB encodings
   localparam logic [1:0] IDLE = 2'b00;
@@ -157,6 +169,8 @@ module vfe_tb;
   logic [31:0] tag_error_vectors [0:PLAN_LENGTH - 1];
   logic [31:0] sweep_words [0:SWEEP_COUNT * TILE_WORDS];
   logic [31:0] sweep_vectors [0:SWEEP_COUNT - 1];
+  logic [31:0] gate_words [0:GATE_TILE_COUNT * TILE_WORDS];
+  logic [95:0] gate_cases [0:GATE_CASE_SLOTS - 1];
 
   task automatic load_cases();
     foreach (tile_vectors[index]) tile_vectors[index] = '1;
@@ -189,10 +203,42 @@ module vfe_tb;
     foreach (sweep_vectors[index]) begin
       if (sweep_vectors[index][31:28] !== 4'h0) fail("tests/cases/sweep_vectors.hex is missing or short");
     end
+
+    // Gate tiles are listed like the sweep. Gate vectors use bits 31:28, so
+    // the cases are counted instead: unread slots keep their tile of FFFF.
+    foreach (gate_words[index]) gate_words[index] = '0;
+    foreach (gate_cases[index]) gate_cases[index] = '1;
+    $readmemh("tests/cases/final/tiles.hex", gate_words);
+    $readmemh("tests/cases/final/cases.hex", gate_cases);
+    if (gate_words[GATE_TILE_COUNT * TILE_WORDS] !== END_MARKER) fail("tests/cases/final/tiles.hex is missing or short");
+    foreach (gate_cases[index]) begin
+      if (index < GATE_CASE_COUNT && (gate_case_tile(index) >= GATE_TILE_COUNT || $isunknown(gate_cases[index]))) begin
+        fail($sformatf("tests/cases/final/cases.hex is missing or short at case %0d", index));
+      end
+      if (index >= GATE_CASE_COUNT && gate_cases[index] !== '1) fail("tests/cases/final/cases.hex has more cases than the gate run");
+    end
   endtask
 
-  // Case tiles from TILE_COUNT on are the lane sweep
+  // Fields of a gate case
+  function automatic int gate_case_tile(int index);
+    return int'(gate_cases[index][95:80]);
+  endfunction
+
+  function automatic logic [31:0] gate_case_threshold(int index);
+    return 32'(gate_cases[index][79:64]);
+  endfunction
+
+  function automatic logic [31:0] gate_case_floor(int index);
+    return gate_cases[index][63:32];
+  endfunction
+
+  function automatic logic [31:0] gate_case_vector(int index);
+    return gate_cases[index][31:0];
+  endfunction
+
+  // Case tiles from TILE_COUNT on are the lane sweep, then the gate tiles
   function automatic logic [31:0] case_word(int tile, int index);
+    if (tile >= GATE_FIRST_TILE) return gate_words[(tile - GATE_FIRST_TILE) * TILE_WORDS + index];
     if (tile >= TILE_COUNT) return sweep_words[(tile - TILE_COUNT) * TILE_WORDS + index];
     return tile_words[tile * TILE_WORDS + index];
   endfunction
@@ -212,6 +258,13 @@ module vfe_tb;
     return {index == 0, 3'b000, 4'(frame), 5'(line), 3'(word)};
   endfunction
 
+  // Tile source schedule, one segment for each tile or part of a tile
+  int          schedule_tile [$];
+  int          schedule_kind [$];
+  int          schedule_position [$];
+  logic [15:0] schedule_tag [$];
+  logic [31:0] schedule_vector [$];
+
   // Expected vectors
   //
   // The bench follows the tag rules on every word the engine takes, so that a
@@ -220,7 +273,7 @@ module vfe_tb;
   bit          track_in_step = 1'b0;
   bit          track_in_tile = 1'b0;
   int          track_index = 0;
-  int          track_tile = 0;
+  int          track_segment = 0;
   int          track_errors = 0;
   bit          follow_plan = 1'b0;
   logic [31:0] planned [$];
@@ -236,7 +289,9 @@ module vfe_tb;
     expected.push_back(vector);
   endfunction
 
-  function automatic void track_word(logic [15:0] tag, int tile);
+  // The expected vector of a complete tile is that of its schedule segment,
+  // since a gate tile gives another vector at other register values.
+  function automatic void track_word(logic [15:0] tag, int segment);
     logic [15:0] next_tag;
 
     if (!track_in_step) begin
@@ -244,7 +299,7 @@ module vfe_tb;
         track_in_step = 1'b1;
         track_in_tile = 1'b1;
         track_index = 1;
-        track_tile = tile;
+        track_segment = segment;
       end
       return;
     end
@@ -254,12 +309,12 @@ module vfe_tb;
       if (!track_in_tile) begin
         track_in_tile = 1'b1;
         track_index = 1;
-        track_tile = tile;
+        track_segment = segment;
       end else begin
-        if (tile != track_tile) fail("bench fault, one tile takes words of two case tiles");
+        if (segment != track_segment) fail("bench fault, one tile takes words of two schedule segments");
         track_index++;
         if (track_index == TILE_WORDS) begin
-          expect_vector(case_vector(track_tile));
+          expect_vector(schedule_vector[track_segment]);
           track_in_tile = 1'b0;
         end
       end
@@ -267,7 +322,7 @@ module vfe_tb;
       track_errors++;
       expect_vector('0);
       track_index = 1;
-      track_tile = tile;
+      track_segment = segment;
     end else begin
       if (track_in_tile) begin
         track_errors++;
@@ -279,23 +334,28 @@ module vfe_tb;
   endfunction
 
   // Tile source
-  int          schedule_tile [$];
-  int          schedule_kind [$];
-  int          schedule_position [$];
-  logic [15:0] schedule_tag [$];
   int          segment = 0;
   int          word_index = 0;
   int          pause_segment = -1;
   int          gap_percent = 0;
   bit          stray_words = 1'b0;
   int          offered_tile = 0;
+  int          offered_segment = 0;
   longint      words_taken = 0;
 
-  function automatic void add_tile(int tile);
+  // A tile of the base library gives its base vector with the measured bit,
+  // since every run but the gate runs keeps both gate registers at 0
+  function automatic void add_case(int tile, logic [31:0] vector);
     schedule_tile.push_back(tile);
     schedule_kind.push_back(WHOLE);
     schedule_position.push_back(0);
     schedule_tag.push_back('0);
+    schedule_vector.push_back(vector);
+  endfunction
+
+  function automatic void add_tile(int tile);
+    if (tile >= GATE_FIRST_TILE) fail("bench fault, a gate tile needs its case vector");
+    add_case(tile, case_vector(tile) | MEASURED);
   endfunction
 
   function automatic void add_segment(logic [63:0] entry);
@@ -303,6 +363,7 @@ module vfe_tb;
     schedule_kind.push_back(int'(entry[47:32]));
     schedule_position.push_back(int'(entry[31:16]));
     schedule_tag.push_back(entry[15:0]);
+    schedule_vector.push_back(case_vector(int'(entry[63:48])) | MEASURED);
   endfunction
 
   function automatic bit source_done();
@@ -358,6 +419,13 @@ module vfe_tb;
   logic [31:0] last_vector = '0;
   longint      vector_cycle [$];
 
+  // Gate registers as the bench has written them, and the flagged vectors
+  // counted on top of the last write to REJECT_COUNT
+  logic [31:0] known_threshold = '0;
+  logic [31:0] known_floor = '0;
+  logic [31:0] known_rejects = '0;
+  int          core_resets = 0;
+
   function automatic void receive_vector(logic [31:0] vector);
     if (expected.size() == 0) begin
       fail($sformatf("vector %08h arrived with none expected", vector));
@@ -373,6 +441,7 @@ module vfe_tb;
     vectors_received++;
     vectors_since_reset++;
     last_vector = vector;
+    if (vector[29:28] != 2'b00 && known_rejects != COUNT_END) known_rejects++;
   endfunction
 
   // ENABLE is known to be 0 after a core reset and after a completed write of
@@ -401,7 +470,7 @@ module vfe_tb;
 
       if (tile_valid && seen_tile_ready) begin
         words_taken++;
-        track_word(tile_tag, offered_tile);
+        track_word(tile_tag, offered_segment);
         source_moved = 1'b1;
         if (offered_tile >= 0) begin
           word_index++;
@@ -425,6 +494,10 @@ module vfe_tb;
     again = core_outputs_known;
     core_reset_seen = 1'b1;
     core_reset_edges = 0;
+    core_resets++;
+    known_threshold = '0;
+    known_floor = '0;
+    known_rejects = '0;
     expected.delete();
     track_in_step = 1'b0;
     track_in_tile = 1'b0;
@@ -486,11 +559,13 @@ module vfe_tb;
         tile_tag = tag;
         tile_data = case_word(tile, word_index);
         offered_tile = tile;
+        offered_segment = segment;
       end else if (source_done() && stray_words) begin
         tile_valid = 1'b1;
         tile_tag = STRAY_TAG;
         tile_data = 32'h5A5A_A5A5;
         offered_tile = -1;
+        offered_segment = -1;
       end else begin
         tile_valid = 1'b0;
       end
@@ -618,14 +693,20 @@ module vfe_tb;
     return hready;
   endfunction
 
+  function automatic bit is_gate_register(logic [11:0] address);
+    return address[11:2] inside {RATIO_THRESHOLD[11:2], ENERGY_FLOOR[11:2], REJECT_COUNT[11:2]};
+  endfunction
+
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data,
                               output bit error, output bit aborted);
     int resets;
+    int engine_resets;
     int cycles;
     bit was_disabled;
 
     resets = host_resets;
+    engine_resets = core_resets;
     was_disabled = engine_disabled;
     if (is_control_write(write, address, size) && data[0]) engine_disabled = 1'b0;
 
@@ -663,6 +744,16 @@ module vfe_tb;
       if (!data[0] && !error) engine_disabled = 1'b1;
       if (data[0] && error && !rst_core_n) engine_disabled = was_disabled;
     end
+
+    // No run writes a gate register near a reset
+    if (write && size == WORD && is_gate_register(address) && !error) begin
+      if (aborted || core_resets != engine_resets) fail("bench fault, a gate register write met a reset");
+      case (address[11:2])
+        RATIO_THRESHOLD[11:2]: known_threshold = data & THRESHOLD_BITS;
+        ENERGY_FLOOR[11:2]: known_floor = data & FLOOR_BITS;
+        default: known_rejects = data;
+      endcase
+    end
   endtask
 
   // Two transfers back to back: the second address phase overlaps the first data phase
@@ -674,6 +765,9 @@ module vfe_tb;
 
     if (is_control_write(first_write, first_address, WORD) || is_control_write(second_write, second_address, WORD)) begin
       fail("bench fault, ahb_pair does not follow ENABLE");
+    end
+    if ((first_write && is_gate_register(first_address)) || (second_write && is_gate_register(second_address))) begin
+      fail("bench fault, ahb_pair does not follow the gate registers");
     end
 
     @(negedge hclk);
@@ -825,12 +919,16 @@ module vfe_tb;
     error = hresp;
   endtask
 
-  task automatic start_engine();
+  task automatic wake_engine();
     repeat (8) @(posedge hclk);
     release_host_reset();
     release_core_reset();
     after_host_reset_ends();
     wait_for_engine();
+  endtask
+
+  task automatic start_engine();
+    wake_engine();
     write_register(CONTROL, 32'h1);
   endtask
 
@@ -867,10 +965,14 @@ module vfe_tb;
     check_register(LAST_VECTOR, last_vector, "LAST_VECTOR");
     check_register(TAG_ERROR_COUNT, track_errors, "TAG_ERROR_COUNT");
     check_register(STATUS, status, "STATUS");
+    check_register(RATIO_THRESHOLD, known_threshold, "RATIO_THRESHOLD");
+    check_register(ENERGY_FLOOR, known_floor, "ENERGY_FLOOR");
+    check_register(REJECT_COUNT, known_rejects, "REJECT_COUNT");
     if (follow_plan && plan_outcomes != planned.size()) begin
       fail($sformatf("%0d of %0d tiles of the tag_errors stream ended", plan_outcomes, planned.size()));
     end
     $display("%0d vectors, %0d words taken, %0d cycles", vectors_received, words_taken, core_cycle);
+    $display("FIGURE cycles %0d", core_cycle);
     pass();
   endtask
 
@@ -1308,7 +1410,13 @@ module vfe_tb;
     if (!error) fail("byte read got OKAY");
     ahb_transfer(1'b0, CAPABILITY, '0, HALFWORD, data, error, aborted);
     if (!error) fail("halfword read got OKAY");
+    ahb_transfer(1'b1, RATIO_THRESHOLD, 32'hFFFF_FFFF, BYTE, data, error, aborted);
+    if (!error) fail("byte write of RATIO_THRESHOLD got OKAY");
+    ahb_transfer(1'b1, REJECT_COUNT, 32'hFFFF_FFFF, HALFWORD, data, error, aborted);
+    if (!error) fail("halfword write of REJECT_COUNT got OKAY");
     check_register(CONTROL, 32'h0, "CONTROL after byte and halfword writes");
+    check_register(RATIO_THRESHOLD, 32'h0, "RATIO_THRESHOLD after a byte write");
+    check_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after a halfword write");
 
     // Every register, with ones and then with zeros
     foreach (mapped[index]) write_register(mapped[index], 32'hFFFF_FFFF);
@@ -1319,21 +1427,28 @@ module vfe_tb;
     check_register(VECTOR_COUNT, 32'h0, "VECTOR_COUNT");
     check_register(TAG_ERROR_COUNT, 32'h0, "TAG_ERROR_COUNT");
     check_register(LAST_VECTOR, 32'h0, "LAST_VECTOR");
-    check_register(RATIO_THRESHOLD, 32'h0, "RATIO_THRESHOLD");
-    check_register(ENERGY_FLOOR, 32'h0, "ENERGY_FLOOR");
-    check_register(REJECT_COUNT, 32'h0, "REJECT_COUNT");
+    check_register(RATIO_THRESHOLD, THRESHOLD_BITS, "RATIO_THRESHOLD after ones");
+    check_register(ENERGY_FLOOR, FLOOR_BITS, "ENERGY_FLOOR after ones");
+    check_register(REJECT_COUNT, COUNT_END, "REJECT_COUNT after ones");
     foreach (unmapped[index]) check_register(unmapped[index], 32'h0, $sformatf("unmapped %03h", unmapped[index]));
 
     foreach (mapped[index]) write_register(mapped[index], 32'hFFFF_FFFE);
     foreach (unmapped[index]) write_register(unmapped[index], 32'hFFFF_FFFF);
     check_register(CONTROL, 32'h0, "CONTROL after zeros");
     check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after writes");
+    check_register(RATIO_THRESHOLD, 32'h0000_0FFE, "RATIO_THRESHOLD after zeros");
+    check_register(ENERGY_FLOOR, 32'h003F_FFFE, "ENERGY_FLOOR after zeros");
+    check_register(REJECT_COUNT, 32'hFFFF_FFFE, "REJECT_COUNT after zeros");
     foreach (unmapped[index]) check_register(unmapped[index], 32'h0, $sformatf("unmapped %03h", unmapped[index]));
 
     // haddr[1:0] is ignored
     check_register(12'h003, CAPABILITY_VALUE, "CAPABILITY at 003");
     write_register(12'h006, 32'h1);
     check_register(CONTROL, 32'h1, "CONTROL after a write to 006");
+    write_register(12'h023, 32'h0000_0A5C);
+    check_register(RATIO_THRESHOLD, 32'h0000_0A5C, "RATIO_THRESHOLD after a write to 023");
+    write_register(12'h025, 32'hFFEA_5A5A);
+    check_register(ENERGY_FLOOR, 32'h002A_5A5A, "ENERGY_FLOOR after a write to 025");
 
     // Back-to-back reads, and a read behind a write
     ahb_pair(1'b0, CAPABILITY, '0, 1'b0, CONTROL, '0, data, second);
@@ -1368,11 +1483,20 @@ module vfe_tb;
     if (!error && data !== 32'h0) fail($sformatf("first read of CONTROL after core reset gives %08h", data));
     wait_for_engine();
     check_register(CONTROL, 32'h0, "CONTROL after core reset");
+    check_register(RATIO_THRESHOLD, 32'h0, "RATIO_THRESHOLD after core reset");
+    check_register(ENERGY_FLOOR, 32'h0, "ENERGY_FLOOR after core reset");
+    check_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after core reset");
 
-    // hresetn alone while idle
+    // hresetn alone while idle keeps the engine's registers
+    write_register(RATIO_THRESHOLD, 32'h0000_05A5);
+    write_register(ENERGY_FLOOR, 32'h0015_A5A5);
+    write_register(REJECT_COUNT, 32'h8765_4321);
     pulse_host_reset(4);
     after_host_reset_ends();
     check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after hresetn");
+    check_register(RATIO_THRESHOLD, 32'h0000_05A5, "RATIO_THRESHOLD after hresetn");
+    check_register(ENERGY_FLOOR, 32'h0015_A5A5, "ENERGY_FLOOR after hresetn");
+    check_register(REJECT_COUNT, 32'h8765_4321, "REJECT_COUNT after hresetn");
 
     // A read whose address phase meets the first edge after hresetn rises is
     // served, through the synchronizer and with test_mode passing the pin
@@ -1406,7 +1530,10 @@ module vfe_tb;
 
     watchdog_cycles = 110000;
     foreach (tag_error_plan[index]) add_segment(tag_error_plan[index]);
-    foreach (tag_error_vectors[index]) planned.push_back(tag_error_vectors[index]);
+    // A tile that ended with a tag error still gives 0, a complete one its measured vector
+    foreach (tag_error_vectors[index]) begin
+      planned.push_back(tag_error_vectors[index] == '0 ? '0 : tag_error_vectors[index] | MEASURED);
+    end
 
     // Tile 5 cut after 1,000 words by the start word of a whole tile 6, then
     // tile 7. The start word ends tile 5 with a tag error and begins tile 6.
@@ -1414,8 +1541,8 @@ module vfe_tb;
     add_tile(6);
     add_tile(7);
     planned.push_back('0);
-    planned.push_back(tile_vectors[6]);
-    planned.push_back(tile_vectors[7]);
+    planned.push_back(tile_vectors[6] | MEASURED);
+    planned.push_back(tile_vectors[7] | MEASURED);
     follow_plan = 1'b1;
     start_engine();
 
@@ -1506,6 +1633,132 @@ module vfe_tb;
     finish_run(32'h0);
   endtask
 
+  // Gate register writes. Each is read back at once, since a register shows
+  // its last write even while tiles in flight use older values.
+  task automatic write_gate_register(input logic [11:0] address, input logic [31:0] data, input string name);
+    logic [31:0] value;
+    write_register(address, data);
+    case (address)
+      RATIO_THRESHOLD: value = data & THRESHOLD_BITS;
+      ENERGY_FLOOR: value = data & FLOOR_BITS;
+      default: value = data;
+    endcase
+    check_register(address, value, name);
+  endtask
+
+  // Cases of cases.hex at full rate. A tile samples both registers when it
+  // starts to correlate, and vector k - 1 leaves after tile k has started and
+  // at least 3,000 cycles before tile k + 1 starts. The values of case k + 1
+  // are therefore written as vector k - 1 leaves, and must land within that
+  // margin.
+  task automatic run_gate();
+    int flagged;
+
+    watchdog_cycles = 480000;
+    flagged = 0;
+    for (int index = 0; index < GATE_CASE_COUNT; index++) begin
+      add_case(GATE_FIRST_TILE + gate_case_tile(index), gate_case_vector(index));
+      if (gate_case_vector(index)[29:28] != 2'b00) flagged++;
+    end
+    if (gate_case_threshold(0) != gate_case_threshold(1) || gate_case_floor(0) != gate_case_floor(1)) begin
+      fail("bench fault, the first two gate cases differ in their register values");
+    end
+
+    wake_engine();
+    write_gate_register(RATIO_THRESHOLD, gate_case_threshold(0), "RATIO_THRESHOLD before the first tile");
+    write_gate_register(ENERGY_FLOOR, gate_case_floor(0), "ENERGY_FLOOR before the first tile");
+    write_register(CONTROL, 32'h1);
+
+    for (int index = 1; index + 1 < GATE_CASE_COUNT; index++) begin
+      wait_vectors(index);
+      if (gate_case_threshold(index + 1) != gate_case_threshold(index)) begin
+        write_gate_register(RATIO_THRESHOLD, gate_case_threshold(index + 1),
+                            $sformatf("RATIO_THRESHOLD for case %0d", index + 1));
+      end
+      if (gate_case_floor(index + 1) != gate_case_floor(index)) begin
+        write_gate_register(ENERGY_FLOOR, gate_case_floor(index + 1), $sformatf("ENERGY_FLOOR for case %0d", index + 1));
+      end
+      if (core_cycle > vector_cycle[index - 1] + 1000) begin
+        fail($sformatf("bench fault, the registers of case %0d were written %0d cycles after vector %0d", index + 1,
+                       core_cycle - vector_cycle[index - 1], index - 1));
+      end
+    end
+
+    while (!source_done() || expected.size() != 0) @(posedge clk_core);
+    $display("%0d of %0d gate vectors flagged", known_rejects, vectors_received);
+    if (known_rejects != flagged) fail($sformatf("%0d flagged vectors counted, %0d in the cases", known_rejects, flagged));
+    finish_run(32'h0);
+  endtask
+
+  // First gate case with the given tile whose ratio alone flags it at a floor of 0
+  function automatic int ratio_flagged_case(int tile);
+    for (int index = 0; index < GATE_CASE_COUNT; index++) begin
+      if (gate_case_tile(index) == tile && gate_case_floor(index) == '0 && gate_case_vector(index)[31:28] == 4'b1001) begin
+        return index;
+      end
+    end
+    fail($sformatf("bench fault, no gate case flags tile %0d by its ratio", tile));
+    return 0;
+  endfunction
+
+  // REJECT_COUNT at its end. Four tiles run at a threshold of 4095, so every
+  // vector is flagged. Tiles 0 and 1 take the floor of all ones and use no
+  // pair. The all -128 tile has every pair energy at exactly 2^21: at that
+  // floor it uses every pair and gives the vector of its case at a floor of
+  // 0, and one above it uses none.
+  task automatic run_gate_counter();
+    localparam int FLAT_TILE = 3;
+    localparam int ALTERNATING_TILE = 6;
+    logic [31:0] counts [4];
+
+    watchdog_cycles = 80000;
+    counts = '{32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    add_case(GATE_FIRST_TILE + FLAT_TILE, NO_PAIR_RATIO_LOW);
+    add_case(GATE_FIRST_TILE + ALTERNATING_TILE, NO_PAIR_RATIO_LOW);
+    add_case(GATE_FIRST_TILE + FLAT_TILE, gate_case_vector(ratio_flagged_case(FLAT_TILE)));
+    add_case(GATE_FIRST_TILE + FLAT_TILE, NO_PAIR_RATIO_LOW);
+
+    // Reset values and read-back
+    wake_engine();
+    check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY");
+    check_register(RATIO_THRESHOLD, 32'h0, "RATIO_THRESHOLD after reset");
+    check_register(ENERGY_FLOOR, 32'h0, "ENERGY_FLOOR after reset");
+    check_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after reset");
+    write_gate_register(RATIO_THRESHOLD, 32'hFFFF_FFFF, "RATIO_THRESHOLD after ones");
+    write_gate_register(ENERGY_FLOOR, 32'hFFFF_FFFF, "ENERGY_FLOOR after ones");
+    write_gate_register(REJECT_COUNT, 32'hFFFF_FFFF, "REJECT_COUNT after ones");
+    write_gate_register(REJECT_COUNT, 32'hFFFF_FFFD, "REJECT_COUNT preset");
+    write_register(CONTROL, 32'h1);
+
+    // The floor of tile k + 1 is written as vector k - 1 leaves
+    for (int index = 0; index < 4; index++) begin
+      logic [31:0] count;
+
+      wait_vectors(index + 1);
+      read_register(REJECT_COUNT, count);
+      $display("REJECT_COUNT %08h after vector %0d", count, index);
+      if (count !== counts[index] || count !== known_rejects) begin
+        fail($sformatf("REJECT_COUNT reads %08h after vector %0d, expected %08h", count, index, counts[index]));
+      end
+      if (index == 0) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX, "ENERGY_FLOOR at the largest pair energy");
+      if (index == 1) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX + 1, "ENERGY_FLOOR above the largest pair energy");
+    end
+
+    // Only a write leaves the end, and a core reset clears all three
+    write_gate_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after a write of 0");
+    write_gate_register(RATIO_THRESHOLD, 32'h0000_0ABC, "RATIO_THRESHOLD before core reset");
+    write_gate_register(ENERGY_FLOOR, 32'h0012_3456, "ENERGY_FLOOR before core reset");
+    write_gate_register(REJECT_COUNT, 32'h7654_3210, "REJECT_COUNT before core reset");
+    pulse_core_reset(4);
+    after_core_reset_ends();
+    wait_for_engine();
+    check_register(RATIO_THRESHOLD, 32'h0, "RATIO_THRESHOLD after core reset");
+    check_register(ENERGY_FLOOR, 32'h0, "ENERGY_FLOOR after core reset");
+    check_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after core reset");
+    check_register(CONTROL, 32'h0, "CONTROL after core reset");
+    finish_run(32'h1);
+  endtask
+
   initial begin
     string test;
 
@@ -1527,6 +1780,8 @@ module vfe_tb;
       "lanes": run_lanes();
       "pause": run_pause();
       "enable": run_enable();
+      "gate": run_gate();
+      "gate_counter": run_gate_counter();
       default: fail({"unknown test ", test});
     endcase
   end
