@@ -363,7 +363,7 @@ module vfe_tb;
     schedule_kind.push_back(int'(entry[47:32]));
     schedule_position.push_back(int'(entry[31:16]));
     schedule_tag.push_back(entry[15:0]);
-    schedule_vector.push_back(case_vector(int'(entry[63:48])) | MEASURED);
+    schedule_vector.push_back(entry[63:48] < GATE_FIRST_TILE ? case_vector(int'(entry[63:48])) | MEASURED : 'x);
   endfunction
 
   function automatic bit source_done();
@@ -1701,18 +1701,20 @@ module vfe_tb;
     return 0;
   endfunction
 
-  // REJECT_COUNT at its end. Four tiles run at a threshold of 4095, so every
-  // vector is flagged. Tiles 0 and 1 take the floor of all ones and use no
-  // pair. The all -128 tile has every pair energy at exactly 2^21: at that
-  // floor it uses every pair and gives the vector of its case at a floor of
-  // 0, and one above it uses none.
+  // REJECT_COUNT at its end. The run starts with a tile cut short, whose tag
+  // error gives 0 and is not counted. Four tiles follow at a threshold of
+  // 4095, so every vector is flagged. The first two take the floor of all ones
+  // and use no pair. The all -128 tile has every pair energy at exactly 2^21:
+  // at that floor it uses every pair and gives the vector of its case at a
+  // floor of 0, and one above it uses none.
   task automatic run_gate_counter();
     localparam int FLAT_TILE = 3;
     localparam int ALTERNATING_TILE = 6;
-    logic [31:0] counts [4];
+    logic [31:0] counts [5];
 
-    watchdog_cycles = 80000;
-    counts = '{32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    watchdog_cycles = 90000;
+    counts = '{32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    add_segment({16'(GATE_FIRST_TILE + FLAT_TILE), 16'(TRUNCATE), 16'd700, 16'h0000});
     add_case(GATE_FIRST_TILE + FLAT_TILE, NO_PAIR_RATIO_LOW);
     add_case(GATE_FIRST_TILE + ALTERNATING_TILE, NO_PAIR_RATIO_LOW);
     add_case(GATE_FIRST_TILE + FLAT_TILE, gate_case_vector(ratio_flagged_case(FLAT_TILE)));
@@ -1731,7 +1733,7 @@ module vfe_tb;
     write_register(CONTROL, 32'h1);
 
     // The floor of tile k + 1 is written as vector k - 1 leaves
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 5; index++) begin
       logic [31:0] count;
 
       wait_vectors(index + 1);
@@ -1740,9 +1742,10 @@ module vfe_tb;
       if (count !== counts[index] || count !== known_rejects) begin
         fail($sformatf("REJECT_COUNT reads %08h after vector %0d, expected %08h", count, index, counts[index]));
       end
-      if (index == 0) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX, "ENERGY_FLOOR at the largest pair energy");
-      if (index == 1) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX + 1, "ENERGY_FLOOR above the largest pair energy");
+      if (index == 1) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX, "ENERGY_FLOOR at the largest pair energy");
+      if (index == 2) write_gate_register(ENERGY_FLOOR, PAIR_ENERGY_MAX + 1, "ENERGY_FLOOR above the largest pair energy");
     end
+    if (track_errors != 1) fail($sformatf("%0d tag errors in the gate_counter stream, expected 1", track_errors));
 
     // Only a write leaves the end, and a core reset clears all three
     write_gate_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after a write of 0");
