@@ -1701,6 +1701,75 @@ module vfe_tb;
     return 0;
   endfunction
 
+  // The next falling edge of hclk that lies 0.5 to 1.5 ns after a rising edge
+  // of clk_core. The two clocks repeat their phase every 100 ns, so accesses
+  // started there meet the register file at the same cycle offset.
+  task automatic align_with_core();
+    repeat (10) begin
+      @(negedge hclk);
+      if ($realtime - core_edge_time >= 0.5 && $realtime - core_edge_time < 1.5) return;
+    end
+    fail("bench fault, no falling edge of hclk at the chosen phase of clk_core");
+  endtask
+
+  // Writes of REJECT_COUNT, each with a flagged vector taken one cycle later
+  // into the write than the one before. A count before the write acts is
+  // overwritten, and one in the same cycle or after adds one, so the reads
+  // must step once from the written value to one more. The first delay that
+  // adds one puts the count in the cycle of the write, and there a write of
+  // all ones must stay at its end.
+  task automatic writes_across_count(int tile);
+    localparam int DELAYS = 12;
+    logic [31:0] count;
+    logic [31:0] written;
+    int first_late;
+    bit early;
+
+    sink_stopped = 1'b1;
+    for (int index = 0; index <= DELAYS; index++) add_case(GATE_FIRST_TILE + tile, NO_PAIR_RATIO_LOW);
+
+    first_late = -1;
+    early = 1'b0;
+    for (int delay = 1; delay <= DELAYS + 1; delay++) begin
+      int take;
+
+      take = delay;
+      written = 32'h5A00_0000 + 32'(delay << 8);
+      if (delay > DELAYS) begin
+        if (first_late < 0) fail("no vector taken across a write of REJECT_COUNT was counted after it");
+        if (!early) fail("every vector taken across a write of REJECT_COUNT was counted after it");
+        take = first_late;
+        written = COUNT_END;
+      end
+
+      while (!seen_vec_valid) @(posedge clk_core);
+      align_with_core();
+      fork
+        write_register(REJECT_COUNT, written);
+        begin
+          wait_cycles(take);
+          sink_forced = 1'b1;
+          while (sink_forced) @(posedge clk_core);
+        end
+      join
+      read_register(REJECT_COUNT, count);
+      $display("REJECT_COUNT %08h after a write of %08h with the vector taken %0d cycles into it", count, written, take);
+
+      if (written == COUNT_END) begin
+        if (count !== COUNT_END) fail($sformatf("REJECT_COUNT reads %08h after a write of all ones met a count", count));
+      end else if (count === written) begin
+        early = 1'b1;
+        if (first_late >= 0) fail($sformatf("REJECT_COUNT lost the count %0d cycles into a write, after counting it at %0d", take, first_late));
+      end else if (count === written + 1) begin
+        if (first_late < 0) first_late = take;
+      end else begin
+        fail($sformatf("REJECT_COUNT reads %08h after a write of %08h met a count", count, written));
+      end
+      known_rejects = count;
+    end
+    sink_stopped = 1'b0;
+  endtask
+
   // REJECT_COUNT at its end. The run starts with a tile cut short, whose tag
   // error gives 0 and is not counted. Four tiles follow at a threshold of
   // 4095, so every vector is flagged. The first two take the floor of all ones
@@ -1712,7 +1781,7 @@ module vfe_tb;
     localparam int ALTERNATING_TILE = 6;
     logic [31:0] counts [5];
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 190000;
     counts = '{32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
     add_segment({16'(GATE_FIRST_TILE + FLAT_TILE), 16'(TRUNCATE), 16'd700, 16'h0000});
     add_case(GATE_FIRST_TILE + FLAT_TILE, NO_PAIR_RATIO_LOW);
@@ -1747,8 +1816,11 @@ module vfe_tb;
     end
     if (track_errors != 1) fail($sformatf("%0d tag errors in the gate_counter stream, expected 1", track_errors));
 
-    // Only a write leaves the end, and a core reset clears all three
+    // Only a write leaves the end
     write_gate_register(REJECT_COUNT, 32'h0, "REJECT_COUNT after a write of 0");
+    writes_across_count(FLAT_TILE);
+
+    // A core reset clears all three
     write_gate_register(RATIO_THRESHOLD, 32'h0000_0ABC, "RATIO_THRESHOLD before core reset");
     write_gate_register(ENERGY_FLOOR, 32'h0012_3456, "ENERGY_FLOOR before core reset");
     write_gate_register(REJECT_COUNT, 32'h7654_3210, "REJECT_COUNT before core reset");
