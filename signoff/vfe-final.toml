@@ -66,15 +66,8 @@ reason = "test_mode passes both reset pins straight to the flip-flops, and the t
 
 [[allow]]
 what = "unread_input"
-names = [
-  "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]",
-  "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]",
-  "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
-  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
-  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
-  "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"
-]
-reason = "registers are word-addressed, so haddr[1:0] is ignored, and the slave tells a transfer by htrans[1] alone; the only writable field of the base revision is CONTROL[0], and the final revision's threshold registers will read the other write-data bits"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are word-addressed, so haddr[1:0] is ignored, and the slave tells a transfer by htrans[1] alone; every write-data bit is read, since REJECT_COUNT takes a whole word"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
