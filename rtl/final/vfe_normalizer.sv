@@ -126,6 +126,7 @@ module vfe_normalizer
   logic                                 rho_valid;
 
   logic                                 skip;
+  logic                                 second_clear;
   logic                                 second_request;
   logic                                 second_requested;
   logic                                 second_landed;
@@ -481,7 +482,9 @@ module vfe_normalizer
   // Second pass
   // It starts once the last rho has been written, so the peak is final, and
   // issues one read in every cycle the ensemble leaves the port free. Reads land
-  // in order, three cycles after their grant.
+  // in order, three cycles after their grant. Its registers are cleared by the
+  // last launch rather than by norm_start, which already drives a long net.
+  assign second_clear = launch_rho && front_last;
   assign skip = fit_error || fit_pair_count == '0;
   assign second_request = (state == FINISH) && !back_busy && !skip && !second_requested;
   assign second_landed = (state == FINISH) && read_landed;
@@ -490,7 +493,7 @@ module vfe_normalizer
   assign second_done = second_landed && second_last;
 
   always_ff @(posedge gated_clk) begin
-    if (norm_start) begin
+    if (second_clear) begin
       second_requested <= 1'b0;
     end else if (second_request && read_grant && front_last) begin
       second_requested <= 1'b1;
@@ -504,7 +507,7 @@ module vfe_normalizer
                   && (axial_distance == 4'd0 || axial_distance == 4'd1 || axial_distance == 4'hF);
 
   always_ff @(posedge gated_clk) begin
-    if (norm_start) begin
+    if (second_clear) begin
       second_lateral <= '0;
       second_axial <= '0;
       second_rho <= {1'b1, {(RHO_WIDTH-1){1'b0}}};
