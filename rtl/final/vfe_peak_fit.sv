@@ -74,7 +74,7 @@ module vfe_peak_fit
   logic [27:0]                 difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                        quotient_bit;
-  logic [11:0]                 quotient;
+  logic [12:0]                 quotient;
   logic [12:0]                 quotient_final;
   logic [3:0]                  divide_count;
   logic signed [7:0]           offset;
@@ -119,13 +119,13 @@ module vfe_peak_fit
   // Divider step
   assign difference = {5'b0, remainder} - {1'b0, divisor};
   assign quotient_bit = !difference[27];
-  assign quotient_final = {quotient, quotient_bit};
+  assign quotient_final = {quotient[11:0], quotient_bit};
   assign offset = negative ? -$signed({1'b0, quotient_final[6:0]}) : $signed({1'b0, quotient_final[6:0]});
 
   // Peak ratio, limited to 4095 by quotient bit 12
   assign peak_positive = !peak_rho[RHO_WIDTH-1] && (peak_rho != '0);
   assign second_positive = !second_rho[RHO_WIDTH-1] && (second_rho != '0);
-  assign ratio = quotient_final[12] ? '1 : quotient_final[RATIO_WIDTH-1:0];
+  assign ratio = quotient[12] ? '1 : quotient[RATIO_WIDTH-1:0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,16 +168,14 @@ module vfe_peak_fit
           end
         end
         DIVIDE: begin
-          if ((divide_count == 4'd0) && ratio_step) begin
-            state <= DONE;
-          end else if ((divide_count == 4'd0) && axis) begin
+          if ((divide_count == 4'd0) && axis) begin
             state <= RATIO;
           end else if (divide_count == 4'd0) begin
             state <= AXIS;
           end
         end
         RATIO: begin
-          if (peak_positive && second_positive) begin
+          if (!ratio_step && peak_positive && second_positive) begin
             state <= DIVIDE;
           end else begin
             state <= DONE;
@@ -243,7 +241,7 @@ module vfe_peak_fit
       divisor <= {3'b0, curvature[16:0], 7'b0};
       quotient <= '0;
       divide_count <= 4'd6;
-    end else if (state == RATIO) begin
+    end else if ((state == RATIO) && !ratio_step) begin
       remainder <= {peak_rho[14:0], 8'b0};
       divisor <= {second_rho[14:0], 12'b0};
       quotient <= '0;
@@ -253,21 +251,23 @@ module vfe_peak_fit
         remainder <= difference[22:0];
       end
       divisor <= divisor >> 1;
-      quotient <= {quotient[10:0], quotient_bit};
+      quotient <= quotient_final;
       divide_count <= divide_count - 4'd1;
     end
   end
 
   // Ratio flag
-  // A ratio that needs no division is 0 for a peak of 0 or below, which
-  // includes a map with no used pair, and 4095 for a second value of 0 or below.
+  // RATIO is entered once to set up the division and once more after it, to
+  // compare the quotient. A ratio that needs no division is 0 for a peak of 0
+  // or below, which includes a map with no used pair, and 4095 for a second
+  // value of 0 or below.
   always_ff @(posedge gated_clk) begin
     if (fit_start) begin
       ratio_low <= fit_ratio_threshold != '0;
+    end else if ((state == RATIO) && ratio_step) begin
+      ratio_low <= ratio < fit_ratio_threshold;
     end else if ((state == RATIO) && peak_positive && !second_positive) begin
       ratio_low <= 1'b0;
-    end else if ((state == DIVIDE) && (divide_count == 4'd0) && ratio_step) begin
-      ratio_low <= ratio < fit_ratio_threshold;
     end
   end
 
