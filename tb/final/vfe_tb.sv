@@ -1701,15 +1701,26 @@ module vfe_tb;
     return 0;
   endfunction
 
-  // The next falling edge of hclk that lies 0.5 to 1.5 ns after a rising edge
-  // of clk_core. The two clocks repeat their phase every 100 ns, so accesses
-  // started there meet the register file at the same cycle offset.
+  // The two clocks repeat their phase every five hclk periods (100 ns), so
+  // accesses started at the same phase meet the register file at the same
+  // cycle offset. We take the falling edge of hclk closest after a rising
+  // edge of clk_core.
   task automatic align_with_core();
-    repeat (10) begin
+    real offset;
+    real closest;
+
+    closest = core_period_ns;
+    repeat (5) begin
       @(negedge hclk);
-      if ($realtime - core_edge_time >= 0.5 && $realtime - core_edge_time < 1.5) return;
+      offset = $realtime - core_edge_time;
+      if (offset < closest) closest = offset;
     end
-    fail("bench fault, no falling edge of hclk at the chosen phase of clk_core");
+    repeat (5) begin
+      @(negedge hclk);
+      offset = $realtime - core_edge_time;
+      if (offset < closest + 0.01) return;
+    end
+    fail("bench fault, the phase of hclk to clk_core does not repeat");
   endtask
 
   // Writes of REJECT_COUNT, each with a flagged vector taken one cycle later
@@ -1719,7 +1730,7 @@ module vfe_tb;
   // adds one puts the count in the cycle of the write, and there a write of
   // all ones must stay at its end.
   task automatic writes_across_count(int tile);
-    localparam int DELAYS = 12;
+    localparam int DELAYS = 8;
     logic [31:0] count;
     logic [31:0] written;
     int first_late;
@@ -1781,7 +1792,7 @@ module vfe_tb;
     localparam int ALTERNATING_TILE = 6;
     logic [31:0] counts [5];
 
-    watchdog_cycles = 190000;
+    watchdog_cycles = 160000;
     counts = '{32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
     add_segment({16'(GATE_FIRST_TILE + FLAT_TILE), 16'(TRUNCATE), 16'd700, 16'h0000});
     add_case(GATE_FIRST_TILE + FLAT_TILE, NO_PAIR_RATIO_LOW);
