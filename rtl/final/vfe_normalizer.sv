@@ -85,11 +85,14 @@ module vfe_normalizer
   logic                                 multiply_valid_0;
   logic                                 multiply_valid_1;
   logic                                 multiply_valid_2;
+  logic                                 multiply_valid_3;
   logic                                 multiply_rho_0;
   logic                                 multiply_rho_1;
   logic                                 multiply_rho_2;
+  logic                                 multiply_rho_3;
   logic signed [MAP_PRODUCT_WIDTH-1:0]  multiplicand;
   logic [KERNEL_ENERGY_WIDTH-1:0]       multiplier;
+  logic [PRODUCT_WIDTH-1:0]             tree_rows [6];
   logic [PRODUCT_WIDTH-1:0]             tree_sum;
   logic [PRODUCT_WIDTH-1:0]             tree_carry;
   logic [PRODUCT_WIDTH-1:0]             product;
@@ -187,7 +190,7 @@ module vfe_normalizer
           end
         end
         PRODUCT: begin
-          if (multiply_valid_2 && !multiply_rho_2) begin
+          if (multiply_valid_3 && !multiply_rho_3) begin
             state <= SCALE;
           end
         end
@@ -264,18 +267,25 @@ module vfe_normalizer
     end
   end
 
-  // Shared multiplier, three stages
+  // Shared multiplier, four stages
   // Each row holds one partial product with its sign bit inverted. The constant
   // row adds back 2^50 + 2^25, the sum of the sign corrections modulo 2^51.
+  // The carry-save tree is split after its fourth level, because in one cycle
+  // it missed setup by 0.97 ns at the slow corner on global-route parasitics
+  // (run 30). Both tree stages load on every cycle, so they map to plain scan
+  // flip-flops and not to the slower ones with an enable. The operands hold
+  // still between launches and the valid bits say when a stage counts.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid_0 <= 1'b0;
       multiply_valid_1 <= 1'b0;
       multiply_valid_2 <= 1'b0;
+      multiply_valid_3 <= 1'b0;
     end else begin
       multiply_valid_0 <= launch_energy || launch_rho;
       multiply_valid_1 <= multiply_valid_0;
       multiply_valid_2 <= multiply_valid_1;
+      multiply_valid_3 <= multiply_valid_2;
     end
   end
 
@@ -285,14 +295,20 @@ module vfe_normalizer
       multiplier <= launch_rho ? KERNEL_ENERGY_WIDTH'(root_value) : kernel_energy;
       multiply_rho_0 <= launch_rho;
     end
-    if (multiply_valid_0) begin
-      tree_sum <= compress_sum(level_6[0], level_6[1], level_6[2]);
-      tree_carry <= compress_carry(level_6[0], level_6[1], level_6[2]);
-      multiply_rho_1 <= multiply_rho_0;
-    end
-    if (multiply_valid_1) begin
+  end
+
+  always_ff @(posedge gated_clk) begin
+    tree_rows <= level_4;
+    multiply_rho_1 <= multiply_rho_0;
+    tree_sum <= compress_sum(level_6[0], level_6[1], level_6[2]);
+    tree_carry <= compress_carry(level_6[0], level_6[1], level_6[2]);
+    multiply_rho_2 <= multiply_rho_1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (multiply_valid_2) begin
       product <= tree_sum + tree_carry;
-      multiply_rho_2 <= multiply_rho_1;
+      multiply_rho_3 <= multiply_rho_2;
     end
   end
 
@@ -356,8 +372,8 @@ module vfe_normalizer
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      level_5[2*g] = compress_sum(level_4[3*g], level_4[3*g+1], level_4[3*g+2]);
-      level_5[2*g+1] = compress_carry(level_4[3*g], level_4[3*g+1], level_4[3*g+2]);
+      level_5[2*g] = compress_sum(tree_rows[3*g], tree_rows[3*g+1], tree_rows[3*g+2]);
+      level_5[2*g+1] = compress_carry(tree_rows[3*g], tree_rows[3*g+1], tree_rows[3*g+2]);
     end
   end
 
@@ -387,7 +403,7 @@ module vfe_normalizer
   end
 
   always_ff @(posedge gated_clk) begin
-    if ((state == PRODUCT) && multiply_valid_2 && !multiply_rho_2) begin
+    if ((state == PRODUCT) && multiply_valid_3 && !multiply_rho_3) begin
       scale <= scale_next;
       scale_zero <= !(|pair_nonzero);
     end
@@ -428,7 +444,7 @@ module vfe_normalizer
       end else if (rho_valid && norm_grant) begin
         back_busy <= 1'b0;
       end
-      shifted_valid <= multiply_valid_2 && multiply_rho_2;
+      shifted_valid <= multiply_valid_3 && multiply_rho_3;
       if (shifted_valid) begin
         rho_valid <= 1'b1;
       end else if (norm_grant) begin
@@ -445,7 +461,7 @@ module vfe_normalizer
       back_shift <= 5'd26 - scale;
       back_zero <= scale_zero;
     end
-    if (multiply_valid_2 && multiply_rho_2) begin
+    if (multiply_valid_3 && multiply_rho_3) begin
       shifted <= SHIFTED_WIDTH'($signed(product[SHIFTED_WIDTH+1:0]) >>> back_shift);
     end
     if (shifted_valid) begin
