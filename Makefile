@@ -168,6 +168,8 @@ function:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_cases.py --variant final --check
 	bash scripts/check_xprop.sh
+	signoff run signoff/vfe-final.toml --only design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/function-final
+	bash scripts/check_xprop.sh design-final.json
 
 ci: function $(BUILD)/gplace/vfe.odb
 	signoff run signoff/vfe.toml --early $(BUILD)/gplace/vfe.odb -j $(THREADS) --out $(CHECKS)/early

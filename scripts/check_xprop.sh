@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# Four-state reset check of vfe in Icarus. Usage: scripts/check_xprop.sh [RTL_DIR]
+# Four-state reset check of vfe in Icarus. Usage: scripts/check_xprop.sh [DESIGN_JSON [RTL_DIR]]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl_dir=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "XPROP FAIL no RTL folder ${1:-}"; exit 1; }
+design=${1:-$root/design.json}
+[ -f "$design" ] || { echo "XPROP FAIL no design file $design"; exit 1; }
+rtl_dir=""
+if [ -n "${2:-}" ]; then
+  rtl_dir=$(cd "$2" 2>/dev/null && pwd) || { echo "XPROP FAIL no RTL folder $2"; exit 1; }
+fi
 work=$root/build/checks/xprop
 mkdir -p "$work"
 
@@ -17,14 +22,17 @@ for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$root/tb/models/sk
   [ -f "$file" ] || { echo "XPROP FAIL missing $file"; exit 1; }
 done
 
-# RTL files in the order of design.json, taken from RTL_DIR
-sources=$(python3 - "$root/design.json" "$rtl_dir" <<'EOF'
+# RTL files in the order of the design file, or by name from RTL_DIR
+sources=$(python3 - "$design" "$root" "$rtl_dir" <<'EOF'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:
-    print(os.path.join(sys.argv[2], os.path.basename(name)))
+    if sys.argv[3]:
+        print(os.path.join(sys.argv[3], os.path.basename(name)))
+    else:
+        print(os.path.join(sys.argv[2], name))
 EOF
-) || { echo "XPROP FAIL cannot read design.json"; exit 1; }
+) || { echo "XPROP FAIL cannot read $design"; exit 1; }
 for file in $sources; do
   [ -f "$file" ] || { echo "XPROP FAIL missing $file"; exit 1; }
 done

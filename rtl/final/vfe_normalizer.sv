@@ -298,7 +298,9 @@ module vfe_normalizer
   end
 
   always_ff @(posedge gated_clk) begin
-    tree_rows <= level_4;
+    for (int k = 0; k < 6; k++) begin
+      tree_rows[k] <= level_4[k];
+    end
     multiply_rho_1 <= multiply_rho_0;
     tree_sum <= compress_sum(level_6[0], level_6[1], level_6[2]);
     tree_carry <= compress_carry(level_6[0], level_6[1], level_6[2]);
