@@ -494,9 +494,9 @@ Review items
    * - R3 kernel energy lifetime
      - workload run, with the generator's check that a kernel energy from two tiles away changes every workload vector
    * - R4 stale map
-     - every vector of the workload run follows a vector with a strong peak, and the generator checks that a map starting from stale sums changes the vector. In the final revision, gate run cases 42 to 46 (planned, not yet run)
+     - every vector of the workload run follows a vector with a strong peak, and the generator checks that a map starting from stale sums changes the vector. In the final revision, gate run cases 42 to 46
    * - R15 kernel energy in the final revision
-     - gate run cases 41 to 50 (planned, not yet run)
+     - gate run cases 41 to 50
    * - R5 clock gate and drain
      - pause run
    * - R6 realignment
@@ -521,11 +521,9 @@ Review items
 Final revision tests
 --------------------
 
-The quality gate (Batur-VFE plan, section Final revision) is not built in this
-revision, so none of the runs below exists yet and none has been run. The
-cases they need are generated and checked against the model only (Final
-revision cases). The final bench keeps the ten runs above and adds two, which
-makes twelve.
+The final bench (``tb/final/vfe_tb.sv``) is a copy of the base bench that
+differs only where the quality gate (Batur-VFE plan, section Final revision)
+needs it. It keeps the ten runs above and adds two, which makes twelve.
 
 The ten runs keep their tiles and checks, with these changes. A vector of a
 complete tile is expected as its base vector with bit 31 set, and a tile with
@@ -535,6 +533,12 @@ expects vectors 8,192 cycles apart. The ahb run reads ``CAPABILITY`` as
 ``0x0000_0114`` and treats ``RATIO_THRESHOLD``, ``ENERGY_FLOOR`` and
 ``REJECT_COUNT`` as RW registers. The bench can no longer tell a short vector
 file by bits 31:28 and must count the entries instead.
+
+The ahb run checks the three registers after writes of all ones and of
+``0xFFFF_FFFE``, with ``haddr[1:0]`` set, after a byte and a halfword write, and
+after each reset: ``hresetn`` keeps them and ``rst_core_n`` clears them. Every
+run reads them at its end and compares them with the values it last wrote and
+the flagged vectors it has taken since.
 
 .. list-table::
    :header-rows: 1
@@ -546,13 +550,15 @@ file by bits 31:28 and must count the entries instead.
      - the 53 cases of ``cases.hex`` at full rate with ``vec_ready`` high. The registers of the first two cases are written before the first tile, and those of case ``k + 1``, when they differ from case ``k``'s, as vector ``k - 1`` leaves. ``REJECT_COUNT``, ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` are read at the end
      - every vector and its quality code, ``REJECT_COUNT`` of 20, both registers read back as last written
    * - ``gate_counter``
-     - reads the registers after reset, writes all ones to each of the three and reads them back, presets ``REJECT_COUNT`` to ``0xFFFF_FFFD`` and runs four cases whose vectors are flagged, reading the counter after each vector, writes 0 to it, then sets all three registers and asserts ``rst_core_n``
-     - reset values 0 and ``CAPABILITY`` of ``0x0000_0114``, read-back values ``0x0000_0FFF``, ``0x003F_FFFF`` and ``0xFFFF_FFFF``, counts ``0xFFFF_FFFE``, ``0xFFFF_FFFF``, ``0xFFFF_FFFF`` and ``0xFFFF_FFFF``, 0 after the write, and 0 in all three after the reset
+     - reads the registers after reset, writes all ones to each of the three and reads them back, presets ``REJECT_COUNT`` to ``0xFFFF_FFFD``, then sends gate tile 3 cut after 700 words and four tiles at a threshold of 4095: tiles 3 and 6 at the floor of all ones, and tile 3 at a floor of 2^21 and of 2^21 + 1, each floor written as the vector two tiles earlier leaves. It reads the counter after each vector, writes 0 to it, makes eight writes of ``REJECT_COUNT`` with a flagged vector taken 1 to 8 ``clk_core`` cycles into the write, then sets all three registers and asserts ``rst_core_n``
+     - 0 and no count for the cut tile, ``0xF000_0000`` where no pair is used, the vector of case 8 at the floor of 2^21 (every pair of tile 3 has exactly that energy), reset values 0 and ``CAPABILITY`` of ``0x0000_0114``, read-back values ``0x0000_0FFF``, ``0x003F_FFFF`` and ``0xFFFF_FFFF``, counts ``0xFFFF_FFFE``, ``0xFFFF_FFFF``, ``0xFFFF_FFFF`` and ``0xFFFF_FFFF``, 0 after the write, the written value up to some delay and one more from there on, all ones kept by a write of all ones at that delay, and 0 in all three after the reset
 
-The gate run is about 53 x 8,192 cycles plus the first tile's load, about
-450,000 cycles. The ten runs above took 5.6 s of simulation for about 670,000
-cycles in ``signoff run signoff/vfe.toml --only design,bench``, so the twelve
-runs should stay well within the 40 s that sign-off allows.
+The writes across a count start at the falling edge of ``hclk`` closest after
+a rising edge of ``clk_core``. The two clocks repeat their phase every 100 ns,
+so every write meets the register file at the same cycle offset, and the
+delays step the count through it one cycle at a time. A count before the write
+acts is overwritten, and one in the same cycle or later adds one. The first
+delay that adds one therefore puts the count in the cycle of the write.
 
 The write rule of the gate run follows from the sampling point in Batur-VFE
 interface, section Final revision registers. Vector ``k - 1`` leaves after
@@ -593,11 +599,107 @@ Each limit of the gate is covered by these cases of the gate run:
    * - register reset values and read-back, ``REJECT_COUNT`` at its end, its clear by a write
      - gate_counter run
 
-The code ``0000`` of a tag error is covered by the tag_errors run. No planned
-run covers a write to ``REJECT_COUNT`` in the very cycle of a count, nor a
-write to ``RATIO_THRESHOLD`` or ``ENERGY_FLOOR`` at the very edge at which a
-tile starts to correlate, since the bench cannot place an access on a given
-``clk_core`` cycle.
+The code ``0000`` of a tag error is covered by the tag_errors run, and with
+both registers above 0 by the gate_counter run. No run covers a write to
+``RATIO_THRESHOLD`` or ``ENERGY_FLOOR`` at the very edge at which a tile starts
+to correlate, since the bench cannot place an access on a given ``clk_core``
+cycle. The gate_counter run reaches a count in the very cycle of a write to
+``REJECT_COUNT``, but it cannot tell the written value plus one there from a
+write that acts one cycle later, because the ports do not show in which cycle
+a write acts. A copy of the RTL that drops a count in the cycle of a write
+passed that run.
+
+Final revision results
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vfe-final.toml --only design,bench`` passed both groups
+on the final RTL, with every vector equal to the model's, ``bench_lanes`` 20,
+``bench_vector_cycles`` 8192 and 8.7 s of simulation for the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Vectors
+     - clk_core cycles
+   * - ``workload``
+     - 8
+     - 72,605
+   * - ``backpressure``
+     - 8
+     - 88,000
+   * - ``core_reset``
+     - 3
+     - 60,464
+   * - ``host_reset``
+     - 3
+     - 31,645
+   * - ``ahb``
+     - 0
+     - 1,623
+   * - ``tag_errors``
+     - 10
+     - 87,197
+   * - ``extremes``
+     - 9
+     - 80,797
+   * - ``lanes``
+     - 20
+     - 170,893
+   * - ``pause``
+     - 3
+     - 45,669
+   * - ``enable``
+     - 3
+     - 37,333
+   * - ``gate``
+     - 53, 20 of them flagged
+     - 441,301
+   * - ``gate_counter``
+     - 14
+     - 119,699
+
+In the gate_counter run the writes of ``REJECT_COUNT`` kept the written value
+with the vector taken one to three cycles into the write and added one from
+four cycles on.
+
+``--only coverage,mutants`` passed with 99.2% of lines (953 of 961) and 98.6%
+of branches (422 of 428). What no run reaches is the limit of ``rho`` at plus
+and minus 1.0 in the normalizer, the arm of its idle state without a start,
+and in the peak fit the arm of its idle state without a start and both arms
+that follow an axis whose fit is skipped. We have not shown whether any input
+reaches those state arms. The default draw caught 30 of 30 mutants over all
+modules and 17 of 20 in the control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reading
+   * - ``vfe_sequencer``: ``lag_first`` inverted (control)
+     - not visible at the ports, as in the base revision
+   * - ``vfe_ensemble``: ``write_back`` stuck at 1 in the select of the product bank (control)
+     - the product bank is read in every cycle that does not write it, and the extra reads only reload the product capture register, which the normalizer and the peak fit copy in the cycle their own read lands
+   * - ``vfe_ensemble``: ``port_select_products`` stuck at 1 in the product capture (control)
+     - the same capture register loads in every cycle without a write, which no output sees for the same reason
+
+Copies of the RTL with one planted fault each gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - the sequencer passes the live ``RATIO_THRESHOLD`` to the map half instead of the sampled one
+     - gate run fails at vector 1 (``9a0420c0`` for ``8a0420c0``)
+   * - a pair passes the floor only when above it
+     - gate run fails at vector 11 (``e0000000`` for ``80f00d80``), gate_counter run at vector 3 (``f0000000`` for ``9ff00d80``)
+   * - the second pass leaves out only the peak's own row of neighbours
+     - gate run fails at vector 2 (``9d024088`` for ``8d024088``)
+   * - ``REJECT_COUNT`` wraps at its end
+     - gate_counter run fails after vector 3 (``00000000`` for ``ffffffff``)
+   * - a count in the cycle of a write to ``REJECT_COUNT`` is lost
+     - passes, see above
 
 Four-state reset check
 ----------------------
