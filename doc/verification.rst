@@ -683,6 +683,45 @@ modules and 17 of 20 in the control logic.
    * - ``vfe_ensemble``: ``port_select_products`` stuck at 1 in the product capture (control)
      - the same capture register loads in every cycle without a write, which no output sees for the same reason
 
+Two more draws were run with the same bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default
+     - 30 of 30
+     - 17 of 20
+   * - seed 2
+     - 26 of 30
+     - 19 of 20
+   * - seed 3
+     - 29 of 30 (one set aside)
+     - 17 of 20
+
+Their survivors outside the quality gate are those of the base revision
+(``hreadyout`` in the idle state, ``energy_close``, ``pair_nonzero[1]``,
+``norm_start`` in the peak tracker, ``!request`` in ``handshake_idle`` and
+``vector_moved``), and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Survivor
+     - Reading
+   * - seed 2
+     - ``vfe_reg_bridge``: ``arming_delay[0]`` stuck at 1
+     - the core side arms from the third edge after its reset instead of the fourth, which shows only when a request from the slave's old view of the engine rises at that edge. None of the cut writes of the core_reset run did
+   * - seed 3
+     - ``vfe_reset_sync``: ``stage`` of the hclk synchronizer stuck at 1 (control)
+     - the slave leaves its reset one ``hclk`` edge early, which only moves the end of an access at the release within what the interface allows. The base ahb run caught it on the base RTL, but its sequence run unchanged on the final RTL with this mutant passes
+   * - seed 3
+     - ``vfe_sequencer``: ``gate_steps != 0`` stuck at 1 for ``half_energy`` (control)
+     - after the eight steps the pair energies have shifted out as zeros, so the extra steps add 0
+
 Copies of the RTL with one planted fault each gave these results:
 
 .. list-table::
