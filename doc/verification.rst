@@ -663,6 +663,12 @@ In the gate_counter run the writes of ``REJECT_COUNT`` kept the written value
 with the vector taken one to three cycles into the write and added one from
 four cycles on.
 
+The bench failed with ``cases.hex`` one case short, with one case too many,
+with ``cases.hex`` missing and with the final ``tiles.hex`` cut short. It
+failed at vector 45 with the last bit of that case's expected vector changed,
+and at vector 5 with the threshold of case 5 raised by one, which the engine
+then flags.
+
 ``--only coverage,mutants`` passed with 99.2% of lines (953 of 961) and 98.6%
 of branches (422 of 428). What no run reaches is the limit of ``rho`` at plus
 and minus 1.0 in the normalizer, the arm of its idle state without a start,
