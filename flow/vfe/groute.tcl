@@ -36,6 +36,7 @@ tee -file $reports/global_route.txt [list global_route -allow_congestion -verbos
 estimate_parasitics -global_routing
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before_repair.txt
+write_db $stage_dir/vfe_before_repair.odb
 
 # Total overflow of the global route
 proc total_overflow {file} {
@@ -69,6 +70,8 @@ if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
   detailed_placement -max_displacement {600 400}
   file rename -force $reports/global_route.txt $reports/global_route_before_repair.txt
   file rename -force $reports/congestion.rpt $reports/congestion_before_repair.rpt
+  report_overflow_by_region $reports/congestion_before_repair.rpt \
+    $reports/overflow_by_region_before_repair.txt $stage_dir/outline.txt
   tee -file $reports/global_route.txt [list global_route -allow_congestion -verbose \
     -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt]
   estimate_parasitics -global_routing
