@@ -314,3 +314,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r23_crossing_mouths.rst``
+   * - 40
+     - global route (trial route and repair in the placement stage; rejected)
+     - -0.481
+     - -1.006
+     - -0.060
+     - 1,350 (816 before repair)
+     - not run
+     - 544,905
+     - ``r40_detour_repair.rst``

@@ -22,33 +22,6 @@ report_floating_nets > $reports/floating_nets.rpt
 # Legalization
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 detailed_placement
-
-# Repair on a trial global route
-# Placement estimates run straight across the macros, while the routes of
-# nets between the spine and quad B's data channel go round P0 and P1
-# through the transit part, up to five times as long. Left to the
-# global-route stage, the repair of these nets put 394 buffers and 1,276
-# resized cells into a routed design and took its overflow from 170 to 498
-# (run 27). So the legal placement is routed once here, without pin access,
-# and slew, capacitance and setup are repaired on those parasitics. The
-# route is thrown away; the global-route stage routes again after the tree.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-tee -file $reports/global_route.txt [list global_route -allow_congestion -verbose \
-  -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt]
-estimate_parasitics -global_routing
-report_timing_corners $reports
-file rename -force $reports/slack.txt $reports/slack_trial_route.txt
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 20
-report_timing_corners $reports
-file rename -force $reports/slack.txt $reports/slack_trial_route_repaired.txt
-
-# Buffers on a net across a macro land on its straight line, more than the
-# default 500 sites from a legal row (run 21), so they may move further.
-detailed_placement -max_displacement {600 400}
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 estimate_parasitics -placement
