@@ -1,5 +1,5 @@
-Run 40: repair on a trial global route in the placement stage
-=============================================================
+Runs 40 and 41: repair on a trial global route in the placement stage
+======================================================================
 
 Run 27 loses 3.9 ns of setup between placement (+1.563 ns at ss) and the
 first global route (-2.312 ns), and the repair on that route then takes the
@@ -133,12 +133,39 @@ logic belongs to the normalizer and, beside P0, to the register file
 the spine. The repair sized and buffered these nets for their routes, but
 left every cell on the side of P1 it started on. The extra buffers add to
 the traffic through the transit part, so the router sends some nets over
-the macro instead. The cause of the overflow is
-therefore the logic in the spine next to P0 and P1, which run 29 tried to
-move, more than where the repair places its buffers.
+the macro instead. The cause of the overflow is therefore the logic in the
+spine next to P0 and P1, which run 29 tried to move, more than where the
+repair places its buffers.
 
-Not checked, and next
----------------------
+Run 41: the normalizer's spine cells moved home first
+-----------------------------------------------------
+
+Run 41 added one step to run 40's placement stage. Before the first repair,
+the 1,563 normalizer cells in the spine moved to the west edge of quad B's
+data channel at the same height, and legalization spread them (about
+111,900 um of displacement in all, HPWL up by 5%). The trial route then
+overflowed by 25,663: 19,243 over the macros and 6,117 in the spine, with
+1 in quad B's address channel and 9 in its data channel. Setup on it
+was -68.991 ns at ss. The stage was stopped during its repair.
+
+.. image:: images/r41_trial_route_congestion.png
+   :width: 600
+
+Run 41's trial route: routes cross P0 and P1 over their whole height, and
+the spine's end of the transit part is full. The moved cells keep nets to
+cells that stayed in the spine along its whole height, either the spine's
+own logic or the buffers that timing-driven placement put on their nets,
+which carry no unit name and were not moved (as in runs 19 and 20). Which
+of the two was not read. Moving the cells alone only turns those nets into
+crossings, which is probably also what broke run 29.
+
+Next, the nets of these cells should be read (which spine cells they join,
+and how many nets would cross at each height). Then we can either move the
+cells with their buffers, or keep them in the spine and buffer their nets
+to quad B's channel through the transit part.
+
+Not checked
+-----------
 
 - ``make`` was stopped by a signal after the global-route stage had
   written its database, guides and reports, so the stage time is missing
@@ -149,11 +176,7 @@ Not checked, and next
   at. The detour report was read only at ss.
 - Run 27's global placement leaves 1,601 normalizer cells in the spine
   (856 of them beside the transit part, 502 north of it and 243 south of
-  it), and 3,163 in quad B's address channel. Many sit level with the
-  40% limit at the mouths of quad B's crossing, which may push them
-  there. This was counted, not tested.
-- Next: bring the normalizer cells in the spine home before the trial
-  route, so that the repair sees nets that stay in quad B's data channel.
-  Run 29 moved all 4,820 cells outside the channel at once and failed for
-  a reason that was never read. A smaller move of the spine cells alone,
-  followed by the trial route, has not been tried.
+  it), and 3,163 in quad B's address channel.
+- After run 41 was stopped, the build folder holds run 40's clock-tree and
+  global-route databases and an unfinished placement stage, so the next
+  ``make`` redoes the placement stage and all after it.

@@ -323,3 +323,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 544,905
      - ``r40_detour_repair.rst``
+   * - 41
+     - placement (40 with the normalizer's spine cells moved home; stopped)
+     - -68.991 (trial route)
+     - -1,246.788
+     - -0.054 (ss)
+     - 25,663 (trial route)
+     - not run
+     -
+     - ``r40_detour_repair.rst``
