@@ -1,5 +1,6 @@
 source flow/vfe/config.tcl
 source flow/common/reports.tcl
+source flow/common/sram_clocks.tcl
 
 set stage_dir $::env(VFE_BUILD)/cts
 set reports $stage_dir/reports
@@ -39,9 +40,28 @@ report_cts -out_file $reports/cts.txt
 # Each macro's read-data capture registers move onto one leaf net, the one
 # that already clocks most of them, and clk0 hangs on that net behind one clock
 # buffer, so that the capture clock always arrives before the macro starts its
-# next cycle and ends the read data's validity.
+# next cycle and ends the read data's validity. The registers that launch the
+# macro's address, control and write data share clk0's net, so that their
+# data cannot change before the macro's own edge. A launch register that
+# feeds several macros goes with the nearest one, since the others are reached
+# over a long wire.
 set micron [$block getDbUnitsPerMicron]
 set leaf_report [open $reports/macro_clocks.txt w]
+
+set macro_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set launch_macro [dict create]
+foreach macro [get_cells -filter "ref_name == $sram_name" *] {
+  set clock_box [[[sta::sta_to_db_inst $macro] findITerm clk0] getBBox]
+  foreach clock_input [sram_launch_registers $macro] {
+    set register [sta::sta_to_db_inst [$clock_input instance]]
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - [$clock_box xMin]) + abs($y - [$clock_box yMin])}]
+    if {![dict exists $launch_macro $register]
+        || $distance < [lindex [dict get $launch_macro $register] 1]} {
+      dict set launch_macro $register [list [sta::sta_to_db_inst $macro] $distance]
+    }
+  }
+}
 
 proc capture_registers {macro} {
   set registers {}
@@ -139,15 +159,32 @@ foreach macro [$block getInsts] {
   set tap_net [odb::dbNet_create $block "[$macro getName]_clk0"]
   $tap_net setSigType CLOCK
   $clock_pin connect $tap_net
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_clock_buffer 0]] \
-    "[$macro getName]_clk0_buffer"]
-  [$tap findITerm [lindex $macro_clock_buffer 1]] connect $leaf_net
-  [$tap findITerm [lindex $macro_clock_buffer 2]] connect $tap_net
   set pin [$clock_pin getBBox]
-  $tap setLocation [$pin xMin] [$pin yMin]
+  set x_sum [$pin xMin]
+  set y_sum [$pin yMin]
+  set launches 0
+  dict for {register owner} $launch_macro {
+    if {[lindex $owner 0] ne $macro} {
+      continue
+    }
+    set clock_input [$register findITerm CLK]
+    set old_leaf [$clock_input getNet]
+    $clock_input disconnect
+    $clock_input connect $tap_net
+    remove_unloaded_buffers $old_leaf
+    lassign [$register getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    incr launches
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_buffer] \
+    "[$macro getName]_clk0_buffer"]
+  [$tap findITerm A] connect $leaf_net
+  [$tap findITerm X] connect $tap_net
+  $tap setLocation [expr {$x_sum / ($launches + 1)}] [expr {$y_sum / ($launches + 1)}]
   $tap setPlacementStatus PLACED
-  puts $leaf_report [format "%-56s %-40s %2d registers, %2d moved from %d other leaves" \
-    [$macro getName] $leaf [llength $registers] $moved [expr {[dict size $leaves] - 1}]]
+  puts $leaf_report [format "%-56s %-40s %2d registers, %2d moved from %d other leaves, %2d launch registers" \
+    [$macro getName] $leaf [llength $registers] $moved [expr {[dict size $leaves] - 1}] $launches]
 }
 close $leaf_report
 
@@ -161,6 +198,7 @@ detailed_placement
 estimate_parasitics -placement
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before_repair.txt
+report_sram_clocks $reports/sram_clocks_before_repair.txt
 
 # Timing repair at both corners
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
@@ -173,6 +211,7 @@ write_db $stage_dir/vfe.odb
 
 # Reports
 report_timing_corners $reports
+report_sram_clocks $reports/sram_clocks.txt
 report_utilization $reports/utilization.txt
 report_clock_skew -setup > $reports/skew_setup.txt
 report_clock_skew -hold > $reports/skew_hold.txt
