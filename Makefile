@@ -104,7 +104,7 @@ $(BUILD)/stitch/vfe.odb: $(BUILD)/stitch/signature
 
 # Clock trees and repair
 $(BUILD)/cts/signature: FORCE $(BUILD)/stitch/vfe.odb
-	$(call signature,$(BUILD)/stitch/vfe.odb flow/vfe/cts.tcl flow/common/reports.tcl flow/common/sram_clocks.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/stitch/vfe.odb flow/vfe/cts.tcl flow/vfe/clock_taps.tcl flow/common/reports.tcl flow/common/sram_clocks.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/cts/vfe.odb: $(BUILD)/cts/signature
 	$(call timed,cts,$(OPENROAD) flow/vfe/cts.tcl 2>&1 | tee $(@D)/cts.log)

@@ -3,7 +3,7 @@
 # csb0, web0, wmask0 and din0. Capture registers are the flip-flops on dout0,
 # directly or behind buffers.
 
-proc sram_clock_arrival {pin scene min_max} {
+proc clock_arrival {pin scene min_max} {
   set arrivals {}
   foreach vertex [$pin vertices] {
     set iterator [$vertex path_iterator rise $min_max]
@@ -92,13 +92,13 @@ capture: registers on dout0. Hold: worst slack and failing pins at the macro's i
   foreach scene {slow fast} {
     foreach macro $macros {
       set clock_pin [$macro find_pin clk0]
-      set clock_early [sram_clock_arrival $clock_pin $scene min]
-      set clock_late [sram_clock_arrival $clock_pin $scene max]
+      set clock_early [clock_arrival $clock_pin $scene min]
+      set clock_late [clock_arrival $clock_pin $scene max]
       set launch [sram_launch_registers $macro]
-      set launch_early [tcl::mathfunc::min {*}[lmap pin $launch {sram_clock_arrival $pin $scene min}]]
-      set launch_late [tcl::mathfunc::max {*}[lmap pin $launch {sram_clock_arrival $pin $scene max}]]
+      set launch_early [tcl::mathfunc::min {*}[lmap pin $launch {clock_arrival $pin $scene min}]]
+      set launch_late [tcl::mathfunc::max {*}[lmap pin $launch {clock_arrival $pin $scene max}]]
       set capture [sram_capture_registers $macro]
-      set capture_late [tcl::mathfunc::max {*}[lmap pin $capture {sram_clock_arrival $pin $scene max}]]
+      set capture_late [tcl::mathfunc::max {*}[lmap pin $capture {clock_arrival $pin $scene max}]]
       set worst ""
       set failing 0
       foreach end [find_timing_paths -path_delay min -to [sram_input_pins $macro] -scenes $scene \

@@ -1,6 +1,7 @@
 source flow/vfe/config.tcl
 source flow/common/reports.tcl
 source flow/common/sram_clocks.tcl
+source flow/vfe/clock_taps.tcl
 
 set stage_dir $::env(VFE_BUILD)/cts
 set reports $stage_dir/reports
@@ -27,28 +28,131 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk0] disconnect
   }
 }
-# The trunk is built from the root buffer's cell, which took the mean
-# insertion delay at ss from 4.29 to 3.93 ns on run 18's placement, at the
-# same skew.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
+
+# Clock trunk
+# The trunk runs up the spine from the clock pin to the middle of the address
+# channels and along them to the mouths of quad A's data channel, the spine
+# and quad B's data channel, the only room the macros leave for it. Each mouth
+# drives a tap for the ungated registers of its region and the clock gates
+# that stand there. The tree builder then builds a tree below each tap and
+# each gate, and the taps are balanced against each other further down.
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set macros {}
+set quad_a {}
+set quad_b {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros $box
+    if {[$box xMax] < $core_middle} {
+      lappend quad_a $box
+    } else {
+      lappend quad_b $box
+    }
+  }
+}
+
+# Channels between the macro columns and rows
+lassign [channel_between $quad_a xMin xMax] quad_a_west quad_a_east
+lassign [channel_between $quad_b xMin xMax] quad_b_west quad_b_east
+lassign [channel_between $macros yMin yMax] channel_south channel_north
+set quad_a_mouth [expr {($quad_a_west + $quad_a_east) / 2}]
+set quad_b_mouth [expr {($quad_b_west + $quad_b_east) / 2}]
+set spine_west [tcl::mathfunc::max {*}[lmap box $quad_a {$box xMax}]]
+set spine_east [tcl::mathfunc::min {*}[lmap box $quad_b {$box xMin}]]
+set spine_mouth [expr {($spine_west + $spine_east) / 2}]
+set channel_y [expr {($channel_south + $channel_north) / 2}]
+
+# The riser and each arm are one hop of up to 770 um, which a clkbuf_16
+# drives with a slew well inside the limit. Each arm starts at the centre, so
+# the centre drives only the three arm buffers, and the spine's arm is as many
+# stages deep as the others.
+set clock_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_net [trunk_buffer clock_trunk_root $clock_net [list [$port_box xMin] [expr {[$core yMin] + 10 * $micron}]]]
+set centre_point [list $spine_mouth $channel_y]
+set centre_net [trunk_buffer clock_trunk_centre $root_net $centre_point]
+set mouths [dict create]
+set taps [dict create]
+foreach {region x} [list quad_a $quad_a_mouth spine $spine_mouth quad_b $quad_b_mouth] {
+  set arm_net [trunk_buffer clock_arm_$region $centre_net $centre_point]
+  dict set mouths $region [trunk_buffer clock_mouth_$region $arm_net [list $x $channel_y]]
+  dict set taps $region [trunk_buffer clock_tap_$region [dict get $mouths $region] [list $x $channel_y]]
+}
+
+# Sinks onto the taps by region, clock gates straight onto the mouths
+set gated_nets {}
+foreach sink [$clock_net getITerms] {
+  if {![$sink isInputSignal]} {
+    continue
+  }
+  set inst [$sink getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  set x [lindex [$inst getLocation] 0]
+  set region [expr {$x < $spine_west ? "quad_a" : ($x < $spine_east ? "spine" : "quad_b")}]
+  $sink disconnect
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    $sink connect [dict get $mouths $region]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  } else {
+    $sink connect [dict get $taps $region]
+  }
+}
+
+# Trees below the taps, the gates and hclk
+set tree_nets [concat [dict values $taps] $gated_nets [[$block findBTerm hclk] getNet]]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -root_buf $clock_root_buffer -tree_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $reports/cts.txt
 
-# Macro clocks on the register tree
-# Each macro's read-data capture registers move onto one leaf net, the one
-# that already clocks most of them, and clk0 hangs on that net behind one clock
-# buffer, so that the capture clock always arrives before the macro starts its
-# next cycle and ends the read data's validity. The registers that launch the
-# macro's address, control and write data share clk0's net, so that their
-# data cannot change before the macro's own edge. A launch register that
-# feeds several macros goes with the nearest one, since the others are reached
-# over a long wire.
-set micron [$block getDbUnitsPerMicron]
-set leaf_report [open $reports/macro_clocks.txt w]
+# Registers on branch nets
+# The tree builder leaves a few registers on a branch net beside its buffers,
+# a level early (three normalizer registers, 0.3 ns before the rest). Each
+# moves onto the nearest leaf that the same net drives.
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm X] eq "NULL"} {
+      lappend registers $iterm
+    } elseif {[is_leaf $inst]} {
+      lappend leaves $inst
+    }
+  }
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  foreach register $registers {
+    set leaf [nearest [[$register getInst] getLocation] $leaves]
+    $register disconnect
+    $register connect [[$leaf findITerm X] getNet]
+  }
+}
 
-set macro_tap_buffer sky130_fd_sc_hd__clkbuf_8
+# Macro clocks on the register tree
+# Each macro's read-data capture registers get leaves of their own, and clk0
+# hangs on one of them behind one clock buffer, so that the capture clock
+# always arrives before the macro starts its next cycle and ends the read
+# data's validity. The registers that launch the macro's address, control and
+# write data hang behind the same capture leaves at the same depth as clk0, so
+# that their data cannot change before the macro's own edge. A launch register
+# that feeds several macros goes with the nearest one, since the others are
+# reached over a long wire.
+set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set macro_pin_buffer sky130_fd_sc_hd__clkbuf_4
 set launch_macro [dict create]
 foreach macro [get_cells -filter "ref_name == $sram_name" *] {
   set clock_box [[[sta::sta_to_db_inst $macro] findITerm clk0] getBBox]
@@ -63,63 +167,7 @@ foreach macro [get_cells -filter "ref_name == $sram_name" *] {
   }
 }
 
-proc capture_registers {macro} {
-  set registers {}
-  foreach iterm [$macro getITerms] {
-    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads [[$iterm getNet] getITerms]
-    foreach load $loads {
-      set inst [$load getInst]
-      if {$inst eq $macro || ![$load isInputSignal]} {
-        continue
-      }
-      # Repair may have put one buffer between the pin and its register.
-      if {[regexp {__buf_} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          foreach next [[$output getNet] getITerms] {
-            if {[$next isInputSignal]} {
-              lappend loads $next
-            }
-          }
-        }
-        continue
-      }
-      if {[$inst findITerm CLK] ne "NULL" && [lsearch -exact $registers $inst] < 0} {
-        lappend registers $inst
-      }
-    }
-  }
-  return $registers
-}
-
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq ""} {
-      return
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return
-    }
-    set next [$input getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
+set leaf_report [open $reports/macro_clocks.txt w]
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $sram_name} {
     continue
@@ -128,63 +176,71 @@ foreach macro [$block getInsts] {
   if {[llength $registers] == 0} {
     error "cts: no capture register found for [$macro getName]"
   }
+
+  # The capture leaves hang one level above the leaf that clocks most of the
+  # captures, so that clk0 and the launch registers, one buffer further down,
+  # arrive with the other leaves. The captures run the length of the macro
+  # face, so they are split in two leaves along it; one leaf for all of them
+  # had a clock slew of 200 ps at tt.
   set leaves [dict create]
   foreach register $registers {
     dict incr leaves [[[$register findITerm CLK] getNet] getName]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set leaf_net [$block findNet $leaf]
-  set moved 0
-  foreach register $registers {
-    set clock_input [$register findITerm CLK]
-    set old_leaf [$clock_input getNet]
-    if {$old_leaf ne $leaf_net} {
-      $clock_input disconnect
-      $clock_input connect $leaf_net
-      remove_unloaded_buffers $old_leaf
-      incr moved
-    }
+  set leaf_driver [[[$block findNet $leaf] getFirstOutput] getInst]
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  set parent_input [[[$parent_net getFirstOutput] getInst] findITerm A]
+  if {$parent_input ne "NULL"} {
+    set parent_net [$parent_input getNet]
+  }
+  set axis [expr {[[$macro getBBox] getDY] > [[$macro getBBox] getDX] ? 1 : 0}]
+  set registers [lmap pair [lsort -integer -index 0 [lmap register $registers {
+    list [lindex [$register getLocation] $axis] $register}]] {lindex $pair 1}]
+  set half [expr {[llength $registers] / 2}]
+  set capture_leaves {}
+  foreach group [list [lrange $registers 0 $half-1] [lrange $registers $half end]] {
+    lappend capture_leaves [clock_buffer $macro_leaf_buffer "[$macro getName]_capture_[llength $capture_leaves]" \
+      $parent_net [centre $group] [lmap register $group {$register findITerm CLK}]]
   }
 
-  # The leaf now runs the length of the macro face with the captures on it,
-  # which a leaf buffer of the tree drove with a slew of 702 ps at tt
-  # (run 15), so its driver becomes the root buffer's cell.
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-    }
-  }
-
+  # clk0 has a tap of its own, and the launch registers a tap beside it or
+  # one among the capture registers, whichever is nearer, each behind the
+  # nearest capture leaf. With clk0 on the launch registers' tap its clock
+  # slew was 168 ps at tt.
   set clock_pin [$macro findITerm clk0]
-  set tap_net [odb::dbNet_create $block "[$macro getName]_clk0"]
-  $tap_net setSigType CLOCK
-  $clock_pin connect $tap_net
   set pin [$clock_pin getBBox]
-  set x_sum [$pin xMin]
-  set y_sum [$pin yMin]
-  set launches 0
+  set anchors [dict create \
+    clk0 [list [$pin xMin] [$pin yMin]] \
+    address [list [$pin xMin] [$pin yMin]] \
+    data [centre $registers]]
+  set tap_loads [dict create clk0 [list $clock_pin] address {} data {}]
   dict for {register owner} $launch_macro {
     if {[lindex $owner 0] ne $macro} {
       continue
     }
-    set clock_input [$register findITerm CLK]
-    set old_leaf [$clock_input getNet]
-    $clock_input disconnect
-    $clock_input connect $tap_net
-    remove_unloaded_buffers $old_leaf
     lassign [$register getLocation] x y
-    incr x_sum $x
-    incr y_sum $y
-    incr launches
+    set nearest_anchor ""
+    foreach name {address data} {
+      lassign [dict get $anchors $name] anchor_x anchor_y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$nearest_anchor eq "" || $distance < $nearest_distance} {
+        set nearest_anchor $name
+        set nearest_distance $distance
+      }
+    }
+    dict lappend tap_loads $nearest_anchor [$register findITerm CLK]
   }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_buffer] \
-    "[$macro getName]_clk0_buffer"]
-  [$tap findITerm A] connect $leaf_net
-  [$tap findITerm X] connect $tap_net
-  $tap setLocation [expr {$x_sum / ($launches + 1)}] [expr {$y_sum / ($launches + 1)}]
-  $tap setPlacementStatus PLACED
-  puts $leaf_report [format "%-56s %-40s %2d registers, %2d moved from %d other leaves, %2d launch registers" \
-    [$macro getName] $leaf [llength $registers] $moved [expr {[dict size $leaves] - 1}] $launches]
+  dict for {name loads} $tap_loads {
+    if {[llength $loads] > 0} {
+      set master [expr {$name eq "clk0" ? $macro_pin_buffer : $macro_leaf_buffer}]
+      set location [dict get $anchors $name]
+      set capture_leaf [nearest $location $capture_leaves]
+      clock_buffer $master "[$macro getName]_$name" [[$capture_leaf findITerm X] getNet] $location $loads
+    }
+  }
+  puts $leaf_report [format "%-56s %-40s %2d capture registers, launch registers %2d at clk0 and %2d at the data face" \
+    [$macro getName] [$parent_net getName] [llength $registers] \
+    [llength [dict get $tap_loads address]] [llength [dict get $tap_loads data]]]
 }
 close $leaf_report
 
@@ -192,6 +248,48 @@ close $leaf_report
 set ::clock_tree_built 1
 read_sdc $::env(VFE_SDC)
 estimate_parasitics -placement
+
+# Balance of the taps
+# The tree builder balances no tap or gate against another, so each one whose
+# mean arrival at ss is early gets delay buffers between its mouth and itself.
+# A round adds what its deficit asks for at an assumed 0.3 ns a buffer, and
+# the next round measures again.
+set delay_buffer sky130_fd_sc_hd__clkbuf_4
+set delay_step 0.3
+set mouth_nets [lmap net [dict values $mouths] {$net getName}]
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [branch_arrivals slow $mouth_nets]
+  set target [tcl::mathfunc::max {*}[lmap values [dict values $arrivals] {mean $values}]]
+  set added 0
+  dict for {branch values} $arrivals {
+    set count [expr {round(($target - [mean $values]) / $delay_step)}]
+    if {$count < 1} {
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      clock_buffer $delay_buffer clock_delay_$delays [$branch getNet] \
+        [[$branch getInst] getLocation] [list $branch]
+      incr delays
+    }
+    incr added $count
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set tap_report [open $reports/clock_taps.txt w]
+puts $tap_report [format "%-40s %6s %9s %9s" branch sinks "ss (ns)" "ff (ns)"]
+set fast_arrivals [branch_arrivals fast $mouth_nets]
+dict for {branch values} [branch_arrivals slow $mouth_nets] {
+  set name [[$branch getInst] getName]
+  puts $tap_report [format "%-40s %6d %9.3f %9.3f" $name [llength $values] [mean $values] \
+    [mean [dict get $fast_arrivals $branch]]]
+}
+puts $tap_report "$delays delay buffers"
+close $tap_report
 
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 detailed_placement
