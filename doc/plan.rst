@@ -397,9 +397,68 @@ the spread of the late arrivals over all those pins.
      - slow and fast
 
 The read capture margin is the rule of the previous section, taken with the
-common part of the two clock paths counted once. The clock tree stage hangs
-each ``clk0`` behind one buffer on the leaf net of the macro's capture
-registers.
+common part of the two clock paths counted once.
+
+The macros leave room for the trunk of clk_core only in the channels and the
+spine, so the clock tree stage lays the trunk out itself and leaves only the
+trees below it to the tree builder. From the clock pin at the south end of the
+spine a root buffer drives a centre buffer in the middle of the address
+channels. Three arm buffers beside the centre each drive one hop to a mouth:
+quad A's data channel, the spine and quad B's data channel, all at the middle
+height of the address channels, so each mouth is four stages from the pin.
+Each mouth drives a tap for the ungated registers of its region (split in x at
+the edges of the spine) and the clock gates that stand in that region. The
+gate of the lane array hangs on the spine mouth, and those of the normalizer
+and the peak fit on the mouth of quad B. The tree builder then builds one tree
+below each tap and each gate. It does not balance these trees against each
+other, so the stage measures the mean arrival below each tap and gate at ss
+and puts ``clkbuf_4`` delay buffers ahead of the early ones. All positions
+come from the macros and the clock pin, so the final revision uses the same
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Place
+   * - Root
+     - ``clkbuf_16``
+     - 10 um inside the core above the clock pin
+   * - Centre
+     - ``clkbuf_16``
+     - middle of the spine, middle of the address channels
+   * - Arms, one for each mouth
+     - ``clkbuf_16``
+     - beside the centre
+   * - Mouths
+     - ``clkbuf_16``
+     - middle of each data channel and of the spine, at the same height
+   * - Taps of the ungated registers
+     - ``clkbuf_16``
+     - beside each mouth
+   * - Delay buffers
+     - ``clkbuf_4``
+     - beside the tap or gate that they delay
+
+Each macro's capture registers get two leaves of their own, one for each
+half of the data face, one level above the tree's leaf that clocked most of
+them. ``clk0`` hangs on the capture leaf nearest to it behind a ``clkbuf_4``
+of its own. This buffer gives the read capture margin. The registers that
+launch the macro's address, control and write data hang behind a capture leaf
+as well, on a ``clkbuf_16`` tap beside ``clk0`` or among the capture
+registers, whichever is nearer. They are thus clocked at the same depth as
+``clk0``, and their data cannot change before the edge at the macro. Before
+this, the launch registers sat on ordinary leaves that ran up to 0.8 ns ahead
+of ``clk0`` at ss, and hold at the macro inputs missed by up to 2 ns on
+extracted parasitics (run 15). A launch register that synthesis shares
+between macros, such as the window banks' write enable and masks, goes with
+the nearest macro, whose wire to it is the shortest.
+
+With this structure the skew is 0.561 ns at ss and 0.260 ns at ff on
+placement estimates (run 30), so the 0.5 ns target is met at ff and still
+missed at ss. At ss the latest sinks are the launch registers behind the
+capture leaves and the earliest are small leaves of the lane array.
 
 Floorplan
 ---------

@@ -314,3 +314,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r23_crossing_mouths.rst``
+   * - 30
+     - global route, repair and a second global route (clock trunk on run 27's placement)
+     - -0.924
+     - -1.535
+     - +0.042
+     - 206 (129 before repair)
+     - not run
+     - 539,003
+     - ``r30_clock_trunk.rst``

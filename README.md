@@ -18,8 +18,8 @@ checkout on the outline derived from the first pass) ends in SIGNOFF OPEN:
 electrical limits are open, because global routing overflowed and detailed
 routing stopped after two passes. Since then placement has brought the
 global route to no overflow in either address channel (design review R9)
-and 170 in all (runs 25 and 27; 498 after timing repair), which has not
-been routed in detail yet.
+and, with the clock trunk of run 30, 129 in all (206 after timing repair),
+which has not been routed in detail yet.
 See Status.
 
 ## Targets and results
@@ -29,15 +29,15 @@ See Status.
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840 | bench workload, `e24e268` |
 | Lanes | 10 to 20 | 20 | bench workload, `e24e268` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | run 15, `de26c53` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | placed +1.563 ns; after the tree +0.806 ns; global route -2.312 ns before repair, -1.213 ns after it; extracted -1.082 ns on run 15 | run 27, `1a929f8`; run 15 |
-| Hold | met at every corner | after the tree +0.040 ns at ff; global route -0.310 ns at ff after repair; extracted -2.030 ns at ss, -0.630 ns at ff on run 15 | run 27; run 15 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | placed +1.563 ns; after the tree +0.721 ns; global route -1.905 ns before repair, -0.924 ns after it; extracted -1.082 ns on run 15 | runs 27 and 30; run 15 |
+| Hold | met at every corner | after the tree +0.051 ns at ff; global route +0.042 ns at ff after repair; extracted -2.030 ns at ss, -0.630 ns at ff on run 15 | run 30; run 15 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 27 |
 | Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
 | Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
-| Global routing | no overflow in the address channels | 0 and 0; 170 in all before repair (61 at the spine's end of quad B's transit part), 498 after repair | runs 25 and 27, `1a929f8` |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 1.211 ns at ss, 0.519 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 27, 15 |
-| Port register skew | 0.5 ns about the mean | 0.491 ns at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 27, 15 |
-| SRAM read capture margin | 0 ns or more (plan) | +0.085 ns at ff, extracted | run 15 |
+| Global routing | no overflow in the address channels | 0 and 0; 129 in all before repair, 206 after repair (93 at the spine's end of quad B's transit part) | run 30 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 0.561 ns at ss, 0.260 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 30, 15 |
+| Port register skew | 0.5 ns about the mean | 0.242 ns before to 0.177 ns after the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 30, 15 |
+| SRAM read capture margin | 0 ns or more (plan) | +0.089 ns at ff after the tree (placement estimates); +0.085 ns at ff extracted on run 15 | runs 30, 15 |
 | Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
 | Power | none given | 118 mW on the workload (estimate, 58 mW of it the SRAMs' 5 mW each) | run 15 |
 | DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
@@ -136,18 +136,19 @@ checkout to the end (runs 13 and 15).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Global routing still overflows by 170 (runs 25 and 27): none in the
-  address channels, so design review R9 is met, but 61 gcells at the spine's
-  end of quad B's transit part, 49 over the macros and 20 in the die margin
-  beside the second ports' tied address pins. After timing repair and a
-  second route it is 498, most of it at the same turn (run 27). Detailed routing has not been
-  run on it while it overflows, so run 15's routed figures stand: about 43,000
+- Global routing still overflows by 129 before timing repair (run 30; 170
+  in runs 25 and 27): none in the address channels, so design review R9 is
+  met. After timing repair and a second route it is 206, with 93 gcells at
+  the spine's end of quad B's transit part, 86 over the macros and 8 in the
+  die margin beside the second ports' tied address pins (run 27: 498).
+  Detailed routing has not been run on it while it overflows, so run 15's routed figures stand: about 43,000
   router violations after two passes, so routing, antennas, DRC and LVS
   fail, and extracted hold misses by up to 2 ns.
 - Logic that synthesis shares between lanes 0 to 9 is still placed in quad
   B's data channel, so lane 0's product paths go there and back through
   the transit part (-2.3 ns at global route before repair, run 27).
-- Clock skew (1.2 ns at ss after the tree, run 27) and port register skew,
-  and clock slew on the capture registers' leaves (their drivers are
-  `clkbuf_16` since commit `13b9460`; not yet measured by sign-off).
+- Clock skew: 0.561 ns at ss and 0.260 ns at ff after the tree with the
+  trunk of run 30 (placement estimates), against 0.5 ns, and insertion
+  3.8 ns at ss against 3.0 ns. Port register skew and clock slew are within
+  their limits on placement estimates and not yet measured by sign-off.
 - `runs/signoff.csv` waits for a sign-off run whose figures stand.
