@@ -184,6 +184,9 @@ threads (1,879 s), against run 27 at 8 threads.
    * - Hold at ss / ff before repair (ns)
      - -0.571 / -0.352
      - -0.299 / -0.262
+   * - Worst hold at an SRAM input before repair (ns)
+     - -0.571 at ss (W5 ``addr0[3]``)
+     - +0.539 at ss, +0.179 at ff
    * - Hold endpoints found by repair
      - 186
      - 54
@@ -206,8 +209,10 @@ threads (1,879 s), against run 27 at 8 threads.
      - 43.2%
      - 42.9%
 
-Run 27's worst hold before repair was an SRAM address pin (W5
-``addr0[3]``). In run 30 the worst are scan paths from the map banks'
+The SRAM figures of run 30 come from the stage's SRAM report in a separate
+session that repeats the stage's first global route on the same database
+(its worst slacks equal the stage's). Run 27's worst hold before repair was
+the SRAM address pin W5 ``addr0[3]``. In run 30 the worst are scan paths from the map banks'
 capture registers into lane 0's drain registers, whose leaves hang on a long
 branch of the lane array's tree into quad B's data channel (the logic that
 lanes 0 to 9 share is still placed there). Hold repair again stopped without
@@ -229,8 +234,8 @@ What was not checked
 - The insertion delay is still 3.8 ns at ss on average (4.1 ns at most),
   against the plan's 3.0 ns. The trunk takes about 1.6 ns of it to the
   mouths.
-- The SRAM report runs in the clock tree stage only, so on global-route
-  parasitics the SRAM inputs are known only through the stage's worst hold.
+- The SRAM report is not part of the global-route stage, whose scripts
+  belong to others. It was run once by hand on run 30's first global route.
 - Setup still misses at global route, so the plan's skew target of 0.5 ns
   is kept and not restated at 0.56 ns.
 - The delay buffers balance mean arrivals at ss only. Skew at ff follows
