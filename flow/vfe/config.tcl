@@ -55,7 +55,6 @@ set congestion_iterations 30
 # Clock trees
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set macro_clock_buffer {sky130_fd_sc_hd__clkbuf_2 A X}
 
 # Timing repair, in ns
 set setup_margin 0.0
