@@ -123,3 +123,33 @@ the plan, and rows R17 on in the closure runs.
      - serious
      - The request synchronizer resets to 1, and the core arms only on a low sample taken at the fourth ``clk_core`` edge after its reset or later, when a request raised on the slave's old view is already high and gets refused. An access that ends with ERROR now leaves no trace in the registers, whatever the length of the reset.
      - bench run ``core_reset``
+   * - R17
+     - Hold at the SRAM inputs. Each macro's ``clk0`` hung one buffer below its capture registers' leaf, later than the leaves of the registers that launch its address, control and write data. Run 15 missed hold by up to 2.030 ns at ss at 256 to 293 endpoints, most of them SRAM address and select pins, and hold repair on run 27's global route stopped after one buffer (RSZ-0064).
+     - serious
+     - Each macro's capture registers get two leaves of their own, ``clk0`` hangs behind one of them on its own buffer, and the registers that drive the macro's inputs hang behind the same leaves at ``clk0``'s depth. The clock-tree stage reports the arrivals at ``clk0`` against both groups at ss and ff. The read capture rule (R12) still holds.
+     - run 32: worst SRAM input hold before repair +0.543 ns at ss and +0.180 ns at ff (run 27: -0.088 ns), 76 hold buffers (282); ``scripts/check_capture_clock.tcl``
+   * - R18
+     - Placement misses the detours. Run 27 fell 3.9 ns from placement to global route. The 50 worst global-route paths lost 1.27 ns each against placement estimates, and 40 of them were the normalizer's nets between cells in the spine and in quad B's data channel, which the router took round P0 and P1 at three to five times their half-perimeter.
+     - serious
+     - W4 and W5 now stand beside the spine and P0 and P1 beside quad B's data channel, so nothing of the normalizer has to cross a macro column. The normalizer's carry-save tree, which still missed by 0.97 ns after repair, is split into two stages (commit ``538b6f5``).
+     - ``scripts/report_detours.tcl``; runs 27, 30 and 31 (setup before repair -2.312, +0.208 and +0.190 ns at ss)
+   * - R19
+     - Slew repair makes the overflow. On run 27's global route ``repair_design`` added 394 buffers and resized 1,276 cells, and overflow went from 170 to 498. A trial route with repair in the placement stage halved the repair but sent 20 nets straight over P0 and P1 (1,350 overflow, run 40).
+     - serious
+     - None in the flow. With the new quad B the long nets are gone, and the same repair adds 10 overflowing gcells and costs 0.105 ns (run 31: 104 to 114, +0.190 to +0.085 ns).
+     - runs 40 and 31
+   * - R20
+     - Second-port ties in the die margin. The tied second-port pins on the outer faces of quad B's macros routed through the 11.5 um die margin (20 overflowing gcells in run 25). Every macro is exactly 99 global-routing cells tall, so a face that reaches 0.11 um into its channel's cell leaves its outer face 0.11 um short of a cell edge, and the pins there land in cells with no capacity (29 gcells at the north row in run 30).
+     - minor
+     - The die-margin overflow went with the new quad B (run 30). The north row moved one met3 track lower, which leaves 0.79 um above its outer faces (run 31: 12 gcells left, each with capacity 0 and one tie net). No row fits beside an outer face, so the ties still come from the nearest row.
+     - runs 30 and 31; detailed route of run 31 on those nets
+   * - R21
+     - Router passes. Detailed routing stopped after a fixed 2 or 12 passes, whatever its violations did.
+     - minor
+     - The router runs until it ends by itself, and ``flow/vfe/route_watch.sh`` stops it once eight passes bring no new lowest violation count, which fails the stage.
+     - seen to stop a stalled count; run 31
+   * - R22
+     - Clock skew. After the tree clk_core's skew was 1.211 ns at ss (run 27) against the plan's 0.5 ns, from the tree builder's default trunk in a floor that leaves only the channels for the tree.
+     - serious
+     - A trunk built in the stage from the clock pin up the spine to a centre buffer, then one hop each to the mouths of the data channels and the spine, with a balanced tap per region below which the tree builder works.
+     - run 32: 0.561 ns at ss and 0.260 ns at ff (placement estimates), port registers within 0.242 ns of the mean; ``scripts/check_clock_tree.tcl``
