@@ -122,7 +122,11 @@ The RTL is frozen at commit `e24e268` (the review fixes of the AHB release and
 the bridge arming). From there on an RTL change needs a reason from a report,
 a review or a failing test, and CI runs coverage with the bench. The outline
 that goes with the freeze is derived in the plan from the first full pass's
-cell area (commit `37c8b69`).
+cell area (commit `37c8b69`). One change has been made since: the
+normalizer's carry-save tree takes two stages (commit `538b6f5`), because in
+one it missed setup by 0.97 ns at ss on run 30's global route. The
+normalizer's first vector then comes 34 cycles later (15,979 to 16,013
+cycles in the workload run), well within the 8,192-cycle vector period.
 
 ## Status
 
