@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan gplace place stitch cts groute route eco final signoff ci function clean FORCE
+.PHONY: kit synth floorplan gplace place stitch cts groute route eco final views handoff signoff ci function clean FORCE
 
 export VFE_VARIANT := $(VARIANT)
 export VFE_BUILD := $(BUILD)
@@ -158,6 +158,32 @@ $(BUILD)/final/vfe.gds: $(BUILD)/final/vfe.odb
 	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log)
+
+# Hand-off views from the routed database: abstract, Liberty at three corners,
+# SDC of each mode, and the netlist, DEF and SPEFs of the finish stage.
+# make handoff copies them, compressed where they are large, into
+# handoff/VARIANT/, which is committed.
+VIEWS := lef ss tt ff func shift
+VIEW_FILES := $(BUILD)/views/vfe.lef $(foreach corner,ss tt ff,$(BUILD)/views/vfe_$(corner).lib) \
+  $(foreach mode,func shift,$(BUILD)/views/vfe_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEW_FILES) &: $(BUILD)/final/vfe.odb flow/vfe/views.tcl
+	mkdir -p $(BUILD)/views
+	for view in $(VIEWS); do \
+	  VFE_VIEW=$$view $(OPENROAD) flow/vfe/views.tcl 2>&1 | tee $(BUILD)/views/$$view.log || exit 1; \
+	done
+
+HANDOFF := handoff/$(VARIANT)
+
+handoff: $(VIEW_FILES) $(BUILD)/final/vfe.gds
+	mkdir -p $(HANDOFF)
+	cp $(VIEW_FILES) $(HANDOFF)/
+	for file in vfe.v vfe.def vfe_slow.spef vfe_typical.spef vfe_fast.spef; do \
+	  gzip -n -9 -c $(BUILD)/final/$$file > $(HANDOFF)/$$file.gz; \
+	done
+	sha256sum $(BUILD)/final/vfe.gds | sed 's| .*| vfe.gds|' > $(HANDOFF)/gds.sha256
 
 # Landing checks: function, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan check
