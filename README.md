@@ -57,7 +57,7 @@ the read capture margin, power and IR drop) are estimates.
 | `flow/` | Tcl flow: `common/` (libraries, views, reports), `vfe/` (synthesis, floorplan, power grid, scan, placement, clock tree, routing, finish) |
 | `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
 | `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
-| `doc/` | plan, interface, floorplan, verification and design review (reStructuredText) |
+| `doc/` | plan, interface, floorplan, integration, verification and design review (reStructuredText) |
 | `runs/` | run table and records |
 
 ## Tools
