@@ -341,6 +341,7 @@ corner's, and area is the standard-cell area with taps.
      - not run
      -
      - ``r40_detour_repair.rst``
+   * - 32
      - global route, repair and a second global route (clock trunk on run 27's placement)
      - -0.924
      - -1.535

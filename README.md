@@ -39,7 +39,7 @@ See Status.
 | Port register skew | 0.5 ns about the mean | 0.242 ns before to 0.177 ns after the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 30, 15 |
 | SRAM read capture margin | 0 ns or more (plan) | +0.089 ns at ff after the tree (placement estimates); +0.085 ns at ff extracted on run 15 | runs 30, 15 |
 | Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
-| Power | none given | 118 mW on the workload (estimate, 58 mW of it the SRAMs' 5 mW each) | run 15 |
+| Power | none given | 118 mW on the workload (estimate; 58 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and 18 mW from their typical view) | run 15 |
 | DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | run 15 |
 
