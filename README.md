@@ -35,9 +35,9 @@ See Status.
 | Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
 | Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
 | Global routing | no overflow in the address channels | 0 and 0; 129 in all before repair, 206 after repair (93 at the spine's end of quad B's transit part) | run 32 |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 0.561 ns at ss, 0.260 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 30, 15 |
-| Port register skew | 0.5 ns about the mean | 0.242 ns before to 0.177 ns after the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 30, 15 |
-| SRAM read capture margin | 0 ns or more (plan) | +0.089 ns at ff after the tree (placement estimates); +0.085 ns at ff extracted on run 15 | runs 30, 15 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 0.561 ns at ss, 0.260 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 32, 15 |
+| Port register skew | 0.5 ns about the mean | 0.242 ns before to 0.177 ns after the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 32, 15 |
+| SRAM read capture margin | 0 ns or more (plan) | +0.089 ns at ff after the tree (placement estimates); +0.085 ns at ff extracted on run 15 | runs 32, 15 |
 | Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
 | Power | none given | 118 mW on the workload (estimate; 58 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and 18 mW from their typical view) | run 15 |
 | DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
