@@ -44,7 +44,7 @@ proc count_misses {} {
 if {[count_misses] == 0} {
   puts "eco: no timing or electrical miss, routed database kept"
   write_db $stage_dir/vfe.odb
-  return
+  exit
 }
 
 # Cells before the change

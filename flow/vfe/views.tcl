@@ -18,8 +18,8 @@ set view $::env(VFE_VIEW)
 read_db $build/final/vfe.odb
 
 if {$view eq "lef"} {
-  write_abstract_lef $out_dir/vfe.lef
-  return
+  write_abstract_lef -bloat_occupied_layers $out_dir/vfe.lef
+  exit
 }
 
 set corners {
@@ -40,7 +40,7 @@ if {$view in {func shift}} {
   set ::MODE $view
   read_sdc $::env(VFE_SDC)
   write_sdc -no_timestamp $out_dir/vfe_$view.sdc
-  return
+  exit
 }
 
 # Timing model in the functional mode
