@@ -39,7 +39,7 @@ two macro heights plus the address channel, rounded up to whole rows of
      - 915.18 (quad A) + 395.82 (spine) + 991.30 (quad B)
      - 2302.30 um
    * - Core height
-     - 2 x 683.1 + 164.86 (address channel) + 3.02, which is 564 rows
+     - 2 x 683.1 + 164.18 (address channel) + 3.70, which is 564 rows
      - 1534.08 um
    * - Core area
      - 2302.30 x 1534.08
@@ -144,7 +144,7 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_window_bank[1]``
      - quad A, north-west
      - R90
-     - 11.50, 862.39
+     - 11.50, 861.71
      - east
      - south
    * - W2
@@ -158,7 +158,7 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_window_bank[3]``
      - quad A, north-east
      - MXR90
-     - 510.14, 862.39
+     - 510.14, 861.71
      - west
      - south
    * - W4
@@ -172,7 +172,7 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_window_bank[5]``
      - quad B, north-west
      - MXR90
-     - 1322.50, 862.39
+     - 1322.50, 861.71
      - west
      - south
    * - P0
@@ -186,21 +186,26 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_map_energies``
      - quad B, north-east
      - MXR90
-     - 1897.26, 862.39
+     - 1897.26, 861.71
      - west
      - south
 
 W0 and W1 are flush with the west core edge and P0 and P1 with the east one.
 The core edges sit on the 2.72 um row grid, counted from the die origin, so the
-macros sit 0.83 um inside the south core edge and 2.19 um inside the north one.
-No row fits in either gap, so no row shorter than 14 um appears beside a macro.
+macros sit 0.83 um inside the south core edge and 2.87 um inside the north one.
+The north gap holds one row, which lies inside the 5 um halo and is cut, so no
+row shorter than 14 um appears beside a macro.
 
 Three grids set the exact positions. Global routing counts capacity in cells of
 6.9 um (15 met2 pitches) from the die origin. On sky130hd an SRAM edge 0.8 um
 past a multiple of 6.9 um is known to route, while 2.5 and 3.6 um past it
 overflowed. Every macro edge that faces a data or address channel therefore
-reaches at most 0.8 um into the channel's routing cell (0.11 to 0.63 um here).
-The macro height is exactly 99 routing cells, so both faces of a row line up.
+reaches at most 0.8 um into the channel's routing cell (0.63 um for the south
+row and 0.79 um for the north one). The macro height is exactly 99 routing
+cells, so each outer face then stops as far short of a cell edge, and the
+tied second-port pins on it share that strip of their cell. At 0.11 um (the
+north row until run 30) those cells had no capacity, and 29 of them
+overflowed.
 The data pins lie on a 0.68 um grid within the macro, and every macro sits at
 0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track.
 
@@ -227,13 +232,13 @@ Channels
      - 158.22 x 1534.08
      - ensemble, normalizer, peak fit, the map banks' port registers
    * - Address channels
-     - y 697.53 to 862.39
-     - 915.18 and 991.30 x 164.86
+     - y 697.53 to 861.71
+     - 915.18 and 991.30 x 164.18
      - east-west traffic, bridge, vector output register, tie cells
 
 The address channel width follows from its track count. The horizontal layers
 met1 (0.34 um pitch) and met3 (0.68 um) give 4.41 tracks per um, and the flow's
-layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 164.86 um that
+layer adjustments (0.45 on met1, 0.10 on met3) leave 2.94. At 164.18 um that
 is about 485 tracks. The plan expected 190 nets across quad A's east half and
 180 across quad B's west half. The first full pass had 432 and 308 (run 11),
 since crossbar and lane cells were placed in the channels, with the
@@ -305,8 +310,8 @@ Blockages and taps
 
 Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
 the taps go in, so no cell and no tap can be placed there. Soft blockages keep
-global placement out of the two channel crossings (82.10 x 164.86 um in quad A
-and 158.22 x 164.86 um in quad B). Repair and legalization may still put cells
+global placement out of the two channel crossings (82.10 x 164.18 um in quad A
+and 158.22 x 164.18 um in quad B). Repair and legalization may still put cells
 there.
 
 During global placement only, partial blockages hold the placer to 30% density
@@ -344,7 +349,9 @@ about 260 in quad A (read data, write data, addresses, the tile input and
 clock branches).
 Hard blockages keep that part of both channels free of cells, from 25 um past
 the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1322.50
-to 1529.38 in quad B, each 206.88 x 164.86 um). The channel is 24 global-route
+to 1529.38 in quad B, each 206.88 x 164.86 um, on the first arrangement; quad
+B's now lies between W4 and W5's address pins and quad B's data channel, x
+1532.16 to 1739.04). The channel is 24 global-route
 cells tall, which gives about 485 horizontal tracks on met1 and met3 after the
 layer adjustments. When the placer filled this part with cells, their local
 wiring took the tracks and the global router sent the through nets over the

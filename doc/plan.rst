@@ -717,7 +717,7 @@ places that overflowed in that pass.
    * - Core area less the SRAMs
      - 1,255,605 um2
    * - Address channel
-     - 164.86 um
+     - 164.18 um
    * - Spine
      - 395.82 um
    * - Quad B data channel
