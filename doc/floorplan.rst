@@ -226,7 +226,7 @@ Channels
    * - Spine
      - x 926.68 to 1322.50
      - 395.82 x 1534.08
-     - crossbar, lanes, sequencer, AHB slave and scan at the south end
+     - crossbar, lanes, sequencer, W4 and W5 capture registers, AHB slave and scan at the south end
    * - Quad B data channel
      - x 1739.04 to 1897.26
      - 158.22 x 1534.08
