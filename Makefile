@@ -203,17 +203,20 @@ ci: function $(BUILD)/gplace/vfe.odb
 
 # Sign-off: the command on the routed database, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
+SIGNOFF_CONFIG := signoff/$(if $(filter base,$(VARIANT)),vfe,vfe-$(VARIANT)).toml
+EXTRACTED := VFE_SPEF=$(BUILD)/final/vfe_slow.spef VFE_SPEF_FAST=$(BUILD)/final/vfe_fast.spef
+
 signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
 	status=0; \
-	signoff run signoff/vfe.toml -j $(THREADS) --out $(CHECKS)/signoff || status=1; \
-	bash scripts/scan_shift.sh $(BUILD)/final/vfe.v 2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
-	bash scripts/check_xprop.sh || status=1; \
-	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe.spef openroad -exit -no_init \
-	  scripts/check_capture_clock.tcl 2>&1 | tee $(CHECKS)/capture_clock.txt || status=1; \
-	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe.spef openroad -exit -no_init \
-	  scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree.txt || status=1; \
-	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SCAN=stitched openroad -exit -no_init \
-	  scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final.txt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff-$(VARIANT) || status=1; \
+	bash scripts/scan_shift.sh $(BUILD)/final/vfe.v 2>&1 | tee $(CHECKS)/scan_shift-$(VARIANT).txt || status=1; \
+	bash scripts/check_xprop.sh $(DESIGN) || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb $(EXTRACTED) openroad -exit -no_init \
+	  scripts/check_capture_clock.tcl 2>&1 | tee $(CHECKS)/capture_clock-$(VARIANT).txt || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb $(EXTRACTED) openroad -exit -no_init \
+	  scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree-$(VARIANT).txt || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SCAN=stitched VFE_VARIANT=$(VARIANT) openroad -exit -no_init \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final-$(VARIANT).txt || status=1; \
 	exit $$status
 
 clean:

@@ -45,7 +45,15 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "read_sdc $sdc_file: $message"
 }
-if {$spef_file ne ""} {
+if {$spef_file ne "" && [info exists ::env(VFE_SPEF_FAST)]} {
+  # Slow corner from VFE_SPEF, fast corner from its own extraction
+  foreach {corner file} [list slow $spef_file fast $::env(VFE_SPEF_FAST)] {
+    if {[catch {read_spef -corner $corner $file} message]} {
+      fail "read_spef $file: $message"
+    }
+  }
+  set parasitics "extracted ([file tail $spef_file], [file tail $::env(VFE_SPEF_FAST)])"
+} elseif {$spef_file ne ""} {
   if {[catch {read_spef $spef_file} message]} {
     fail "read_spef $spef_file: $message"
   }
