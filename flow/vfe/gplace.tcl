@@ -143,11 +143,27 @@ foreach blockage [$block getBlockages] {
 }
 set transit_a [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $transit_blockages] 0]
 set transit_b [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $transit_blockages] end]
+# The address channels are held everywhere outside the spine and the transit
+# parts. With W4 and W5 beside the spine, quad B's transit part starts past
+# their address pins, and lane and normalizer cells filled the 210 um between
+# it and the spine until that part overflowed by 60 gcells (run 33).
 set channel_boxes [list \
   [list $data_a_west [$core yMin] $data_a_east $channel_bottom] \
-  [list $data_a_west $channel_top $data_a_east [$core yMax]] \
-  [list [$core xMin] $channel_bottom [$transit_a xMin] $channel_top] \
-  [list [$transit_b xMax] $channel_bottom [$core xMax] $channel_top]]
+  [list $data_a_west $channel_top $data_a_east [$core yMax]]]
+set free_spans [lsort -integer -index 0 [list \
+  [list [$transit_a xMin] [$transit_a xMax]] [list $spine_west $spine_east] \
+  [list [$transit_b xMin] [$transit_b xMax]]]]
+set held_from [$core xMin]
+foreach span $free_spans {
+  lassign $span left right
+  if {$left > $held_from} {
+    lappend channel_boxes [list $held_from $channel_bottom $left $channel_top]
+  }
+  set held_from [expr {max($held_from, $right)}]
+}
+if {[$core xMax] > $held_from} {
+  lappend channel_boxes [list $held_from $channel_bottom [$core xMax] $channel_top]
+}
 set density_blockages {}
 foreach box $channel_boxes {
   set blockage [odb::dbBlockage_create $block {*}$box]
