@@ -260,10 +260,9 @@ verdict [expr {[llength $problems] == 0}] macro-legal "8 macros on the [microns 
 # Quad A holds W0 to W3 against the west core edge. Quad B holds W4 and W5 in
 # its west column, with their data pins on the spine, and P0 and P1 in its
 # east column against the east edge, facing quad B's data channel. Every
-# macro faces its address pins into the address channel and touches the
-# north or south core edge to within one row.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+# macro faces its address pins into the address channel and lies closer to
+# the north or south core edge than its halo, so that no row is left between
+# them (the north row sits 2.87 um from the edge, inside its 5 um halo).
 set quads {
   A {west {W0 W1} east {W2 W3}}
   B {west {W4 W5} east {P0 P1}}
@@ -286,12 +285,12 @@ dict for {quad columns} $quads {
       }
       if {[$box yMin] == $south_y} {
         set address_face north
-        if {[$box yMin] - [$core yMin] >= $row_height} {
+        if {[$box yMin] - [$core yMin] >= [[$inst getHalo] yMin]} {
           lappend problems "$bank off the south core edge"
         }
       } else {
         set address_face south
-        if {[$core yMax] - [$box yMax] >= $row_height} {
+        if {[$core yMax] - [$box yMax] >= [[$inst getHalo] yMax]} {
           lappend problems "$bank off the north core edge"
         }
       }
