@@ -350,3 +350,39 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 539,003
      - ``r32_clock_trunk.rst``
+   * - 31
+     - detailed route, pass 9 of the router (stopped)
+     - +0.085 (global route)
+     - 0.000
+     - -0.161 (global route)
+     - 114 (104 before repair)
+     - 978 router violations
+     - 537,611
+     - ``r31_integration.rst``
+   * - 33
+     - global route before repair (stopped)
+     - +0.303
+     - 0.000
+     - -0.349
+     - 121
+     - not run
+     -
+     - ``r31_integration.rst``
+   * - 34
+     - global route before repair, final revision (stopped)
+     - -1.405
+     - -2.699
+     - -0.646
+     - 246
+     - not run
+     -
+     - ``r31_integration.rst``
+   * - 35
+     - global route, repair and a second global route
+     - +0.353
+     - 0.000
+     - -0.003
+     - 81 (41 before repair)
+     - not run
+     - 524,751 (after the tree)
+     - ``r31_integration.rst``
