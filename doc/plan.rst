@@ -728,3 +728,12 @@ places that overflowed in that pass.
      - 41.7%
    * - Final, with 8% more
      - 45.0%
+
+The final revision's RTL came out at 68,507 cells and 0.4321 mm2 after
+synthesis, against the base's 64,638 cells and 0.3988 mm2: 6.0% more cells
+and 8.4% more area. By the base's measure (the plan's 35,500 cells for the
+base's synthesized count) that is about 37,600 cells, not 38,300, since
+most of the growth is flip-flops, which are large. After its clock tree the
+final revision fills 45.0% of the free area (run 34) and the base 41.8% (run
+35), so the planned 46% and 42.5% hold to within a point, and the outline
+stays as derived.
