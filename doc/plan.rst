@@ -729,11 +729,11 @@ places that overflowed in that pass.
    * - Final, with 8% more
      - 45.0%
 
-The final revision's RTL came out at 68,507 cells and 0.4321 mm2 after
-synthesis, against the base's 64,638 cells and 0.3988 mm2: 6.0% more cells
-and 8.4% more area. By the base's measure (the plan's 35,500 cells for the
-base's synthesized count) that is about 37,600 cells, not 38,300, since
-most of the growth is flip-flops, which are large. After its clock tree the
-final revision fills 45.0% of the free area (run 34) and the base 41.8% (run
-35), so the planned 46% and 42.5% hold to within a point, and the outline
-stays as derived.
+The final revision synthesizes to 67,114 cells and 0.4289 mm2 (run 36),
+against the base's 63,304 cells and 0.3964 mm2 from the same flow (run 35):
+6.0% more cells and 8.2% more area. By the base's measure (the plan's
+35,500 cells for the base's synthesized count) that is about 37,600 cells,
+not 38,300, because most of the growth is flip-flops, which are large. After
+the clock tree the final revision fills 45.0% of the free area (run 34) and
+the base 41.8% (run 35). The planned 46% and 42.5% thus hold to within a
+point, and the outline stays as derived.
