@@ -89,8 +89,45 @@ worst).
 Run 34, the final revision on run 33's flow, missed setup by 1.405 ns at ss
 before repair, from the peak fit's state register through the ensemble into
 the normalizer's address, over two nets of 0.43 and 0.64 pF. Its placement
-had the same cells in quad B's address channel, and run 36 repeats it with
-the fix.
+had the same cells in quad B's address channel. Run 36 repeats it on run
+35's flow (commit ``049daee``, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 35, base
+     - Run 36, final
+   * - Utilization after the tree
+     - 41.8%
+     - 45.3%
+   * - After the tree, setup ss / hold ff (ns)
+     - +0.242 / +0.043
+     - +1.199 / +0.048
+   * - Global route before repair: overflow, setup ss / hold ff (ns)
+     - 41; +0.455 / -0.028
+     - 94; -5.043 / -0.817
+   * - After repair: overflow, setup ss / hold ff (ns)
+     - 81; +0.353 / -0.003
+     - 87 (34 in the spine, 30 over macros); -2.495 / -0.037
+
+The final revision's worst path after repair runs from the normalizer's state
+register to ``u_peak_fit.ratio_low_reg``, which the placer put in the spine
+at (1,267, 185) um, beside the register file whose rejected-vector counter
+it feeds, while 1,433 of the peak fit's 1,620 cells stand in quad B's data
+channel. The path crosses the address channel on a chain of five
+``buf_16`` wire repeaters and ends on a 0.66 pF net (2.08 ns in its last
+buffer). The next misses are lane 0's product registers (-1.44 ns), where
+the logic that synthesis shares between lanes 0 to 9 sits in quad B's data
+channel again. The final revision's layout is therefore not closed. A
+register stage between the peak fit's flags and the register file, or the
+flags held in quad B's data channel, are the next things to try.
+
+.. image:: images/r36_congestion.png
+   :width: 600
+
+Run 36's global route after repair: 34 gcells at the spine's north end and
+30 over the macros, most of them the tied pins along the north faces.
 
 Not run on these: extraction, sign-off, and run 31's antenna rounds, ECO
 and finish.

@@ -386,3 +386,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 524,751 (after the tree)
      - ``r31_integration.rst``
+   * - 36
+     - global route, repair and a second global route, final revision
+     - -2.495
+     - -8.013
+     - -0.037
+     - 87 (94 before repair)
+     - not run
+     - 568,916 (after the tree)
+     - ``r31_integration.rst``
