@@ -9,17 +9,20 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision routed on the larger outline, run 15](runs/images/r15_final.png)
+![Base revision placed, with its power grid, after global routing in run 35](runs/images/r35_layout.png)
 
-The block is **not signed off**. The RTL, bench and constraints pass their
-checks and the RTL is frozen. The latest full pass (run 15, from a clean
-checkout on the outline derived from the first pass) ends in SIGNOFF OPEN:
-22 checks pass, and routing, antennas, DRC, LVS, slack, clocks and
-electrical limits are open, because global routing overflowed and detailed
-routing stopped after two passes. Since then placement has brought the
-global route to no overflow in either address channel (design review R9)
-and, with the clock trunk of run 32, 129 in all (206 after timing repair),
-which has not been routed in detail yet.
+The block is **not signed off**. The RTL, benches and constraints of both
+revisions pass their checks. The last whole sign-off run is still run 15
+(SIGNOFF OPEN: routing, antennas, DRC, LVS, slack, clocks and electrical
+limits open, from an unfinished route). Since then quad B's columns have
+been swapped so that W4 and W5 face the spine, the clock tree has a trunk of
+its own and the normalizer's tree two stages. The base's global route now
+has no overflow in any channel (run 35, 41 before repair, all of it tied
+pins along the north macros' outer faces) and meets setup and hold on
+global-route parasitics to within 3 ps. Its detailed route converged from
+38,043 to 978 violations in nine passes in run 31 and has not been finished
+on run 35's database yet. The final revision (the vector quality gate) has
+been through global route once (run 36) and misses setup by 2.5 ns there.
 See Status.
 
 ## Targets and results
