@@ -29,18 +29,19 @@ See Status.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840 | bench workload, `e24e268` |
-| Lanes | 10 to 20 | 20 | bench workload, `e24e268` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | run 15, `de26c53` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | placed +1.563 ns; after the tree +0.721 ns; global route -1.905 ns before repair, -0.924 ns after it; extracted -1.082 ns on run 15 | runs 27 and 32; run 15 |
-| Hold | met at every corner | after the tree +0.051 ns at ff; global route +0.042 ns at ff after repair; extracted -2.030 ns at ss, -0.630 ns at ff on run 15 | run 32; run 15 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | 42.0% | run 27 |
-| Outline | about 1.5:1 | die 2325.3 x 1561.3 um (1.49), core 2302.3 x 1534.1 um | run 15, `37c8b69` |
-| Cells | about 35,500 (estimate) | 64,638 synthesized (delay mapping), about 87,400 after the tree | run 15 |
-| Global routing | no overflow in the address channels | 0 and 0; 129 in all before repair, 206 after repair (93 at the spine's end of quad B's transit part) | run 32 |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 0.561 ns at ss, 0.260 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 32, 15 |
-| Port register skew | 0.5 ns about the mean | 0.242 ns before to 0.177 ns after the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss, 0.648 ns at tt extracted (sign-off) | runs 32, 15 |
-| SRAM read capture margin | 0 ns or more (plan) | +0.089 ns at ff after the tree (placement estimates); +0.085 ns at ff extracted on run 15 | runs 32, 15 |
+| Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
+| Lanes | 10 to 20 | 20 | bench workload, `049daee` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | after the tree +0.242 ns; global route +0.455 ns before repair, +0.353 ns after it; extracted -1.082 ns on run 15 | run 35, `049daee`; run 15 |
+| Hold | met at every corner | after the tree +0.043 ns at ff; global route -0.003 ns at ff after repair (two endpoints); extracted -2.030 ns at ss on run 15 | run 35; run 15 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.8%, final 45.3% | runs 35 and 36 |
+| Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,425 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
+| Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
+| Global routing | no overflow | 41 before repair and 81 after it, all in 12 gcells of tied pins on the north macros' outer faces; no channel overflows | run 35 |
+| Detailed routing | no violation | 978 after nine passes (stopped, run 31); run 35 converging | runs 31, 35 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 0.835 ns at ss, 0.362 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 35, 15 |
+| Port register skew | 0.5 ns about the mean | within 0.191 ns of the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss extracted (sign-off) on run 15 | runs 35, 15 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | SRAM input hold before repair +0.565 ns at ss, +0.193 ns at ff; capture margin +0.089 ns at ff after the tree (placement estimates) | runs 35, 32 |
 | Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
 | Power | none given | 118 mW on the workload (estimate; 58 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and 18 mW from their typical view) | run 15 |
 | DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
@@ -78,46 +79,53 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs `signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants`,
-the case generator's checks of both revisions and the four-state reset check,
-then the flow through global placement, `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl` on it. From a fresh clone with an
-empty `HOME`,
-`.ci/run` passed in 1,139 s at 8 threads (commit `2d02344`), most of it in
-timing-driven global placement. The design is flat, so there is no
-flat-timing script of its own.
+the case generator's checks of both revisions, the four-state reset check,
+and the final revision's design, bench, coverage and mutants
+(`signoff/vfe-final.toml`) and four-state reset check. Then it runs the base's
+flow through global placement, `signoff run --early` on the placed database
+and `scripts/check_floorplan.tcl` on it. The final revision's flow is not in
+CI. From a fresh clone with an empty `HOME`, `.ci/run` passed in 1,139 s at 8
+threads (commit `2d02344`), most of it in timing-driven global placement.
+The design is flat, so there is no flat-timing script of its own.
 
-The flow stages, each saving a database under `build/base/STAGE/`:
+The flow stages, each saving a database under `build/VARIANT/STAGE/`
+(`VARIANT=base` by default, or `final`):
 
     make synth floorplan gplace place stitch cts groute route eco final
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
-`signoff run signoff/vfe.toml` and the project's own scripts (scan shift on
-the routed netlist, four-state reset, SRAM capture clock, clock skew and
-insertion, floorplan), and fails if any of them fails. A stage is redone
-only when the content of its inputs changes, and its time goes to
-`build/base/times.txt`. `build/` is kept out of the repository.
+the variant's sign-off configuration and the project's own scripts (scan
+shift on the routed netlist, four-state reset, SRAM capture clock, clock
+skew and insertion, floorplan), and fails if any of them fails. `make views`
+writes the hand-off views (abstract LEF, Liberty at ss, tt and ff, the SDC of
+each mode), and `make handoff` copies them with the compressed netlist, DEF
+and SPEFs into `handoff/VARIANT/` with the GDS's checksum. Neither has been
+run on a signed-off database yet, so nothing is committed there. A stage is
+redone only when the content of its inputs changes, and its time goes to
+`build/VARIANT/times.txt`. `build/` is kept out of the repository.
 
-Stage times of run 13, from a clean checkout at 8 threads on this machine:
+Detailed routing runs until the router ends by itself, and
+`flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
+bring no new lowest violation count. The ECO stage extracts the routed
+database at the three corners and, if any timing or electrical limit is
+missed, repairs it and routes the changed nets again.
+
+Stage times of run 35 (base), from an empty build folder at 4 threads (the
+detailed route at 8) on this machine:
 
 | Stage | Time (s) |
 |---|---|
-| synthesis | 74 |
-| floorplan | 11 |
-| global placement (timing-driven) | 926 |
-| repair, legalization | 41 |
-| scan stitching | 51 |
-| clock trees and repair | 89 |
-| global route (pin access, 30 congestion passes) | 736 |
-| detailed route, two router passes | 1,943 |
-| extraction and views | 79 |
-| GDS | 11 |
-| sign-off command | about 1,200 |
-| project scripts | about 300 |
+| synthesis | 79 |
+| floorplan | 10 |
+| global placement (timing-driven) | 1,084 |
+| repair, legalization | 48 |
+| scan stitching | 64 |
+| clock trees and repair | 166 |
+| global route, repair and a second global route | 1,101 |
+| detailed route | about 7 minutes a router pass after the fourth (run 35, not finished) |
 
-Since commit `13b9460` the global-route stage also repairs timing when the
-first route overflows by at most 5,000 gcells, and since `1a929f8` it routes
-the repaired design again; in run 27 it took 1,754 s in all, and the stages
-before it 1,142 s.
+The finish, GDS and sign-off stages last ran in run 15 (79, 11 and about
+1,200 s at 8 threads).
 
 ## RTL freeze
 
@@ -133,30 +141,32 @@ cycles in the workload run), well within the 8,192-cycle vector period.
 
 ## Status
 
-Closed: the full RTL at 20 lanes passes its bench with the stated throughput,
-coverage and mutants, also as the routed netlist (gatesim), and the routed
-netlist is proved equal to the synthesized one and to the RTL (equiv, rtl).
-Structure, crossings, constraints, exceptions, placement, macros, the power
-grid, power and IR drop pass on run 15. The scan chains (eight, chain 7 on
-hclk) pass the shift simulation on the routed netlist, and the SRAM capture
-check passes on extracted parasitics. `make signoff` ran from a clean
-checkout to the end (runs 13 and 15).
+Closed: the full RTL of both revisions at 20 lanes passes its bench with the
+stated throughput, coverage and mutants (CI, `make function`). On run 15 the
+routed base netlist passed gatesim, equiv and rtl, and structure, crossings,
+constraints, exceptions, placement, macros, the power grid, power and IR
+drop passed. The scan chains (eight, chain 7 on hclk) passed the shift
+simulation on run 15's routed netlist. Design review R9 (address channels)
+and R17 (SRAM input hold) are met on global-route parasitics, and R22's
+clock trunk is in the flow.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Global routing still overflows by 129 before timing repair (run 32; 170
-  in runs 25 and 27): none in the address channels, so design review R9 is
-  met. After timing repair and a second route it is 206, with 93 gcells at
-  the spine's end of quad B's transit part, 86 over the macros and 8 in the
-  die margin beside the second ports' tied address pins (run 27: 498).
-  Detailed routing has not been run on it while it overflows, so run 15's routed figures stand: about 43,000
-  router violations after two passes, so routing, antennas, DRC and LVS
-  fail, and extracted hold misses by up to 2 ns.
-- Logic that synthesis shares between lanes 0 to 9 is still placed in quad
-  B's data channel, so lane 0's product paths go there and back through
-  the transit part (-2.3 ns at global route before repair, run 27).
-- Clock skew: 0.561 ns at ss and 0.260 ns at ff after the tree with the
-  trunk of run 32 (placement estimates), against 0.5 ns, and insertion
-  3.8 ns at ss against 3.0 ns. Port register skew and clock slew are within
-  their limits on placement estimates and not yet measured by sign-off.
+- Detailed routing of the current base flow (run 35) has not finished in a
+  session yet. Run 31, one step earlier, converged to 978 router violations
+  in nine passes before it was stopped. Antenna repair, the ECO stage,
+  extraction and sign-off have not run on the new arrangement, so
+  routing, antennas, DRC, LVS, slack, clocks and electrical limits stand at
+  run 15's figures.
+- The global route keeps 12 overflowing gcells along the north macros'
+  outer faces (run 35), each holding one tied second-port pin in a routing
+  cell that the macro covers but for 0.79 um. The detailed route is to show
+  whether those pins route clean.
+- Clock skew: 0.835 ns at ss after the tree (run 35, placement estimates)
+  against the plan's 0.5 ns, and mean insertion 3.95 ns against 3.0 ns.
+  The port registers lie within 0.191 ns of their mean.
+- The final revision misses setup by 2.495 ns at ss after global-route
+  repair (run 36): its ratio flag is placed in the spine, far from the peak
+  fit. It has not been routed in detail, and its hand-off views, pin
+  comparison and sign-off are not done.
 - `runs/signoff.csv` waits for a sign-off run whose figures stand.
