@@ -54,12 +54,12 @@ the read capture margin, power and IR drop) are estimates.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `vfe.sv` is the top |
-| `tb/` | top-level testbench, the silent SRAM model, the four-state reset driver and the scan shift bench |
+| `rtl/` | SystemVerilog, one module per file; `vfe.sv` is the top; `rtl/final/` holds the final revision's copies of the nine modules that the quality gate changes (`design-final.json`) |
+| `tb/` | top-level testbench (`tb/final/` for the final revision), the silent SRAM model, the four-state reset driver and the scan shift bench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | `vfe.sdc`, one file for the flow and the func and shift modes |
-| `flow/` | Tcl flow: `common/` (libraries, views, reports), `vfe/` (synthesis, floorplan, power grid, scan, placement, clock tree, routing, finish) |
-| `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
+| `flow/` | Tcl flow: `common/` (libraries, views, reports), `vfe/` (synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, hand-off views) |
+| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, and the pending list |
 | `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
 | `doc/` | plan, interface, floorplan, integration, verification and design review (reStructuredText) |
 | `runs/` | run table and records |
