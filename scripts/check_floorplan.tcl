@@ -309,10 +309,10 @@ dict for {quad columns} $quads {
     }
   }
 }
-if {[[[dict get $macros W0] getBBox] xMin] != [$core xMin]} {
+if {[[[dict get $macros W0] getBBox] xMin] - [$core xMin] >= [[[dict get $macros W0] getHalo] xMin]} {
   lappend problems "quad A off the west core edge"
 }
-if {[[[dict get $macros P0] getBBox] xMax] != [$core xMax]} {
+if {[$core xMax] - [[[dict get $macros P0] getBBox] xMax] >= [[[dict get $macros P0] getHalo] xMax]} {
   lappend problems "quad B off the east core edge"
 }
 if {[[[dict get $macros W2] getBBox] xMax] >= [[[dict get $macros W4] getBBox] xMin]} {

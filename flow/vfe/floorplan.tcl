@@ -42,15 +42,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # W4 and W5 open their data pins onto the spine, beside the crossbar, and P0
 # and P1 face quad B's data channel, which holds the ensemble, normalizer and
 # peak fit. Only the drain chain and control then cross quad B's transit part.
+#
+# The data pins are met4 shapes 1.06 um deep at a vertical face. A met4 track
+# on the face itself left only 0.15 um of the access via's metal on the pin,
+# and the router kept 220 minimum-overlap markers on W2 to W5 (runs 31 and
+# 35). Every west-facing column therefore sits at 0.85 um modulo the 0.92 um
+# met4 pitch, which puts a track through the middle of each data pin. P0 and
+# P1 stand 0.29 um inside the east core edge for that, within their halo.
 set slots {
   W0 {11.5    14.43  MYR90}
   W1 {11.5    861.71 R90}
-  W2 {510.14  14.43  R270}
-  W3 {510.14  861.71 MXR90}
-  W4 {1322.5  14.43  R270}
-  W5 {1322.5  861.71 MXR90}
-  P0 {1897.26 14.43  R270}
-  P1 {1897.26 861.71 MXR90}
+  W2 {510.53  14.43  R270}
+  W3 {510.53  861.71 MXR90}
+  W4 {1322.89 14.43  R270}
+  W5 {1322.89 861.71 MXR90}
+  P0 {1896.97 14.43  R270}
+  P1 {1896.97 861.71 MXR90}
 }
 
 # Columns from west to east, each a south and a north bank
