@@ -151,46 +151,47 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_window_bank[2]``
      - quad A, south-east
      - R270
-     - 510.14, 14.43
+     - 510.53, 14.43
      - west
      - north
    * - W3
      - ``u_window_bank[3]``
      - quad A, north-east
      - MXR90
-     - 510.14, 861.71
+     - 510.53, 861.71
      - west
      - south
    * - W4
      - ``u_window_bank[4]``
      - quad B, south-west
      - R270
-     - 1322.50, 14.43
+     - 1322.89, 14.43
      - west
      - north
    * - W5
      - ``u_window_bank[5]``
      - quad B, north-west
      - MXR90
-     - 1322.50, 861.71
+     - 1322.89, 861.71
      - west
      - south
    * - P0
      - ``u_map_products``
      - quad B, south-east
      - R270
-     - 1897.26, 14.43
+     - 1896.97, 14.43
      - west
      - north
    * - P1
      - ``u_map_energies``
      - quad B, north-east
      - MXR90
-     - 1897.26, 861.71
+     - 1896.97, 861.71
      - west
      - south
 
-W0 and W1 are flush with the west core edge and P0 and P1 with the east one.
+W0 and W1 are flush with the west core edge, and P0 and P1 stand 0.29 um
+inside the east one.
 The core edges sit on the 2.72 um row grid, counted from the die origin, so the
 macros sit 0.83 um inside the south core edge and 2.87 um inside the north one.
 The north gap holds one row, which lies inside the 5 um halo and is cut, so no
@@ -207,7 +208,12 @@ tied second-port pins on it share that strip of their cell. At 0.11 um (the
 north row until run 30) those cells had no capacity, and 29 of them
 overflowed.
 The data pins lie on a 0.68 um grid within the macro, and every macro sits at
-0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track.
+0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track. The
+data pins are met4 shapes 1.06 um deep at the face, and each west-facing
+column sits at 0.85 um modulo the 0.92 um met4 pitch, so that a met4 track
+runs through the middle of every data pin. With a track on the face itself,
+the router's access vias overlapped the pins by 0.15 um, and 220 of these
+markers on W2 to W5 stayed through nine router passes (runs 31 and 35).
 
 Channels
 ~~~~~~~~
