@@ -36,7 +36,7 @@ two macro heights plus the address channel, rounded up to whole rows of
      - Derivation
      - Value
    * - Core width
-     - 915.18 (quad A) + 395.82 (spine) + 991.30 (quad B)
+     - 915.57 (quad A) + 395.82 (spine) + 990.91 (quad B, with 0.29 to the edge)
      - 2302.30 um
    * - Core height
      - 2 x 683.1 + 164.18 (address channel) + 3.70, which is 564 rows
@@ -226,20 +226,20 @@ Channels
      - Size (um)
      - Contents
    * - Quad A data channel
-     - x 428.04 to 510.14
-     - 82.10 x 1534.08
+     - x 428.04 to 510.53
+     - 82.49 x 1534.08
      - loader, W0 to W3 capture registers
    * - Spine
-     - x 926.68 to 1322.50
+     - x 927.07 to 1322.89
      - 395.82 x 1534.08
      - crossbar, lanes, sequencer, W4 and W5 capture registers, AHB slave and scan at the south end
    * - Quad B data channel
-     - x 1739.04 to 1897.26
-     - 158.22 x 1534.08
+     - x 1739.43 to 1896.97
+     - 157.54 x 1534.08
      - ensemble, normalizer, peak fit, the map banks' port registers
    * - Address channels
      - y 697.53 to 861.71
-     - 915.18 and 991.30 x 164.18
+     - 915.57 and 990.91 x 164.18
      - east-west traffic, bridge, vector output register, tie cells
 
 The address channel width follows from its track count. The horizontal layers
@@ -316,8 +316,8 @@ Blockages and taps
 
 Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
 the taps go in, so no cell and no tap can be placed there. Soft blockages keep
-global placement out of the two channel crossings (82.10 x 164.18 um in quad A
-and 158.22 x 164.18 um in quad B). Repair and legalization may still put cells
+global placement out of the two channel crossings (82.49 x 164.18 um in quad A
+and 157.54 x 164.18 um in quad B). Repair and legalization may still put cells
 there.
 
 During global placement only, partial blockages hold the placer to 30% density
@@ -354,10 +354,10 @@ channel carries only the nets between its quad's data channel and the spine:
 about 260 in quad A (read data, write data, addresses, the tile input and
 clock branches).
 Hard blockages keep that part of both channels free of cells, from 25 um past
-the last address pin to the spine (x 719.80 to 926.68 in quad A and x 1322.50
+the last address pin to the spine (x 720.19 to 927.07 in quad A and x 1322.50
 to 1529.38 in quad B, each 206.88 x 164.86 um, on the first arrangement; quad
 B's now lies between W4 and W5's address pins and quad B's data channel, x
-1532.16 to 1739.04). The channel is 24 global-route
+1532.55 to 1739.43). The channel is 24 global-route
 cells tall, which gives about 485 horizontal tracks on met1 and met3 after the
 layer adjustments. When the placer filled this part with cells, their local
 wiring took the tracks and the global router sent the through nets over the

@@ -721,7 +721,7 @@ places that overflowed in that pass.
    * - Spine
      - 395.82 um
    * - Quad B data channel
-     - 158.22 um
+     - 157.54 um
    * - Aspect ratio of the die
      - 1.49
    * - Base, run 06 cell area
