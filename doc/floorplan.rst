@@ -299,7 +299,7 @@ south pins are centred on the spine.
      - 108
      - met2
      - 1.84
-     - x 1026.15 to 1223.03
+     - x 1026.54 to 1223.42
    * - North
      - none
      - 0

@@ -25,9 +25,10 @@ The floorplan stage places every signal pin at a fixed pitch, bus bits in
 rising order, centred on the mouth of the address channels (west and east)
 or on the spine (south). The same script places the pins of both revisions,
 which have the same ports. The positions below are pin centres, read from the
-floorplan database of run 31 (base revision). The north macro row moved one
-met3 track lower in run 31, so the west and east pins lie 0.34 um south of
-the spans in Batur-VFE floorplan and power grid, section Pins, which gives the
+floorplan databases of run 31 (west and east) and run 37 (south, which moved
+one met2 track east with the spine in run 37). The north macro row
+moved one met3 track lower in run 31, so the west and east pins lie 0.34 um
+south of the spans in Batur-VFE floorplan and power grid, section Pins, which gives the
 positions asked of the pin placer before it snaps them to tracks. Each pin
 reaches 1 um into the die from its edge.
 
@@ -124,93 +125,93 @@ group, near the centre of the spine.
    * - ``hsel``
      - in
      - 1
-     - 1026.03
+     - 1026.49
      -
    * - ``htrans[0]`` to ``htrans[1]``
      - in
      - 2
-     - 1027.87
-     - 1029.71
+     - 1028.33
+     - 1030.17
    * - ``hwrite``
      - in
      - 1
-     - 1031.55
+     - 1032.01
      -
    * - ``hsize[0]`` to ``hsize[2]``
      - in
      - 3
-     - 1033.39
-     - 1037.07
+     - 1033.85
+     - 1037.53
    * - ``hready``
      - in
      - 1
-     - 1038.91
+     - 1039.37
      -
    * - ``haddr[0]`` to ``haddr[11]``
      - in
      - 12
-     - 1040.75
-     - 1060.99
+     - 1041.21
+     - 1061.45
    * - ``hwdata[0]`` to ``hwdata[31]``
      - in
      - 32
-     - 1062.83
-     - 1119.87
+     - 1063.29
+     - 1120.33
    * - ``hclk``
      - in
      - 1
-     - 1121.71
+     - 1122.17
      -
    * - ``hresetn``
      - in
      - 1
-     - 1123.55
+     - 1124.01
      -
    * - ``clk_core``
      - in
      - 1
-     - 1125.39
+     - 1125.85
      -
    * - ``rst_core_n``
      - in
      - 1
-     - 1127.23
+     - 1127.69
      -
    * - ``hreadyout``
      - out
      - 1
-     - 1129.07
+     - 1129.53
      -
    * - ``hresp``
      - out
      - 1
-     - 1130.91
+     - 1131.37
      -
    * - ``hrdata[0]`` to ``hrdata[31]``
      - out
      - 32
-     - 1132.75
-     - 1189.79
+     - 1133.21
+     - 1190.25
    * - ``scan_en``
      - in
      - 1
-     - 1191.63
+     - 1192.09
      -
    * - ``test_mode``
      - in
      - 1
-     - 1193.47
+     - 1193.93
      -
    * - ``scan_in[0]`` to ``scan_in[7]``
      - in
      - 8
-     - 1195.31
-     - 1208.19
+     - 1195.77
+     - 1208.65
    * - ``scan_out[0]`` to ``scan_out[7]``
      - out
      - 8
-     - 1210.03
-     - 1222.91
+     - 1210.49
+     - 1223.37
 
 The functions of the ports are given in Batur-VFE interface, section Ports.
 
