@@ -45,13 +45,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 #
 # The data pins are met4 shapes 1.06 um deep at a vertical face. A met4 track
 # on the face itself left only 0.15 um of the access via's metal on the pin,
-# and the router kept 220 minimum-overlap markers on W2 to W5 (runs 31 and
-# 35). Every west-facing column therefore sits at 0.85 um modulo the 0.92 um
-# met4 pitch, which puts a track through the middle of each data pin. P0 and
-# P1 stand 0.29 um inside the east core edge for that, within their halo.
+# and a track 0.36 um inside it put the via's met3 0.19 um from the macro's
+# obstruction. Both kinds of marker stayed through nine router passes (about
+# 600 on the data faces in runs 31 and 35). Every column therefore sits so
+# that a met4 track (0.46 um plus 0.92 um steps) runs through the middle of
+# its data pins. W0 and W1 stand 0.75 um inside the west core edge and P0 and
+# P1 0.29 um inside the east one for that, within their halos.
 set slots {
-  W0 {11.5    14.43  MYR90}
-  W1 {11.5    861.71 R90}
+  W0 {12.25   14.43  MYR90}
+  W1 {12.25   861.71 R90}
   W2 {510.53  14.43  R270}
   W3 {510.53  861.71 MXR90}
   W4 {1322.89 14.43  R270}
