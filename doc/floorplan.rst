@@ -36,7 +36,7 @@ two macro heights plus the address channel, rounded up to whole rows of
      - Derivation
      - Value
    * - Core width
-     - 915.57 (quad A) + 395.82 (spine) + 990.91 (quad B, with 0.29 to the edge)
+     - 915.57 (quad A, with 0.75 to the edge) + 395.82 (spine) + 990.91 (quad B, with 0.29 to the edge)
      - 2302.30 um
    * - Core height
      - 2 x 683.1 + 164.18 (address channel) + 3.70, which is 564 rows
@@ -137,14 +137,14 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - ``u_window_bank[0]``
      - quad A, south-west
      - MYR90
-     - 11.50, 14.43
+     - 12.25, 14.43
      - east
      - north
    * - W1
      - ``u_window_bank[1]``
      - quad A, north-west
      - R90
-     - 11.50, 861.71
+     - 12.25, 861.71
      - east
      - south
    * - W2
@@ -190,8 +190,8 @@ gcells and the slow-corner setup slack on global-route parasitics from
      - west
      - south
 
-W0 and W1 are flush with the west core edge, and P0 and P1 stand 0.29 um
-inside the east one.
+W0 and W1 stand 0.75 um inside the west core edge, and P0 and P1 0.29 um
+inside the east one, both within their halos, so no row lies between.
 The core edges sit on the 2.72 um row grid, counted from the die origin, so the
 macros sit 0.83 um inside the south core edge and 2.87 um inside the north one.
 The north gap holds one row, which lies inside the 5 um halo and is cut, so no
@@ -209,11 +209,14 @@ north row until run 30) those cells had no capacity, and 29 of them
 overflowed.
 The data pins lie on a 0.68 um grid within the macro, and every macro sits at
 0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track. The
-data pins are met4 shapes 1.06 um deep at the face, and each west-facing
-column sits at 0.85 um modulo the 0.92 um met4 pitch, so that a met4 track
-runs through the middle of every data pin. With a track on the face itself,
-the router's access vias overlapped the pins by 0.15 um, and 220 of these
-markers on W2 to W5 stayed through nine router passes (runs 31 and 35).
+data pins are met4 shapes 1.06 um deep at the face, and every column sits so
+that a met4 track (0.46 um plus steps of 0.92 um) runs through the middle of
+its data pins. With a track on the face itself, the router's access vias
+overlapped the pins of W2 to W5 by 0.15 um, and with one 0.36 um inside the
+face of W0 and W1 their met3 came 0.19 um from the macro's obstruction.
+About 600 such markers stayed through eight router passes, out of 654 in
+all (run 35). The east face of W0 and W1 then reaches 0.99 um into quad A's
+data channel's routing cell, a little past the 0.8 um that routed before.
 
 Channels
 ~~~~~~~~
@@ -226,8 +229,8 @@ Channels
      - Size (um)
      - Contents
    * - Quad A data channel
-     - x 428.04 to 510.53
-     - 82.49 x 1534.08
+     - x 428.79 to 510.53
+     - 81.74 x 1534.08
      - loader, W0 to W3 capture registers
    * - Spine
      - x 927.07 to 1322.89
@@ -316,7 +319,7 @@ Blockages and taps
 
 Each macro has a halo of 5 um on every side. Rows inside a halo are cut before
 the taps go in, so no cell and no tap can be placed there. Soft blockages keep
-global placement out of the two channel crossings (82.49 x 164.18 um in quad A
+global placement out of the two channel crossings (81.74 x 164.18 um in quad A
 and 157.54 x 164.18 um in quad B). Repair and legalization may still put cells
 there.
 
