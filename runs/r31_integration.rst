@@ -129,5 +129,26 @@ flags held in quad B's data channel, are the next things to try.
 Run 36's global route after repair: 34 gcells at the spine's north end and
 30 over the macros, most of them the tied pins along the north faces.
 
-Not run on these: extraction, sign-off, and run 31's antenna rounds, ECO
-and finish.
+Run 35's detailed route (8 threads, commit ``049daee``) converged faster
+than run 31's:
+
+::
+
+   pass       0      1      2      3     4     5     6    7    8
+   violations 33,952 22,120 20,786 5,990 1,772 1,096 844  722  654
+
+After pass 8, 533 of the 654 markers sat on the SRAM data faces: 229
+minimum-overlap markers on met4 exactly at the west faces of W2 to W5 (x
+510.14 and 1322.50 um), and 304 met3 and met4 spacing markers at the faces
+of W0, W1, P0 and P1. The data pins are met4 shapes 1.06 um deep at the face.
+On W2 to W5 a met4 track ran along the face itself, so the access via's met4
+overlapped the pin by 0.15 um. On W0 and W1 the track ran 0.36 um inside the
+face, and the via's met3 came 0.19 um from the macro's obstruction, against
+0.3 um. The router kept both kinds through every pass, so this route would
+not have reached zero. Run 37 moves every column so that a met4 track runs
+through the middle of its data pins (W0 and W1 0.75 um east, W2 to W5 0.39
+um east, P0 and P1 0.29 um west; commits ``4a58968`` and ``c6d8a49``), and we stopped run
+35 after pass 8.
+
+Not run on these: extraction, sign-off, and the antenna rounds, ECO and
+finish of runs 31 and 35.

@@ -378,12 +378,12 @@ corner's, and area is the standard-cell area with taps.
      -
      - ``r31_integration.rst``
    * - 35
-     - global route, repair and a second global route
-     - +0.353
+     - detailed route, pass 8 of the router (stopped)
+     - +0.353 (global route)
      - 0.000
-     - -0.003
+     - -0.003 (global route)
      - 81 (41 before repair)
-     - not run
+     - 654 router violations, 533 of them at the SRAM data faces
      - 524,751 (after the tree)
      - ``r31_integration.rst``
    * - 36
