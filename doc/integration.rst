@@ -13,10 +13,10 @@ and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
 The block is not signed off yet. The last full pass (run 15) ended in
-SIGNOFF OPEN, and later runs have gone as far as the global route. Every
-figure below names the run that made it, and Open items lists what is still
-missing. The final revision has not been through the flow yet, so none of its
-physical figures is measured.
+SIGNOFF OPEN. Later runs of the base have gone through global route and into
+detailed routing (runs 31 and 35, stopped before the end), and the final
+revision through global route once (run 36). Every figure below names the
+run that made it, and Open items lists what is still missing.
 
 Pins
 ----
@@ -691,44 +691,29 @@ Open items
      - Figure
      - Run
    * - Global routing
-     - 129 overflowing gcells before timing repair and 206 after it, none in the address channels, 1 in quad B's data channel, 93 at the spine's end of quad B's transit part, 86 over the macros and 8 in the die margin (170 and 498 in run 27)
-     - run 32
+     - 41 overflow before timing repair and 81 after it (router's totals), all of it 12 gcells of tied second-port pins along the north macros' outer faces; no channel overflows
+     - run 35
    * - Detailed routing
-     - not run on run 32's global route, which still overflows. The last detailed route stopped after two passes with 43,167 router violations, and sign-off found 7,650 shorts
+     - not finished. Run 35 reached 654 router violations after eight passes, 533 of them at the SRAM data faces, which the macro alignment of run 37 addresses. The last finished route is run 15's (43,167 violations, 7,650 shorts in sign-off)
+     - runs 35 and 15
+   * - Antennas, DRC, LVS
+     - 432 antenna nets, 21,401 DRC markers and 2,606 shorts, all from run 15's unfinished route; not measured on the current floorplan
      - run 15
-   * - Antennas
-     - 432 nets over the ratio, worst 813 against 400 on met2. Diode repair waits for a global route without overflow
-     - run 15
-   * - DRC
-     - 21,401 markers in 17 rules, most of them m1.2 (14,302), all from the unfinished detailed route
-     - run 15
-   * - LVS
-     - 2,606 shorts and 19,024 wires touching the SRAMs' inner met1, from the unfinished detailed route
-     - run 15
-   * - Setup
-     - -1.082 ns at ss extracted (loader to bank 5's address register), and -0.924 ns at ss on the global route after repair (two endpoints of the normalizer's adder tree)
-     - runs 15 and 32
-   * - Hold
-     - -2.030 ns at ss, -1.078 ns at tt and -0.630 ns at ff extracted, at 256 to 293 endpoints, most of them SRAM address and select pins. Met on the global route after repair (+0.042 ns at ff)
-     - runs 15 and 32
-   * - Lane 0's product paths
-     - -2.3 ns at the global route before repair, because logic that lanes 0 to 9 share is placed in quad B's data channel
-     - run 27
+   * - Setup and hold
+     - +0.353 ns setup at ss, +0.259 ns hold at ss and -0.003 ns hold at ff on global-route parasitics after repair; extracted only on run 15 (-1.082 ns setup, -2.030 ns hold at ss)
+     - runs 35 and 15
    * - Clock skew and insertion
-     - clk_core skew 0.561 ns at ss and 0.260 ns at ff against 0.5 ns, mean insertion 3.812 ns at ss against 3.0 ns (placement estimates). Extracted on run 15, 4.842 ns at ss and 1.768 ns at ff, insertion up to 8.492 ns
-     - runs 32 and 15
-   * - Port register skew
-     - 1.156 ns at ss and 0.648 ns at tt against 0.5 ns extracted. Within 0.242 ns of the mean at ss on placement estimates, not yet measured by sign-off
-     - runs 15 and 32
-   * - Clock slew
-     - 702 ps at tt against 150 ps at 323 clock pins extracted. No clock pin over 150 ps on placement estimates, not yet measured by sign-off
-     - runs 15 and 32
+     - clk_core skew 0.835 ns at ss and 0.362 ns at ff, mean insertion 3.953 ns at ss, against the plan's 0.5 and 3.0 ns (placement estimates)
+     - run 35
+   * - Port register skew and clock slew
+     - port registers within 0.191 ns of their mean at ss (placement estimates); on run 15, extracted, 1.156 ns and 702 ps at tt. Not yet measured by sign-off on the current tree
+     - runs 35 and 15
    * - Electrical limits
-     - slew over 0.5 ns at 1,506 pins at ss (worst 6.88 ns at a repair buffer), capacitance over the limit at 44 pins (778 fF against 353 fF)
+     - slew over 0.5 ns at 1,506 pins and capacitance over the limit at 44 pins, from run 15's unfinished route
      - run 15
    * - Sign-off record
-     - not written yet, since the figures of run 15 will move once the route is finished
-     - run 15
-   * - Final revision
-     - not yet through the flow. Its utilization, chain lengths, timing, power and IR drop are not measured yet
+     - not written yet
      -
+   * - Final revision
+     - -2.495 ns setup at ss after global-route repair, 87 overflow; not routed in detail, so its pins are not yet compared with the base and its power and IR drop are not measured
+     - run 36
