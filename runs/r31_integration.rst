@@ -1,4 +1,4 @@
-Runs 31 and 33 to 36: the new quad B through global route and into detailed routing
+Runs 31 and 33 to 37: the new quad B through global route and into detailed routing
 ===================================================================================
 
 These runs put the changes of runs 30 and 32 together on the full netlist,
@@ -150,5 +150,16 @@ through the middle of its data pins (W0 and W1 0.75 um east, W2 to W5 0.39
 um east, P0 and P1 0.29 um west; commits ``4a58968`` and ``c6d8a49``), and we stopped run
 35 after pass 8.
 
+Run 37 is run 35's flow on the aligned columns (commit ``c6d8a49``, 8
+threads). Its global route matches run 35's: 43 overflow before repair and
+39 after it, again only the 12 tied-pin gcells along the north faces, setup
++0.163 ns at ss before repair and +0.170 ns after it. Hold at ff went from
++0.046 ns before repair to -0.108 ns after it (TNS -0.295 ns), which the ECO
+stage is to mend. Its detailed route started at 14 threads at the end of the
+session and was not finished.
+
+.. image:: images/r37_congestion.png
+   :width: 600
+
 Not run on these: extraction, sign-off, and the antenna rounds, ECO and
-finish of runs 31 and 35.
+finish of runs 31, 35 and 37.

@@ -395,3 +395,12 @@ corner's, and area is the standard-cell area with taps.
      - not run
      - 568,916 (after the tree)
      - ``r31_integration.rst``
+   * - 37
+     - global route, repair and a second global route (macro columns on the met4 grid); detailed route not finished
+     - +0.170
+     - 0.000
+     - -0.108
+     - 39 (43 before repair)
+     - not finished
+     - 527,087 (after the tree)
+     - ``r31_integration.rst``
