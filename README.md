@@ -38,7 +38,7 @@ See Status.
 | Clock | 80 MHz at ss, 1.60 V, 100 C | after the tree +0.242 ns; global route +0.455 ns before repair, +0.353 ns after it; extracted -1.082 ns on run 15 | run 35, `049daee`; run 15 |
 | Hold | met at every corner | after the tree +0.043 ns at ff; global route -0.003 ns at ff after repair (two endpoints); extracted -2.030 ns at ss on run 15 | run 35; run 15 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.8%, final 45.3% | runs 35 and 36 |
-| Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,425 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
+| Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 41 before repair and 81 after it, all in 12 gcells of tied pins on the north macros' outer faces; no channel overflows | run 35 |
 | Detailed routing | no violation | 654 router violations after eight passes, 533 of them at the SRAM data faces (stopped; run 37 aligns the macros to the met4 tracks) | run 35, `049daee` |
