@@ -155,8 +155,20 @@ threads). Its global route matches run 35's: 43 overflow before repair and
 39 after it, again only the 12 tied-pin gcells along the north faces, setup
 +0.163 ns at ss before repair and +0.170 ns after it. Hold at ff went from
 +0.046 ns before repair to -0.108 ns after it (TNS -0.295 ns), which the ECO
-stage is to mend. Its detailed route started at 14 threads at the end of the
-session and was not finished.
+stage is to mend. Its detailed route (14 threads) was stopped after pass 6,
+at the end of the session:
+
+::
+
+   pass       0      1      2      3     4     5    6
+   violations 34,853 23,175 21,154 5,744 1,278 594  429
+
+At pass 4 the met3 spacing markers at the data faces were gone (0 against
+138 in run 35) and the met4 spacing markers fell from 179 to 55, but the
+met4 minimum-overlap markers stayed, 326 of them, now at the new face
+positions (x 428.57, 510.53, 1322.89 and 1896.97 um), each 0.22 x 0.19 um at
+the face edge of a data pin. So the track alignment cured the spacing
+markers and not the overlap ones, whose cause is not found yet.
 
 .. image:: images/r37_congestion.png
    :width: 600

@@ -396,11 +396,11 @@ corner's, and area is the standard-cell area with taps.
      - 568,916 (after the tree)
      - ``r31_integration.rst``
    * - 37
-     - global route, repair and a second global route (macro columns on the met4 grid); detailed route not finished
-     - +0.170
+     - detailed route, pass 6 of the router (macro columns on the met4 grid; stopped)
+     - +0.170 (global route)
      - 0.000
-     - -0.108
+     - -0.108 (global route)
      - 39 (43 before repair)
-     - not finished
+     - 429 router violations
      - 527,087 (after the tree)
      - ``r31_integration.rst``

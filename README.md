@@ -21,9 +21,11 @@ has no overflow in any channel (run 35, 41 before repair, all of it tied
 pins along the north macros' outer faces) and meets setup and hold on
 global-route parasitics to within 3 ps. Its detailed route came down from
 33,952 to 654 violations in eight passes (run 35), and most of what was left
-sat at the SRAM data pins, where a met4 track ran along the macro face. Run
-37 moves the macro columns so that a track runs through the middle of each
-data pin; it has not been routed to the end yet. The final revision (the
+sat at the SRAM data pins. Run 37 moves the macro columns so that a met4
+track runs through the middle of each data pin. That removed the spacing
+markers there and took the route to 429 violations after six passes (844
+in run 35), but 326 minimum-overlap markers at the data pins' face edges
+stayed, and their cause is not found yet. The final revision (the
 vector quality gate) has been through global route once (run 36) and misses
 setup by 2.5 ns there.
 See Status.
@@ -41,7 +43,7 @@ See Status.
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 41 before repair and 81 after it, all in 12 gcells of tied pins on the north macros' outer faces; no channel overflows | run 35 |
-| Detailed routing | no violation | 654 router violations after eight passes, 533 of them at the SRAM data faces (stopped; run 37 aligns the macros to the met4 tracks) | run 35, `049daee` |
+| Detailed routing | no violation | 429 router violations after six passes (stopped), 326 of them met4 minimum-overlap markers at the SRAM data pins' face edges | run 37, `c6d8a49` |
 | Clock skew | 0.5 ns at every register (plan) | clk_core 0.835 ns at ss, 0.362 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 35, 15 |
 | Port register skew | 0.5 ns about the mean | within 0.191 ns of the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss extracted (sign-off) on run 15 | runs 35, 15 |
 | SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | SRAM input hold before repair +0.565 ns at ss, +0.193 ns at ff; capture margin +0.089 ns at ff after the tree (placement estimates) | runs 35, 32 |
@@ -158,13 +160,14 @@ clock trunk is in the flow.
 Open, each listed with its figure in `signoff/pending`:
 
 - Detailed routing of the current base flow has not finished in a session
-  yet. Run 35 reached 654 router violations after eight passes, 533 of them
-  minimum-overlap and spacing markers at the SRAM data pins, which the router
-  kept through every pass. Run 37 moves each macro column so that a met4
-  track runs through the middle of its data pins. Antenna repair, the ECO
-  stage, extraction and sign-off have not run on the new arrangement, so
-  routing, antennas, DRC, LVS, slack, clocks and electrical limits stand at
-  run 15's figures.
+  yet. Run 37 reached 429 router violations after six passes (stopped). At
+  pass 4, 326 of its 1,278 markers were met4 minimum-overlap markers, each
+  0.22 x 0.19 um at the face edge of an SRAM data pin, on every macro. Run
+  35 had the same markers with a met4 track along the face; centring the
+  tracks on the pins cured the spacing markers beside them but not these.
+  Antenna repair, the ECO stage, extraction and sign-off have not run on
+  the new arrangement, so routing, antennas, DRC, LVS, slack, clocks and
+  electrical limits stand at run 15's figures.
 - The global route keeps 12 overflowing gcells along the north macros'
   outer faces (run 35), each holding one tied second-port pin in a routing
   cell that the macro covers but for 0.79 um. The detailed route is to show
