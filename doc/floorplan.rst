@@ -211,11 +211,13 @@ The data pins lie on a 0.68 um grid within the macro, and every macro sits at
 0.15 um modulo 0.68 um in y, which puts each data pin on a met3 track. The
 data pins are met4 shapes 1.06 um deep at the face, and every column sits so
 that a met4 track (0.46 um plus steps of 0.92 um) runs through the middle of
-its data pins. With a track on the face itself, the router's access vias
-overlapped the pins of W2 to W5 by 0.15 um, and with one 0.36 um inside the
-face of W0 and W1 their met3 came 0.19 um from the macro's obstruction.
-About 600 such markers stayed through eight router passes, out of 654 in
-all (run 35). The east face of W0 and W1 then reaches 0.99 um into quad A's
+its data pins. With a track 0.36 um inside the face of W0 and W1, the met3
+of the access vias came 0.19 um from the macro's obstruction, and met3 and
+met4 spacing markers stayed at the data faces through eight router passes
+(run 35). Centred tracks removed them (run 37). The met4 minimum-overlap
+markers at the face edges of the data pins (about 230 in run 35, 326 at
+pass 4 of run 37) stayed with either alignment, and their cause is not
+found yet. The east face of W0 and W1 now reaches 0.99 um into quad A's
 data channel's routing cell, a little past the 0.8 um that routed before.
 
 Channels

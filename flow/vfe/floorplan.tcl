@@ -44,12 +44,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # peak fit. Only the drain chain and control then cross quad B's transit part.
 #
 # The data pins are met4 shapes 1.06 um deep at a vertical face. A met4 track
-# on the face itself left only 0.15 um of the access via's metal on the pin,
-# and a track 0.36 um inside it put the via's met3 0.19 um from the macro's
-# obstruction. Both kinds of marker stayed through nine router passes (about
-# 600 on the data faces in runs 31 and 35). Every column therefore sits so
-# that a met4 track (0.46 um plus 0.92 um steps) runs through the middle of
-# its data pins. W0 and W1 stand 0.75 um inside the west core edge and P0 and
+# 0.36 um inside the face put the access via's met3 0.19 um from the macro's
+# obstruction, and those spacing markers stayed through every router pass
+# (run 35). Every column therefore sits so that a met4 track (0.46 um plus
+# 0.92 um steps) runs through the middle of its data pins (run 37). W0 and W1 stand 0.75 um inside the west core edge and P0 and
 # P1 0.29 um inside the east one for that, within their halos.
 set slots {
   W0 {12.25   14.43  MYR90}
