@@ -72,8 +72,8 @@ $(KIT_VIEWS) &: $(KIT)/signature
 	$(PYTHON) flow/common/kit_views.py --out $(KIT)
 
 # Synthesis
-$(BUILD)/synth/signature: FORCE $(KIT_VIEWS)
-	$(call signature,$(RTL_FILES) flow/vfe/synth.tcl $(SETTINGS) $(KIT_VIEWS),$(RTL_FILES) $(YOSYS_VERSION))
+$(BUILD)/synth/signature: FORCE $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+	$(call signature,$(RTL_FILES) flow/vfe/synth.tcl $(SETTINGS) $(KIT)/$(SRAM)_TT_1p8V_25C.lib,$(RTL_FILES) $(YOSYS_VERSION))
 
 $(BUILD)/synth/vfe.v: $(BUILD)/synth/signature
 	$(call timed,synth,yosys -q -l $(@D)/synth.log -c flow/vfe/synth.tcl)
