@@ -260,9 +260,12 @@ module vfe_peak_fit
   // RATIO is entered once to set up the division and once more after it, to
   // compare the quotient. A ratio that needs no division is 0 for a peak of 0
   // or below, which includes a map with no used pair, and 4095 for a second
-  // value of 0 or below.
+  // value of 0 or below. The flag starts from the threshold on the one edge
+  // that the gated clock passes in IDLE, the edge of fit_start, so fit_start
+  // itself, which comes from the normalizer's far side of the die, stays out
+  // of the flag's enable.
   always_ff @(posedge gated_clk) begin
-    if (fit_start) begin
+    if (state == IDLE) begin
       ratio_low <= fit_ratio_threshold != '0;
     end else if ((state == RATIO) && ratio_step) begin
       ratio_low <= ratio < fit_ratio_threshold;
