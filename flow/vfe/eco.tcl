@@ -56,6 +56,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Pins of each net, so that a net that gains or loses a pin (a buffer added
+# or removed) is routed again even where no cell on it moved
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -93,6 +112,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {![dict exists $pins_before [$net getName]]
+      || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -102,7 +130,18 @@ dict for {name net} $touched {
 puts "eco: [expr {[dict size $touched]}] nets to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# Rerouted long nets can break the antenna rule again: diodes and another
+# route, as in the route stage
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
+       && $antenna_rounds < $antenna_route_rounds} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
 check_antennas -report_file $reports/antennas.rpt
 filler_placement $filler_cells
 check_placement -verbose -report_file_name $reports/check_placement.rpt
