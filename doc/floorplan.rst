@@ -216,9 +216,42 @@ of the access vias came 0.19 um from the macro's obstruction, and met3 and
 met4 spacing markers stayed at the data faces through eight router passes
 (run 35). Centred tracks removed them (run 37). The met4 minimum-overlap
 markers at the face edges of the data pins (about 230 in run 35, 326 at
-pass 4 of run 37) stayed with either alignment, and their cause is not
-found yet. The east face of W0 and W1 now reaches 0.99 um into quad A's
+pass 4 of run 37) stayed with either alignment. Their cause is the SRAM's
+abstract: turned by 90 degrees, the data pins lie across met4's direction
+and need a met3 via inside the pin, but the abstract blocks the band
+between the pins and the macro's inner obstruction (a met3 strip at 0.62
+um from the face, met4 blocks between the pins), and the router spaces
+obstructions as wide metal. No access point inside a pin was left, so the
+router ran met4 wires along the face, 0.22 um over each pin. The kit's GDS
+has no metal in that band but the pins' own lines and the met3 supply ring,
+which the abstract gives as a pin. The run-time abstract (see SRAM views at
+run time, below) therefore opens the band at the data face and at the second port's
+face and extends each pin over its line. On the 129 nets of W0's and W4's
+pin faces, taken alone from run 37's global route, the router then ended at
+0 markers in four passes against 112 with the kit's abstract. The east face of W0 and W1 now reaches 0.99 um into quad A's
 data channel's routing cell, a little past the 0.8 um that routed before.
+
+SRAM views at run time
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads copies of the SRAM's abstract and Liberty view that
+``flow/common/kit_views.py`` writes into the build folder; the kit's files
+stay as they are. The copies differ in three ways:
+
+- each input pin of the abstract gets ``ANTENNAGATEAREA 0.06``, since the
+  kit's abstract has no antenna data and nets into the macro could break
+  the rule in the GDS while the router's check passes;
+- the 0.04 ns transition limit on the address and mask pins is taken out
+  of the Liberty view, since no driver meets it at the slow corner and it
+  stops slew repair; the SDC sets a transition limit on those pins instead;
+- at the data face (72 pins) and at the second port's face (35 pins) the
+  obstructions between the pins and the macro's inner obstruction (132
+  rectangles on met3 and met4, in a band 1.66 um deep) are dropped, and
+  each pin is extended over its own met4 line across the band, as the
+  kit's GDS draws it (the reason is under Macro placement).
+
+The script stops if a count differs from these, so a changed kit shows.
+Sign-off reads the kit's own GDS and Liberty view, not these copies.
 
 Channels
 ~~~~~~~~

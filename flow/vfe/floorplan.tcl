@@ -47,8 +47,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # 0.36 um inside the face put the access via's met3 0.19 um from the macro's
 # obstruction, and those spacing markers stayed through every router pass
 # (run 35). Every column therefore sits so that a met4 track (0.46 um plus
-# 0.92 um steps) runs through the middle of its data pins (run 37). W0 and W1 stand 0.75 um inside the west core edge and P0 and
-# P1 0.29 um inside the east one for that, within their halos.
+# 0.92 um steps) runs through the middle of its data pins (run 37): the access
+# via then stands on that track at the pin's centre, once the run-time
+# abstract leaves the band behind the pins open (flow/common/kit_views.py).
+# W0 and W1 stand 0.75 um inside the west core edge and P0 and P1 0.29 um
+# inside the east one for that, within their halos.
 set slots {
   W0 {12.25   14.43  MYR90}
   W1 {12.25   861.71 R90}
