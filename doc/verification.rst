@@ -866,6 +866,12 @@ its ``SCD`` tied low instead, the tracer stopped after 400 flip-flops. A
 missing database, a missing netlist and a SPEF with a syntax error each ended
 in a failure.
 
+The run-time SRAM views (``flow/common/kit_views.py``, see the floorplan
+document) stop on a kit abstract that differs from the one they were written
+for. With one more met4 obstruction in the data face's band, the script
+stopped with 83 obstructions against 82; with one that crosses the band's
+inner edge beside a pin, it stopped on that rectangle.
+
 On the routed database of run 13 and its extraction, the scan shift passed
 on the routed netlist (eight chains, 5,240 flip-flops, 867 cycles, 9 s to
 compile and 55 s to simulate), the four-state reset check passed, and the
