@@ -32,7 +32,7 @@ set place_density 0.75
 # file, loader), from 57% to 62% of its area after global placement. At 0.75,
 # the logic that synthesis shares between the lanes (named after lane 0, with
 # a net to every lane) left the spine for quad B's data channel: 1,612 of
-# lane 0's 2,030 cells against 559 in the base (runs 41 and 42), and lane 0's
+# lane 0's 2,030 cells against 559 in the base (runs 42 and 44), and lane 0's
 # paths missed by 1.44 ns at the global route (run 36). The target rises in
 # proportion to the spine's cell area.
 if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
