@@ -138,7 +138,7 @@ detailed_route {*}$route_arguments
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
        && $antenna_rounds < $antenna_route_rounds} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_arguments
   incr antenna_rounds
 }

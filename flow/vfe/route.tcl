@@ -29,16 +29,14 @@ detailed_route {*}$route_arguments
 write_db $stage_dir/routed.odb
 
 # Antennas left after routing get diodes and the router runs again.
-# repair_antennas routes the diodes' nets globally, and a new session stops
-# that route on any overflow (GRT-0232): here the gcells of tied second-port
-# pins at the macros' outer faces, which the global router counts inside the
-# macro (20 in run 44). The route stage allows it, as the global-route stage
-# does.
-grt::set_allow_congestion 1
+# repair_antennas routes the diodes' nets globally and stops on any overflow
+# (GRT-0232) unless told otherwise: here the gcells of tied second-port pins
+# at the macros' outer faces, which the global router counts inside the macro
+# (20 in run 44). It is allowed, as in the global-route stage.
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
        && $antenna_rounds < $antenna_route_rounds} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_arguments
   incr antenna_rounds
 }
