@@ -34,15 +34,42 @@ proc count_misses {} {
       }
     }
   }
-  set electrical [report_check_types -max_slew -max_capacitance -max_fanout -violators]
-  if {[string length [string trim $electrical]] > 0} {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+      + [sta::max_fanout_violation_count] > 0} {
     incr misses
   }
   return $misses
 }
 
-if {[count_misses] == 0} {
-  puts "eco: no timing or electrical miss, routed database kept"
+# Nets over the antenna ratio, each with the pin that the report names
+proc antenna_misses {report} {
+  set misses {}
+  set net ""
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line] && $net ne ""} {
+      if {$pin eq ""} {
+        error "eco: antenna report names no pin for $net"
+      }
+      dict set misses $net $pin
+    }
+  }
+  close $file
+  return $misses
+}
+
+set antenna_count [check_antennas -report_file $reports/antennas_before.rpt]
+set antenna_nets [antenna_misses $reports/antennas_before.rpt]
+if {[dict size $antenna_nets] != $antenna_count} {
+  error "eco: $antenna_count antenna nets counted, [dict size $antenna_nets] read from the report"
+}
+
+if {[count_misses] == 0 && $antenna_count == 0} {
+  puts "eco: no timing, electrical or antenna miss, routed database kept"
   write_db $stage_dir/vfe.odb
   exit
 }
@@ -78,6 +105,46 @@ foreach net [$block getNets] {
 # Repair
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# A net that the route stage's diodes left over the ratio gets a buffer
+# 10 um outside the pin that the report names, which splits the metal that
+# the pin's gate sees. Run 44 left one: an SRAM address net on met3, at a
+# side-area ratio of 5,283 against 5,217, with the net's diodes in place.
+set antenna_buffer_cell sky130_fd_sc_hd__buf_4
+set antenna_buffers 0
+dict for {net_name pin_name} $antenna_nets {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco: antenna pin $pin_name not found"
+  }
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco: antenna pin $pin_name has no shape"
+  }
+  set step [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+  set to_west [expr {$x - [$box xMin]}]
+  set to_east [expr {[$box xMax] - $x}]
+  set to_south [expr {$y - [$box yMin]}]
+  set to_north [expr {[$box yMax] - $y}]
+  set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+  if {$nearest == $to_west} {
+    set x [expr {[$box xMin] - $step}]
+  } elseif {$nearest == $to_east} {
+    set x [expr {[$box xMax] + $step}]
+  } elseif {$nearest == $to_south} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $antenna_buffer_cell -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+  incr antenna_buffers
+}
+puts "eco: $antenna_buffers antenna buffers"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent 5 -verbose
