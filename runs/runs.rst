@@ -404,3 +404,30 @@ corner's, and area is the standard-cell area with taps.
      - 429 router violations
      - 527,087 (after the tree)
      - ``r31_integration.rst``
+   * - 42
+     - global route, repair and a second global route, final revision (ratio flag's enable)
+     - -1.784
+     - -11.951
+     - -0.206
+     - 752 (577 before repair)
+     - not run
+     - 567,951 (after the tree)
+     - ``r44_open_pin_faces.rst``
+   * - 43
+     - global route, repair and a second global route, final revision (placement density 0.82)
+     - -0.368
+     - -0.368
+     - -0.232
+     - 353 (126 before repair)
+     - not run
+     - 565,180 (after the tree)
+     - ``r44_open_pin_faces.rst``
+   * - 44
+     - detailed route and two antenna rounds (pin faces opened in the SRAM abstract)
+     - +0.224 (global route)
+     - 0.000
+     - +0.056 (global route)
+     - 47 (45 before repair)
+     - 0 router violations, 1 antenna net
+     - 525,771 (after the tree)
+     - ``r44_open_pin_faces.rst``
