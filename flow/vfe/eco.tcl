@@ -198,7 +198,39 @@ puts "eco: [expr {[dict size $touched]}] nets to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+
+# The router reads a wire segment that runs in x and y at once as an error
+# (DRT-1010) and stops. Run 44's ECO left one on an output port's net after
+# the repair, on a net whose pins had not changed. Each such net named by
+# the router loses its wires and goes to the router again; the nets are
+# listed in the stage's report.
+set diagonal_report [open $reports/diagonal_nets.txt w]
+set diagonal_nets 0
+# The error's message holds only its code, so the router's log is read.
+proc route_logged {log_file route_arguments} {
+  return [catch {tee -file $log_file [list detailed_route {*}$route_arguments]}]
+}
+while {[route_logged $reports/detailed_route.log $route_arguments]} {
+  set log [open $reports/detailed_route.log]
+  set message [read $log]
+  close $log
+  if {![regexp {non-orthogonal wire [^\n]* on net (\S+)} $message line net_name]
+      || $diagonal_nets >= 100} {
+    close $diagonal_report
+    error "eco: detailed routing failed; see $reports/detailed_route.log"
+  }
+  set message $line
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    close $diagonal_report
+    error "eco: the router names $net_name, which has no wire to remove: $message"
+  }
+  puts $diagonal_report "$net_name: $message"
+  odb::dbWire_destroy [$net getWire]
+  incr diagonal_nets
+}
+close $diagonal_report
+puts "eco: $diagonal_nets nets with a diagonal wire routed again"
 
 # Rerouted long nets can break the antenna rule again: diodes and another
 # route, as in the route stage
