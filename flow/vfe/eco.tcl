@@ -200,34 +200,40 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
 
 # The router reads a wire segment that runs in x and y at once as an error
-# (DRT-1010) and stops. Run 44's ECO left one on an output port's net after
-# the repair, on a net whose pins had not changed. Each such net named by
-# the router loses its wires and goes to the router again; the nets are
-# listed in the stage's report.
-set diagonal_report [open $reports/diagonal_nets.txt w]
-set diagonal_nets 0
-# The error's message holds only its code, so the router's log is read.
+# (DRT-1010) and stops, after naming every such net. Run 44's ECO left 58
+# of them after the repair, among them nets whose pins had not changed. The
+# nets that the router names lose their wires and go to the router again;
+# they are listed in the stage's report. The error's message holds only its
+# code, so the router's log is read.
 proc route_logged {log_file route_arguments} {
   return [catch {tee -file $log_file [list detailed_route {*}$route_arguments]}]
 }
+set diagonal_report [open $reports/diagonal_nets.txt w]
+set diagonal_nets 0
+set attempts 0
 while {[route_logged $reports/detailed_route.log $route_arguments]} {
   set log [open $reports/detailed_route.log]
-  set message [read $log]
+  set text [read $log]
   close $log
-  if {![regexp {non-orthogonal wire [^\n]* on net (\S+)} $message line net_name]
-      || $diagonal_nets >= 100} {
+  set lines [regexp -all -inline {[^\n]*non-orthogonal wire [^\n]* on net \S+} $text]
+  incr attempts
+  if {[llength $lines] == 0 || $attempts > 3} {
     close $diagonal_report
     error "eco: detailed routing failed; see $reports/detailed_route.log"
   }
-  set message $line
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    close $diagonal_report
-    error "eco: the router names $net_name, which has no wire to remove: $message"
+  foreach line $lines {
+    regexp {on net (\S+)$} $line -> net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      close $diagonal_report
+      error "eco: the router names net $net_name, which is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts $diagonal_report $line
+      incr diagonal_nets
+    }
   }
-  puts $diagonal_report "$net_name: $message"
-  odb::dbWire_destroy [$net getWire]
-  incr diagonal_nets
 }
 close $diagonal_report
 puts "eco: $diagonal_nets nets with a diagonal wire routed again"
