@@ -1,0 +1,85 @@
+# ECO stage, second session: detailed routing of the nets that the repair
+# changed, antenna rounds, filler and extraction (flow/vfe/eco.tcl writes the
+# repaired database, or the routed one unchanged when nothing is missed)
+
+source flow/vfe/config.tcl
+source flow/common/reports.tcl
+
+set stage_dir $::env(VFE_BUILD)/eco
+set reports $stage_dir/reports
+set_thread_count $threads
+
+if {![file exists $stage_dir/repaired.odb]} {
+  puts "eco: nothing repaired, routed database kept"
+  exit
+}
+read_db $stage_dir/repaired.odb
+source flow/common/setup.tcl
+
+unset -nocomplain MODE
+set ::clock_tree_built 1
+read_sdc $::env(VFE_SDC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
+
+# The router reads a wire segment that runs in x and y at once as an error
+# (DRT-1010) and stops, after naming every such net. Run 44's ECO left 58
+# of them after the repair, among them nets whose pins had not changed. The
+# nets that the router names lose their wires and go to the router again;
+# they are listed in the stage's report. The error's message holds only its
+# code, so the router's log is read.
+proc route_logged {log_file route_arguments} {
+  return [catch {tee -file $log_file [list detailed_route {*}$route_arguments]}]
+}
+set diagonal_report [open $reports/diagonal_nets.txt w]
+set diagonal_nets 0
+set attempts 0
+while {[route_logged $reports/detailed_route.log $route_arguments]} {
+  set log [open $reports/detailed_route.log]
+  set text [read $log]
+  close $log
+  set lines [regexp -all -inline {[^\n]*non-orthogonal wire [^\n]* on net \S+} $text]
+  incr attempts
+  if {[llength $lines] == 0 || $attempts > 3} {
+    close $diagonal_report
+    error "eco: detailed routing failed; see $reports/detailed_route.log"
+  }
+  foreach line $lines {
+    regexp {on net (\S+)$} $line -> net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      close $diagonal_report
+      error "eco: the router names net $net_name, which is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts $diagonal_report $line
+      incr diagonal_nets
+    }
+  }
+}
+close $diagonal_report
+puts "eco: $diagonal_nets nets with a diagonal wire routed again"
+
+# Rerouted long nets can break the antenna rule again: diodes and another
+# route, as in the route stage
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
+       && $antenna_rounds < $antenna_route_rounds} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+check_antennas -report_file $reports/antennas.rpt
+filler_placement $filler_cells
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+global_connect
+
+write_db $stage_dir/vfe.odb
+extract_corners $stage_dir
+
+# Reports
+report_timing_corners $reports
+report_utilization $reports/utilization.txt
