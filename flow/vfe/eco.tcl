@@ -22,7 +22,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Slack on extracted parasitics
-extract_corners $stage_dir
+# Extraction rewrites every net's wire in the session's database as ordered
+# paths, and the router misreads some of those (DRT-1010: 58 nets after run
+# 44's first ECO, net237's three points on met3 read as one diagonal). The
+# routed database is therefore extracted in a session of its own, and this
+# one reads the SPEFs and keeps the router's wires.
+exec openroad -exit -no_init -threads $threads flow/vfe/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $stage_dir/vfe_slow.spef
+read_spef -corner fast $stage_dir/vfe_fast.spef
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
 
@@ -200,8 +207,5 @@ puts "eco: [expr {[dict size $touched]}] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # Detailed routing runs in a session of its own (eco_route.tcl), from the
-# database and its guides. Run in this session, after the incremental global
-# route, the router wrote wire segments that run in x and y at once on nets
-# at macro faces and die-edge pins, and then stopped on them (DRT-1010), even
-# on nets whose wires had been removed (run 44).
+# repaired database and its guides, as the route stage does.
 write_db $stage_dir/repaired.odb

@@ -24,12 +24,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
 
-# The router reads a wire segment that runs in x and y at once as an error
-# (DRT-1010) and stops, after naming every such net. Run 44's ECO left 58
-# of them after the repair, among them nets whose pins had not changed. The
-# nets that the router names lose their wires and go to the router again;
-# they are listed in the stage's report. The error's message holds only its
-# code, so the router's log is read.
+# The router stops on a wire segment that runs in x and y at once
+# (DRT-1010), after naming every such net. The ECO's sessions no longer write
+# extracted (ordered) wires back, which is what made them (run 44), so none
+# is expected; should one come, the named nets lose their wires and go to the
+# router again, and they are listed in the stage's report. The error's
+# message holds only its code, so the router's log is read.
 proc route_logged {log_file route_arguments} {
   return [catch {tee -file $log_file [list detailed_route {*}$route_arguments]}]
 }
