@@ -56,14 +56,14 @@ Run 44, base
    * - Global route, after repair
      - 47 overflow, 20 over the macros (tied second-port pins at the outer faces, below); setup +0.224 ns at ss, hold +0.343 ns at ss and +0.056 ns at ff; utilization 42.7%
    * - Detailed route
-     - 0 violations after nine passes, 45.7 minutes at 8 threads
+     - 0 violations after twelve passes, 45.7 minutes at 8 threads
    * - Antenna rounds
      - 446 nets over the ratio; 762 diodes, route to 0; 20 nets; 79 diodes, route to 0; one net left
 
 ::
 
-   pass       0      1      2      3     4     5    6   7   8
-   violations 34,197 22,336 20,929 5,511 1,392 457  71  18  0
+   pass       0      1      2      3     4     5   6   7   8   9  10  11
+   violations 34,197 22,336 20,929 5,511 1,392 457 234 154 130 71 18  0
 
 At pass 4 the router's report held 531 metal-spacing markers, 860 shorts
 and one minimum hole, none of them at a macro (run 37: 326 minimum-overlap
@@ -152,3 +152,34 @@ corners beside it, where lane 0's nets to quad B's data channel turn:
 
 Not routed. The remaining 905 lane-0 cells in quad B's data channel are the
 next thing to take home.
+
+Run 45 (branch ``final-layout``, commit ``b2e9b2d``, not merged) took every
+correlator cell outside the spine after global placement to the median of
+the cells that it connects to, held inside the spine, before legalization.
+All 2,030 of lane 0's cells were then in the spine, but legalization moved
+cells up to 430 um (HPWL +16% against +10%), and after the tree lane 5's
+square path missed by 4.87 ns (TNS -113.8 ns). Runs 19 and 20 failed the
+same way with the nearest spine position. Stopped before global routing.
+
+Run 44's ECO stage
+------------------
+
+Extracted at the three corners, run 44's routed database met setup (+0.107
+ns at ss) and hold (+0.368 ns at ss, +0.055 ns at ff) before any ECO, with
+410 slew misses and the one antenna net. The repair resized 299 cells and
+added 79 buffers and the antenna buffer; 1,088 nets were to be routed again.
+The router then stopped on DRT-1010 (a wire segment that runs in x and y at
+once) on 58 nets, among them tie nets at macro faces and output ports whose
+pins had not changed. Removing the named nets' wires and routing again (two
+more attempts) brought new names each time, also of nets already emptied.
+
+The cause: ``extract_parasitics`` rewrites every net's wire in the session's
+database as ordered paths. On net237, fourteen two-point paths from the
+router became one path with its vias inline, and the router read three of
+its points on met3 as the diagonal that it named. A session that only reads
+the routed database and routes it again reads no diagonal, and the
+incremental global route leaves the wire as it was; a session that extracts
+first shows the rewritten wire. The ECO stage now extracts in a session of
+its own (``flow/vfe/eco_extract.tcl``), repairs in a second that reads the
+SPEFs, and routes in a third (``flow/vfe/eco_route.tcl``), commit
+``3fca582``. The finish stage already wrote its database before extracting.
