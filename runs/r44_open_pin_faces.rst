@@ -77,6 +77,11 @@ row's outer faces and along W4's and W5's east faces, each with the macro
 over all but 0.8 um of it. The global router counts the pins inside the
 macro's cell; the detailed router found room for every one of them.
 
+.. image:: images/r44_routed.png
+   :width: 600
+
+The routed layout after the antenna rounds (the route stage's picture).
+
 The first antenna round stopped on GRT-0232: ``repair_antennas`` routes the
 diodes' nets globally and stops on any overflow unless it is given
 ``-allow_congestion`` itself, whatever ``global_route`` was given. Both the

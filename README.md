@@ -9,25 +9,19 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision placed, with its power grid, after global routing in run 35](runs/images/r35_layout.png)
+![Base revision after detailed routing and the antenna rounds in run 44](runs/images/r44_routed.png)
 
 The block is **not signed off**. The RTL, benches and constraints of both
-revisions pass their checks. The last whole sign-off run is still run 15
-(SIGNOFF OPEN: routing, antennas, DRC, LVS, slack, clocks and electrical
-limits open, from an unfinished route). Since then quad B's columns have
-been swapped so that W4 and W5 face the spine, the clock tree has a trunk of
-its own and the normalizer's tree two stages. The base's global route now
-has no overflow in any channel (run 35, 41 before repair, all of it tied
-pins along the north macros' outer faces) and meets setup and hold on
-global-route parasitics to within 3 ps. Its detailed route came down from
-33,952 to 654 violations in eight passes (run 35), and most of what was left
-sat at the SRAM data pins. Run 37 moves the macro columns so that a met4
-track runs through the middle of each data pin. That removed the spacing
-markers there and took the route to 429 violations after six passes (844
-in run 35), but 326 minimum-overlap markers at the data pins' face edges
-stayed, and their cause is not found yet. The final revision (the
-vector quality gate) has been through global route once (run 36) and misses
-setup by 2.5 ns there.
+revisions pass their checks. The last whole sign-off run on record is still
+run 15 (SIGNOFF OPEN). Run 44 is the base revision's first finished detailed
+route: 0 router violations after twelve passes, once the run-time SRAM
+abstract stopped blocking the band behind the turned data pins (the cause of
+run 37's 326 minimum-overlap markers). Extracted at the three corners it met
+setup (+0.107 ns at ss) and hold (+0.055 ns at ff) before the ECO stage,
+which then repaired 410 slew misses and one antenna net. The final revision
+(the vector quality gate) meets setup in its lanes after global-route repair
+at a higher placement density (run 43), but misses by 0.368 ns at a scan
+output and overflows by 353 at the spine's crossing; it is not routed.
 See Status.
 
 ## Targets and results
