@@ -28,6 +28,15 @@ foreach {layer adjustment} $layer_adjustments {
 # routed database is therefore extracted in a session of its own, and this
 # one reads the SPEFs and keeps the router's wires.
 exec openroad -exit -no_init -threads $threads flow/vfe/eco_extract.tcl >@ stdout 2>@ stderr
+# Global-route estimates first, for the nets that the repair makes or changes
+# (estimate_parasitics needs the incremental global route, which starts
+# here), then the SPEFs over them for every routed net. With no estimate at
+# all, the repair costed its new nets by wire-load models (EST-0027): in run
+# 44's ECO it drove a 0.663 pF net across the transit part with a clkbuf_1
+# (12.3 ns of slew), and setup fell from +0.107 to -2.315 ns.
+remove_fillers
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
 read_spef -corner slow $stage_dir/vfe_slow.spef
 read_spef -corner fast $stage_dir/vfe_fast.spef
 report_timing_corners $reports
@@ -78,7 +87,7 @@ if {[dict size $antenna_nets] != $antenna_count} {
 
 if {[count_misses] == 0 && $antenna_count == 0} {
   puts "eco: no timing, electrical or antenna miss, routed database kept"
-  write_db $stage_dir/vfe.odb
+  file copy -force $::env(VFE_BUILD)/route/vfe.odb $stage_dir/vfe.odb
   exit
 }
 
@@ -111,8 +120,6 @@ foreach net [$block getNets] {
 }
 
 # Repair
-remove_fillers
-global_route -start_incremental -allow_congestion
 
 # A net that the route stage's diodes left over the ratio gets a buffer
 # 10 um outside the pin that the report names, which splits the metal that
