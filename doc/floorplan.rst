@@ -251,7 +251,10 @@ stay as they are. The copies differ in three ways:
   kit's GDS draws it (the reason is under Macro placement).
 
 The script stops if a count differs from these, so a changed kit shows.
-Sign-off reads the kit's own GDS and Liberty view, not these copies.
+Sign-off's DRC and LVS read the kit's own GDS, and its timing the kit's
+Liberty view. Its macro check compares the layout with the abstract that
+the layout was made with, so both sign-off configurations name this copy
+(run 44's sign-off found the 109 differences from the kit's abstract).
 
 Channels
 ~~~~~~~~

@@ -15,6 +15,12 @@ gds = "build/$variant/final/vfe.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The layout is made with the run-time copy of the kit's abstract that
+# flow/common/kit_views.py writes: antenna gate area on the inputs, and the
+# bands behind the two pin faces that the floorplan turns across met4 opened
+# as the kit's GDS draws them (doc/floorplan.rst, SRAM views at run time).
+# DRC and LVS read the kit's GDS.
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
