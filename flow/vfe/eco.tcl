@@ -28,19 +28,6 @@ foreach {layer adjustment} $layer_adjustments {
 # routed database is therefore extracted in a session of its own, and this
 # one reads the SPEFs and keeps the router's wires.
 exec openroad -exit -no_init -threads $threads flow/vfe/eco_extract.tcl >@ stdout 2>@ stderr
-# Global-route estimates first, for the nets that the repair makes or changes
-# (estimate_parasitics needs the incremental global route, which starts
-# here), then the SPEFs over them for every routed net. With no estimate at
-# all, the repair costed its new nets by wire-load models (EST-0027): in run
-# 44's ECO it drove a 0.663 pF net across the transit part with a clkbuf_1
-# (12.3 ns of slew), and setup fell from +0.107 to -2.315 ns.
-remove_fillers
-global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-read_spef -corner slow $stage_dir/vfe_slow.spef
-read_spef -corner fast $stage_dir/vfe_fast.spef
-report_timing_corners $reports
-file rename -force $reports/slack.txt $reports/slack_before.txt
 
 proc count_misses {} {
   set misses 0
@@ -79,17 +66,13 @@ proc antenna_misses {report} {
   return $misses
 }
 
+remove_fillers
 set antenna_count [check_antennas -report_file $reports/antennas_before.rpt]
 set antenna_nets [antenna_misses $reports/antennas_before.rpt]
 if {[dict size $antenna_nets] != $antenna_count} {
   error "eco: $antenna_count antenna nets counted, [dict size $antenna_nets] read from the report"
 }
 
-if {[count_misses] == 0 && $antenna_count == 0} {
-  puts "eco: no timing, electrical or antenna miss, routed database kept"
-  file copy -force $::env(VFE_BUILD)/route/vfe.odb $stage_dir/vfe.odb
-  exit
-}
 
 # Cells before the change
 # Every cell is locked during legalization, so that only the cells that the
@@ -118,8 +101,6 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-
-# Repair
 
 # A net that the route stage's diodes left over the ratio gets a buffer
 # 10 um outside the pin that the report names, which splits the metal that
@@ -160,6 +141,28 @@ dict for {net_name pin_name} $antenna_nets {
   incr antenna_buffers
 }
 puts "eco: $antenna_buffers antenna buffers"
+
+# Global-route estimates first, for the nets that the repair makes or changes
+# (estimate_parasitics needs the incremental global route, which starts
+# here), then the SPEFs over them for every routed net. With no estimate at
+# all, the repair costed its new nets by wire-load models (EST-0027): in run
+# 44's ECO it drove a 0.663 pF net across the transit part with a clkbuf_1
+# (12.3 ns of slew), and setup fell from +0.107 to -2.315 ns.
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+read_spef -corner slow $stage_dir/vfe_slow.spef
+read_spef -corner fast $stage_dir/vfe_fast.spef
+report_timing_corners $reports
+file rename -force $reports/slack.txt $reports/slack_before.txt
+
+if {[count_misses] == 0 && $antenna_count == 0} {
+  puts "eco: no timing, electrical or antenna miss, routed database kept"
+  file copy -force $::env(VFE_BUILD)/route/vfe.odb $stage_dir/vfe.odb
+  exit
+}
+
+# Repair
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent 5 -verbose
