@@ -142,14 +142,14 @@ dict for {net_name pin_name} $antenna_nets {
 }
 puts "eco: $antenna_buffers antenna buffers"
 
-# Global-route estimates first, for the nets that the repair makes or changes
-# (estimate_parasitics needs the incremental global route, which starts
-# here), then the SPEFs over them for every routed net. With no estimate at
-# all, the repair costed its new nets by wire-load models (EST-0027): in run
-# 44's ECO it drove a 0.663 pF net across the transit part with a clkbuf_1
-# (12.3 ns of slew), and setup fell from +0.107 to -2.315 ns.
+# Placement estimates first, for the nets that the repair makes or changes,
+# then the SPEFs over them for every routed net. With no estimate at all,
+# the repair costed its new nets by wire-load models (EST-0027): in run 44's
+# ECO it drove a 0.663 pF net across the transit part with a clkbuf_1 (12.3
+# ns of slew), and setup fell from +0.107 to -2.315 ns. Global-route
+# estimates are refused once a buffer is in (EST-0005).
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $stage_dir/vfe_slow.spef
 read_spef -corner fast $stage_dir/vfe_fast.spef
 report_timing_corners $reports
