@@ -31,20 +31,20 @@ See Status.
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | after the tree +0.242 ns; global route +0.455 ns before repair, +0.353 ns after it; extracted -1.082 ns on run 15 | run 35, `049daee`; run 15 |
-| Hold | met at every corner | after the tree +0.043 ns at ff; global route -0.003 ns at ff after repair (two endpoints); extracted -2.030 ns at ss on run 15 | run 35; run 15 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.8%, final 45.3% | runs 35 and 36 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | extracted before the ECO +0.107 ns; sign-off after the ECO -2.324 ns (one net the ECO broke) | run 44, `4ac0483` + ECO scripts |
+| Hold | met at every corner | extracted before the ECO +0.368 ns at ss, +0.055 ns at ff; sign-off after the ECO -0.580 ns at ss (one scan path) | run 44 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9%, final 45.0% | runs 44 and 43 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
-| Global routing | no overflow | 41 before repair and 81 after it, all in 12 gcells of tied pins on the north macros' outer faces; no channel overflows | run 35 |
-| Detailed routing | no violation | 429 router violations after six passes (stopped), 326 of them met4 minimum-overlap markers at the SRAM data pins' face edges | run 37, `c6d8a49` |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 0.835 ns at ss, 0.362 ns at ff after the tree (placement estimates); 4.842 ns extracted on run 15's unfinished route | runs 35, 15 |
-| Port register skew | 0.5 ns about the mean | within 0.191 ns of the mean at ss after the tree (own script, placement estimates); 1.156 ns at ss extracted (sign-off) on run 15 | runs 35, 15 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | SRAM input hold before repair +0.565 ns at ss, +0.193 ns at ff; capture margin +0.089 ns at ff after the tree (placement estimates) | runs 35, 32 |
-| Static IR drop | 3% per rail | 0.68% (estimate) | run 15 |
-| Power | none given | 118 mW on the workload (estimate; 58 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and 18 mW from their typical view) | run 15 |
-| DRC, LVS, antennas | clean | 21,401 DRC markers, 2,606 shorts, 432 antenna nets | run 15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | run 15 |
+| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | run 44 |
+| Detailed routing | no violation | 0 router violations after twelve passes; sign-off's routing check clean | run 44 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 1.314 ns at ss, 0.580 ns at ff, extracted, after the ECO (latest a leaf that the ECO disturbed) | run 44 |
+| Port register skew | 0.5 ns about the mean | within 0.391 ns at ss (own script); sign-off's port skew passed | run 44 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | capture check passed at ss and ff on the extracted tree (243 read-data bits) | run 44 |
+| Static IR drop | 3% per rail | 0.69% (12.4 mV; estimate) | run 44 |
+| Power | none given | 114.9 mW on the workload (estimate; 57.8 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and the rest from their typical view) | run 44 |
+| DRC, LVS, antennas | clean | clean (KLayout deck, density not checked; LVS; check_antennas) | run 44 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: macros (run-time abstract, now named), slack, clocks and electrical from the ECO | run 44 |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -143,34 +143,38 @@ cycles in the workload run), well within the 8,192-cycle vector period.
 ## Status
 
 Closed: the full RTL of both revisions at 20 lanes passes its bench with the
-stated throughput, coverage and mutants (CI, `make function`). On run 15 the
-routed base netlist passed gatesim, equiv and rtl, and structure, crossings,
-constraints, exceptions, placement, macros, the power grid, power and IR
-drop passed. The scan chains (eight, chain 7 on hclk) passed the shift
-simulation on run 15's routed netlist. Design review R9 (address channels)
-and R17 (SRAM input hold) are met on global-route parasitics, and R22's
-clock trunk is in the flow.
+stated throughput, coverage and mutants (CI, `make function`). Run 44 (the
+base on commit `4ac0483`, from an empty build folder at 8 threads, with the
+later route and ECO scripts as its record says) is the first base layout
+through the whole flow. Its sign-off (SIGNOFF FAIL) passed routing (0
+router markers, no open or short), antennas, DRC (KLayout deck on the GDS,
+density not checked) and LVS, and design, bench, coverage, mutants,
+gatesim, equiv, rtl, size, structure, crossings, placement, grid, power,
+IR drop, corners, parasitics, SDC, constraints, exceptions and goals. The
+project's scripts on it: scan shift passed on the routed netlist (eight
+chains, 895 cycles), the four-state reset check passed, the SRAM capture
+check passed at both corners (243 read-data bits), and the floorplan check
+passed (9 of 9). Design review R9 and R17 are met; R22's clock trunk is in
+the flow.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Detailed routing of the current base flow has not finished in a session
-  yet. Run 37 reached 429 router violations after six passes (stopped). At
-  pass 4, 326 of its 1,278 markers were met4 minimum-overlap markers, each
-  0.22 x 0.19 um at the face edge of an SRAM data pin, on every macro. Run
-  35 had the same markers with a met4 track along the face; centring the
-  tracks on the pins cured the spacing markers beside them but not these.
-  Antenna repair, the ECO stage, extraction and sign-off have not run on
-  the new arrangement, so routing, antennas, DRC, LVS, slack, clocks and
-  electrical limits stand at run 15's figures.
-- The global route keeps 12 overflowing gcells along the north macros'
-  outer faces (run 35), each holding one tied second-port pin in a routing
-  cell that the macro covers but for 0.79 um. The detailed route is to show
-  whether those pins route clean.
-- Clock skew: 0.835 ns at ss after the tree (run 35, placement estimates)
-  against the plan's 0.5 ns, and mean insertion 3.95 ns against 3.0 ns.
-  The port registers lie within 0.191 ns of their mean.
-- The final revision misses setup by 2.495 ns at ss after global-route
-  repair (run 36): its ratio flag is placed in the spine, far from the peak
-  fit. It has not been routed in detail, and its hand-off views, pin
-  comparison and sign-off are not done.
-- `runs/signoff.csv` waits for a sign-off run whose figures stand.
+- Run 44's ECO stage made its timing worse: before it, extracted at the
+  three corners, setup was +0.107 ns at ss and hold +0.055 ns at ff, with
+  410 slew misses and one antenna net. The repair costed its new nets by
+  wire-load models and put a clkbuf_1 on a 0.663 pF net (setup -2.324 ns at
+  ss in sign-off, 528 slew misses), and one clock leaf in the normalizer
+  came out with 1.21 ns of slew (hold -0.580 ns at ss on a scan path there,
+  clock skew 1.314 ns at ss). The ECO now estimates its nets by placement
+  under the SPEFs; the release build runs it (below).
+- The macro check failed on the run-time SRAM abstract (109 differences
+  from the kit's); both configurations now name that abstract.
+- Clock skew against the plan's 0.5 ns, and insertion against 3.0 ns (run
+  44 above; the port registers lie within 0.391 ns at ss).
+- The final revision is not routed. After global-route repair at placement
+  density 0.82 (run 43) it misses setup by 0.368 ns at `scan_out[6]` and
+  overflows by 353 at the spine's crossing with quad B's address channel,
+  where the lane logic that synthesis shares (named after lane 0) still
+  reaches into quad B's data channel. Its hand-off views, pin comparison
+  and sign-off are not done.
+- `runs/signoff.csv` waits for a passing sign-off run.
