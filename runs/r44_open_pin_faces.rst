@@ -188,3 +188,44 @@ first shows the rewritten wire. The ECO stage now extracts in a session of
 its own (``flow/vfe/eco_extract.tcl``), repairs in a second that reads the
 SPEFs, and routes in a third (``flow/vfe/eco_route.tcl``), commit
 ``3fca582``. The finish stage already wrote its database before extracting.
+
+Run 44's sign-off
+-----------------
+
+After the ECO as it then stood (repair costed by wire-load models, routing
+in a third session), ``make signoff`` on run 44 ended in SIGNOFF FAIL with 20
+checks passed. Routing (0 router markers, no open or short), antennas, DRC
+(the KLayout deck on the GDS; density not checked) and LVS passed, so their
+pending rows had to go. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - macros
+     - fail: 109 differences between the kit's SRAM abstract and the run-time one that the layout was made with (the opened bands, the extended pins). Both configurations now name the run-time abstract (commit ``82217c6``)
+   * - slack
+     - setup -2.324 ns at ss (lane 0's ``drain_product[20]`` into the ensemble, through ``load_slew20470``, a clkbuf_1 driving 0.663 pF with 12.3 ns of slew); output setup -0.002 ns at ``scan_out[5]``; hold -0.580 ns at ss, -0.449 ns at tt, -0.302 ns at ff from ``u_normalizer.shifted[18]`` to ``shifted[25]``'s scan input
+   * - clocks
+     - slew 1,210 ps at tt at 20 clock pins (``u_normalizer.shifted[25]_reg`` and its leaf), against 150 ps; port skew passed
+   * - electrical
+     - 528 slew misses at ss (worst 12.67 ns at that buffer), 31 capacitance misses
+   * - power, IR drop
+     - 114.9 mW on the workload, 57.8 mW of it the SRAMs (estimate); 0.69% static drop (estimate)
+
+The project's scripts on run 44: scan shift passed on the routed netlist
+(eight chains, 895 cycles), the four-state reset check passed, the capture
+check passed at both corners (243 read-data bits of 8 macros), the
+floorplan check passed (9 of 9), and the clock-tree check failed: clk_core
+skew 1.314 ns at ss and 0.580 ns at ff, insertion 3.734 to 5.048 ns at ss,
+the latest sink being ``u_normalizer.shifted[25]_reg``; the port registers
+lie within 0.391 ns at ss.
+
+In the repair session the legalizer moved one new cell by 247.5 um (the
+release build's ECO: 249.3 um). The repair puts buffers on a net's Steiner
+tree, which runs straight over the macros that the route goes around; a
+buffer that lands on a macro is legalized out to the nearest row, far from
+the loads that it was sized for. The ECO now costs its nets by placement
+estimates, so such a buffer is at least sized for the wire (commit
+``c013e23``); where it stands is not yet controlled.
