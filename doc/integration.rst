@@ -691,29 +691,29 @@ Open items
      - Figure
      - Run
    * - Global routing
-     - 41 overflow before timing repair and 81 after it (router's totals), all of it 12 gcells of tied second-port pins along the north macros' outer faces; no channel overflows
-     - run 35
+     - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
+     - run 44
    * - Detailed routing
-     - not finished. Run 35 reached 654 router violations after eight passes, 533 of them at the SRAM data faces, which the macro alignment of run 37 addresses. The last finished route is run 15's (43,167 violations, 7,650 shorts in sign-off)
-     - runs 35 and 15
+     - 0 router violations after twelve passes; sign-off's routing check clean (no marker, open or short)
+     - run 44
    * - Antennas, DRC, LVS
-     - 432 antenna nets, 21,401 DRC markers and 2,606 shorts, all from run 15's unfinished route; not measured on the current floorplan
-     - run 15
+     - clean in sign-off (check_antennas; the KLayout deck on the GDS, density not checked; LVS)
+     - run 44
    * - Setup and hold
-     - +0.353 ns setup at ss, +0.259 ns hold at ss and -0.003 ns hold at ff on global-route parasitics after repair; extracted only on run 15 (-1.082 ns setup, -2.030 ns hold at ss)
-     - runs 35 and 15
+     - extracted on the routed database before the ECO: +0.107 ns setup at ss, +0.368 ns hold at ss and +0.055 ns at ff; after run 44's ECO, in sign-off: -2.324 ns setup at ss and -0.580 ns hold at ss, from one buffer and one clock leaf that the ECO disturbed
+     - run 44
    * - Clock skew and insertion
-     - clk_core skew 0.835 ns at ss and 0.362 ns at ff, mean insertion 3.953 ns at ss, against the plan's 0.5 and 3.0 ns (placement estimates)
-     - run 35
+     - clk_core skew 1.314 ns at ss and 0.580 ns at ff, insertion 3.734 to 5.048 ns at ss, extracted after the ECO (the latest sink on a leaf that the ECO disturbed), against the plan's 0.5 and 3.0 ns
+     - run 44
    * - Port register skew and clock slew
-     - port registers within 0.191 ns of their mean at ss (placement estimates); on run 15, extracted, 1.156 ns and 702 ps at tt. Not yet measured by sign-off on the current tree
-     - runs 35 and 15
+     - port registers within 0.391 ns at ss (own script) and within sign-off's bar; clock slew 1,210 ps at tt at 20 clock pins of that one leaf, against 150 ps
+     - run 44
    * - Electrical limits
-     - slew over 0.5 ns at 1,506 pins and capacitance over the limit at 44 pins, from run 15's unfinished route
-     - run 15
+     - slew over 0.5 ns at 528 pins and capacitance over the limit at 31 pins after the ECO (410 slew misses before it)
+     - run 44
    * - Sign-off record
      - not written yet
      -
    * - Final revision
-     - -2.495 ns setup at ss after global-route repair, 87 overflow; not routed in detail, so its pins are not yet compared with the base and its power and IR drop are not measured
-     - run 36
+     - -0.368 ns setup at ss (at scan_out[6]) after global-route repair at placement density 0.82, 353 overflow at the spine's crossing; not routed in detail, so its pins are not yet compared with the base and its power and IR drop are not measured
+     - run 43
