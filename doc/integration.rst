@@ -12,11 +12,13 @@ revision (the vector quality gate) have the same outline, pins, supply grid
 and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
-The block is not signed off yet. The last full pass (run 15) ended in
-SIGNOFF OPEN. Later runs of the base have gone through global route and into
-detailed routing (runs 31 and 35, stopped before the end), and the final
-revision through global route once (run 36). Every figure below names the
-run that made it, and Open items lists what is still missing.
+The block is not signed off yet. The base's last full pass (run 44) routed
+clean and passed sign-off's routing, antenna, DRC and LVS checks, and
+failed on slack, clock slew and electrical limits that its ECO stage
+disturbed, and on the macro check (now configured). The final revision has
+been through global route (runs 42 and 43), not routed. Some tables below
+still carry run 15's figures, from an older tree; each figure names the run
+that made it, and Open items lists what is still missing.
 
 Pins
 ----
