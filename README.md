@@ -108,25 +108,35 @@ redone only when the content of its inputs changes, and its time goes to
 Detailed routing runs until the router ends by itself, and
 `flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
 bring no new lowest violation count. The ECO stage extracts the routed
-database at the three corners and, if any timing or electrical limit is
-missed, repairs it and routes the changed nets again.
+database at the three corners and, if any timing, electrical or antenna
+limit is missed, repairs it and routes the changed nets again: extraction,
+repair and routing each run in a session of their own, since extraction
+rewrites the wires in its session (run 44).
 
-Stage times of run 35 (base), from an empty build folder at 4 threads (the
-detailed route at 8) on this machine:
+Stage times of run 44 (base), from an empty build folder at 8 threads on
+this machine:
 
 | Stage | Time (s) |
 |---|---|
-| synthesis | 79 |
-| floorplan | 10 |
-| global placement (timing-driven) | 1,084 |
-| repair, legalization | 48 |
-| scan stitching | 64 |
-| clock trees and repair | 166 |
-| global route, repair and a second global route | 1,101 |
-| detailed route | about 7 minutes a router pass after the fourth (run 35, not finished) |
+| synthesis | 64 |
+| floorplan | 11 |
+| global placement (timing-driven) | 971 |
+| repair, legalization | 34 |
+| scan stitching | 45 |
+| clock trees and repair | 106 |
+| global route, repair and a second global route | 1,121 |
+| detailed route | 2,742 (twelve passes to 0 violations) |
+| antenna rounds | about 1,800 (two rounds of diodes and routing, in a session of their own) |
+| ECO (extraction, repair, routing, extraction) | 2,718 (the stage as it stood then; see the run record) |
+| finish and GDS | 155 |
+| sign-off (`make signoff`, `-j 8`) | about 1,500, DRC the longest at 1,215 |
 
-The finish, GDS and sign-off stages last ran in run 15 (79, 11 and about
-1,200 s at 8 threads).
+A release build, `make signoff THREADS=8` in a fresh clone with an empty
+build folder (commit `3fca582`, brought up to `c013e23` between stages for
+the ECO fixes), repeated run 44 exactly through global placement and the
+detailed route (same counts pass by pass) and was in its ECO stage at the
+end of this session, with 49 router violations after its eighth pass. Its
+result is not recorded here.
 
 ## RTL freeze
 
