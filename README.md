@@ -83,10 +83,10 @@ and the final revision's design, bench, coverage and mutants
 (`signoff/vfe-final.toml`) and four-state reset check. Then it runs the base's
 flow through global placement, `signoff run --early` on the placed database
 and `scripts/check_floorplan.tcl` on it. The final revision's flow is not in
-CI. From a fresh clone with an empty `HOME`, `make ci` passed in 1,548 s at
-6 threads (commit `be24516`), most of it in the two revisions' mutants and in
-timing-driven global placement; `.ci/run` last passed in 1,139 s at 8
-threads (commit `2d02344`), before the final revision's checks joined it.
+CI. From a fresh clone with an empty `HOME`, `.ci/run` passed in 1,617 s
+with `make ci` at 6 threads in place of 8 (commit `68bd648`, the run-time SRAM
+abstract of run 44 included), most of it in the two revisions' mutants and
+in timing-driven global placement.
 The design is flat, so there is no flat-timing script of its own.
 
 The flow stages, each saving a database under `build/VARIANT/STAGE/`
