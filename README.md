@@ -149,6 +149,11 @@ normalizer's carry-save tree takes two stages (commit `538b6f5`), because in
 one it missed setup by 0.97 ns at ss on run 30's global route. The
 normalizer's first vector then comes 34 cycles later (15,979 to 16,013
 cycles in the workload run), well within the 8,192-cycle vector period.
+In the final revision the peak fit's ratio flag loads its start value on
+the one clock edge that its gated clock passes in IDLE, in place of
+`fit_start` (commit `5a6a210`), because the path through `fit_start` missed
+setup by 2.495 ns at ss on run 36's global route; the function is the same,
+and the final's bench, coverage and mutants pass on it.
 
 ## Status
 
