@@ -870,7 +870,7 @@ On commit ``5a6a210`` (the final revision's ratio flag loaded in IDLE in
 place of ``fit_start``), ``signoff run signoff/vfe-final.toml --only
 design,bench,coverage,mutants`` passed all four: 99.2% of lines and 98.6% of
 branches (957 of 965, 419 of 425), 100% of the mutants and 80% of the
-control mutants, with the same four surviving control mutants as before.
+control mutants (four survive, as listed in the mutants check).
 
 The run-time SRAM views (``flow/common/kit_views.py``, see the floorplan
 document) stop on a kit abstract that differs from the one they were written
