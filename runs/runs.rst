@@ -423,11 +423,11 @@ corner's, and area is the standard-cell area with taps.
      - 565,180 (after the tree)
      - ``r44_open_pin_faces.rst``
    * - 44
-     - detailed route and two antenna rounds (pin faces opened in the SRAM abstract)
-     - +0.224 (global route)
-     - 0.000
-     - +0.056 (global route)
+     - sign-off, SIGNOFF FAIL (pin faces opened in the SRAM abstract; routing, antennas, DRC and LVS clean; slack, clocks and electrical from its ECO)
+     - -2.324 (sign-off after the ECO; +0.107 extracted before it)
+     - -5.275
+     - -0.302 (ff, sign-off; +0.055 before the ECO)
      - 47 (45 before repair)
-     - 0 router violations, 1 antenna net
-     - 525,771 (after the tree)
+     - 0 router violations; DRC clean
+     - 522,656 (sign-off's cell area)
      - ``r44_open_pin_faces.rst``
