@@ -12,13 +12,15 @@ and an AHB-Lite register slave.
 ![Base revision after detailed routing and the antenna rounds in run 44](runs/images/r44_routed.png)
 
 The block is **not signed off**. The RTL, benches and constraints of both
-revisions pass their checks. The last whole sign-off run on record is still
-run 15 (SIGNOFF OPEN). Run 44 is the base revision's first finished detailed
-route: 0 router violations after twelve passes, once the run-time SRAM
-abstract stopped blocking the band behind the turned data pins (the cause of
-run 37's 326 minimum-overlap markers). Extracted at the three corners it met
-setup (+0.107 ns at ss) and hold (+0.055 ns at ff) before the ECO stage,
-which then repaired 410 slew misses and one antenna net. The final revision
+revisions pass their checks. Run 44 is the base revision's first layout
+through the whole flow and sign-off: 0 router violations after twelve
+passes, once the run-time SRAM abstract stopped blocking the band behind
+the turned data pins (the cause of run 37's 326 minimum-overlap markers),
+and sign-off's routing, antenna, DRC and LVS checks clean. Extracted at the
+three corners it met setup (+0.107 ns at ss) and hold (+0.055 ns at ff)
+before the ECO stage, whose repair then broke one net and one clock leaf
+(SIGNOFF FAIL on slack, clocks and electrical, and on the macro check, since
+configured). The final revision
 (the vector quality gate) meets setup in its lanes after global-route repair
 at a higher placement density (run 43), but misses by 0.368 ns at a scan
 output and overflows by 353 at the spine's crossing; it is not routed.
