@@ -136,9 +136,11 @@ this machine:
 A release build, `make signoff THREADS=8` in a fresh clone with an empty
 build folder (commit `3fca582`, brought up to `c013e23` between stages for
 the ECO fixes), repeated run 44 exactly through global placement and the
-detailed route (same counts pass by pass) and was in its ECO stage at the
-end of this session, with 49 router violations after its eighth pass. Its
-result is not recorded here.
+detailed route (same counts pass by pass). Its ECO (392 slew misses and the
+one antenna net repaired with placement estimates under the SPEFs, 75
+buffers, 285 cells resized) routed to 0 violations in nine passes and was
+in its antenna round at the end of this session. Its result is not
+recorded here.
 
 ## RTL freeze
 
