@@ -229,3 +229,29 @@ buffer that lands on a macro is legalized out to the nearest row, far from
 the loads that it was sized for. The ECO now costs its nets by placement
 estimates, so such a buffer is at least sized for the wire (commit
 ``c013e23``); where it stands is not yet controlled.
+
+The release build
+-----------------
+
+``make signoff THREADS=8`` in a fresh clone with an empty build folder
+(commit ``3fca582``, brought up to ``c013e23`` between stages for the ECO
+fixes) repeated run 44 exactly through the detailed route: the same synthesis
+netlist, the same legalized HPWL after global placement (1,826,784.6 um), and
+the same violation count at every one of the twelve router passes. Its
+antenna rounds ran in the route stage's own session. Its ECO, with placement
+estimates under the SPEFs, repaired 392 slew misses and the antenna net (75
+buffers, 285 cells resized; one new cell legalized 249.3 um away), routed the
+changed nets to 0 violations in nine passes, added 96 diodes in one antenna
+round and routed again to 0, and then, extracted at the three corners:
+
+::
+
+   corner   check    WNS (ns)
+   slow     setup     +0.091
+   slow     hold      +0.328
+   fast     setup     +2.845
+   fast     hold      +0.043
+
+with 301 pins still over the 0.5 ns slew limit by the flow's report (worst
+5.14 ns, in the normalizer). Its finish stage and sign-off were still
+running when this record was written.

@@ -138,9 +138,12 @@ build folder (commit `3fca582`, brought up to `c013e23` between stages for
 the ECO fixes), repeated run 44 exactly through global placement and the
 detailed route (same counts pass by pass). Its ECO (392 slew misses and the
 one antenna net repaired with placement estimates under the SPEFs, 75
-buffers, 285 cells resized) routed to 0 violations in nine passes and was
-in its antenna round at the end of this session. Its result is not
-recorded here.
+buffers, 285 cells resized) routed to 0 violations in nine passes, left no antenna net after one
+round of 96 diodes, and extracted at the three corners met setup (+0.091 ns
+at ss) and hold (+0.328 ns at ss, +0.043 ns at ff), with 301 pins still
+over the 0.5 ns slew limit by the flow's report (worst 5.14 ns in the
+normalizer). Its finish stage and sign-off were running at the end of this
+session; their result is not recorded here.
 
 ## RTL freeze
 
