@@ -131,10 +131,10 @@ $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
 
 # ECO on the routed database
 $(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
-	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco_extract.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/eco/vfe.odb: $(BUILD)/eco/signature
-	$(call timed,eco,$(OPENROAD) flow/vfe/eco.tcl 2>&1 | tee $(@D)/eco.log && $(OPENROAD) flow/vfe/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log)
+	$(call timed,eco,bash flow/vfe/eco.sh $(OPENROAD))
 
 # Extraction, views and GDS
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

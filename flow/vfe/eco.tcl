@@ -1,15 +1,19 @@
-# ECO stage: the last timing and electrical misses on the routed database
+# ECO stage, one round: repair of the last timing and electrical misses on
+# the parasitics extracted from the routed database (flow/vfe/eco.sh runs the
+# rounds; VFE_ECO_INPUT names the round's database, VFE_ECO_ROUND its number)
 
 source flow/vfe/config.tcl
 source flow/common/reports.tcl
 
 set stage_dir $::env(VFE_BUILD)/eco
-set reports $stage_dir/reports
+set round $::env(VFE_ECO_ROUND)
+set round_dir $stage_dir/round_$round
+set reports $round_dir/reports
 file mkdir $reports
-file delete -force $stage_dir/repaired.odb
+file delete -force $round_dir/repaired.odb
 set_thread_count $threads
 
-read_db $::env(VFE_BUILD)/route/vfe.odb
+read_db $::env(VFE_ECO_INPUT)
 source flow/common/setup.tcl
 
 unset -nocomplain MODE
@@ -25,9 +29,9 @@ foreach {layer adjustment} $layer_adjustments {
 # Extraction rewrites every net's wire in the session's database as ordered
 # paths, and the router misreads some of those (DRT-1010: 58 nets after run
 # 44's first ECO, net237's three points on met3 read as one diagonal). The
-# routed database is therefore extracted in a session of its own, and this
-# one reads the SPEFs and keeps the router's wires.
-exec openroad -exit -no_init -threads $threads flow/vfe/eco_extract.tcl >@ stdout 2>@ stderr
+# round's database is therefore extracted in a session of its own
+# (eco_extract.tcl before the first round, eco_route.tcl after each), and
+# this one reads the SPEFs and keeps the router's wires.
 
 proc count_misses {} {
   set misses 0
@@ -134,10 +138,16 @@ dict for {net_name pin_name} $antenna_nets {
   } else {
     set y [expr {[$box yMax] + $step}]
   }
+  # A pin on a macro face at the core's edge would put the buffer outside the
+  # core: it is held inside, and a place inside a macro's halo is left to
+  # move_off_macros below.
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
   set micron [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $antenna_buffer_cell -load_pins [get_pins $pin_name] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+    -buffer_name eco${round}_antenna_buffer_$antenna_buffers -net_name eco${round}_antenna_net_$antenna_buffers
   incr antenna_buffers
 }
 puts "eco: $antenna_buffers antenna buffers"
@@ -156,31 +166,155 @@ report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
 
 if {[count_misses] == 0 && $antenna_count == 0} {
-  puts "eco: no timing, electrical or antenna miss, routed database kept"
-  file copy -force $::env(VFE_BUILD)/route/vfe.odb $stage_dir/vfe.odb
+  puts "eco: round $round: no timing, electrical or antenna miss"
   exit
 }
 
 # Repair
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent 5 -verbose
-
-set locked {}
+# A buffer that the repair puts on a net's Steiner tree over a macro would be
+# legalized to the nearest free row, up to 249 um from the loads that it was
+# sized for (run 44 and its release build). Each new cell that overlaps a
+# macro or its halo goes first to the side of the macro nearest to the pins
+# that it connects to, at the same x or y, and is then legalized from there.
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend macro_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
   }
 }
-set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# An antenna buffer is there to stand beside the pin that it protects, so
+# only its output net counts for it.
+proc pin_distance {inst x y} {
+  set distance 0
+  set antenna_buffer [string match "eco*_antenna_buffer_*" [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {$antenna_buffer && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found px py
+      if {!$found} {
+        set other_box [[$other getInst] getBBox]
+        set px [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+        set py [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+      }
+      set distance [expr {$distance + abs($px - $x) + abs($py - $y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_box [$bterm getBBox]
+      set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set distance [expr {$distance + abs($px - $x) + abs($py - $y)}]
+    }
+  }
+  return $distance
 }
+proc move_off_macros {block before macro_boxes log} {
+  set core [$block getCoreArea]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {$x + $width <= $left || $x >= $right || $y + $height <= $bottom || $y >= $top} {
+        continue
+      }
+      set best ""
+      foreach spot [list [list [expr {$left - $width}] $y] [list $right $y] \
+                         [list $x [expr {$bottom - $height}]] [list $x $top]] {
+        lassign $spot sx sy
+        set sx [expr {min(max($sx, [$core xMin]), [$core xMax] - $width)}]
+        set sy [expr {min(max($sy, [$core yMin]), [$core yMax] - $height)}]
+        set on_macro 0
+        foreach other $macro_boxes {
+          lassign $other oleft obottom oright otop
+          if {$sx + $width > $oleft && $sx < $oright && $sy + $height > $obottom && $sy < $otop} {
+            set on_macro 1
+            break
+          }
+        }
+        if {$on_macro} {
+          continue
+        }
+        set cost [pin_distance $inst [expr {$sx + $width / 2}] [expr {$sy + $height / 2}]]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $sx $sy]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        puts $log [format "%-40s %10.2f %10.2f -> %10.2f %10.2f" [$inst getName] \
+          [expr {$x / $micron}] [expr {$y / $micron}] \
+          [expr {[lindex $best 1] / $micron}] [expr {[lindex $best 2] / $micron}]]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}
+
+# Cells that the legalizer may move: those that the repair added or resized.
+# The rest are locked while it runs.
+proc legalize_changed {block before padded_masters padding_sites} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+  # A cell with no free site within the legalizer's default reach (500 sites,
+  # 100 rows) is legalized again with twice that, and the report says so.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: legalization failed ($message), again with a reach of 1000 sites and 200 rows"
+    detailed_placement -max_displacement {1000 200}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Two passes: the second repairs what the first pass's cells left once they
+# stand at their legal places.
+set moved_log [open $reports/moved_off_macros.txt w]
+foreach pass {1 2} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 5 -verbose
+  puts $moved_log "pass $pass"
+  set moved [move_off_macros $block $before $macro_boxes $moved_log]
+  flush $moved_log
+  puts "eco: round $round, pass $pass: $moved new cells moved off the macros"
+  legalize_changed $block $before $padded_masters $padding_sites
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/electrical_pass_$pass.rpt
+}
+close $moved_log
 
 # Wires of every net whose pins changed or moved
 set touched [dict create]
@@ -218,4 +352,4 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # Detailed routing runs in a session of its own (eco_route.tcl), from the
 # repaired database and its guides, as the route stage does.
-write_db $stage_dir/repaired.odb
+write_db $round_dir/repaired.odb

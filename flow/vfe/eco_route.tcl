@@ -1,19 +1,17 @@
-# ECO stage, second session: detailed routing of the nets that the repair
-# changed, antenna rounds, filler and extraction (flow/vfe/eco.tcl writes the
-# repaired database, or the routed one unchanged when nothing is missed)
+# ECO stage, one round's second session: detailed routing of the nets that
+# the repair changed, antenna rounds, filler and extraction (flow/vfe/eco.tcl
+# writes the round's repaired database; flow/vfe/eco.sh runs the rounds)
 
 source flow/vfe/config.tcl
 source flow/common/reports.tcl
 
 set stage_dir $::env(VFE_BUILD)/eco
-set reports $stage_dir/reports
+set round $::env(VFE_ECO_ROUND)
+set round_dir $stage_dir/round_$round
+set reports $round_dir/reports
 set_thread_count $threads
 
-if {![file exists $stage_dir/repaired.odb]} {
-  puts "eco: nothing repaired, routed database kept"
-  exit
-}
-read_db $stage_dir/repaired.odb
+read_db $round_dir/repaired.odb
 source flow/common/setup.tcl
 
 unset -nocomplain MODE
@@ -72,14 +70,22 @@ while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
   detailed_route {*}$route_arguments
   incr antenna_rounds
 }
-check_antennas -report_file $reports/antennas.rpt
+set antenna_left [check_antennas -report_file $reports/antennas.rpt]
 filler_placement $filler_cells
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 global_connect
 
-write_db $stage_dir/vfe.odb
+write_db $stage_dir/round_$round.odb
+# The SPEFs go to the stage's folder, where the next round reads them.
 extract_corners $stage_dir
 
 # Reports
 report_timing_corners $reports
 report_utilization $reports/utilization.txt
+set summary [open $stage_dir/rounds.txt a]
+puts $summary [format "round %d: setup %.3f ns at ss, hold %.3f ns at ss and %.3f ns at ff, %d slew, %d capacitance and %d fanout misses, %d antenna nets" \
+  $round [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
+  [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
+  $antenna_left]
+close $summary

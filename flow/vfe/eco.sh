@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ECO stage: rounds of repair on extracted parasitics, on the routed database.
+# Usage: eco.sh OPENROAD_COMMAND...
+#
+# Each round repairs on the parasitics extracted from the database that the
+# round before it routed (eco.tcl), then routes the changed nets, repairs
+# their antennas and extracts the result (eco_route.tcl). The repair costs
+# its new nets by placement estimates, which run straight over the macros
+# that the routes go around, so a round leaves misses of its own on those
+# nets: in the release build of run 44, one round took 392 slew misses to
+# 301. The next round sees them extracted. The stage ends after a round
+# that finds no timing, electrical or antenna miss, or after ECO_ROUNDS
+# rounds; eco/rounds.txt lists each round's figures.
+set -eo pipefail
+rounds=${ECO_ROUNDS:-3}
+stage=$VFE_BUILD/eco
+mkdir -p "$stage"
+rm -rf "$stage"/round_* "$stage"/vfe.odb "$stage"/rounds.txt
+
+# The routed database is extracted in a session of its own (eco_extract.tcl
+# says why); each later round reads the SPEFs that eco_route.tcl wrote.
+input=$VFE_BUILD/route/vfe.odb
+VFE_ECO_INPUT=$input "$@" flow/vfe/eco_extract.tcl 2>&1 | tee "$stage/eco_extract.log"
+
+for round in $(seq 1 "$rounds"); do
+  VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco.tcl 2>&1 | tee "$stage/eco_$round.log"
+  if [ ! -f "$stage/round_$round/repaired.odb" ]; then
+    echo "eco: round $round found no miss; $input is the stage's database" | tee -a "$stage/rounds.txt"
+    cp "$input" "$stage/vfe.odb"
+    exit 0
+  fi
+  VFE_ECO_ROUND=$round "$@" flow/vfe/eco_route.tcl 2>&1 | tee "$stage/eco_route_$round.log"
+  input=$stage/round_$round.odb
+done
+echo "eco: $rounds rounds run; the last round's database is the stage's, with the misses that its figures show" | tee -a "$stage/rounds.txt"
+cp "$input" "$stage/vfe.odb"

@@ -109,11 +109,15 @@ redone only when the content of its inputs changes, and its time goes to
 
 Detailed routing runs until the router ends by itself, and
 `flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
-bring no new lowest violation count. The ECO stage extracts the routed
-database at the three corners and, if any timing, electrical or antenna
-limit is missed, repairs it and routes the changed nets again: extraction,
-repair and routing each run in a session of their own, since extraction
-rewrites the wires in its session (run 44).
+bring no new lowest violation count. The ECO stage (`flow/vfe/eco.sh`) extracts the
+routed database at the three corners and, while any timing, electrical or
+antenna limit is missed, runs up to three rounds: repair on the extracted
+parasitics (`eco.tcl`), then routing of the changed nets, diodes, filler and
+extraction (`eco_route.tcl`). Extraction, repair and routing each run in a
+session of their own, since extraction rewrites the wires in its session
+(run 44). Within a round the repair runs twice, and each new cell that lands
+on a macro goes to the macro's side nearest to its pins before
+legalization; `build/VARIANT/eco/rounds.txt` lists each round's figures.
 
 Stage times of run 44 (base), from an empty build folder at 8 threads on
 this machine:
