@@ -316,6 +316,330 @@ foreach pass {1 2} {
 }
 close $moved_log
 
+# Long wires and overloaded drivers that the repair leaves
+# repair_design buffers a net along its Steiner estimate, so a routed net
+# that it reads over the limit from the SPEF but estimates straight across a
+# macro is left as it is. In the release build of run 44 these were 18 pins:
+# repeaters from the global-route repair whose routes go round a macro
+# (net19967, 953 um apart on the Steiner tree and about 1,400 um routed) and
+# clock-tap nets at 0.51 ns. Each data net over the slew or capacitance limit
+# at its driver gets a buffer beside the driver for all its loads; each data
+# net over the slew limit only at loads gets a buffer for those loads at the
+# point that halves the route, with the detour round a macro counted. A clock
+# net gets a stronger driver where the library has one. What is still over
+# the limit afterwards is left to the next round and listed in the report.
+set split_buffer_cell sky130_fd_sc_hd__buf_8
+set clock_driver_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Violating pins of report_check_types, by check
+proc electrical_violations {report} {
+  set found [dict create max_slew {} max_capacitance {}]
+  set check ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {$line eq "max slew"} {
+      set check max_slew
+    } elseif {$line eq "max capacitance"} {
+      set check max_capacitance
+    } elseif {$line eq "max fanout"} {
+      set check ""
+    } elseif {[string match "*(VIOLATED)" $line]} {
+      if {$check eq ""} {
+        close $file
+        error "eco: violation outside the slew and capacitance sections: $line"
+      }
+      dict lappend found $check [lindex $line 0]
+    }
+  }
+  close $file
+  return $found
+}
+
+# Does a horizontal or vertical segment cross a box?
+proc segment_blocked {x1 y1 x2 y2 boxes} {
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box bl bb br bt
+    if {$right > $bl && $left < $br && $top > $bb && $bottom < $bt} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Route length between two points: Manhattan where one of the two L paths is
+# free of macros, else the shortest path of three legs that passes the macros
+# in the way through a channel beside them (above or below, or to either
+# side), inside the core
+proc route_length {x1 y1 x2 y2 boxes core} {
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  if {![segment_blocked $x1 $y1 $x2 $y1 $boxes] && ![segment_blocked $x2 $y1 $x2 $y2 $boxes]} {
+    return $length
+  }
+  if {![segment_blocked $x1 $y1 $x1 $y2 $boxes] && ![segment_blocked $x1 $y2 $x2 $y2 $boxes]} {
+    return $length
+  }
+  set best ""
+  foreach box $boxes {
+    lassign $box bl bb br bt
+    if {![segment_blocked $x1 $y1 $x2 $y2 [list $box]]} {
+      continue
+    }
+    foreach yc [list [expr {$bb - 1}] [expr {$bt + 1}]] {
+      if {$yc < [$core yMin] || $yc > [$core yMax]
+          || [segment_blocked $x1 $y1 $x1 $yc $boxes] || [segment_blocked $x1 $yc $x2 $yc $boxes]
+          || [segment_blocked $x2 $yc $x2 $y2 $boxes]} {
+        continue
+      }
+      set path [expr {abs($x2 - $x1) + abs($yc - $y1) + abs($y2 - $yc)}]
+      if {$best eq "" || $path < $best} {
+        set best $path
+      }
+    }
+    foreach xc [list [expr {$bl - 1}] [expr {$br + 1}]] {
+      if {$xc < [$core xMin] || $xc > [$core xMax]
+          || [segment_blocked $x1 $y1 $xc $y1 $boxes] || [segment_blocked $xc $y1 $xc $y2 $boxes]
+          || [segment_blocked $xc $y2 $x2 $y2 $boxes]} {
+        continue
+      }
+      set path [expr {abs($y2 - $y1) + abs($xc - $x1) + abs($x2 - $xc)}]
+      if {$best eq "" || $path < $best} {
+        set best $path
+      }
+    }
+  }
+  if {$best eq ""} {
+    # No three-leg path found: the Manhattan length doubled stands in
+    return [expr {2 * $length}]
+  }
+  return $best
+}
+
+# The free spot that halves the route between a driver and its loads' centre
+proc halving_spot {dx dy lx ly boxes core width height} {
+  set mx [expr {($dx + $lx) / 2}]
+  set my [expr {($dy + $ly) / 2}]
+  set spots [list [list $mx $my] [list $lx $dy] [list $dx $ly]]
+  foreach spot [list [list $mx $my] [list $lx $dy] [list $dx $ly]] {
+    lassign $spot sx sy
+    foreach box $boxes {
+      lassign $box bl bb br bt
+      if {$sx >= $bl && $sx <= $br && $sy >= $bb && $sy <= $bt} {
+        lappend spots [list [expr {$bl - $width}] $sy] [list $br $sy] \
+          [list $sx [expr {$bb - $height}]] [list $sx $bt]
+      }
+    }
+  }
+  set best ""
+  foreach spot $spots {
+    lassign $spot sx sy
+    set sx [expr {min(max($sx, [$core xMin]), [$core xMax] - $width)}]
+    set sy [expr {min(max($sy, [$core yMin]), [$core yMax] - $height)}]
+    if {[segment_blocked $sx $sy [expr {$sx + $width}] [expr {$sy + $height}] $boxes]} {
+      continue
+    }
+    set cost [expr {max([route_length $dx $dy $sx $sy $boxes $core], [route_length $sx $sy $lx $ly $boxes $core])}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $sx $sy]
+    }
+  }
+  return $best
+}
+
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_left.rpt
+set left_over [electrical_violations $reports/electrical_left.rpt]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set split_master [[ord::get_db] findMaster $split_buffer_cell]
+set split_width [$split_master getWidth]
+set split_height [$split_master getHeight]
+set at_driver [dict create]
+set at_loads [dict create]
+set unresolved {}
+dict for {check pins} $left_over {
+  foreach pin_name $pins {
+    # The report prints names without the database's escapes on brackets
+    # that are part of a name (lane_group\[0\]).
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+      if {[string first / $pin_name] >= 0} {
+        error "eco: pin $pin_name of the electrical report not found"
+      }
+      # A port: its buffer's own net is the one to repair, and it is listed
+      lappend unresolved $pin_name
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # The timer's own names go to insert_buffer.
+    if {[$iterm isOutputSignal] || $check eq "max_capacitance"} {
+      dict set at_driver [$net getName] $pin_name
+    } else {
+      dict lappend at_loads [$net getName] [list $iterm $pin_name]
+    }
+  }
+}
+set split_report [open $reports/long_wires.txt w]
+foreach pin_name $unresolved {
+  puts $split_report "$pin_name: port, left"
+}
+set splits 0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_clock_net {net driver} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  return [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)} [[[$driver getInst] getMaster] getName]]
+}
+foreach net_name [lsort -unique [concat [dict keys $at_driver] [dict keys $at_loads]]] {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    puts $split_report "$net_name: no driving cell, left"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {[is_clock_net $net $driver]} {
+    set master [[$driver_inst getMaster] getName]
+    set size [lsearch -exact $clock_driver_sizes $master]
+    if {$size >= 0 && $size < [llength $clock_driver_sizes] - 1} {
+      set stronger [lindex $clock_driver_sizes end]
+      replace_cell [$driver_inst getName] $stronger
+      puts $split_report "$net_name: clock driver [$driver_inst getName] $master -> $stronger"
+    } elseif {$size >= 0} {
+      # The strongest buffer already: a twin beside it, on the same input,
+      # takes the half of the loads farther from it, so that each drives
+      # half the load at the same depth of the tree.
+      set input ""
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      set sinks {}
+      lassign [$driver getAvgXY] found dx dy
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+        }
+      }
+      if {$input ne "" && [llength $sinks] == 1 && [dict exists $at_loads $net_name]} {
+        # One load at the end of a long clock wire: a repeater of the same
+        # strength where it halves the route
+        set load [lindex [dict get $at_loads $net_name] 0]
+        lassign [[lindex $load 0] getAvgXY] found lx ly
+        set master [$driver_inst getMaster]
+        set spot [halving_spot $dx $dy $lx $ly $macro_boxes $core [$master getWidth] [$master getHeight]]
+        if {$spot eq ""} {
+          puts $split_report "$net_name: clock net, one load, no free spot, left"
+          continue
+        }
+        lassign $spot cost sx sy
+        insert_buffer -buffer_cell [$master getName] -load_pins [get_pins [lindex $load 1]] \
+          -location [list [expr {double($sx) / $micron}] [expr {double($sy) / $micron}]] \
+          -buffer_name eco${round}_clock_repeater_$splits -net_name eco${round}_clock_repeater_net_$splits
+        puts $split_report [format "%s: clock net, one load, repeater at (%.1f %.1f), longer half about %.0f um" \
+          $net_name [expr {double($sx) / $micron}] [expr {double($sy) / $micron}] [expr {double($cost) / $micron}]]
+        incr splits
+        continue
+      }
+      if {$input eq "" || [llength $sinks] < 2} {
+        puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, [llength $sinks] loads, left"
+        continue
+      }
+      set sinks [lsort -real -index 0 $sinks]
+      set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+      set twin_name eco${round}_clock_twin_$splits
+      set twin [odb::dbInst_create $block [$driver_inst getMaster] $twin_name]
+      set twin_net [odb::dbNet_create $block eco${round}_clock_twin_net_$splits]
+      $twin_net setSigType CLOCK
+      foreach iterm [$twin getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $twin_net
+        }
+      }
+      foreach sink $far {
+        set iterm [lindex $sink 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      lassign [$driver_inst getLocation] ix iy
+      $twin setLocation $ix $iy
+      $twin setPlacementStatus PLACED
+      puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, twin $twin_name takes [llength $far] of [llength $sinks] loads"
+      incr splits
+    } else {
+      puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, left"
+    }
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} {
+    set box [$driver_inst getBBox]
+    set dx [$box xMin]
+    set dy [$box yMin]
+  }
+  if {[dict exists $at_driver $net_name]} {
+    set name eco${round}_split_buffer_$splits
+    insert_buffer -buffer_cell $split_buffer_cell \
+      -net [get_nets -of_objects [get_pins [dict get $at_driver $net_name]]] \
+      -location [list [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]] \
+      -buffer_name $name -net_name eco${round}_split_net_$splits
+    puts $split_report [format "%s: driver %s over the limit, buffer beside it (%.1f %.1f)" \
+      $net_name [$driver_inst getName] [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]]
+    incr splits
+    continue
+  }
+  set loads [dict get $at_loads $net_name]
+  set lx 0
+  set ly 0
+  foreach load $loads {
+    lassign [[lindex $load 0] getAvgXY] found x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+  }
+  set lx [expr {$lx / [llength $loads]}]
+  set ly [expr {$ly / [llength $loads]}]
+  set spot [halving_spot $dx $dy $lx $ly $macro_boxes $core $split_width $split_height]
+  if {$spot eq ""} {
+    puts $split_report "$net_name: no free spot between driver and loads, left"
+    continue
+  }
+  lassign $spot cost sx sy
+  set load_names [lmap load $loads {lindex $load 1}]
+  insert_buffer -buffer_cell $split_buffer_cell -load_pins [get_pins $load_names] \
+    -location [list [expr {double($sx) / $micron}] [expr {double($sy) / $micron}]] \
+    -buffer_name eco${round}_split_buffer_$splits -net_name eco${round}_split_net_$splits
+  puts $split_report [format "%s: %d loads over the limit, driver at (%.1f %.1f), buffer at (%.1f %.1f), longer half about %.0f um" \
+    $net_name [llength $loads] [expr {double($dx) / $micron}] [expr {double($dy) / $micron}] \
+    [expr {double($sx) / $micron}] [expr {double($sy) / $micron}] [expr {double($cost) / $micron}]]
+  incr splits
+}
+close $split_report
+puts "eco: round $round: $splits long wires or drivers split"
+legalize_changed $block $before $padded_masters $padding_sites
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/electrical_after_split.rpt
+
 # Wires of every net whose pins changed or moved
 set touched [dict create]
 foreach inst [$block getInsts] {
