@@ -11,18 +11,34 @@
 # 301. The next round sees them extracted. The stage ends after a round
 # that finds no timing, electrical or antenna miss, or after ECO_ROUNDS
 # rounds; eco/rounds.txt lists each round's figures.
+#
+# ECO_FIRST_ROUND=N (by hand, after a stopped run) starts again at round N
+# from round N-1's database and SPEFs, keeping the earlier rounds.
 set -eo pipefail
 rounds=${ECO_ROUNDS:-3}
+first=${ECO_FIRST_ROUND:-1}
 stage=$VFE_BUILD/eco
 mkdir -p "$stage"
-rm -rf "$stage"/round_* "$stage"/vfe.odb "$stage"/rounds.txt
+rm -f "$stage"/vfe.odb
+if [ "$first" -eq 1 ]; then
+  rm -rf "$stage"/round_* "$stage"/rounds.txt
+  # The routed database is extracted in a session of its own (eco_extract.tcl
+  # says why); each later round reads the SPEFs that eco_route.tcl wrote.
+  input=$VFE_BUILD/route/vfe.odb
+  VFE_ECO_INPUT=$input "$@" flow/vfe/eco_extract.tcl 2>&1 | tee "$stage/eco_extract.log"
+else
+  input=$stage/round_$((first - 1)).odb
+  if [ ! -f "$input" ]; then
+    echo "eco: $input missing, cannot start at round $first" >&2
+    exit 1
+  fi
+  for later in $(seq "$first" "$rounds"); do
+    rm -rf "$stage/round_$later" "$stage/round_$later.odb"
+  done
+  echo "eco: started again at round $first" | tee -a "$stage/rounds.txt"
+fi
 
-# The routed database is extracted in a session of its own (eco_extract.tcl
-# says why); each later round reads the SPEFs that eco_route.tcl wrote.
-input=$VFE_BUILD/route/vfe.odb
-VFE_ECO_INPUT=$input "$@" flow/vfe/eco_extract.tcl 2>&1 | tee "$stage/eco_extract.log"
-
-for round in $(seq 1 "$rounds"); do
+for round in $(seq "$first" "$rounds"); do
   VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco.tcl 2>&1 | tee "$stage/eco_$round.log"
   if [ ! -f "$stage/round_$round/repaired.odb" ]; then
     echo "eco: round $round found no miss; $input is the stage's database" | tee -a "$stage/rounds.txt"

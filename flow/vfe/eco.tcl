@@ -464,9 +464,13 @@ dict for {check pins} $left_over {
   foreach pin_name $pins {
     # The report prints names without the database's escapes on brackets
     # that are part of a name (lane_group\[0\]).
+    # Only the instance's part of the name is escaped, not the pin's bus index
+    # (wmask0[2]).
     set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    set slash [string last / $pin_name]
+    if {$iterm eq "NULL" && $slash > 0} {
+      set inst_part [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+      set iterm [$block findITerm "$inst_part/[string range $pin_name [expr {$slash + 1}] end]"]
     }
     if {$iterm eq "NULL"} {
       if {[string first / $pin_name] >= 0} {
