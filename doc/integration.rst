@@ -16,7 +16,10 @@ The block is not signed off yet. The base's last full pass (run 44) routed
 clean and passed sign-off's routing, antenna, DRC and LVS checks, and
 failed on slack, clock slew and electrical limits that its ECO stage
 disturbed, and on the macro check (now configured). The final revision has
-been through global route (runs 42 and 43), not routed. Some tables below
+been through global route (runs 42 and 43), not routed. Run 46, the
+base's release build on a new machine, repeated run 44 through the route
+stage; its ECO rounds and sign-off were still running when this was
+written (runs/r46_release_build.rst). Some tables below
 still carry run 15's figures, from an older tree; each figure names the run
 that made it, and Open items lists what is still missing.
 

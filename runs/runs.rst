@@ -431,3 +431,21 @@ corner's, and area is the standard-cell area with taps.
      - 0 router violations; DRC clean
      - 522,656 (sign-off's cell area)
      - ``r44_open_pin_faces.rst``
+   * - 46
+     - release build of the base on a new machine; ECO round 2 of three (round 3, finish and sign-off running at this writing)
+     - +0.002 (flow, extracted, after ECO round 2)
+     - 0.000
+     - -0.394 (ff; -0.874 at ss, one scan path)
+     - 47 (45 before repair; router's totals)
+     - 0 router violations after the route stage and each ECO round
+     - 525,771 (after the tree)
+     - ``r46_release_build.rst``
+   * - 47
+     - final revision beside run 46 (run 43's flow); detailed route running
+     - -0.368 (global route after repair)
+     - -0.368
+     - -0.232
+     - 353 (126 before repair)
+     - 1,297 router violations after eleven passes, still running
+     - 565,180 (after the tree)
+     - ``r46_release_build.rst``

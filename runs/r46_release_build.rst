@@ -1,0 +1,137 @@
+Runs 46 and 47: release builds of both revisions on a new machine
+===================================================================
+
+The build folders of runs 41 to 45 were lost with the machine they were on.
+Run 46 is ``make signoff THREADS=8`` for the base revision in a fresh clone
+with an empty build folder (commit ``ba296fb``, whose flow inputs are those
+of ``c013e23``), and run 47 is ``make final VARIANT=final THREADS=6`` for the
+final revision beside it (same commit). Both were brought up to the later
+ECO scripts between stages, as below. This machine ran the stages about 1.3
+to 1.6 times slower than the one of run 44.
+
+Run 46, base revision, to the routed database
+---------------------------------------------
+
+Run 46 repeated run 44 exactly up to the ECO stage: the same synthesis
+netlist, the same legalized HPWL after global placement (1,826,784.6 um,
++7%), the same slack after the tree (setup +0.416 ns at ss, hold +0.042 ns
+at ff) and after global-route repair (+0.224 ns, +0.056 ns), the same
+overflow (20 gcells, all over the macros at tied second-port pins; no
+channel overflows) and the same router counts pass by pass:
+
+::
+
+   detailed route      34197 22336 20929 5511 1392 457 234 154 130 71 18 0
+   antenna round 1     446 nets: 9741 2774 2241 931 503 429 328 180 133 120 83 12 0
+   antenna round 2     28 nets: 1576 328 253 113 84 52 52 0
+   left                1 antenna net (an SRAM address net with its diodes in place)
+
+Utilization after the tree is 41.9% (525,771 um2 of cells, taps included,
+in 1,255,605 um2 that the macros leave free; 85,899 cells).
+
+Stage times at 8 threads on this machine: synthesis 111 s, floorplan 16 s,
+global placement 1,230 s, repair and legalization 45 s, scan stitching
+77 s, clock trees 150 s, global route 1,828 s, detailed route with the
+antenna rounds 8,256 s.
+
+The ECO stage in rounds
+-----------------------
+
+Run 44's release build ended its one ECO round with 301 pins over the 0.5
+ns slew limit. The stage now runs in rounds (``flow/vfe/eco.sh``), each
+repairing on the parasitics that the round before it extracted, until a
+round finds nothing to repair or three have run. Within a round:
+
+- the antenna buffer for a net that the route stage's diodes left over the
+  ratio, held inside the core;
+- ``repair_design`` and ``repair_timing`` twice, each time followed by the
+  move of every new cell that landed on a macro or its halo to the side of
+  that macro nearest to the pins that it connects to, and by legalization
+  with every other cell locked;
+- for what ``repair_design`` leaves, a buffer where the route halves. On
+  run 46's first round it left 18 pins over the limit: repeaters whose
+  routes go round a macro (``net19967``: its driver at (953, 170) and its
+  load at (496, 437) on either side of quad A's east column, 720 um apart
+  on the Steiner tree and about 1,260 um round the macro through the
+  address channel), lane 0's shared nets across W5 (``net20130``, 0.77 ns),
+  overloaded drivers, and clock nets at 0.50 to 0.51 ns behind
+  ``clkbuf_16`` drivers, where no stronger cell exists. A data net over the
+  limit at its driver gets a buffer beside the driver; one over the limit
+  at its loads gets a buffer at the free spot that halves the route, with
+  the way round a macro counted (for ``net19967``, at (724, 703) in the
+  address channel); a clock net gets a twin of its driver for the farther
+  half of its loads, or, with one load, a repeater of the same cell where
+  the route halves. Tried on round 1's repaired database (placement
+  estimates for the changed nets, the SPEFs for the rest): 10 nets split,
+  no pin left over the slew or capacitance limit.
+
+Round 1 ran before the last step existed; rounds 2 and 3 ran with it.
+
+Round 2 stopped once, in the new step, on an SRAM pin (``wmask0[2]``)
+whose bus index had been escaped along with the instance's brackets
+(commit ``1a54421`` fixes it), and was started again by hand at round 2
+from round 1's database and SPEFs (``ECO_FIRST_ROUND=2``). The ECO of run
+46 is therefore not one from a clean checkout. Figures by the flow's own
+reports, extracted at the three corners after each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup ss (ns)
+     - Hold ss / ff (ns)
+     - Slew / capacitance misses
+     - Antenna nets
+     - Changes
+   * - the route stage
+     - +0.180 (read at the start of round 1)
+     - +0.368 / +0.055
+     - 410 / not read (the release build of run 44)
+     - 1
+     -
+   * - round 1
+     - +0.123
+     - +0.329 / +0.053
+     - 299 / 10
+     - 0
+     - 392 slew misses repaired on the estimates (285 cells resized, 75 buffers), 40 new cells moved off the macros, 1,041 nets routed again (0 violations), 48 nets given diodes
+   * - round 2
+     - +0.002
+     - -0.874 / -0.394
+     - 113 / 1
+     - 0
+     - 186 slew misses on the SPEFs (109 cells resized, 19 buffers), then 22 nets split: 11 buffers beside overloaded drivers, 5 at the halving spot of a long data net, a twin of the quad B tap's root driver, and repeaters on 5 long clock wires; 416 nets routed again (0 violations), 15 nets given diodes
+
+Round 2's hold miss is run 44's scan path again, ``u_normalizer.shifted[18]``
+to ``shifted[25]``, now between leaves under the quad B tap, half of whose
+subtrees the driver's twin took over. Round 3 repairs it with the rest.
+
+Most of the slew left after round 2 sits on nets whose routes run many
+times their Steiner length, which ``repair_design`` does not see, since it
+costs its repairs by estimates:
+
+- ``u_normalizer.scale[3]`` (2.94 ns): a ``sedfxtp_4`` and nine loads, all
+  within 90 um in quad B's data channel, with 0.46 pF of wire;
+- ``net14347`` (3.15 ns): a ``clkbuf_16`` at (1515, 719) and three loads
+  at (1315, 600 to 630), with 0.59 pF of wire;
+- ``net20406`` (W5's ``wmask0[0]``, 2.91 ns at the pin, 2.18 ns at its
+  diodes): a ``clkbuf_16`` 166 um from the pin, with 17 antenna diodes and
+  0.51 pF of wire.
+
+The next step is to take the split step's list from the SPEFs rather than
+from the estimates after ``repair_design``, and to ask why the router's
+paths in quad B's data channel run so far. Round 3, the finish stage and
+sign-off were still running when this record was written.
+
+Run 47, final revision
+----------------------
+
+Run 47 repeated run 43 through global routing: after the tree setup
++0.376 ns at ss and hold +0.045 ns at ff; after global-route repair setup
+-0.368 ns (``scan_out[6]``), hold -0.232 ns at ff and 353 overflow (126
+before repair; 199 gcells over the macros, 73 in the spine, 29 in quad B's
+data channel, 4 in quad B's address channel, 3 in the die margin), 45.0%
+utilization after the tree (565,180 um2, 89,760 cells). Its detailed route
+started from 46,509 violations, against the base's 34,197, and fell more
+slowly (1,297 after eleven passes); it was still running when this record
+was written.

@@ -9,22 +9,22 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision after detailed routing and the antenna rounds in run 44](runs/images/r44_routed.png)
+![Base revision after detailed routing and the antenna rounds in run 46](runs/images/r46_routed.png)
 
 The block is **not signed off**. The RTL, benches and constraints of both
-revisions pass their checks. Run 44 is the base revision's first layout
-through the whole flow and sign-off: 0 router violations after twelve
-passes, once the run-time SRAM abstract stopped blocking the band behind
-the turned data pins (the cause of run 37's 326 minimum-overlap markers),
-and sign-off's routing, antenna, DRC and LVS checks clean. Extracted at the
-three corners it met setup (+0.107 ns at ss) and hold (+0.055 ns at ff)
-before the ECO stage, whose repair then broke one net and one clock leaf
-(SIGNOFF FAIL on slack, clocks and electrical, and on the macro check, since
-configured). The final revision
-(the vector quality gate) meets setup in its lanes after global-route repair
-at a higher placement density (run 43), but misses by 0.368 ns at a scan
-output and overflows by 353 at the spine's crossing; it is not routed.
-See Status.
+revisions pass their checks. Run 44 was the base revision's first layout
+through the whole flow and sign-off, with sign-off's routing, antenna, DRC
+and LVS checks clean, and failed on slack, clocks and electrical limits
+that its ECO stage disturbed. Its build folders were lost with the machine;
+run 46, the base's release build from an empty build folder, repeated it
+exactly through the route stage. Its ECO stage now runs in rounds on the
+extracted parasitics: after round 2 setup is +0.002 ns at ss, 113 pins are
+over the 0.5 ns slew limit (from 410 before the ECO), and hold misses by
+0.874 ns at ss on one scan path under a clock tap that the round changed;
+round 3 and sign-off were still running at this writing. The final
+revision (the vector quality gate) repeated run 43 through global routing
+in run 47 (-0.368 ns at a scan output, 353 overflow) and was in detailed
+routing. See Status and `runs/r46_release_build.rst`.
 
 ## Targets and results
 
@@ -33,13 +33,13 @@ See Status.
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | extracted before the ECO +0.107 ns; sign-off after the ECO -2.324 ns (one net the ECO broke) | run 44, `4ac0483` + ECO scripts |
-| Hold | met at every corner | extracted before the ECO +0.368 ns at ss, +0.055 ns at ff; sign-off after the ECO -0.580 ns at ss (one scan path) | run 44 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | extracted after ECO round 2 +0.002 ns (flow); last sign-off -2.324 ns (run 44, one net its ECO broke) | run 46 ECO round 2, scripts of `1a54421`; run 44 |
+| Hold | met at every corner | extracted before the ECO +0.368 ns at ss, +0.055 ns at ff; after ECO round 2 -0.874 ns at ss, -0.394 ns at ff (one scan path under a changed clock tap) | run 46 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9%, final 45.0% | runs 44 and 43 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
-| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | run 44 |
-| Detailed routing | no violation | 0 router violations after twelve passes; sign-off's routing check clean | run 44 |
+| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44 and 46 |
+| Detailed routing | no violation | 0 router violations after twelve passes (run 46: also after each antenna round and ECO round); sign-off's routing check clean (run 44) | runs 44 and 46 |
 | Clock skew | 0.5 ns at every register (plan) | clk_core 1.314 ns at ss, 0.580 ns at ff, extracted, after the ECO (latest a leaf that the ECO disturbed) | run 44 |
 | Port register skew | 0.5 ns about the mean | within 0.391 ns at ss (own script); sign-off's port skew passed | run 44 |
 | SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | capture check passed at ss and ff on the extracted tree (243 read-data bits) | run 44 |
@@ -119,35 +119,33 @@ session of their own, since extraction rewrites the wires in its session
 on a macro goes to the macro's side nearest to its pins before
 legalization; `build/VARIANT/eco/rounds.txt` lists each round's figures.
 
-Stage times of run 44 (base), from an empty build folder at 8 threads on
-this machine:
+Stage times of run 46 (the base's release build, below), from an empty
+build folder at 8 threads on the present machine, which runs the stages
+1.3 to 1.6 times slower than the one of run 44:
 
 | Stage | Time (s) |
 |---|---|
-| synthesis | 64 |
-| floorplan | 11 |
-| global placement (timing-driven) | 971 |
-| repair, legalization | 34 |
-| scan stitching | 45 |
-| clock trees and repair | 106 |
-| global route, repair and a second global route | 1,121 |
-| detailed route | 2,742 (twelve passes to 0 violations) |
-| antenna rounds | about 1,800 (two rounds of diodes and routing, in a session of their own) |
-| ECO (extraction, repair, routing, extraction) | 2,718 (the stage as it stood then; see the run record) |
-| finish and GDS | 155 |
-| sign-off (`make signoff`, `-j 8`) | about 1,500, DRC the longest at 1,215 |
+| synthesis | 111 |
+| floorplan | 16 |
+| global placement (timing-driven) | 1,230 |
+| repair, legalization | 45 |
+| scan stitching | 77 |
+| clock trees and repair | 150 |
+| global route, repair and a second global route | 1,828 |
+| detailed route and two antenna rounds | 8,256 (12, 13 and 8 passes to 0 violations) |
+| ECO, round 1 (extraction, repair, routing, one antenna round, extraction) | about 3,900 |
+| ECO, round 2 (started again by hand) | about 2,800 |
 
-A release build, `make signoff THREADS=8` in a fresh clone with an empty
-build folder (commit `3fca582`, brought up to `c013e23` between stages for
-the ECO fixes), repeated run 44 exactly through global placement and the
-detailed route (same counts pass by pass). Its ECO (392 slew misses and the
-one antenna net repaired with placement estimates under the SPEFs, 75
-buffers, 285 cells resized) routed to 0 violations in nine passes, left no antenna net after one
-round of 96 diodes, and extracted at the three corners met setup (+0.091 ns
-at ss) and hold (+0.328 ns at ss, +0.043 ns at ff), with 301 pins still
-over the 0.5 ns slew limit by the flow's report (worst 5.14 ns in the
-normalizer). Its finish stage and sign-off were running at the end of this
-session; their result is not recorded here.
+Run 46 is `make signoff THREADS=8` in a fresh clone with an empty build
+folder (commit `ba296fb`, whose flow inputs are those of `c013e23`), on a
+new machine after run 44's build folders were lost with the old one. It
+repeated run 44 exactly through the route stage: the same netlist, the same
+HPWL after global placement, the same slack after the tree and after
+global-route repair, and the same router counts pass by pass. Its ECO
+stage was brought up to the ECO scripts of `52357c8` before round 2 and of
+`1a54421` after round 2 stopped on a pin name, and was started again at
+round 2 (`ECO_FIRST_ROUND=2`), so its ECO is not yet one from a clean
+checkout; see `runs/r46_release_build.rst`.
 
 ## RTL freeze
 
@@ -185,22 +183,20 @@ the flow.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Run 44's ECO stage made its timing worse: before it, extracted at the
-  three corners, setup was +0.107 ns at ss and hold +0.055 ns at ff, with
-  410 slew misses and one antenna net. The repair costed its new nets by
-  wire-load models and put a clkbuf_1 on a 0.663 pF net (setup -2.324 ns at
-  ss in sign-off, 528 slew misses), and one clock leaf in the normalizer
-  came out with 1.21 ns of slew (hold -0.580 ns at ss on a scan path there,
-  clock skew 1.314 ns at ss). The ECO now estimates its nets by placement
-  under the SPEFs; the release build runs it (below).
-- The macro check failed on the run-time SRAM abstract (109 differences
-  from the kit's); both configurations now name that abstract.
+- Electrical limits and hold after the ECO. Run 46's ECO rounds took the
+  slew misses from 410 to 113 (worst 3.15 ns) by round 2, but most of those
+  left lie on nets whose routes run many times their Steiner length, in
+  quad B's data channel and at W5's mask pins with up to 17 antenna diodes
+  each, which the repair does not see since it costs by estimates. The
+  round's clock twin at the quad B tap left hold at -0.874 ns at ss on one
+  scan path. Round 3, the finish stage and sign-off of run 46 were still
+  running at this writing; the ECO of run 46 was started again at round 2
+  by hand, so it is not yet one from a clean checkout.
 - Clock skew against the plan's 0.5 ns, and insertion against 3.0 ns (run
-  44 above; the port registers lie within 0.391 ns at ss).
-- The final revision is not routed. After global-route repair at placement
-  density 0.82 (run 43) it misses setup by 0.368 ns at `scan_out[6]` and
-  overflows by 353 at the spine's crossing with quad B's address channel,
-  where the lane logic that synthesis shares (named after lane 0) still
-  reaches into quad B's data channel. Its hand-off views, pin comparison
-  and sign-off are not done.
+  44's figures; run 46 not yet measured).
+- The final revision is not routed. Run 47 repeated run 43 through global
+  routing (-0.368 ns at `scan_out[6]`, 353 overflow at the spine's crossing
+  with quad B's address channel) and was in detailed routing (1,297
+  violations after eleven passes). Its hand-off views, pin comparison and
+  sign-off are not done.
 - `runs/signoff.csv` waits for a passing sign-off run.
