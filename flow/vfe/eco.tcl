@@ -164,6 +164,7 @@ read_spef -corner slow $stage_dir/vfe_slow.spef
 read_spef -corner fast $stage_dir/vfe_fast.spef
 report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
+file rename -force $reports/electrical.rpt $reports/electrical_extracted.rpt
 
 if {[count_misses] == 0 && $antenna_count == 0} {
   puts "eco: round $round: no timing, electrical or antenna miss"
@@ -343,8 +344,12 @@ proc electrical_violations {report} {
     } elseif {$line eq "max capacitance"} {
       set check max_capacitance
     } elseif {$line eq "max fanout"} {
-      set check ""
+      # Fanout misses are repair_design's alone, and none has been seen
+      set check max_fanout
     } elseif {[string match "*(VIOLATED)" $line]} {
+      if {$check eq "max_fanout"} {
+        continue
+      }
       if {$check eq ""} {
         close $file
         error "eco: violation outside the slew and capacitance sections: $line"
@@ -450,8 +455,57 @@ proc halving_spot {dx dy lx ly boxes core width height} {
   return $best
 }
 
+# The report prints names without the database's escapes on brackets that
+# are part of a name (lane_group\[0\]); only the instance's part is escaped,
+# not the pin's bus index (wmask0[2]).
+proc report_iterm {block pin_name} {
+  set iterm [$block findITerm $pin_name]
+  set slash [string last / $pin_name]
+  if {$iterm eq "NULL" && $slash > 0} {
+    set inst_part [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm "$inst_part/[string range $pin_name [expr {$slash + 1}] end]"]
+  }
+  return $iterm
+}
+
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_left.rpt
 set left_over [electrical_violations $reports/electrical_left.rpt]
+
+# Nets that the extraction put over the limit and that the repair left as
+# they were: the repair reads them by estimates, which their routes exceed
+# many times (run 46, round 2: u_normalizer.scale[3], nine loads within
+# 90 um and 0.46 pF of wire). They join the list.
+set extracted [electrical_violations $reports/electrical_extracted.rpt]
+set joined 0
+dict for {check pins} $extracted {
+  foreach pin_name $pins {
+    if {[lsearch -exact [dict get $left_over $check] $pin_name] >= 0} {
+      continue
+    }
+    set iterm [report_iterm $block $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $pins_before [$net getName]]
+        || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+      continue
+    }
+    set unchanged 1
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![dict exists $before [$inst getName]]
+          || [dict get $before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set unchanged 0
+      }
+    }
+    if {$unchanged} {
+      dict lappend left_over $check $pin_name
+      incr joined
+    }
+  }
+}
+puts "eco: round $round: $joined pins over the limit on the extraction, on nets that the repair left, join the list"
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set split_master [[ord::get_db] findMaster $split_buffer_cell]
@@ -462,16 +516,7 @@ set at_loads [dict create]
 set unresolved {}
 dict for {check pins} $left_over {
   foreach pin_name $pins {
-    # The report prints names without the database's escapes on brackets
-    # that are part of a name (lane_group\[0\]).
-    # Only the instance's part of the name is escaped, not the pin's bus index
-    # (wmask0[2]).
-    set iterm [$block findITerm $pin_name]
-    set slash [string last / $pin_name]
-    if {$iterm eq "NULL" && $slash > 0} {
-      set inst_part [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
-      set iterm [$block findITerm "$inst_part/[string range $pin_name [expr {$slash + 1}] end]"]
-    }
+    set iterm [report_iterm $block $pin_name]
     if {$iterm eq "NULL"} {
       if {[string first / $pin_name] >= 0} {
         error "eco: pin $pin_name of the electrical report not found"
@@ -505,11 +550,36 @@ proc net_driver {net} {
   }
   return NULL
 }
-proc is_clock_net {net driver} {
+# A clock net reaches a register's clock pin or a macro's clk0, through
+# buffers and inverters at most; a clkbuf that the repair used as a data
+# repeater does not make a net a clock net (run 46: net14347 and W5's mask
+# net are driven by clkbuf_16 repeaters).
+proc is_clock_net {net driver {depth 0}} {
   if {[$net getSigType] eq "CLOCK"} {
     return 1
   }
-  return [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)} [[[$driver getInst] getMaster] getName]]
+  if {$depth > 24} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set mterm [$iterm getMTerm]
+    set master [[$iterm getInst] getMaster]
+    if {[$mterm getSigType] eq "CLOCK" || ([$master isBlock] && [regexp {^clk} [$mterm getName]])} {
+      return 1
+    }
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_} [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"
+            && [is_clock_net [$out getNet] $out [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 foreach net_name [lsort -unique [concat [dict keys $at_driver] [dict keys $at_loads]]] {
   set net [$block findNet $net_name]
