@@ -118,10 +118,25 @@ costs its repairs by estimates:
   diodes): a ``clkbuf_16`` 166 um from the pin, with 17 antenna diodes and
   0.51 pF of wire.
 
-The next step is to take the split step's list from the SPEFs rather than
-from the estimates after ``repair_design``, and to ask why the router's
-paths in quad B's data channel run so far. Round 3, the finish stage and
-sign-off were still running when this record was written.
+Round 3 (same scripts as round 2) repaired 61 slew misses on the SPEFs,
+split 20 nets (a ``clkbuf_16`` for ``clkbuf_8`` at the normalizer's leaf
+126, twins and repeaters on nets that it took for clock nets, buffers
+beside drivers) and routed 206 nets again, with 7 nets given diodes. It
+fixed the hold miss (+0.033 ns at ss, -0.080 ns at ff) and took the slew
+misses to 47, but the rerouted net of ``u_normalizer._956_`` (an
+``o21ai_2``) came out with 0.445 pF of wire and 7.8 ns of slew, and setup
+fell to -0.808 ns at ss (``back_shift[0]`` to ``shifted[0]``, five
+endpoints under -0.4 ns).
+
+The split step also took data nets driven by ``clkbuf_16`` repeaters for
+clock nets (``net14347``, W5's mask net), since it judged them by the
+driver's cell. Commit ``c012626`` judges a clock net by whether it reaches
+a clock pin, and adds to the split list every net that the extraction put
+over the limit and the repair left as it was. Round 4 (by hand,
+``ECO_FIRST_ROUND=4 ECO_ROUNDS=4``, on ``c012626``) and a sign-off run on
+round 3's database (finish stage and GDS in a separate folder, same
+commit) ran side by side; the final revision's detailed route was stopped
+at pass 18 (750 violations; 253 at pass 17) to give them its cores.
 
 Run 47, final revision
 ----------------------
@@ -133,5 +148,6 @@ before repair; 199 gcells over the macros, 73 in the spine, 29 in quad B's
 data channel, 4 in quad B's address channel, 3 in the die margin), 45.0%
 utilization after the tree (565,180 um2, 89,760 cells). Its detailed route
 started from 46,509 violations, against the base's 34,197, and fell more
-slowly (1,297 after eleven passes); it was still running when this record
-was written.
+slowly: 1,297 after eleven passes, 253 after seventeen, then 750 at the
+eighteenth, where it was stopped to give its cores to run 46's last ECO
+round and sign-off. The run did not reach its antenna rounds.

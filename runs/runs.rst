@@ -441,11 +441,11 @@ corner's, and area is the standard-cell area with taps.
      - 525,771 (after the tree)
      - ``r46_release_build.rst``
    * - 47
-     - final revision beside run 46 (run 43's flow); detailed route running
+     - final revision beside run 46 (run 43's flow); detailed route, stopped at pass 18
      - -0.368 (global route after repair)
      - -0.368
      - -0.232
      - 353 (126 before repair)
-     - 1,297 router violations after eleven passes, still running
+     - 253 router violations at pass 17, 750 at pass 18 (stopped)
      - 565,180 (after the tree)
      - ``r46_release_build.rst``

@@ -320,18 +320,16 @@ close $moved_log
 # Long wires and overloaded drivers that the repair leaves
 # repair_design buffers a net along its Steiner estimate, so a routed net
 # that it reads over the limit from the SPEF but estimates straight across a
-# macro is left as it is. In the release build of run 44 these were 18 pins:
+# macro is left as it is. In run 46's first round these were 18 pins:
 # repeaters from the global-route repair whose routes go round a macro
-# (net19967, 953 um apart on the Steiner tree and about 1,400 um routed) and
+# (net19967, 720 um apart on the Steiner tree and about 1,260 um routed) and
 # clock-tap nets at 0.51 ns. Each data net over the slew or capacitance limit
 # at its driver gets a buffer beside the driver for all its loads; each data
 # net over the slew limit only at loads gets a buffer for those loads at the
-# point that halves the route, with the detour round a macro counted. A clock
-# net gets a stronger driver where the library has one. What is still over
-# the limit afterwards is left to the next round and listed in the report.
+# point that halves the route, with the detour round a macro counted. Clock
+# nets are left and listed (below). What is still over the limit afterwards
+# is left to the next round and listed in the report.
 set split_buffer_cell sky130_fd_sc_hd__buf_8
-set clock_driver_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Violating pins of report_check_types, by check
 proc electrical_violations {report} {
@@ -589,81 +587,13 @@ foreach net_name [lsort -unique [concat [dict keys $at_driver] [dict keys $at_lo
     continue
   }
   set driver_inst [$driver getInst]
+  # Clock nets are left to the clock-tree stage and listed. In run 46 the
+  # ECO's own clock edits (a twin of the quad B tap's root driver, repeaters
+  # on long clock wires, a stronger leaf driver) broke the read capture rule
+  # at P0 and P1 (-0.372 ns at ss), with clk_core's skew at 1.527 ns at ss,
+  # to mend misses of 0.01 ns of slew on tree nets.
   if {[is_clock_net $net $driver]} {
-    set master [[$driver_inst getMaster] getName]
-    set size [lsearch -exact $clock_driver_sizes $master]
-    if {$size >= 0 && $size < [llength $clock_driver_sizes] - 1} {
-      set stronger [lindex $clock_driver_sizes end]
-      replace_cell [$driver_inst getName] $stronger
-      puts $split_report "$net_name: clock driver [$driver_inst getName] $master -> $stronger"
-    } elseif {$size >= 0} {
-      # The strongest buffer already: a twin beside it, on the same input,
-      # takes the half of the loads farther from it, so that each drives
-      # half the load at the same depth of the tree.
-      set input ""
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input [$iterm getNet]
-        }
-      }
-      set sinks {}
-      lassign [$driver getAvgXY] found dx dy
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
-        }
-      }
-      if {$input ne "" && [llength $sinks] == 1 && [dict exists $at_loads $net_name]} {
-        # One load at the end of a long clock wire: a repeater of the same
-        # strength where it halves the route
-        set load [lindex [dict get $at_loads $net_name] 0]
-        lassign [[lindex $load 0] getAvgXY] found lx ly
-        set master [$driver_inst getMaster]
-        set spot [halving_spot $dx $dy $lx $ly $macro_boxes $core [$master getWidth] [$master getHeight]]
-        if {$spot eq ""} {
-          puts $split_report "$net_name: clock net, one load, no free spot, left"
-          continue
-        }
-        lassign $spot cost sx sy
-        insert_buffer -buffer_cell [$master getName] -load_pins [get_pins [lindex $load 1]] \
-          -location [list [expr {double($sx) / $micron}] [expr {double($sy) / $micron}]] \
-          -buffer_name eco${round}_clock_repeater_$splits -net_name eco${round}_clock_repeater_net_$splits
-        puts $split_report [format "%s: clock net, one load, repeater at (%.1f %.1f), longer half about %.0f um" \
-          $net_name [expr {double($sx) / $micron}] [expr {double($sy) / $micron}] [expr {double($cost) / $micron}]]
-        incr splits
-        continue
-      }
-      if {$input eq "" || [llength $sinks] < 2} {
-        puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, [llength $sinks] loads, left"
-        continue
-      }
-      set sinks [lsort -real -index 0 $sinks]
-      set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-      set twin_name eco${round}_clock_twin_$splits
-      set twin [odb::dbInst_create $block [$driver_inst getMaster] $twin_name]
-      set twin_net [odb::dbNet_create $block eco${round}_clock_twin_net_$splits]
-      $twin_net setSigType CLOCK
-      foreach iterm [$twin getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $input
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $twin_net
-        }
-      }
-      foreach sink $far {
-        set iterm [lindex $sink 1]
-        $iterm disconnect
-        $iterm connect $twin_net
-      }
-      lassign [$driver_inst getLocation] ix iy
-      $twin setLocation $ix $iy
-      $twin setPlacementStatus PLACED
-      puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, twin $twin_name takes [llength $far] of [llength $sinks] loads"
-      incr splits
-    } else {
-      puts $split_report "$net_name: clock net, driver [$driver_inst getName] $master, left"
-    }
+    puts $split_report "$net_name: clock net, driver [$driver_inst getName] [[$driver_inst getMaster] getName], left to the clock-tree stage"
     continue
   }
   lassign [$driver getAvgXY] found dx dy
