@@ -106,6 +106,20 @@ foreach net [$block getNets] {
   }
 }
 
+
+# Placement estimates first, for the nets that the repair makes or changes,
+# then the SPEFs over them for every routed net. With no estimate at all,
+# the repair costed its new nets by wire-load models (EST-0027): in run 44's
+# ECO it drove a 0.663 pF net across the transit part with a clkbuf_1 (12.3
+# ns of slew), and setup fell from +0.107 to -2.315 ns. Global-route
+# estimates are refused once a buffer is in (EST-0005).
+global_route -start_incremental -allow_congestion
+
+# The antenna buffer goes in after the incremental global route has started,
+# so that its new net is routed: inserted before it, in run 46's first
+# round, the net got no guide and came out of detailed routing open
+# (eco1_antenna_net_020393, found by sign-off's routing, LVS and parasitics
+# checks).
 # A net that the route stage's diodes left over the ratio gets a buffer
 # 10 um outside the pin that the report names, which splits the metal that
 # the pin's gate sees. Run 44 left one: an SRAM address net on met3, at a
@@ -152,13 +166,6 @@ dict for {net_name pin_name} $antenna_nets {
 }
 puts "eco: $antenna_buffers antenna buffers"
 
-# Placement estimates first, for the nets that the repair makes or changes,
-# then the SPEFs over them for every routed net. With no estimate at all,
-# the repair costed its new nets by wire-load models (EST-0027): in run 44's
-# ECO it drove a 0.663 pF net across the transit part with a clkbuf_1 (12.3
-# ns of slew), and setup fell from +0.107 to -2.315 ns. Global-route
-# estimates are refused once a buffer is in (EST-0005).
-global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
 read_spef -corner slow $stage_dir/vfe_slow.spef
 read_spef -corner fast $stage_dir/vfe_fast.spef
@@ -677,6 +684,19 @@ dict for {name net} $touched {
 puts "eco: [expr {[dict size $touched]}] nets to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# Every net that is to be routed again must have a guide now: the detailed
+# router leaves a net without one unrouted and counts no violation for it.
+set unguided {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets to route have no global route: [lrange $unguided 0 9]"
+}
 
 # Detailed routing runs in a session of its own (eco_route.tcl), from the
 # repaired database and its guides, as the route stage does.
