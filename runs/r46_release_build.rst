@@ -118,8 +118,8 @@ costs its repairs by estimates:
   diodes): a ``clkbuf_16`` 166 um from the pin, with 17 antenna diodes and
   0.51 pF of wire.
 
-Round 3 (same scripts as round 2) repaired 61 slew misses on the SPEFs,
-split 20 nets (a ``clkbuf_16`` for ``clkbuf_8`` at the normalizer's leaf
+Round 3 (same scripts as round 2) found 108 slew misses on the SPEFs (40
+cells resized, 5 buffers, 22 hold buffers), split 20 nets (a ``clkbuf_16`` for ``clkbuf_8`` at the normalizer's leaf
 126, twins and repeaters on nets that it took for clock nets, buffers
 beside drivers) and routed 206 nets again, with 7 nets given diodes. It
 fixed the hold miss (+0.033 ns at ss, -0.080 ns at ff) and took the slew
@@ -137,6 +137,97 @@ over the limit and the repair left as it was. Round 4 (by hand,
 round 3's database (finish stage and GDS in a separate folder, same
 commit) ran side by side; the final revision's detailed route was stopped
 at pass 18 (750 violations; 253 at pass 17) to give them its cores.
+
+Round 4 (on ``c012626``) found 75 slew misses on the SPEFs (16 cells
+resized, 3 buffers, 20 hold buffers), added 5 pins that the repair had
+left, split 13 nets (among them a twin for the normalizer's leaf 126, which
+that commit still made for a clock net) and routed 127 nets again, with 3
+nets given diodes. After its extraction, by the flow's report: setup
++0.037 ns at ss, hold +0.368 ns at ss and +0.055 ns at ff, 26 slew and 2
+capacitance misses, 0 antenna nets. The slew left is again on nets that
+came out of the router long, around (1,800, 350 to 480) in quad B's data
+channel, where the normalizer's logic meets P0's and P1's data pins:
+``u_normalizer._956_`` to ``_960_`` (5.30 ns) and the split buffers put
+there. Rounds 1 to 4 took 3,960, 4,442 (rounds 2 and 3 together) and
+2,056 s.
+
+.. list-table:: Run 46's ECO rounds, by the flow's reports after each round's extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup ss (ns)
+     - Hold ss / ff (ns)
+     - Slew / capacitance misses
+   * - before
+     - +0.180
+     - +0.368 / +0.055
+     - 392 found by the repair at its 20% margin
+   * - 1
+     - +0.123
+     - +0.329 / +0.053
+     - 299 / 10
+   * - 2
+     - +0.002
+     - -0.874 / -0.394
+     - 113 / 1
+   * - 3
+     - -0.808
+     - +0.033 / -0.080
+     - 47 / 1
+   * - 4
+     - +0.037
+     - +0.368 / +0.055
+     - 26 / 2
+
+Round 4's database still holds round 1's open antenna net (below), so it
+was not taken to sign-off.
+
+Sign-off on round 3's database
+------------------------------
+
+The finish stage, the GDS and ``signoff run signoff/vfe.toml -j 6`` ran on
+round 3's database in a separate folder (commit ``c012626``; the pending
+rows then named run 46's round 2). Besides the open items, three checks
+failed that had passed on run 44:
+
+- routing (opens), LVS (opens) and parasitics (no or partial parasitics at
+  all three corners) on one net, ``eco1_antenna_net_020393``, the net of
+  round 1's antenna buffer to ``u_window_bank[4].address[3]_reg/D``. The
+  buffer had been inserted before the incremental global route started, so
+  its net got no guide (0 guides in round 1's repaired database, read
+  back) and detailed routing, which counts no violation for a net that it
+  does not route, left it in two pieces. Commit ``a47d99a`` inserts the
+  antenna buffer after the incremental global route has started, and the
+  repair session now stops if any net that it is to route again has neither
+  wire nor guide.
+- slack: setup -0.810 ns at ss (``back_shift[0]`` to ``shifted[0]``, through
+  round 3's rerouted net of ``u_normalizer._956_``, 445 fF); hold -0.070 ns
+  at tt and -0.082 ns at ff from P1's read data (``read_product[1]``) into
+  ``port_product[6]``'s scan input, 13 endpoints at ff.
+- clocks: slew 1,393 ps at tt at ``u_normalizer.shifted[25]_reg`` and 21
+  more clock pins of the normalizer's leaf 126. The same register led run
+  44's clock-slew miss, and in run 46 its clock pin read 2.18 ns at ss
+  after round 1 already, so the cause is that leaf's route, not one ECO:
+  run 44's record blamed its ECO for it, wrongly.
+- electrical: 47 slew misses at ss (worst 7.99 ns behind ``_956_``) and
+  one capacitance miss (``_956_``'s output, 445 fF).
+
+Passed: lock, design, size, bench, structure, antenna, crossings,
+placement, equiv, coverage, grid, corners, macros, constrained,
+exceptions, SDC, power (115.17 mW on the workload, an estimate resting on
+the SRAM's typical view), gatesim, IR drop (estimate), RTL, mutants and DRC
+(the KLayout deck on the GDS, 1,431 s; density not checked). Verdict:
+SIGNOFF FAIL, 23 passed; failed routing, LVS and parasitics; open slack,
+clocks, electrical and record.
+
+The project's scripts on the same database: scan shift passed on the
+routed netlist (eight chains, 895 cycles); the floorplan check passed (9
+of 9); the capture check failed at P0 and P1 (-0.372 ns at ss, -0.048 ns
+at ff), whose capture clock nets the ECO's clock edits of rounds 2 and 3
+had changed; the clock-tree check failed: clk_core skew 1.527 ns at ss and
+0.678 ns at ff, insertion 3.560 to 5.087 ns at ss (the latest sink
+``shifted[25]_reg``), port registers within 0.334 ns at ss and 0.121 ns at
+ff. Commit ``e2ba1f4`` leaves clock nets out of the ECO.
 
 Run 47, final revision
 ----------------------

@@ -432,13 +432,13 @@ corner's, and area is the standard-cell area with taps.
      - 522,656 (sign-off's cell area)
      - ``r44_open_pin_faces.rst``
    * - 46
-     - release build of the base on a new machine; ECO round 2 of three (round 3, finish and sign-off running at this writing)
-     - +0.002 (flow, extracted, after ECO round 2)
-     - 0.000
-     - -0.394 (ff; -0.874 at ss, one scan path)
+     - release build of the base on a new machine; ECO in four rounds (by hand from round 2); sign-off on round 3: SIGNOFF FAIL (one open net from the ECO's antenna buffer; slack, clocks, electrical open)
+     - +0.037 (flow, after ECO round 4); -0.810 (sign-off, round 3)
+     - -3.565 (sign-off, round 3)
+     - +0.055 (ff, flow, round 4); -0.082 (ff, sign-off, round 3)
      - 47 (45 before repair; router's totals)
-     - 0 router violations after the route stage and each ECO round
-     - 525,771 (after the tree)
+     - 0 router violations after each route; sign-off's DRC clean, routing and LVS one open net
+     - 525,771 (after the tree); 543,974 after ECO round 3
      - ``r46_release_build.rst``
    * - 47
      - final revision beside run 46 (run 43's flow); detailed route, stopped at pass 18

@@ -12,18 +12,18 @@ and an AHB-Lite register slave.
 ![Base revision after detailed routing and the antenna rounds in run 46](runs/images/r46_routed.png)
 
 The block is **not signed off**. The RTL, benches and constraints of both
-revisions pass their checks. Run 44 was the base revision's first layout
-through the whole flow and sign-off, with sign-off's routing, antenna, DRC
-and LVS checks clean, and failed on slack, clocks and electrical limits
-that its ECO stage disturbed. Its build folders were lost with the machine;
-run 46, the base's release build from an empty build folder, repeated it
-exactly through the route stage. Its ECO stage now runs in rounds on the
-extracted parasitics: after round 2 setup is +0.002 ns at ss, 113 pins are
-over the 0.5 ns slew limit (from 410 before the ECO), and hold misses by
-0.874 ns at ss on one scan path under a clock tap that the round changed;
-round 3 and sign-off were still running at this writing. The final
-revision (the vector quality gate) repeated run 43 through global routing
-in run 47 (-0.368 ns at a scan output, 353 overflow) and was in detailed
+revisions pass their checks. Run 46, the base revision's release build
+from an empty build folder on a new machine, repeated run 44 exactly
+through the route stage (0 router violations). Its ECO stage, now run in
+rounds on the extracted parasitics, took the slew misses from 392 to 26
+in four rounds and ended with setup +0.037 ns at ss and hold +0.055 ns at
+ff by the flow's extraction. Sign-off on its round-3 database passed DRC,
+antennas, equivalence, gate-level simulation, power and IR drop among 23
+checks, and failed routing, LVS and parasitics on one open net that round
+1's antenna buffer left (now fixed in the ECO), with slack, clock-slew and
+electrical misses on nets in quad B's data channel whose routes run many
+times their length. The final revision (the vector quality gate) repeated
+run 43 through global routing in run 47 and was stopped in detailed
 routing. See Status and `runs/r46_release_build.rst`.
 
 ## Targets and results
@@ -33,20 +33,20 @@ routing. See Status and `runs/r46_release_build.rst`.
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | extracted after ECO round 2 +0.002 ns (flow); last sign-off -2.324 ns (run 44, one net its ECO broke) | run 46 ECO round 2, scripts of `1a54421`; run 44 |
-| Hold | met at every corner | extracted before the ECO +0.368 ns at ss, +0.055 ns at ff; after ECO round 2 -0.874 ns at ss, -0.394 ns at ff (one scan path under a changed clock tap) | run 46 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | +0.037 ns after ECO round 4 (flow's extraction); sign-off on round 3: -0.810 ns (one rerouted net of 445 fF) | run 46, ECO scripts of `c012626` |
+| Hold | met at every corner | +0.368 ns at ss, +0.055 ns at ff after ECO round 4 (flow's extraction); sign-off on round 3: -0.082 ns at ff (P1's read data into a port register's scan input) | run 46 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9%, final 45.0% | runs 44 and 43 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44 and 46 |
 | Detailed routing | no violation | 0 router violations after twelve passes (run 46: also after each antenna round and ECO round); sign-off's routing check clean (run 44) | runs 44 and 46 |
-| Clock skew | 0.5 ns at every register (plan) | clk_core 1.314 ns at ss, 0.580 ns at ff, extracted, after the ECO (latest a leaf that the ECO disturbed) | run 44 |
-| Port register skew | 0.5 ns about the mean | within 0.391 ns at ss (own script); sign-off's port skew passed | run 44 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | capture check passed at ss and ff on the extracted tree (243 read-data bits) | run 44 |
-| Static IR drop | 3% per rail | 0.69% (12.4 mV; estimate) | run 44 |
-| Power | none given | 114.9 mW on the workload (estimate; 57.8 mW of it in the SRAMs, 40 mW from the assumed 5 mW per macro and the rest from their typical view) | run 44 |
-| DRC, LVS, antennas | clean | clean (KLayout deck, density not checked; LVS; check_antennas) | run 44 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: macros (run-time abstract, now named), slack, clocks and electrical from the ECO | run 44 |
+| Clock skew | 0.5 ns at every register (plan) | clk_core 1.527 ns at ss, 0.678 ns at ff, extracted, on round 3's database (latest `u_normalizer.shifted[25]_reg` on leaf 126, whose clock pin reads 1,393 ps of slew at tt) | run 46 |
+| Port register skew | 0.5 ns about the mean | within 0.334 ns at ss, 0.121 ns at ff (own script); sign-off's port skew passed | run 46, round 3 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | passed at 14 of 16 macro corners; P0 and P1 -0.372 ns at ss, -0.048 ns at ff after the ECO's clock edits (now left out of the ECO); passed on run 44 | run 46, round 3 |
+| Static IR drop | 3% per rail | passed in sign-off (estimate); 0.69% (12.4 mV) on run 44 | runs 46 and 44 |
+| Power | none given | 115.2 mW on the workload (estimate, resting on the SRAM's typical view) | run 46, round 3 |
+| DRC, LVS, antennas | clean | DRC and antennas clean (KLayout deck, density not checked); LVS and routing fail on one open net that round 1's antenna buffer left | run 46, round 3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS, parasitics (one open net); open slack, clocks, electrical, record | run 46, round 3 |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -133,19 +133,23 @@ build folder at 8 threads on the present machine, which runs the stages
 | clock trees and repair | 150 |
 | global route, repair and a second global route | 1,828 |
 | detailed route and two antenna rounds | 8,256 (12, 13 and 8 passes to 0 violations) |
-| ECO, round 1 (extraction, repair, routing, one antenna round, extraction) | about 3,900 |
-| ECO, round 2 (started again by hand) | about 2,800 |
+| ECO, round 1 (extraction, repair, routing, two antenna rounds, extraction) | 3,960 |
+| ECO, rounds 2 and 3 (started again by hand at round 2) | 4,442 |
+| ECO, round 4 (by hand) | 2,056 |
+| finish and GDS (separate folder) | about 180 |
+| sign-off (`-j 6`) | about 1,500, DRC the longest at 1,431 |
 
 Run 46 is `make signoff THREADS=8` in a fresh clone with an empty build
 folder (commit `ba296fb`, whose flow inputs are those of `c013e23`), on a
 new machine after run 44's build folders were lost with the old one. It
 repeated run 44 exactly through the route stage: the same netlist, the same
 HPWL after global placement, the same slack after the tree and after
-global-route repair, and the same router counts pass by pass. Its ECO
-stage was brought up to the ECO scripts of `52357c8` before round 2 and of
-`1a54421` after round 2 stopped on a pin name, and was started again at
-round 2 (`ECO_FIRST_ROUND=2`), so its ECO is not yet one from a clean
-checkout; see `runs/r46_release_build.rst`.
+global-route repair, and the same router counts pass by pass. Its ECO stage
+was brought up to later ECO scripts between rounds (`52357c8` before round
+2, `1a54421` after round 2 stopped on a pin name, `c012626` for round 4,
+each started by hand with `ECO_FIRST_ROUND`), and its finish stage and
+sign-off ran on round 3's database in a separate folder, so run 46 is not
+yet a `make signoff` from a clean checkout; see `runs/r46_release_build.rst`.
 
 ## RTL freeze
 
@@ -167,36 +171,40 @@ and the final's bench, coverage and mutants pass on it.
 ## Status
 
 Closed: the full RTL of both revisions at 20 lanes passes its bench with the
-stated throughput, coverage and mutants (CI, `make function`). Run 44 (the
-base on commit `4ac0483`, from an empty build folder at 8 threads, with the
-later route and ECO scripts as its record says) is the first base layout
-through the whole flow. Its sign-off (SIGNOFF FAIL) passed routing (0
-router markers, no open or short), antennas, DRC (KLayout deck on the GDS,
-density not checked) and LVS, and design, bench, coverage, mutants,
-gatesim, equiv, rtl, size, structure, crossings, placement, grid, power,
-IR drop, corners, parasitics, SDC, constraints, exceptions and goals. The
-project's scripts on it: scan shift passed on the routed netlist (eight
-chains, 895 cycles), the four-state reset check passed, the SRAM capture
-check passed at both corners (243 read-data bits), and the floorplan check
-passed (9 of 9). Design review R9 and R17 are met; R22's clock trunk is in
-the flow.
+stated throughput, coverage and mutants (CI, `make function`). Run 46 (the
+base, from an empty build folder at 8 threads; its ECO rounds as above)
+routed to 0 router violations, and sign-off on its round-3 database passed
+design, bench, coverage, mutants, gatesim, equiv, RTL, size, structure,
+crossings, placement, grid, power, IR drop, corners, macros, constrained,
+SDC, exceptions, antennas and DRC (KLayout deck on the GDS, density not
+checked). The project's scripts on it: scan shift passed on the routed
+netlist (eight chains, 895 cycles), the floorplan check passed (9 of 9);
+the capture and clock-tree checks failed (below). Run 44 had routing and
+LVS clean as well. Design review R9 and R17 are met; R22's clock trunk is
+in the flow.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Electrical limits and hold after the ECO. Run 46's ECO rounds took the
-  slew misses from 410 to 113 (worst 3.15 ns) by round 2, but most of those
-  left lie on nets whose routes run many times their Steiner length, in
-  quad B's data channel and at W5's mask pins with up to 17 antenna diodes
-  each, which the repair does not see since it costs by estimates. The
-  round's clock twin at the quad B tap left hold at -0.874 ns at ss on one
-  scan path. Round 3, the finish stage and sign-off of run 46 were still
-  running at this writing; the ECO of run 46 was started again at round 2
-  by hand, so it is not yet one from a clean checkout.
-- Clock skew against the plan's 0.5 ns, and insertion against 3.0 ns (run
-  44's figures; run 46 not yet measured).
+- Routing, LVS and parasitics on run 46: one open net, left by round 1's
+  antenna buffer, which went in before the incremental global route had
+  started and got no guide. The ECO now inserts it after, and stops if a
+  net to be routed again has no guide; a fresh ECO run from run 46's route
+  database with that fix was started at the end of this session.
+- Electrical limits, setup and clock slew after the ECO. Each ECO round
+  reroutes the nets that it changes, and some come out of the router many
+  times their length in quad B's data channel around (1,800, 350 to 480),
+  where the normalizer's logic meets P0's and P1's data pins: after round 4
+  26 slew misses remain (worst 5.30 ns), and on round 3 one such net cost
+  0.810 ns of setup. The normalizer's clock leaf 126 has the same trouble
+  from the route stage on (1,393 ps of clock slew at tt at
+  `shifted[25]_reg`, also run 44's worst clock pin), and sets clk_core's
+  skew (1.527 ns at ss, against the plan's 0.5 ns).
+- The ECO's own clock edits of rounds 2 to 4 (twins, repeaters, a stronger
+  leaf driver) broke the read capture rule at P0 and P1 (-0.372 ns at ss);
+  the ECO now leaves clock nets to the clock-tree stage.
 - The final revision is not routed. Run 47 repeated run 43 through global
   routing (-0.368 ns at `scan_out[6]`, 353 overflow at the spine's crossing
-  with quad B's address channel) and was in detailed routing (1,297
-  violations after eleven passes). Its hand-off views, pin comparison and
-  sign-off are not done.
+  with quad B's address channel); its detailed route fell from 46,509 to
+  253 violations in seventeen passes and was stopped at the eighteenth
+  (750). Its hand-off views, pin comparison and sign-off are not done.
 - `runs/signoff.csv` waits for a passing sign-off run.
