@@ -697,28 +697,31 @@ Open items
      - Run
    * - Global routing
      - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
-     - run 44
+     - runs 44 and 46
    * - Detailed routing
-     - 0 router violations after twelve passes; sign-off's routing check clean (no marker, open or short)
-     - run 44
+     - 0 router violations after the route stage and after each ECO round; sign-off's routing check finds one open net, left by the ECO's antenna buffer (the ECO is fixed, not yet rerun)
+     - run 46
    * - Antennas, DRC, LVS
-     - clean in sign-off (check_antennas; the KLayout deck on the GDS, density not checked; LVS)
-     - run 44
+     - antennas and DRC clean in sign-off (check_antennas; the KLayout deck on the GDS, density not checked); LVS fails on the same open net; run 44's LVS was clean
+     - run 46
    * - Setup and hold
-     - extracted on the routed database before the ECO: +0.107 ns setup at ss, +0.368 ns hold at ss and +0.055 ns at ff; after run 44's ECO, in sign-off: -2.324 ns setup at ss and -0.580 ns hold at ss, from one buffer and one clock leaf that the ECO disturbed
-     - run 44
+     - by the flow's extraction after four ECO rounds: +0.037 ns setup at ss, +0.368 ns hold at ss and +0.055 ns at ff; in sign-off on round 3: -0.810 ns setup at ss and -0.082 ns hold at ff
+     - run 46
    * - Clock skew and insertion
-     - clk_core skew 1.314 ns at ss and 0.580 ns at ff, insertion 3.734 to 5.048 ns at ss, extracted after the ECO (the latest sink on a leaf that the ECO disturbed), against the plan's 0.5 and 3.0 ns
-     - run 44
+     - clk_core skew 1.527 ns at ss and 0.678 ns at ff, insertion 3.560 to 5.087 ns at ss, extracted on round 3, against the plan's 0.5 and 3.0 ns; the latest sink lies on the normalizer's leaf 126, whose route gives its clock pins 1,393 ps of slew at tt
+     - run 46
    * - Port register skew and clock slew
-     - port registers within 0.391 ns at ss (own script) and within sign-off's bar; clock slew 1,210 ps at tt at 20 clock pins of that one leaf, against 150 ps
-     - run 44
+     - port registers within 0.334 ns at ss (own script) and within sign-off's bar; clock slew 1,393 ps at tt at 22 clock pins of leaf 126, against 150 ps
+     - run 46
+   * - SRAM read capture
+     - passed at 14 of 16 macro corners; P0 and P1 -0.372 ns at ss after the ECO's clock edits, which the ECO no longer makes; passed at all 16 on run 44
+     - run 46
    * - Electrical limits
-     - slew over 0.5 ns at 528 pins and capacitance over the limit at 31 pins after the ECO (410 slew misses before it)
-     - run 44
+     - 26 slew and 2 capacitance misses after four ECO rounds (flow), on nets that the router takes many times their length in quad B's data channel; 47 and 1 in sign-off on round 3
+     - run 46
    * - Sign-off record
      - not written yet
      -
    * - Final revision
-     - -0.368 ns setup at ss (at scan_out[6]) after global-route repair at placement density 0.82, 353 overflow at the spine's crossing; not routed in detail, so its pins are not yet compared with the base and its power and IR drop are not measured
-     - run 43
+     - -0.368 ns setup at ss (at scan_out[6]) after global-route repair at placement density 0.82, 353 overflow at the spine's crossing; detailed routing stopped at pass 18 (253 violations at pass 17), so its pins are not yet compared with the base and its power and IR drop are not measured
+     - run 47
