@@ -242,3 +242,34 @@ started from 46,509 violations, against the base's 34,197, and fell more
 slowly: 1,297 after eleven passes, 253 after seventeen, then 750 at the
 eighteenth, where it was stopped to give its cores to run 46's last ECO
 round and sign-off. The run did not reach its antenna rounds.
+
+Where the long routes come from
+-------------------------------
+
+The nets that the router takes many times their length in run 46 lie in
+quad B's data channel between W4 and P0, around (1,740 to 1,900, 300 to
+520). Read from the databases (standard-cell area over the window's area,
+filler left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Window (1,740 to 1,900, 300 to 520)
+     - South half of quad B's data channel (y 13 to 697)
+   * - after the tree
+     - 67.2% (3,013 cells: normalizer, ensemble and peak fit)
+     - 55.7%
+   * - after ECO round 4
+     - 71.6% (3,130 cells)
+     - 58.6%
+
+The mouth blockage of global placement holds quad B's data channel to 40%
+only within 200 um of the address channel (y 497 to 697 in the south
+half), and the normalizer's home region fills the stretch just south of it
+up to the placement target. A block of this kind here routed clean at a
+final 68% and not at 74%; the window stands between the two after the
+tree and past 70% after the repairs. The next run holds that stretch
+lower in global placement, judged at global route by the router's paths
+there (the wire length of the normalizer's nets against their Steiner
+length), and takes the ECO from there with the fixes above.
