@@ -117,7 +117,12 @@ extraction (`eco_route.tcl`). Extraction, repair and routing each run in a
 session of their own, since extraction rewrites the wires in its session
 (run 44). Within a round the repair runs twice, and each new cell that lands
 on a macro goes to the macro's side nearest to its pins before
-legalization; `build/VARIANT/eco/rounds.txt` lists each round's figures.
+legalization; then data nets that are still over a limit get a buffer
+beside their driver or where their route halves, and clock nets are left
+to the clock-tree stage. `build/VARIANT/eco/rounds.txt` lists each round's
+figures. A stopped ECO stage can be started again at round N by hand
+(`ECO_FIRST_ROUND=N bash flow/vfe/eco.sh openroad -exit -no_init -threads
+8` with the stage's environment), which keeps rounds 1 to N-1.
 
 Stage times of run 46 (the base's release build, below), from an empty
 build folder at 8 threads on the present machine, which runs the stages
