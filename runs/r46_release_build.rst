@@ -273,3 +273,16 @@ tree and past 70% after the repairs. The next run holds that stretch
 lower in global placement, judged at global route by the router's paths
 there (the wire length of the normalizer's nets against their Steiner
 length), and takes the ECO from there with the fixes above.
+
+Run 48: the ECO again, with the fixes
+-------------------------------------
+
+Run 48 took run 46's routed database into the ECO stage once more, from
+round 1, on commit ``a47d99a`` (antenna buffer after the incremental
+global route starts, the check for nets without a guide, clock nets left
+out). Round 1 inserted the one antenna buffer, which the check found
+routed globally this time, repaired on the estimates as run 46's round 1
+had (40 new cells moved off the macros), split 5 data nets, left the quad
+B tap's clock net to the clock-tree stage, and routed 1,051 nets again to
+0 violations in nine passes; 54 nets then took diodes. The session ended
+during its antenna rounds, so its figures are not recorded here.
