@@ -284,5 +284,9 @@ out). Round 1 inserted the one antenna buffer, which the check found
 routed globally this time, repaired on the estimates as run 46's round 1
 had (40 new cells moved off the macros), split 5 data nets, left the quad
 B tap's clock net to the clock-tree stage, and routed 1,051 nets again to
-0 violations in nine passes; 54 nets then took diodes. The session ended
-during its antenna rounds, so its figures are not recorded here.
+0 violations in nine passes; 54 nets then took diodes, and the antenna
+rounds ended with 0 antenna nets. After its extraction, by the flow's
+report: setup +0.104 ns at ss, hold +0.332 ns at ss and +0.050 ns at ff,
+246 slew and 7 capacitance misses (run 46's round 1: 299 and 10). The
+later rounds were stopped for lack of session time; the finish stage and
+sign-off's routing and parasitics checks were run on round 1's database.
