@@ -288,5 +288,8 @@ B tap's clock net to the clock-tree stage, and routed 1,051 nets again to
 rounds ended with 0 antenna nets. After its extraction, by the flow's
 report: setup +0.104 ns at ss, hold +0.332 ns at ss and +0.050 ns at ff,
 246 slew and 7 capacitance misses (run 46's round 1: 299 and 10). The
-later rounds were stopped for lack of session time; the finish stage and
-sign-off's routing and parasitics checks were run on round 1's database.
+later rounds were stopped for lack of session time. On round 1's
+database, after the finish stage, ``signoff run signoff/vfe.toml --only
+routing,parasitics`` passed both checks (no open net; every loaded net
+with full parasitics at the three corners), where run 46's round 1 had left
+the open antenna net. LVS was not run on it.

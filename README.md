@@ -193,8 +193,10 @@ Open, each listed with its figure in `signoff/pending`:
 - Routing, LVS and parasitics on run 46: one open net, left by round 1's
   antenna buffer, which went in before the incremental global route had
   started and got no guide. The ECO now inserts it after, and stops if a
-  net to be routed again has no guide; a fresh ECO run from run 46's route
-  database with that fix was started at the end of this session.
+  net to be routed again has no guide. Run 48, the ECO again from run 46's
+  route database with that fix, passed sign-off's routing and parasitics
+  checks after its first round (setup +0.104 ns, hold +0.050 ns at ff, 246
+  slew misses by the flow); its later rounds were not run.
 - Electrical limits, setup and clock slew after the ECO. Each ECO round
   reroutes the nets that it changes, and some come out of the router many
   times their length in quad B's data channel around (1,800, 350 to 480),
