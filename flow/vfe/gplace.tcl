@@ -190,25 +190,6 @@ foreach box [list \
   lappend density_blockages $blockage
 }
 
-# The rest of quad B's data channel
-# South of the mouth the normalizer, the ensemble and the peak fit met P0's
-# and P1's data pins at the placement target: after the tree the stretch
-# from y 150 to 500 um read 66 to 84% in 50 um bands, the window (1,740 to
-# 1,900, 300 to 520) 67.2%, and 71.6% after the ECO, while the north end of
-# the channel stood empty (run 46). The router took that stretch's nets up to
-# many times their length, the normalizer's leaf 126 to 1.4 ns of clock slew
-# at tt, and the ECO's slew repair could not bring them back. The channel is
-# held to 55% outside the mouths, so that after repair and the tree it
-# stays below the 68% at which blocks of this kind still routed clean.
-set channel_b_density 55
-foreach box [list \
-  [list $data_b_west [$core yMin] $data_b_east [expr {$channel_bottom - $mouth_length}]] \
-  [list $data_b_west [expr {$channel_top + $mouth_length}] $data_b_east [$core yMax]]] {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setMaxDensity $channel_b_density
-  lappend density_blockages $blockage
-}
-
 # Unit homes
 # The quadratic initial placement sees no macros and puts some cells of a
 # unit on the far side of a macro column from the rest: lanes in quad B's
