@@ -131,7 +131,7 @@ $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
 
 # ECO on the routed database
 $(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
-	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco_clock.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/eco/vfe.odb: $(BUILD)/eco/signature
 	$(call timed,eco,bash flow/vfe/eco.sh $(OPENROAD))

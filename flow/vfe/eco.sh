@@ -10,7 +10,9 @@
 # nets: in the release build of run 44, one round took 392 slew misses to
 # 301. The next round sees them extracted. The stage ends after a round
 # that finds no timing, electrical or antenna miss, or after ECO_ROUNDS
-# rounds; eco/rounds.txt lists each round's figures.
+# rounds; eco/rounds.txt lists each round's figures. Each round also splits
+# the clock nets whose register clock pins are over the slew limit at tt
+# (eco_clock.tcl lists them).
 #
 # ECO_FIRST_ROUND=N (by hand, after a stopped run) starts again at round N
 # from round N-1's database and SPEFs, keeping the earlier rounds.
@@ -39,6 +41,9 @@ else
 fi
 
 for round in $(seq "$first" "$rounds"); do
+  # Clock pins over the slew limit at tt, read in a session of its own with
+  # the typical corner, which the repair sessions do not load
+  VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco_clock.tcl 2>&1 | tee "$stage/eco_clock_$round.log"
   VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco.tcl 2>&1 | tee "$stage/eco_$round.log"
   if [ ! -f "$stage/round_$round/repaired.odb" ]; then
     echo "eco: round $round found no miss; $input is the stage's database" | tee -a "$stage/rounds.txt"

@@ -166,6 +166,132 @@ dict for {net_name pin_name} $antenna_nets {
 }
 puts "eco: $antenna_buffers antenna buffers"
 
+# Clock pins over the slew limit at tt (eco_clock.tcl lists them)
+# In run 48's first round sign-off found 16 clock pins at 164 ps against
+# 150, all on W2's capture net: a clkbuf_16 whose own output was at 162 ps,
+# with 0.149 pF on it, 0.101 pF of that wire to the capture registers and to
+# the macro's clock and address buffers 250 um away. Each such net gets a
+# twin of its driver, on the same input net and beside it, which takes the
+# loads of the farther of two groups (split about the two loads farthest
+# apart). The clock keeps its number of stages, so the arrivals move by
+# the drivers' lighter loads only; other clock edits stay with the
+# clock-tree stage (below).
+set clock_slew_file $round_dir/clock_slew.txt
+if {![file exists $clock_slew_file]} {
+  error "eco: $clock_slew_file missing (eco_clock.tcl runs before each round)"
+}
+set clock_slew_nets {}
+set file [open $clock_slew_file]
+while {[gets $file line] >= 0} {
+  if {[llength $line] != 3} {
+    error "eco: unread line in $clock_slew_file: $line"
+  }
+  lappend clock_slew_nets [lindex $line 0]
+}
+close $file
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set clock_twins 0
+set twin_report [open $reports/clock_twins.txt w]
+foreach net_name [lsort -unique $clock_slew_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: clock net $net_name not found"
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    error "eco: clock net $net_name has no driver or fewer than two loads"
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set input ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {$input ne ""} {
+        error "eco: clock driver [$driver_inst getName] has more than one input"
+      }
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    error "eco: clock driver [$driver_inst getName] has no connected input"
+  }
+  lassign [iterm_xy $driver] dx dy
+  set far ""
+  set far_distance -1
+  foreach load $loads {
+    lassign [iterm_xy $load] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_distance} {
+      set far $load
+      set far_distance $distance
+    }
+  }
+  lassign [iterm_xy $far] fx fy
+  set other ""
+  set other_distance -1
+  foreach load $loads {
+    lassign [iterm_xy $load] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance > $other_distance} {
+      set other $load
+      set other_distance $distance
+    }
+  }
+  lassign [iterm_xy $other] ox oy
+  set moved {}
+  foreach load $loads {
+    lassign [iterm_xy $load] x y
+    if {abs($x - $fx) + abs($y - $fy) < abs($x - $ox) + abs($y - $oy)} {
+      lappend moved $load
+    }
+  }
+  if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+    error "eco: clock net $net_name: the loads do not split into two groups"
+  }
+  set twin_name eco${round}_clock_twin_$clock_twins
+  set twin [odb::dbInst_create $block $master $twin_name]
+  lassign [$driver_inst getLocation] lx ly
+  $twin setOrient [$driver_inst getOrient]
+  $twin setLocation [expr {$lx + [$master getWidth]}] $ly
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block eco${round}_clock_twin_net_$clock_twins]
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $twin_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  foreach load $moved {
+    $load disconnect
+    $load connect $twin_net
+  }
+  puts $twin_report [format "%s: driver %s %s, %d of %d loads to %s (farthest load %s)" \
+    $net_name [$driver_inst getName] [$master getName] [llength $moved] [llength $loads] \
+    $twin_name "[[$far getInst] getName]/[[$far getMTerm] getName]"]
+  incr clock_twins
+}
+close $twin_report
+puts "eco: round $round: $clock_twins clock nets split with a twin driver"
+
 estimate_parasitics -placement
 read_spef -corner slow $stage_dir/vfe_slow.spef
 read_spef -corner fast $stage_dir/vfe_fast.spef
@@ -173,7 +299,7 @@ report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
 file rename -force $reports/electrical.rpt $reports/electrical_extracted.rpt
 
-if {[count_misses] == 0 && $antenna_count == 0} {
+if {[count_misses] == 0 && $antenna_count == 0 && $clock_twins == 0} {
   puts "eco: round $round: no timing, electrical or antenna miss"
   exit
 }
