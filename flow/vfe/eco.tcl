@@ -433,6 +433,32 @@ proc legalize_changed {block before padded_masters padding_sites} {
   }
 }
 
+# Cells on clock nets are not touched
+# A register that the repair resizes or moves has its clock net routed
+# again, and in quad B's data channel the router took such nets far round:
+# run 48's second round resized 16 registers, among them
+# u_normalizer.scale_zero_reg on the normalizer's leaf 126, whose new route
+# put u_normalizer.shifted[25]_reg's clock 1.8 ns after its neighbour's
+# (hold -0.927 ns at ss); run 46's rounds had the same leaf at 1,393 ps of
+# clock slew. Every cell with a pin on a clock net (registers, clock gates,
+# tree buffers, macros) is held from sizing and removal during the repair,
+# which then mends their paths with buffers and the logic between them.
+# The twins above are the only clock edits.
+set held_clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_clock_cells $inst
+    }
+  }
+}
+puts "eco: round $round: [llength $held_clock_cells] cells on clock nets held from the repair"
+
 # Two passes: the second repairs what the first pass's cells left once they
 # stand at their legal places.
 set moved_log [open $reports/moved_off_macros.txt w]
@@ -826,4 +852,7 @@ if {[llength $unguided] > 0} {
 
 # Detailed routing runs in a session of its own (eco_route.tcl), from the
 # repaired database and its guides, as the route stage does.
+foreach inst $held_clock_cells {
+  $inst setDoNotTouch 0
+}
 write_db $round_dir/repaired.odb
