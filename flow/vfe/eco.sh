@@ -38,6 +38,9 @@ else
     rm -rf "$stage/round_$later" "$stage/round_$later.odb"
   done
   echo "eco: started again at round $first" | tee -a "$stage/rounds.txt"
+  # The SPEFs in the stage's folder are those of the last round that was
+  # routed, which may be later than round $((first - 1)): extracted again.
+  VFE_ECO_INPUT=$input "$@" flow/vfe/eco_extract.tcl 2>&1 | tee "$stage/eco_extract.log"
 fi
 
 for round in $(seq "$first" "$rounds"); do
