@@ -449,3 +449,30 @@ corner's, and area is the standard-cell area with taps.
      - 253 router violations at pass 17, 750 at pass 18 (stopped)
      - 565,180 (after the tree)
      - ``r46_release_build.rst``
+   * - 48
+     - run 46's routed database through the ECO stage again, with its fixes; sign-off's slack passed on round 1
+     - +0.104 (flow, round 1); +0.033 (sign-off, round 1)
+     - 0.000
+     - +0.050 (ff, flow, round 1); +0.042 (sign-off, round 1)
+     - 47 (run 46's)
+     - 0 router violations after each round
+     - run 46's
+     - ``r48_eco_clock_nets.rst``
+   * - 49
+     - base with quad B's data channel held to 55% in global placement; stopped after global routing
+     - -12.383 (global route after repair; -2.327 before)
+     - -68.344
+     - -0.906
+     - 5,198 (1,050 before repair)
+     - not routed
+     - 527,248 (after the tree)
+     - ``r49_quad_b_density.rst``
+   * - 50
+     - final revision with the same limit; stopped after global routing
+     - -1.717 (global route after repair)
+     - -19.287
+     - -1.080
+     - 123 (61 before repair)
+     - not routed
+     - 566,468 (after the tree)
+     - ``r49_quad_b_density.rst``
