@@ -433,31 +433,47 @@ proc legalize_changed {block before padded_masters padding_sites} {
   }
 }
 
-# Cells on clock nets are not touched
+# Cells on clock nets keep their size
 # A register that the repair resizes or moves has its clock net routed
 # again, and in quad B's data channel the router took such nets far round:
 # run 48's second round resized 16 registers, among them
 # u_normalizer.scale_zero_reg on the normalizer's leaf 126, whose new route
 # put u_normalizer.shifted[25]_reg's clock 1.8 ns after its neighbour's
 # (hold -0.927 ns at ss); run 46's rounds had the same leaf at 1,393 ps of
-# clock slew. Every cell with a pin on a clock net (registers, clock gates,
-# tree buffers, macros) is held from sizing and removal during the repair,
-# which then mends their paths with buffers and the logic between them.
-# The twins above are the only clock edits.
-set held_clock_cells {}
+# clock slew. Holding these cells with dont_touch stops repair_design
+# outright (RSZ-3006: no buffer may go before a dont_touch load), so every
+# cell with a pin on a clock net (registers, clock gates, tree buffers,
+# macros) gets its master back after each repair pass, before legalization,
+# and the next pass or round mends its paths with buffers and the logic
+# between the registers. The twins above are the only clock edits.
+set clock_cells [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_clock_cells $inst
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      dict set clock_cells $name $inst
     }
   }
 }
-puts "eco: round $round: [llength $held_clock_cells] cells on clock nets held from the repair"
+puts "eco: round $round: [dict size $clock_cells] cells on clock nets keep their masters"
+proc restore_clock_cells {before clock_cells log} {
+  set db [ord::get_db]
+  set restored 0
+  dict for {name inst} $clock_cells {
+    set master_name [lindex [dict get $before $name] 1]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      puts $log "$name [[$inst getMaster] getName] -> $master_name"
+      $inst swapMaster [$db findMaster $master_name]
+      incr restored
+    }
+  }
+  return $restored
+}
+set restored_log [open $reports/clock_cells_restored.txt w]
 
 # Two passes: the second repairs what the first pass's cells left once they
 # stand at their legal places.
@@ -466,6 +482,10 @@ foreach pass {1 2} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 5 -verbose
+  puts $restored_log "pass $pass"
+  set restored [restore_clock_cells $before $clock_cells $restored_log]
+  flush $restored_log
+  puts "eco: round $round, pass $pass: $restored cells on clock nets given their masters back"
   puts $moved_log "pass $pass"
   set moved [move_off_macros $block $before $macro_boxes $moved_log]
   flush $moved_log
@@ -475,6 +495,7 @@ foreach pass {1 2} {
     > $reports/electrical_pass_$pass.rpt
 }
 close $moved_log
+close $restored_log
 
 # Long wires and overloaded drivers that the repair leaves
 # repair_design buffers a net along its Steiner estimate, so a routed net
@@ -852,7 +873,4 @@ if {[llength $unguided] > 0} {
 
 # Detailed routing runs in a session of its own (eco_route.tcl), from the
 # repaired database and its guides, as the route stage does.
-foreach inst $held_clock_cells {
-  $inst setDoNotTouch 0
-}
 write_db $round_dir/repaired.odb
