@@ -55,9 +55,12 @@ Fixes
 -----
 
 - Cells on clock nets (registers, clock gates, tree buffers, macros:
-  6,381 cells) are held from sizing and removal while the ECO repairs
-  (commit ``a2408e9``); no clock net is then routed again except by the
-  next item.
+  6,381 cells) keep their masters: after each repair pass, any of them that
+  the repair resized gets its master back before legalization (commit
+  ``a2408e9`` held them with dont_touch instead, and round 2's repair
+  stopped at once with RSZ-3006, since no buffer may go before a
+  dont_touch load; the restore is commit ``301a0c8``). No
+  clock net is then routed again except by the next item.
 - Clock pins over 150 ps at tt: ``eco_clock.tcl`` reads the round's
   database with the typical Liberty and SPEF, and the round gives each such
   net a twin of its driver on the same input, beside it, for the loads of
