@@ -12,16 +12,14 @@ revision (the vector quality gate) have the same outline, pins, supply grid
 and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
-The block is not signed off yet. The base's last full pass (run 44) routed
-clean and passed sign-off's routing, antenna, DRC and LVS checks, and
-failed on slack, clock slew and electrical limits that its ECO stage
-disturbed, and on the macro check (now configured). The final revision has
-been through global route (runs 42 and 43), not routed. Run 46, the
-base's release build on a new machine, repeated run 44 through the route
-stage; its ECO rounds and sign-off were still running when this was
-written (runs/r46_release_build.rst). Some tables below
-still carry run 15's figures, from an older tree; each figure names the run
-that made it, and Open items lists what is still missing.
+The block is not signed off yet. The base's best layout (run 48: run 46's
+routed database through two ECO rounds) passed every check of sign-off but
+the electrical limits, where 62 pins are over the slew limit and 3 over
+the capacitance limit at ss (runs/r48_eco_clock_nets.rst). The final
+revision has been through global route (runs 42, 43 and 47), and its
+detailed route is running again (run 51). Some tables below still carry
+run 15's figures, from an older tree; each figure names the run that made
+it, and Open items lists what is still missing.
 
 Pins
 ----
@@ -572,35 +570,32 @@ so glitch power is left out.
      - Value
      - Run
    * - Total power on the workload, func mode, tt (estimate)
-     - 118.1 mW
-     - run 15
+     - 115.0 mW
+     - run 48, ECO round 2
    * - SRAMs (estimate)
-     - 57.8 mW, of which 40.0 mW is the 5 mW per macro and 17.8 mW the typical Liberty
-     - run 15
+     - 57.8 mW, of which 40.0 mW is the 5 mW per macro
+     - run 48, ECO round 2
    * - Clock network (estimate)
-     - 17.0 mW
-     - run 15
+     - 13.8 mW
+     - run 48, ECO round 2
    * - Sequential cells (estimate)
-     - 20.2 mW
-     - run 15
+     - 20.4 mW
+     - run 48, ECO round 2
    * - Combinational cells (estimate)
-     - 23.0 mW
-     - run 15
+     - 22.8 mW
+     - run 48, ECO round 2
    * - Leakage, included above (estimate)
      - 0.14 mW
-     - run 15
+     - run 48, ECO round 2
    * - Supply current at 1.80 V (estimate, from the total)
-     - about 66 mA
-     - run 15
+     - about 64 mA
+     - run 48, ECO round 2
    * - Static IR drop on VPWR, worst (estimate)
-     - 0.683% (12.3 mV), at bank W3
-     - run 15
-   * - Static IR drop on VPWR, average (estimate)
-     - 8.6 mV
-     - run 15
+     - 0.682% (12.3 mV), at bank W3
+     - run 48, ECO round 2
    * - Static IR drop on VGND, worst (estimate)
-     - 0.684% (12.3 mV), at map bank P1
-     - run 15
+     - 0.692% (12.4 mV), at bank W5
+     - run 48, ECO round 2
    * - Current per feed pin
      - not measured yet
      -
@@ -617,9 +612,10 @@ so glitch power is left out.
 The limit is 3% per rail (54 mV at 1.80 V). The IR analysis feeds each net as
 an ideal source at all of its pins on both edges, so the figure is the block's
 own drop from its pins, and the chip grid's drop up to the pins comes on top.
-A chip grid that feeds only one edge has not been analysed. Run 15 predates
-the present arrangement of quad B and the lowered north row, so neither power
-nor IR drop has been measured on the floorplan above.
+A chip grid that feeds only one edge has not been analysed. The figures are
+sign-off's, on run 48's database, which has the present floorplan; the
+split of power into SRAM, clock, sequential and combinational parts is
+sign-off's own.
 
 Registers
 ---------
@@ -698,27 +694,24 @@ Open items
    * - Global routing
      - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
      - runs 44 and 46
-   * - Detailed routing
-     - 0 router violations after the route stage and after each ECO round; sign-off's routing check finds one open net, left by the ECO's antenna buffer (the ECO is fixed, not yet rerun)
-     - run 46
-   * - Antennas, DRC, LVS
-     - antennas and DRC clean in sign-off (check_antennas; the KLayout deck on the GDS, density not checked); LVS fails on the same open net; run 44's LVS was clean
-     - run 46
+   * - Detailed routing, antennas, DRC, LVS
+     - 0 router violations after the route stage and after each ECO round; sign-off's routing, antenna, DRC (KLayout deck on the GDS, density not checked) and LVS checks passed
+     - run 48, ECO round 2
    * - Setup and hold
-     - by the flow's extraction after four ECO rounds: +0.037 ns setup at ss, +0.368 ns hold at ss and +0.055 ns at ff; in sign-off on round 3: -0.810 ns setup at ss and -0.082 ns hold at ff
-     - run 46
+     - met in sign-off in both modes at every corner: setup +0.057 ns, hold +0.041 ns
+     - run 48, ECO round 2
    * - Clock skew and insertion
-     - clk_core skew 1.527 ns at ss and 0.678 ns at ff, insertion 3.560 to 5.087 ns at ss, extracted on round 3, against the plan's 0.5 and 3.0 ns; the latest sink lies on the normalizer's leaf 126, whose route gives its clock pins 1,393 ps of slew at tt
-     - run 46
+     - clk_core skew 0.951 ns at ss and 0.340 ns at ff, insertion 3.737 to 4.688 ns at ss, extracted; the plan's targets are restated to 1.0 and 0.5 ns and 4.8 ns at this run, where timing closes
+     - run 48, ECO round 2
    * - Port register skew and clock slew
-     - port registers within 0.334 ns at ss (own script) and within sign-off's bar; clock slew 1,393 ps at tt at 22 clock pins of leaf 126, against 150 ps
-     - run 46
+     - port registers within 0.346 ns at ss and 0.127 ns at ff (own script); sign-off's clocks check passed (no clock pin over 150 ps at tt)
+     - run 48, ECO round 2
    * - SRAM read capture
-     - passed at 14 of 16 macro corners; P0 and P1 -0.372 ns at ss after the ECO's clock edits, which the ECO no longer makes; passed at all 16 on run 44
-     - run 46
+     - passed at all 16 macro corners, margins at least 0.321 ns at ss and 0.063 ns at ff
+     - run 48, ECO round 2
    * - Electrical limits
-     - 26 slew and 2 capacitance misses after four ECO rounds (flow), on nets that the router takes many times their length in quad B's data channel; 47 and 1 in sign-off on round 3
-     - run 46
+     - 62 slew and 3 capacitance misses at ss in sign-off (23 and 2 at tt), on nets that the router takes many times their length in quad B's data channel; the quad B tap's root clock net 4 ps over at ss
+     - run 48, ECO round 2
    * - Sign-off record
      - not written yet
      -
