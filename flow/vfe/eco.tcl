@@ -21,8 +21,16 @@ set ::clock_tree_built 1
 read_sdc $::env(VFE_SDC)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The incremental global route of the ECO sees the guides of every routed
+# net, which hold more room than the wires in them. With the route stage's
+# adjustments (met1 0.45, met2 0.35) it found no room in quad B's data
+# channel for nets of 56 um between their pins and sent them round P0:
+# in run 48's second round u_normalizer._1288_'s net got 2,554 um of wire
+# (416 fF) and _737_'s 2,664 um, the worst of sign-off's electrical misses.
+# The ECO routes with the layers' full capacity, and detailed routing
+# settles the crowding where the nets are.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0
 }
 
 # Slack on extracted parasitics
@@ -857,6 +865,51 @@ dict for {name net} $touched {
 puts "eco: [expr {[dict size $touched]}] nets to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# Nets whose guides reach far beyond their pins are listed
+set detour_report [open $reports/detours.txt w]
+set detoured 0
+dict for {name net} $touched {
+  set pin_box ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    if {$pin_box eq ""} {
+      set pin_box [list $x $y $x $y]
+    } else {
+      lassign $pin_box a b c d
+      set pin_box [list [expr {min($a, $x)}] [expr {min($b, $y)}] [expr {max($c, $x)}] [expr {max($d, $y)}]]
+    }
+  }
+  set guide_box ""
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {$guide_box eq ""} {
+      set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $guide_box a b c d
+      set guide_box [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] \
+        [expr {max($c, [$box xMax])}] [expr {max($d, [$box yMax])}]]
+    }
+  }
+  if {$pin_box eq "" || $guide_box eq ""} {
+    continue
+  }
+  lassign $pin_box a b c d
+  set pin_span [expr {($c - $a + $d - $b) / double($micron)}]
+  lassign $guide_box a b c d
+  set guide_span [expr {($c - $a + $d - $b) / double($micron)}]
+  if {$guide_span > $pin_span + 200.0} {
+    puts $detour_report [format "%-40s pins span %8.1f um, guides span %8.1f um" $name $pin_span $guide_span]
+    incr detoured
+  }
+}
+close $detour_report
+puts "eco: round $round: $detoured nets with guides over 200 um beyond their pins' span"
 
 # Every net that is to be routed again must have a guide now: the detailed
 # router leaves a net without one unrouted and counts no violation for it.
