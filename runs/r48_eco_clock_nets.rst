@@ -157,15 +157,29 @@ script reads them.
 .. image:: images/r48_final.png
    :width: 100%
 
+Where the worst electrical misses came from
+-------------------------------------------
+
+Read from the databases: ``u_normalizer._1288_``'s net ``_41894_`` had 12.9
+um of wire for 13.7 um between its pins after the route stage and after
+round 1. In round 2 a load moved (56.3 um between the pins), the net was
+routed again, and its guides ran from x 1,739 to 2,318 and y 7 to 738:
+round P0 and through the die margin, 2,554 um of wire. ``_737_``'s net
+``_41388_`` went the same way (52.7 um, 2,664 um of wire). Over the window
+(1,740 to 1,900, 300 to 520) as a whole, the route stage's wires were 10%
+longer than the nets' half-perimeters (144,776 against 131,753 um over
+2,799 nets), so the long nets come from the ECO's incremental global route,
+not from the route stage. That route reads the guides of every routed net
+as its usage and took the route stage's layer adjustments (met1 0.45, met2
+0.35), and found no room for those nets where their pins are. Commit
+``8e655c5`` gives the ECO's incremental global route the layers' full
+capacity and lists every net whose guides reach 200 um past its pins. Round
+3 was run again from round 2's database with it.
+
 Next
 ----
 
-The electrical misses are all on data nets that the router takes far
-round in quad B's data channel, and every ECO round that routes nets
-there again makes some new ones (round 3). Neither an ECO round nor a
-channel-wide density limit in global placement removed them. What is left
-to try is at the route stage: holding global routing's capacity lower over
-the hot window (1,740 to 1,900, 300 to 520) so that the router spreads
-those nets before detailed routing, judged at global route by the
-normalizer's wire length against its Steiner length; and a repeater for the
-quad B tap's root net in the clock-tree stage.
+The clock nets that sign-off reads at 0.501 to 0.502 ns at ss (the quad B
+tap's root net at its four loads, and the inputs of P0's and P1's capture
+drivers) are left by the ECO to the clock-tree stage; a repeater or a
+second driver there is the next change to that stage.
