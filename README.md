@@ -120,7 +120,9 @@ on a macro goes to the macro's side nearest to its pins before
 legalization; then data nets that are still over a limit get a buffer
 beside their driver or where their route halves. Cells on clock nets keep
 their masters (any that the repair resized get them back after each pass),
-so that no clock net is routed again through the repair (run 48). The one
+so that no clock net is routed again through the repair, and the rounds'
+incremental global route takes the layers' full capacity, since with the
+route stage's adjustments it sent short nets round a macro (run 48). The one
 clock edit is for register clock pins over 150 ps of slew at tt, which
 `eco_clock.tcl` lists in a session with the typical corner: their net gets
 a twin of its driver on the same input, which takes the farther group of
