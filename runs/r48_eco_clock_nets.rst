@@ -176,6 +176,20 @@ as its usage and took the route stage's layer adjustments (met1 0.45, met2
 capacity and lists every net whose guides reach 200 um past its pins. Round
 3 was run again from round 2's database with it.
 
+Round 3 at full capacity
+------------------------
+
+Round 3, started again from round 2's database on commit ``8e655c5``, split
+10 nets, routed 149 again, and listed 4 nets whose guides reach past their
+pins' span, all of them nets of 230 to 760 um that go round a macro by a
+few hundred um. ``_41894_`` came back to 76 um of wire (66 um between its
+pins) and ``_41388_`` to 172 um. By the flow's extraction: setup +0.139 ns
+at ss, hold +0.324 ns at ss and +0.052 ns at ff, 31 slew and 0 capacitance
+misses, 0 antenna nets (round 2: 62 and 3). Of the 31, 22 are on data nets
+of the normalizer and the ECO's split buffers (worst 1.41 ns at ss,
+``u_normalizer._1174_``'s net, 320 um of wire for 42 um between its pins),
+and 9 on the clock nets below.
+
 Next
 ----
 
