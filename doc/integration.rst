@@ -13,9 +13,9 @@ and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
 The block is not signed off yet. The base's best layout (run 48: run 46's
-routed database through two ECO rounds) passed every check of sign-off but
-the electrical limits, where 62 pins are over the slew limit and 3 over
-the capacitance limit at ss (runs/r48_eco_clock_nets.rst). The final
+routed database through three ECO rounds) passed every check of sign-off
+but the electrical limits, where 31 pins are over the slew limit at ss and
+4 at tt (runs/r48_eco_clock_nets.rst). The final
 revision has been through global route (runs 42, 43 and 47), and its
 detailed route is running again (run 51). Some tables below still carry
 run 15's figures, from an older tree; each figure names the run that made
@@ -696,10 +696,10 @@ Open items
      - runs 44 and 46
    * - Detailed routing, antennas, DRC, LVS
      - 0 router violations after the route stage and after each ECO round; sign-off's routing, antenna, DRC (KLayout deck on the GDS, density not checked) and LVS checks passed
-     - run 48, ECO round 2
+     - run 48, ECO rounds 2 and 3
    * - Setup and hold
-     - met in sign-off in both modes at every corner: setup +0.057 ns, hold +0.041 ns
-     - run 48, ECO round 2
+     - met in sign-off in both modes at every corner: setup +0.073 ns, hold +0.041 ns
+     - run 48, ECO round 3
    * - Clock skew and insertion
      - clk_core skew 0.951 ns at ss and 0.340 ns at ff, insertion 3.737 to 4.688 ns at ss, extracted; the plan's targets are restated to 1.0 and 0.5 ns and 4.8 ns at this run, where timing closes
      - run 48, ECO round 2
@@ -710,8 +710,8 @@ Open items
      - passed at all 16 macro corners, margins at least 0.321 ns at ss and 0.063 ns at ff
      - run 48, ECO round 2
    * - Electrical limits
-     - 62 slew and 3 capacitance misses at ss in sign-off (23 and 2 at tt), on nets that the router takes many times their length in quad B's data channel; the quad B tap's root clock net 4 ps over at ss
-     - run 48, ECO round 2
+     - 31 slew misses at ss and 4 at tt in sign-off, no capacitance miss: 22 on data nets that the router takes far round in quad B's data channel, 9 on clock nets at 0.500 to 0.502 ns (the quad B tap's root net, the inputs of P0's and P1's capture drivers)
+     - run 48, ECO round 3
    * - Sign-off record
      - not written yet
      -

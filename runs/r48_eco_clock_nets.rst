@@ -190,6 +190,27 @@ of the normalizer and the ECO's split buffers (worst 1.41 ns at ss,
 ``u_normalizer._1174_``'s net, 320 um of wire for 42 um between its pins),
 and 9 on the clock nets below.
 
+Sign-off on round 3
+-------------------
+
+``make signoff THREADS=8`` on round 3's database (commit ``8e655c5``):
+
+::
+
+    OPEN  electrical   15 of 19 items passed, 144 s
+          fail slew/func/ss_100C_1v60: 31 pins over; worst u_normalizer._1347_/A1 1.409 ns (at most 0.5)
+          fail slew/func/tt_025C_1v80: 4 pins over; worst u_normalizer._1347_/A1 0.7633 ns (at most 0.5)
+    PASS  slack        45 of 45 items passed, 146 s
+    PASS  clocks       16 of 16 items passed, 267 s
+    PASS  routing      6 of 6 items passed, 398 s
+    PASS  lvs          10 of 10 items passed, 727 s
+    PASS  drc          3 of 3 items passed, 1143 s
+    figures: ... power_mw=114.9 period_ns=12.5 setup_slack_ns=0.073445 hold_slack_ns=0.041244 ...
+    SIGNOFF OPEN vfe-base (not signed off): 28 passed; open: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Static IR drop 0.692% on VGND and 0.682% on VPWR, power 114.9 mW on the
+workload at tt (both estimates). The layout picture above is round 3's.
+
 Next
 ----
 

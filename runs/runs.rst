@@ -450,13 +450,13 @@ corner's, and area is the standard-cell area with taps.
      - 565,180 (after the tree)
      - ``r46_release_build.rst``
    * - 48
-     - run 46's routed database through the ECO stage again, with its fixes; sign-off on round 2: SIGNOFF OPEN (28 passed; electrical open, record waits)
-     - +0.057 (sign-off, round 2); +0.125 (flow)
+     - run 46's routed database through the ECO stage again, with its fixes; sign-off on rounds 2 and 3: SIGNOFF OPEN (28 passed; electrical open at 62 slew and 3 capacitance misses, then 31 and 0; record waits)
+     - +0.073 (sign-off, round 3); +0.057 (round 2)
      - 0.000
-     - +0.041 (sign-off, round 2); +0.053 (ff, flow)
+     - +0.041 (sign-off, rounds 2 and 3)
      - 47 (run 46's)
-     - 0 router violations after each round; sign-off's routing, DRC and LVS clean
-     - 524,820 (sign-off's cell area, round 2)
+     - 0 router violations after each round; sign-off's routing, DRC and LVS clean on rounds 2 and 3
+     - 525,300 (sign-off's cell area, round 3)
      - ``r48_eco_clock_nets.rst``
    * - 49
      - base with quad B's data channel held to 55% in global placement; stopped after global routing

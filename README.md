@@ -9,19 +9,19 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision after ECO round 2 and the finish stage in run 48](runs/images/r48_final.png)
+![Base revision after ECO round 3 and the finish stage in run 48](runs/images/r48_final.png)
 
 The block is **not signed off**. The RTL, benches and constraints of both
 revisions pass their checks. The base's best layout is run 48: run 46's
 routed database (the release build from an empty folder, which repeated
 run 44 exactly through the route stage) taken through the ECO stage to its
-second round. `make signoff` on it (commit `301a0c8`) passed every check
+third round. `make signoff` on it (commit `8e655c5`) passed every check
 of the sign-off command but one: slack in both modes at every corner,
 clocks, routing, antennas, DRC, LVS, parasitics, equivalence, gate-level
-simulation, power and IR drop. Electrical is open: 62 pins over the slew
-limit and 3 over the capacitance limit at ss, on data nets that the router
-takes many times their length in quad B's data channel, and the quad B
-tap's root clock net 4 ps over. The verdict is SIGNOFF OPEN, so
+simulation, power and IR drop. Electrical is open: 31 pins over the slew
+limit at ss (4 at tt, none at ff, no capacitance miss), 22 of them on data
+nets that the router takes far round in quad B's data channel and 9 on
+clock nets at 0.500 to 0.502 ns. The verdict is SIGNOFF OPEN, so
 `runs/signoff.csv` waits. The final revision (the vector quality gate) is
 in detailed routing again (run 51). See Status and
 `runs/r48_eco_clock_nets.rst`.
@@ -33,8 +33,8 @@ in detailed routing again (run 51). See Status and
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.057 ns, in both modes at every corner (flow's extraction +0.125 ns) | run 48, ECO round 2, `301a0c8` |
-| Hold | met at every corner | sign-off's hold +0.041 ns, in both modes at every corner (flow: +0.326 ns at ss, +0.053 ns at ff) | run 48, ECO round 2 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.073 ns, in both modes at every corner (flow's extraction +0.139 ns) | run 48, ECO round 3, `8e655c5` |
+| Hold | met at every corner | sign-off's hold +0.041 ns, in both modes at every corner (flow: +0.324 ns at ss, +0.052 ns at ff) | run 48, ECO round 3 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9%, final 45.0% | runs 44 and 43 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
@@ -43,10 +43,10 @@ in detailed routing again (run 51). See Status and
 | Clock skew | plan: 1.0 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48) | clk_core 0.951 ns at ss, 0.340 ns at ff, insertion 3.737 to 4.688 ns at ss (own script, extracted) | run 48, ECO round 2 |
 | Port register skew | 0.5 ns about the mean | within 0.346 ns at ss, 0.127 ns at ff (own script); sign-off's clocks check passed | run 48, ECO round 2 |
 | SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.321 ns at ss and 0.063 ns at ff over the 8 macros (W2, after the ECO's twin of its capture driver) | run 48, ECO round 2 |
-| Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 48, ECO round 2 |
-| Power | none given | 115.0 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 48, ECO round 2 |
-| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 48, ECO round 2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; electrical open (62 slew and 3 capacitance misses at ss), record waits | run 48, ECO round 2, `make signoff` in run 48's folder |
+| Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 48, ECO round 3 |
+| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 48, ECO round 3 |
+| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | runs 48, ECO rounds 2 and 3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; electrical open (31 slew misses at ss, 4 at tt), record waits | run 48, ECO round 3, `make signoff` in run 48's folder |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -185,32 +185,34 @@ and the final's bench, coverage and mutants pass on it.
 
 Closed: the full RTL of both revisions at 20 lanes passes its bench with the
 stated throughput, coverage and mutants (CI, `make function`). For the base,
-run 48 (run 46's routed database, ECO rounds 1 and 2; see
+run 48 (run 46's routed database through ECO rounds 1 to 3; see
 `runs/r48_eco_clock_nets.rst`) ended `make signoff` with SIGNOFF OPEN: 28
-checks passed, among them slack (setup +0.057 ns, hold +0.041 ns, both
+checks passed, among them slack (setup +0.073 ns, hold +0.041 ns, both
 modes, every corner), clocks, routing, antennas, DRC, LVS, parasitics,
 equivalence, RTL, gate-level simulation, power and IR drop. The project's
-scripts on it: scan shift passed on the routed netlist (eight chains, 895
-cycles), the four-state reset check passed, the read capture check passed
-at both corners, the floorplan check passed (9 of 9), and the clock-tree
-check passed against the plan's targets as restated at this run (1.0 ns
-of skew at ss and 0.5 ns at ff, 4.8 ns of insertion; it failed against the
-former 0.5 ns). Design review R9 and R17 are met; R22's clock trunk is in
-the flow.
+scripts on round 2's database: scan shift passed on the routed netlist
+(eight chains, 895 cycles), the four-state reset check passed, the read
+capture check passed at both corners, the floorplan check passed (9 of 9),
+and the clock-tree check passed against the plan's targets as restated at
+that run (1.0 ns of skew at ss and 0.5 ns at ff, 4.8 ns of insertion; it
+failed against the former 0.5 ns). Design review R9 and R17 are met; R22's
+clock trunk is in the flow.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Electrical limits on the base: 62 pins over the slew limit and 3 over
-  the capacitance limit at ss (worst `u_normalizer._1289_/B1` at 6.874 ns,
-  `u_normalizer._737_/Y` at 450 fF), on data nets in and next to quad B's
-  data channel between W4 and P0, which stands at 67% cell area after the
-  tree and which the router crosses far round. Tried so far: ECO rounds
-  that split the nets they find (runs 44, 46, 48; a third round of run 48
-  made 86 misses and lost 1.66 ns of setup on a net that it routed again),
-  and a 55% density limit over the channel in global placement (run 49),
-  which moved the logic into the spine and overflowed global routing. The
-  quad B tap's root clock net is 4 ps over the limit at its four loads, left
-  by the ECO to the clock-tree stage.
+- Electrical limits on the base: 31 pins over the slew limit at ss and 4
+  at tt (worst `u_normalizer._1347_/A1` at 1.409 ns at ss), no capacitance
+  miss. 22 are on data nets in quad B's data channel between W4 and P0,
+  which stands at 67% cell area after the tree and which the router
+  crosses far round; each ECO round splits those that it finds and routes
+  its changes there again. 9 are on clock nets at 0.500 to 0.502 ns (the
+  quad B tap's root net and the inputs of P0's and P1's capture drivers),
+  which the ECO leaves to the clock-tree stage. Tried so far: ECO rounds
+  (runs 44, 46, 48), a 55% density limit over the channel in global
+  placement (run 49: the logic moved into the spine and global routing
+  overflowed), and in run 48 full layer capacity for the ECO's incremental
+  global route, which had sent short nets round P0 (62 and 3 misses to 31
+  and 0).
 - `runs/signoff.csv` waits for a passing sign-off run, and no `make
   signoff` from a clean checkout has run on the present flow (run 48's
   finish and sign-off ran in its own folder with its ECO rounds started by
