@@ -210,6 +210,12 @@ Sign-off on round 3
 
 Static IR drop 0.692% on VGND and 0.682% on VPWR, power 114.9 mW on the
 workload at tt (both estimates). The layout picture above is round 3's.
+The project's scripts in the same ``make signoff``: scan shift passed (895
+cycles), the four-state reset check passed, the read capture check passed
+(margins at least 0.316 ns at ss and 0.061 ns at ff, W2), the clock-tree
+check passed (clk_core 0.959 ns at ss and 0.343 ns at ff, insertion 3.736
+to 4.695 ns), the floorplan check passed (9 of 9). Utilization by the
+plan's rule after round 3: 43.3% (543,535 um2).
 
 Next
 ----

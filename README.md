@@ -40,9 +40,9 @@ in detailed routing again (run 51). See Status and
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44 and 46 (run 48's route) |
 | Detailed routing | no violation | 0 router violations after the route stage and after each ECO round; sign-off's routing check passed | runs 46 and 48 |
-| Clock skew | plan: 1.0 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48) | clk_core 0.951 ns at ss, 0.340 ns at ff, insertion 3.737 to 4.688 ns at ss (own script, extracted) | run 48, ECO round 2 |
-| Port register skew | 0.5 ns about the mean | within 0.346 ns at ss, 0.127 ns at ff (own script); sign-off's clocks check passed | run 48, ECO round 2 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.321 ns at ss and 0.063 ns at ff over the 8 macros (W2, after the ECO's twin of its capture driver) | run 48, ECO round 2 |
+| Clock skew | plan: 1.0 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48) | clk_core 0.959 ns at ss, 0.343 ns at ff, insertion 3.736 to 4.695 ns at ss (own script, extracted) | run 48, ECO round 3 |
+| Port register skew | 0.5 ns about the mean | within 0.343 ns at ss, 0.127 ns at ff (own script); sign-off's clocks check passed | run 48, ECO round 3 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.316 ns at ss and 0.061 ns at ff over the 8 macros (W2, after the ECO's twin of its capture driver) | run 48, ECO round 3 |
 | Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 48, ECO round 3 |
 | Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 48, ECO round 3 |
 | DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | runs 48, ECO rounds 2 and 3 |
@@ -190,12 +190,14 @@ run 48 (run 46's routed database through ECO rounds 1 to 3; see
 checks passed, among them slack (setup +0.073 ns, hold +0.041 ns, both
 modes, every corner), clocks, routing, antennas, DRC, LVS, parasitics,
 equivalence, RTL, gate-level simulation, power and IR drop. The project's
-scripts on round 2's database: scan shift passed on the routed netlist
+scripts on round 3's database: scan shift passed on the routed netlist
 (eight chains, 895 cycles), the four-state reset check passed, the read
 capture check passed at both corners, the floorplan check passed (9 of 9),
 and the clock-tree check passed against the plan's targets as restated at
-that run (1.0 ns of skew at ss and 0.5 ns at ff, 4.8 ns of insertion; it
-failed against the former 0.5 ns). Design review R9 and R17 are met; R22's
+round 2 (1.0 ns of skew at ss and 0.5 ns at ff, 4.8 ns of insertion; on
+round 2 it failed against the former 0.5 ns). Utilization by the plan's
+rule is 43.3% after the ECO (543,535 um2 of standard cells), 41.9% after
+the tree (run 46). Design review R9 and R17 are met; R22's
 clock trunk is in the flow.
 
 Open, each listed with its figure in `signoff/pending`:
