@@ -476,3 +476,12 @@ corner's, and area is the standard-cell area with taps.
      - not routed
      - 566,468 (after the tree)
      - ``r49_quad_b_density.rst``
+   * - 51
+     - final revision: run 47's global-route database routed again at 6 threads
+     - -0.368 (run 47's global route)
+     - -0.368
+     - -0.232
+     - 353 (run 47's)
+     - the same counts as run 47 through pass 18 (253 at pass 17, 750 at pass 18), 355 at pass 19; not finished when this was written
+     - 565,180 (run 47's, after the tree)
+     - this table

@@ -223,6 +223,9 @@ Open, each listed with its figure in `signoff/pending`:
   routing (-0.368 ns at `scan_out[6]`, 353 overflow, most of it where
   quad B's address channel meets the spine, over the corners of W4 and
   W5); its detailed route fell from 46,509 to 253 violations in seventeen
-  passes and was stopped at the eighteenth (750). Run 51 routes run 47's
-  global-route database again at 6 threads past that point. Its hand-off
-  views, pin comparison and sign-off are not done, nor the base's views.
+  passes and was stopped at the eighteenth (750). Run 51 routed run 47's
+  global-route database again at 6 threads: it repeated run 47's counts
+  pass by pass through the eighteenth and read 355 at the nineteenth when
+  this was written; its result is not known. The final's hand-off views,
+  pin comparison and sign-off are not done, nor the base's views, and
+  release 1.0 is not made.
