@@ -23,7 +23,8 @@ limit at ss (4 at tt, none at ff, no capacitance miss), 22 of them on data
 nets that the router takes far round in quad B's data channel and 9 on
 clock nets at 0.500 to 0.502 ns. The verdict is SIGNOFF OPEN, so
 `runs/signoff.csv` waits. The final revision (the vector quality gate) is
-in detailed routing again (run 51). See Status and
+not routed yet: run 51, its detailed route again, had not ended when this
+was written. See Status and
 `runs/r48_eco_clock_nets.rst`.
 
 ## Targets and results
