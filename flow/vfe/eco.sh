@@ -11,7 +11,8 @@
 # 301. The next round sees them extracted. The stage ends after a round
 # that finds no timing, electrical or antenna miss, or after ECO_ROUNDS
 # rounds; eco/rounds.txt lists each round's figures. Each round also splits
-# the clock nets whose register clock pins are over the slew limit at tt
+# the clock nets whose register clock pins are over the slew limit at tt,
+# or whose pins come within 10 ps of the transition limit at ss
 # (eco_clock.tcl lists them).
 #
 # ECO_FIRST_ROUND=N (by hand, after a stopped run) starts again at round N
@@ -45,8 +46,10 @@ fi
 
 for round in $(seq "$first" "$rounds"); do
   # Clock pins over the slew limit at tt, read in a session of its own with
-  # the typical corner, which the repair sessions do not load
-  VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco_clock.tcl 2>&1 | tee "$stage/eco_clock_$round.log"
+  # the typical corner, which the repair sessions do not load, and clock nets
+  # near the transition limit at ss, in another
+  VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round VFE_ECO_CLOCK_CORNER=typical "$@" flow/vfe/eco_clock.tcl 2>&1 | tee "$stage/eco_clock_$round.log"
+  VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round VFE_ECO_CLOCK_CORNER=slow "$@" flow/vfe/eco_clock.tcl 2>&1 | tee "$stage/eco_clock_slow_$round.log"
   VFE_ECO_INPUT=$input VFE_ECO_ROUND=$round "$@" flow/vfe/eco.tcl 2>&1 | tee "$stage/eco_$round.log"
   if [ ! -f "$stage/round_$round/repaired.odb" ]; then
     echo "eco: round $round found no miss; $input is the stage's database" | tee -a "$stage/rounds.txt"

@@ -174,7 +174,8 @@ dict for {net_name pin_name} $antenna_nets {
 }
 puts "eco: $antenna_buffers antenna buffers"
 
-# Clock pins over the slew limit at tt (eco_clock.tcl lists them)
+# Clock pins over the slew limit at tt, and clock nets within 10 ps of the
+# transition limit at ss (eco_clock.tcl lists them)
 # In run 48's first round sign-off found 16 clock pins at 164 ps against
 # 150, all on W2's capture net: a clkbuf_16 whose own output was at 162 ps,
 # with 0.149 pF on it, 0.101 pF of that wire to the capture registers and to
@@ -184,19 +185,20 @@ puts "eco: $antenna_buffers antenna buffers"
 # apart). The clock keeps its number of stages, so the arrivals move by
 # the drivers' lighter loads only; other clock edits stay with the
 # clock-tree stage (below).
-set clock_slew_file $round_dir/clock_slew.txt
-if {![file exists $clock_slew_file]} {
-  error "eco: $clock_slew_file missing (eco_clock.tcl runs before each round)"
-}
 set clock_slew_nets {}
-set file [open $clock_slew_file]
-while {[gets $file line] >= 0} {
-  if {[llength $line] != 3} {
-    error "eco: unread line in $clock_slew_file: $line"
+foreach clock_slew_file [list $round_dir/clock_slew.txt $round_dir/clock_slew_slow.txt] {
+  if {![file exists $clock_slew_file]} {
+    error "eco: $clock_slew_file missing (eco_clock.tcl runs before each round)"
   }
-  lappend clock_slew_nets [lindex $line 0]
+  set file [open $clock_slew_file]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3} {
+      error "eco: unread line in $clock_slew_file: $line"
+    }
+    lappend clock_slew_nets [lindex $line 0]
+  }
+  close $file
 }
-close $file
 proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
