@@ -159,10 +159,9 @@ $(BUILD)/final/vfe.gds: $(BUILD)/final/vfe.odb
 	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log)
 
-# Hand-off views from the routed database: abstract, Liberty at three corners,
-# SDC of each mode, and the netlist, DEF and SPEFs of the finish stage.
-# make handoff copies them, compressed where they are large, into
-# handoff/VARIANT/, which is committed.
+# Hand-off views from the routed database: abstract, Liberty at three corners
+# and the SDC of each mode; with the netlist, DEF and SPEFs of the finish
+# stage they make the hand-off set (below).
 VIEWS := lef ss tt ff func shift
 VIEW_FILES := $(BUILD)/views/vfe.lef $(foreach corner,ss tt ff,$(BUILD)/views/vfe_$(corner).lib) \
   $(foreach mode,func shift,$(BUILD)/views/vfe_$(mode).sdc)
@@ -175,15 +174,34 @@ $(VIEW_FILES) &: $(BUILD)/final/vfe.odb flow/vfe/views.tcl
 	  VFE_VIEW=$$view $(OPENROAD) flow/vfe/views.tcl 2>&1 | tee $(BUILD)/views/$$view.log || exit 1; \
 	done
 
+# The hand-off set is built in $(BUILD)/handoff and copied by make handoff
+# into handoff/VARIANT/, which is committed; sign-off's rebuilt check
+# compares the two. The netlist, DEF and SPEFs are compressed without a name
+# or date (gzip -n), and the SPEFs' *DATE line is emptied, so that a build
+# of the same database gives the same bytes. The GDS holds the kit's SRAM
+# layouts and is not committed: its SHA-256 goes with the set.
 HANDOFF := handoff/$(VARIANT)
+HANDOFF_BUILD := $(BUILD)/handoff
+HANDOFF_FILES := $(patsubst $(BUILD)/views/%,$(HANDOFF_BUILD)/%,$(VIEW_FILES)) \
+  $(foreach file,vfe.v vfe.def vfe_slow.spef vfe_typical.spef vfe_fast.spef,$(HANDOFF_BUILD)/$(file).gz) \
+  $(HANDOFF_BUILD)/gds.sha256
 
-handoff: $(VIEW_FILES) $(BUILD)/final/vfe.gds
-	mkdir -p $(HANDOFF)
-	cp $(VIEW_FILES) $(HANDOFF)/
-	for file in vfe.v vfe.def vfe_slow.spef vfe_typical.spef vfe_fast.spef; do \
-	  gzip -n -9 -c $(BUILD)/final/$$file > $(HANDOFF)/$$file.gz; \
+$(HANDOFF_FILES) &: $(VIEW_FILES) $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
+	rm -rf $(HANDOFF_BUILD)
+	mkdir -p $(HANDOFF_BUILD)
+	cp $(VIEW_FILES) $(HANDOFF_BUILD)/
+	for file in vfe.v vfe.def; do \
+	  gzip -n -9 -c $(BUILD)/final/$$file > $(HANDOFF_BUILD)/$$file.gz; \
 	done
-	sha256sum $(BUILD)/final/vfe.gds | sed 's| .*| vfe.gds|' > $(HANDOFF)/gds.sha256
+	for corner in slow typical fast; do \
+	  sed '1,10s/^\*DATE .*/*DATE ""/' $(BUILD)/final/vfe_$$corner.spef | gzip -n -9 > $(HANDOFF_BUILD)/vfe_$$corner.spef.gz; \
+	done
+	sha256sum $(BUILD)/final/vfe.gds | sed 's| .*| vfe.gds|' > $(HANDOFF_BUILD)/gds.sha256
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
 
 # Landing checks: function, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan check
@@ -206,7 +224,7 @@ ci: function $(BUILD)/gplace/vfe.odb
 SIGNOFF_CONFIG := signoff/$(if $(filter base,$(VARIANT)),vfe,vfe-$(VARIANT)).toml
 EXTRACTED := VFE_SPEF=$(BUILD)/final/vfe_slow.spef VFE_SPEF_FAST=$(BUILD)/final/vfe_fast.spef
 
-signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
+signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff-$(VARIANT) || status=1; \
 	bash scripts/scan_shift.sh $(BUILD)/final/vfe.v 2>&1 | tee $(CHECKS)/scan_shift-$(VARIANT).txt || status=1; \
