@@ -485,12 +485,20 @@ proc restore_clock_cells {before clock_cells log} {
 }
 set restored_log [open $reports/clock_cells_restored.txt w]
 
+# Setup is repaired to 0.1 ns here, not to the stages' 0: sign-off's slack
+# stood 0.066 ns below the flow's on run 48's third round (its own
+# extraction of the finished database, and the port budgets' reference
+# register, which sign-off picks at the mean clock arrival of its own
+# timing), and the fourth round's twin on quad B's tap root took that mean
+# 0.09 ns earlier, and scan_out[5]'s budget with it, to -0.010 ns.
+set eco_setup_margin 0.1
+
 # Two passes: the second repairs what the first pass's cells left once they
 # stand at their legal places.
 set moved_log [open $reports/moved_off_macros.txt w]
 foreach pass {1 2} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 5 -verbose
   puts $restored_log "pass $pass"
   set restored [restore_clock_cells $before $clock_cells $restored_log]
