@@ -492,6 +492,12 @@ set restored_log [open $reports/clock_cells_restored.txt w]
 # timing), and the fourth round's twin on quad B's tap root took that mean
 # 0.09 ns earlier, and scan_out[5]'s budget with it, to -0.010 ns.
 set eco_setup_margin 0.1
+# The incremental global route follows each changed net from its routed
+# segments. With the setup repair at work, run 48's fifth round stopped on
+# its first move with GRT-0703 (no routed segment reaches the pin position):
+# a pin swap moves a routed net onto another pin of its cell, and a buffer
+# removal joins two routed nets, and the route of neither reaches its new
+# pins. The ECO's timing repair leaves out both moves.
 
 # Two passes: the second repairs what the first pass's cells left once they
 # stand at their legal places.
@@ -499,7 +505,7 @@ set moved_log [open $reports/moved_off_macros.txt w]
 foreach pass {1 2} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent 5 -verbose
+    -skip_pin_swap -skip_buffer_removal -max_buffer_percent 5 -verbose
   puts $restored_log "pass $pass"
   set restored [restore_clock_cells $before $clock_cells $restored_log]
   flush $restored_log
