@@ -10,15 +10,15 @@
 # nets: in the release build of run 44, one round took 392 slew misses to
 # 301. The next round sees them extracted. The stage ends after a round
 # that finds no timing, electrical or antenna miss, or after ECO_ROUNDS
-# rounds; eco/rounds.txt lists each round's figures. Each round also splits
-# the clock nets whose register clock pins are over the slew limit at tt,
-# or whose pins come within 10 ps of the transition limit at ss
-# (eco_clock.tcl lists them).
+# rounds (8 by default: run 48 needed six); eco/rounds.txt lists each
+# round's figures. Each round also splits the clock nets whose register
+# clock pins are over the slew limit at tt, or whose pins come within 10 ps
+# of the transition limit at ss (eco_clock.tcl lists them).
 #
 # ECO_FIRST_ROUND=N (by hand, after a stopped run) starts again at round N
 # from round N-1's database and SPEFs, keeping the earlier rounds.
 set -eo pipefail
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-8}
 first=${ECO_FIRST_ROUND:-1}
 stage=$VFE_BUILD/eco
 mkdir -p "$stage"
