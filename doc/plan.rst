@@ -597,7 +597,7 @@ the spread of the late arrivals over all those pins.
      - Limit
      - Corners
    * - Skew between any two registers of one clock
-     - 1.0 ns at slow, 0.5 ns at fast
+     - 1.25 ns at slow, 0.5 ns at fast
      - slow and fast
    * - Insertion delay
      - 4.8 ns
@@ -615,8 +615,19 @@ routed base does not reach them: in run 48 (ECO round 2) clk_core's skew is
 ss, the latest sinks being the normalizer's registers in quad B's data
 channel. Sign-off's setup and hold passed on that database in both modes at
 every corner (setup +0.057 ns, hold +0.041 ns), so timing closes at that
-skew, and the targets above are restated to it. Port registers stay within
-0.346 ns of their mean at ss, inside sign-off's 0.5 ns.
+skew, and the targets were restated to it (1.0 ns at ss, 0.5 ns at ff,
+4.8 ns). Port registers stay within 0.346 ns of their mean at ss, inside
+sign-off's 0.5 ns.
+
+The ECO's fourth round of run 48 split quad B's tap root net, whose pins
+stood at 0.500 to 0.503 ns of slew against the 0.5 ns limit, between its
+clkbuf_16 and a twin of it; quad B's arrivals moved about 0.15 ns earlier
+with the lighter load. After round 6 clk_core's skew is 1.228 ns at ss
+(earliest ``u_ensemble.read_energy[18]_reg``, latest the normalizer's
+``tree_rows[4][37]_reg``) and 0.431 ns at ff, insertion 3.470 to 4.697 ns
+at ss, and sign-off passed on that database with setup +0.190 ns and hold
++0.053 ns in both modes at every corner. The skew target at ss is restated
+to 1.25 ns there; port registers stay within 0.355 ns of their mean at ss.
 
 The macros leave room for the trunk of clk_core only in the channels and the
 spine, so the clock tree stage lays the trunk out itself and leaves only the

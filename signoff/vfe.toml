@@ -87,3 +87,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Hand-off set (make handoff copies it from the build folder): abstract,
+# Liberty at ss, tt and ff, SDC of each mode, and the netlist, DEF and SPEFs
+# compressed; the GDS's checksum is not compared, since the GDS writer
+# stamps its time into the file
+[[rebuilt]]
+committed = "handoff/$variant/vfe*"
+built = "build/$variant/handoff/vfe*"
