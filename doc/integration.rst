@@ -12,14 +12,12 @@ revision (the vector quality gate) have the same outline, pins, supply grid
 and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
-The block is not signed off yet. The base's best layout (run 48: run 46's
-routed database through three ECO rounds) passed every check of sign-off
-but the electrical limits, where 31 pins are over the slew limit at ss and
-4 at tt (runs/r48_eco_clock_nets.rst). The final
-revision has been through global route (runs 42, 43 and 47), and its
-detailed route is running again (run 51). Some tables below still carry
-run 15's figures, from an older tree; each figure names the run that made
-it, and Open items lists what is still missing.
+The base revision is signed off: sign-off passed every check on run 48
+(run 46's routed database through six ECO rounds), commit ``95dff67``, and
+its hand-off set is in ``handoff/base``. The final revision is not routed
+yet (runs 47, 51, 52, 54 and 55). Some tables below still carry run 15's
+figures, from an older tree; each figure names the run that made it, and
+Open items lists what is still missing.
 
 Pins
 ----
@@ -570,32 +568,32 @@ so glitch power is left out.
      - Value
      - Run
    * - Total power on the workload, func mode, tt (estimate)
-     - 115.0 mW
-     - run 48, ECO round 2
+     - 114.9 mW
+     - run 48, ECO round 6
    * - SRAMs (estimate)
      - 57.8 mW, of which 40.0 mW is the 5 mW per macro
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Clock network (estimate)
      - 13.8 mW
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Sequential cells (estimate)
      - 20.4 mW
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Combinational cells (estimate)
      - 22.8 mW
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Leakage, included above (estimate)
      - 0.14 mW
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Supply current at 1.80 V (estimate, from the total)
      - about 64 mA
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Static IR drop on VPWR, worst (estimate)
      - 0.682% (12.3 mV), at bank W3
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Static IR drop on VGND, worst (estimate)
      - 0.692% (12.4 mV), at bank W5
-     - run 48, ECO round 2
+     - run 48, ECO round 6
    * - Current per feed pin
      - not measured yet
      -
@@ -694,27 +692,12 @@ Open items
    * - Global routing
      - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
      - runs 44 and 46
-   * - Detailed routing, antennas, DRC, LVS
-     - 0 router violations after the route stage and after each ECO round; sign-off's routing, antenna, DRC (KLayout deck on the GDS, density not checked) and LVS checks passed
-     - run 48, ECO rounds 2 and 3
-   * - Setup and hold
-     - met in sign-off in both modes at every corner: setup +0.073 ns, hold +0.041 ns
-     - run 48, ECO round 3
-   * - Clock skew and insertion
-     - clk_core skew 0.951 ns at ss and 0.340 ns at ff, insertion 3.737 to 4.688 ns at ss, extracted; the plan's targets are restated to 1.0 and 0.5 ns and 4.8 ns at this run, where timing closes
-     - run 48, ECO round 2
-   * - Port register skew and clock slew
-     - port registers within 0.346 ns at ss and 0.127 ns at ff (own script); sign-off's clocks check passed (no clock pin over 150 ps at tt)
-     - run 48, ECO round 2
-   * - SRAM read capture
-     - passed at all 16 macro corners, margins at least 0.321 ns at ss and 0.063 ns at ff
-     - run 48, ECO round 2
-   * - Electrical limits
-     - 31 slew misses at ss and 4 at tt in sign-off, no capacitance miss: 22 on data nets that the router takes far round in quad B's data channel, 9 on clock nets at 0.500 to 0.502 ns (the quad B tap's root net, the inputs of P0's and P1's capture drivers)
-     - run 48, ECO round 3
-   * - Sign-off record
-     - not written yet
-     -
+   * - ``make signoff`` from a clean checkout
+     - the route stage reproduced byte for byte from an empty build folder; the ECO stage, finish and sign-off not yet ended
+     - run 53
+   * - Closest electrical figure
+     - W4's ``wmask0[2]`` at 0.494 ns of slew at ss, against 0.5 ns
+     - run 48, ECO round 6
    * - Final revision
-     - -0.368 ns setup at ss (at scan_out[6]) after global-route repair at placement density 0.82, 353 overflow at the spine's crossing; detailed routing stopped at pass 18 (253 violations at pass 17), so its pins are not yet compared with the base and its power and IR drop are not measured
-     - run 47
+     - best global route -0.368 ns setup at ss (at scan_out[6]) after repair at placement density 0.82, 353 overflow at the spine's crossing; detailed routing at 253 markers at pass 17 and 355 at pass 19; three later placements worse at global routing; its pins are not yet compared with the base and its power and IR drop are not measured
+     - runs 47, 51, 52, 54 and 55

@@ -450,13 +450,13 @@ corner's, and area is the standard-cell area with taps.
      - 565,180 (after the tree)
      - ``r46_release_build.rst``
    * - 48
-     - run 46's routed database through the ECO stage again, with its fixes; sign-off on rounds 2 and 3: SIGNOFF OPEN (28 passed; electrical open at 62 slew and 3 capacitance misses, then 31 and 0; record waits)
-     - +0.073 (sign-off, round 3); +0.057 (round 2)
+     - run 46's routed database through the ECO stage again, six rounds (by hand, on four commits); sign-off on rounds 2 and 3: SIGNOFF OPEN (electrical); on round 6: SIGNOFF PASS, recorded
+     - +0.190 (sign-off, round 6); +0.073 (round 3)
      - 0.000
-     - +0.041 (sign-off, rounds 2 and 3)
+     - +0.053 (sign-off, round 6)
      - 47 (run 46's)
-     - 0 router violations after each round; sign-off's routing, DRC and LVS clean on rounds 2 and 3
-     - 525,300 (sign-off's cell area, round 3)
+     - 0 router violations after each round; sign-off's routing, DRC and LVS clean on rounds 2, 3 and 6
+     - 525,695 (sign-off's cell area, round 6); 543,933 by the plan's rule
      - ``r48_eco_clock_nets.rst``
    * - 49
      - base with quad B's data channel held to 55% in global placement; stopped after global routing
@@ -477,11 +477,47 @@ corner's, and area is the standard-cell area with taps.
      - 566,468 (after the tree)
      - ``r49_quad_b_density.rst``
    * - 51
-     - final revision: run 47's global-route database routed again at 6 threads
+     - final revision: run 47's global-route database routed again at 6 threads; ended with the session at pass 19
      - -0.368 (run 47's global route)
      - -0.368
      - -0.232
      - 353 (run 47's)
-     - the same counts as run 47 through pass 18 (253 at pass 17, 750 at pass 18), 355 at pass 19; not finished when this was written
+     - the same counts as run 47 through pass 18 (253 at pass 17, 750 at pass 18), 355 at pass 19
      - 565,180 (run 47's, after the tree)
+     - ``r52_final_congestion.rst``
+   * - 52
+     - final revision, global route with the repair's new cells taken off the macros before legalization (rejected)
+     - -0.344 (after repair)
+     - 
+     - -0.164 (ff)
+     - 511 (126 before repair)
+     - not routed
+     -
+     - ``r52_final_congestion.rst``
+   * - 53
+     - release rehearsal of the base: make from an empty build folder at 8 threads through the route stage (commit ``50e6916``), then ``make signoff`` at ``95dff67``; its ECO stage had not ended when this was written
+     - 
+     - 
+     - 
+     - 47 (the route database is byte for byte run 46's)
+     - 0 router violations after the route stage
+     - 
      - this table
+   * - 54
+     - final revision, placement target 0.82 in the spine only; stopped after the global route before repair (rejected)
+     - -1.461 (before repair)
+     - -34.796
+     - -2.254 (ss)
+     - 4,322 before repair
+     - not routed
+     -
+     - ``r52_final_congestion.rst``
+   * - 55
+     - final revision, tile loader given 45% of quad A's address channel, target 0.79; stopped after the global route before repair (rejected)
+     - -2.853 (before repair)
+     - -27.858
+     - -1.735 (ss)
+     - 336 before repair
+     - not routed
+     -
+     - ``r52_final_congestion.rst``
