@@ -495,7 +495,7 @@ corner's, and area is the standard-cell area with taps.
      -
      - ``r52_final_congestion.rst``
    * - 53
-     - release rehearsal of the base: make from an empty build folder at 8 threads through the route stage (commit ``50e6916``), then ``make signoff`` at ``95dff67``; its ECO stage had not ended when this was written
+     - release rehearsal of the base: make from an empty build folder at 8 threads through the route stage (commit ``50e6916``), then ``make signoff`` at ``95dff67``; its ECO stage had finished round 1 (setup +0.001 ns at ss, hold +0.027 ns at ff, 93 slew misses) and was routing round 2 (251 nets) when this was written
      - 
      - 
      - 
