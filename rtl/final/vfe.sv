@@ -64,7 +64,9 @@ module vfe
   logic                           window_release;
   logic                           window_full;
   logic                           window_buffer;
-  logic [PAIRS-1:0][PAIR_ENERGY_WIDTH-1:0] window_pair_energy;
+  logic                           pair_select_buffer;
+  logic [2:0]                     pair_select;
+  logic [PAIR_ENERGY_WIDTH-1:0]   pair_energy;
   logic                           window_error;
   logic                           loader_out_of_step;
   logic                           tag_error;
@@ -88,7 +90,9 @@ module vfe
     .window_release     (window_release),
     .window_full        (window_full),
     .window_buffer      (window_buffer),
-    .window_pair_energy (window_pair_energy),
+    .pair_select_buffer (pair_select_buffer),
+    .pair_select        (pair_select),
+    .pair_energy        (pair_energy),
     .window_error       (window_error),
     .loader_out_of_step (loader_out_of_step),
     .tag_error          (tag_error)
@@ -199,7 +203,9 @@ module vfe
     .phase             (phase),
     .window_full       (window_full),
     .window_buffer     (window_buffer),
-    .window_pair_energy (window_pair_energy),
+    .pair_select_buffer (pair_select_buffer),
+    .pair_select       (pair_select),
+    .pair_energy       (pair_energy),
     .window_error      (window_error),
     .ratio_threshold   (ratio_threshold),
     .energy_floor      (energy_floor),

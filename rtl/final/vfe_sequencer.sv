@@ -14,7 +14,9 @@ module vfe_sequencer
   output logic [2:0]                     phase,
   input  logic                           window_full,
   input  logic                           window_buffer,
-  input  logic [PAIRS-1:0][PAIR_ENERGY_WIDTH-1:0] window_pair_energy,
+  output logic                           pair_select_buffer,
+  output logic [2:0]                     pair_select,
+  input  logic [PAIR_ENERGY_WIDTH-1:0]   pair_energy,
   input  logic                           window_error,
   input  logic [RATIO_WIDTH-1:0]         ratio_threshold,
   input  logic [PAIR_ENERGY_WIDTH-1:0]   energy_floor,
@@ -178,31 +180,25 @@ module vfe_sequencer
   end
 
   // Pair use
-  // The start samples the pair energies and both gate registers. One pair per
-  // cycle is then tested against the floor and its energy added in, so the
+  // The start samples the floor and the number of the buffer it takes. In the
+  // eight cycles after it, one pair per cycle is read from the loader's records
+  // of that buffer, tested against the floor and its energy added in, so the
   // half holds its use flags, count and Ek_used within nine cycles, long before
-  // the first drain word of pair 0.
-  logic [PAIR_ENERGY_WIDTH-1:0] gate_energy [PAIRS];
+  // the first drain word of pair 0. The loader fills the buffer again only
+  // after its release at the end of the tile's correlation.
   logic [PAIR_ENERGY_WIDTH-1:0] gate_floor;
+  logic                         gate_buffer;
   logic [3:0]                   gate_steps;
   logic                         gate_pass;
 
-  assign gate_pass = gate_energy[0] >= gate_floor;
+  assign pair_select_buffer = gate_buffer;
+  assign pair_select = 3'(4'(PAIRS) - gate_steps);
+  assign gate_pass = pair_energy >= gate_floor;
 
-  // The energies shift down one pair per cycle with zeros behind them, so the
-  // chain needs no hold and goes quiet after eight cycles.
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      if (start) begin
-        gate_energy[pair] <= window_pair_energy[pair];
-      end else if (pair == PAIRS - 1) begin
-        gate_energy[pair] <= '0;
-      end else begin
-        gate_energy[pair] <= gate_energy[pair+1];
-      end
-    end
     if (start) begin
       gate_floor <= energy_floor;
+      gate_buffer <= window_buffer;
     end
   end
 
@@ -235,7 +231,7 @@ module vfe_sequencer
       half_use[fetch_half] <= {gate_pass, half_use[fetch_half][PAIRS-1:1]};
       if (gate_pass) begin
         half_count[fetch_half] <= half_count[fetch_half] + 4'd1;
-        half_energy[fetch_half] <= half_energy[fetch_half] + KERNEL_ENERGY_WIDTH'(gate_energy[0]);
+        half_energy[fetch_half] <= half_energy[fetch_half] + KERNEL_ENERGY_WIDTH'(pair_energy);
       end
     end
   end

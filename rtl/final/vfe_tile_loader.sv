@@ -2,8 +2,9 @@
 // Each tag is compared with the next expected position, and a good word goes
 // out as one write request that the window banks spread over four banks. We sum
 // the kernel energy of each frame pair on the way and hand every finished tile,
-// or one cut short by a tag error, to the sequencer with its energies and error
-// flag.
+// or one cut short by a tag error, to the sequencer with its error flag. The
+// sequencer reads the pair energies of a taken buffer one at a time; they stay
+// until that buffer is released.
 module vfe_tile_loader
   import vfe_pkg::*;
 (
@@ -25,7 +26,9 @@ module vfe_tile_loader
   input  logic                           window_release,
   output logic                           window_full,
   output logic                           window_buffer,
-  output logic [PAIRS-1:0][PAIR_ENERGY_WIDTH-1:0] window_pair_energy,
+  input  logic                           pair_select_buffer,
+  input  logic [2:0]                     pair_select,
+  output logic [PAIR_ENERGY_WIDTH-1:0]   pair_energy,
   output logic                           window_error,
   output logic                           loader_out_of_step,
   output logic                           tag_error
@@ -320,7 +323,9 @@ module vfe_tile_loader
 
   assign window_buffer = take_index;
   assign window_full = complete[take_index];
-  assign window_pair_energy = energy_record[take_index];
+  // A taken buffer is not filled again before its release, so its records
+  // hold while the sequencer reads them.
+  assign pair_energy = energy_record[pair_select_buffer][pair_select];
   assign window_error = error_record[take_index];
 
 endmodule
