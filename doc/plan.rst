@@ -442,9 +442,9 @@ These signals are added to or change in the unit interfaces below.
    * - From, to
      - Signals
      - Meaning
-   * - loader to sequencer
-     - ``window_pair_energy[0:7][21:0]``
-     - ``Ek_p`` of each pair of the window buffer being taken
+   * - sequencer to loader, loader to sequencer
+     - ``pair_select_buffer``, ``pair_select[2:0]``; ``pair_energy[21:0]``
+     - in the eight cycles after a start, the sequencer reads ``Ek_p`` of one pair a cycle from the records of the buffer it took, which the loader keeps until that buffer's release (not registered at the loader: a read through its record select)
    * - register file to sequencer
      - ``ratio_threshold[11:0]``, ``energy_floor[21:0]``
      - register values, sampled at the start of correlation
