@@ -12,10 +12,11 @@ revision (the vector quality gate) have the same outline, pins, supply grid
 and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
-The base revision is signed off: sign-off passed every check on run 48
-(run 46's routed database through six ECO rounds), commit ``95dff67``, and
-its hand-off set is in ``handoff/base``. The final revision is not routed
-yet (runs 47, 51, 52, 54 and 55). Some tables below still carry run 15's
+The base revision is signed off: ``make signoff`` from a clean checkout
+with an empty build folder ended in SIGNOFF PASS on run 53, commit
+``ef9ada2``, and its hand-off set is in ``handoff/base``. The final revision
+is not signed off yet: run 56 is the first of its layouts whose global route
+is near the base's (runs 47 to 56). Some tables below still carry run 15's
 figures, from an older tree; each figure names the run that made it, and
 Open items lists what is still missing.
 
@@ -569,31 +570,31 @@ so glitch power is left out.
      - Run
    * - Total power on the workload, func mode, tt (estimate)
      - 114.9 mW
-     - run 48, ECO round 6
+     - run 53
    * - SRAMs (estimate)
      - 57.8 mW, of which 40.0 mW is the 5 mW per macro
-     - run 48, ECO round 6
+     - run 53
    * - Clock network (estimate)
      - 13.8 mW
-     - run 48, ECO round 6
+     - run 53
    * - Sequential cells (estimate)
      - 20.4 mW
-     - run 48, ECO round 6
+     - run 53
    * - Combinational cells (estimate)
      - 22.8 mW
-     - run 48, ECO round 6
+     - run 53
    * - Leakage, included above (estimate)
      - 0.14 mW
-     - run 48, ECO round 6
+     - run 53
    * - Supply current at 1.80 V (estimate, from the total)
      - about 64 mA
-     - run 48, ECO round 6
+     - run 53
    * - Static IR drop on VPWR, worst (estimate)
      - 0.682% (12.3 mV), at bank W3
-     - run 48, ECO round 6
+     - run 53
    * - Static IR drop on VGND, worst (estimate)
-     - 0.692% (12.4 mV), at bank W5
-     - run 48, ECO round 6
+     - 0.691% (12.4 mV), at bank W5
+     - run 53
    * - Current per feed pin
      - not measured yet
      -
@@ -611,7 +612,7 @@ The limit is 3% per rail (54 mV at 1.80 V). The IR analysis feeds each net as
 an ideal source at all of its pins on both edges, so the figure is the block's
 own drop from its pins, and the chip grid's drop up to the pins comes on top.
 A chip grid that feeds only one edge has not been analysed. The figures are
-sign-off's, on run 48's database, which has the present floorplan; the
+sign-off's, on run 53's database, which has the present floorplan; the
 split of power into SRAM, clock, sequential and combinational parts is
 sign-off's own.
 
@@ -692,12 +693,9 @@ Open items
    * - Global routing
      - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
      - runs 44 and 46
-   * - ``make signoff`` from a clean checkout
-     - the route stage reproduced byte for byte from an empty build folder; the ECO stage, finish and sign-off not yet ended
-     - run 53
    * - Closest electrical figure
-     - W4's ``wmask0[2]`` at 0.494 ns of slew at ss, against 0.5 ns
-     - run 48, ECO round 6
+     - W4's ``wmask0[1]`` at 0.453 ns of slew at ss, against 0.5 ns
+     - run 53
    * - Final revision
-     - best global route -0.368 ns setup at ss (at scan_out[6]) after repair at placement density 0.82, 353 overflow at the spine's crossing; detailed routing at 253 markers at pass 17 and 355 at pass 19; three later placements worse at global routing; its pins are not yet compared with the base and its power and IR drop are not measured
-     - runs 47, 51, 52, 54 and 55
+     - not routed yet. Run 56 (the sequencer reads the loader's pair energies by select) reaches global routing with 65 overflow before repair and 79 after it (base: 45 and 47), setup -0.201 ns at ss and hold +0.001 ns at ff after repair; its detailed route is running. Its pins are not yet compared with the base, and its power and IR drop are not measured
+     - runs 47 to 56

@@ -495,14 +495,14 @@ corner's, and area is the standard-cell area with taps.
      -
      - ``r52_final_congestion.rst``
    * - 53
-     - release rehearsal of the base: make from an empty build folder at 8 threads through the route stage (commit ``50e6916``), then ``make signoff`` at ``95dff67``; its ECO stage had finished round 1 (setup +0.001 ns at ss, hold +0.027 ns at ff, 93 slew misses) and was routing round 2 (251 nets) when this was written
-     - 
-     - 
-     - 
+     - release build of the base: make from an empty build folder in a fresh clone at 8 threads, route stage at ``50e6916``, ``make signoff`` at ``95dff67`` (ECO rounds 1 to 4, round 5 found no miss), checks again at ``ef9ada2`` with its own hand-off set: SIGNOFF PASS, recorded (``774f432``)
+     - +0.228 (sign-off)
+     - 0.000
+     - +0.053 (sign-off)
      - 47 (the route database is byte for byte run 46's)
-     - 0 router violations after the route stage
-     - 
-     - this table
+     - 0 router violations after the route stage and each ECO round; sign-off's routing, DRC and LVS clean
+     - 524,634 (sign-off's cell area); 542,872 by the plan's rule
+     - ``r53_clean_signoff.rst``
    * - 54
      - final revision, placement target 0.82 in the spine only; stopped after the global route before repair (rejected)
      - -1.461 (before repair)
@@ -521,3 +521,21 @@ corner's, and area is the standard-cell area with taps.
      - not routed
      -
      - ``r52_final_congestion.rst``
+   * - 56
+     - final revision, the sequencer reading the loader's pair energies by select (``096e021``), run 43's flow at 6 threads; detailed route started
+     - -0.201 (global route after repair)
+     - -0.201
+     - +0.001
+     - 79 (65 before repair)
+     - running
+     - 561,184 (after the tree)
+     - ``r56_final_energy_select.rst``
+   * - 57
+     - 56 with quad B's data channel south of its mouth held by an 86% blockage in global placement; stopped after global routing (rejected)
+     - -0.194 (after repair; -1.539 before)
+     - -0.194
+     - -0.119
+     - 1,540 (1,330 before repair)
+     - not routed
+     - 561,293 (after the tree)
+     - ``r56_final_energy_select.rst``

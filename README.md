@@ -9,21 +9,20 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision after ECO round 6 and the finish stage in run 48](runs/images/r48_round6_final.png)
+![Base revision after the ECO and finish stages of run 53, the clean build](runs/images/r53_final.png)
 
-The base revision is **signed off**: `signoff run signoff/vfe.toml
---record` ended in SIGNOFF PASS (30 checks passed) on run 48, run 46's
-routed database taken through six ECO rounds, at commit `95dff67`, and
-`runs/signoff.csv` holds it (commit `8dfd4cb`). Setup +0.190 ns and hold
-+0.053 ns in both modes at every corner, no electrical miss, DRC and LVS
-clean, and the project's own scripts pass on the same database. That
-database's ECO rounds ran by hand on four commits; `make signoff` from a
-clean checkout has reproduced the route stage byte for byte (run 53) but
-its ECO stage had not ended when this was written. The final revision
-(the vector quality gate) is not routed: its global route overflows where
-the spine meets quad B's address channel, and five placements of it have
-not cured that. See Status, `runs/r48_eco_clock_nets.rst` and
-`runs/r52_final_congestion.rst`.
+The base revision is **signed off**: `make signoff` from a clean checkout
+with an empty build folder (run 53, 8 threads) ended in SIGNOFF PASS with
+every project script passing, and `signoff run signoff/vfe.toml --record`
+on that database passed too (30 checks, commit `ef9ada2`); `runs/signoff.csv`
+holds it (commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both
+modes at every corner, no electrical miss, DRC and LVS clean. The final
+revision (the vector quality gate) is not signed off: run 56, whose
+sequencer reads the loader's pair energies by select, is the first final
+layout with a global route near the base's (79 overflow after repair,
+against 353 in run 47), and its detailed route was running when this was
+written. See Status, `runs/r53_clean_signoff.rst` and
+`runs/r56_final_energy_select.rst`.
 
 ## Targets and results
 
@@ -32,21 +31,21 @@ not cured that. See Status, `runs/r48_eco_clock_nets.rst` and
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 16 of 20 | `make function`, `049daee` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.190 ns, in both modes at every corner (flow's extraction +0.125 ns) | run 48, ECO round 6, `95dff67` |
-| Hold | met at every corner | sign-off's hold +0.053 ns, in both modes at every corner (flow: +0.374 ns at ss, +0.053 ns at ff) | run 48, ECO round 6 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree, 43.3% after the ECO; final 45.0% after the tree | runs 44 and 48, run 43 |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.228 ns, in both modes at every corner (flow's extraction +0.146 ns) | run 53, `ef9ada2` |
+| Hold | met at every corner | sign-off's hold +0.053 ns, in both modes at every corner (flow: +0.368 ns at ss, +0.053 ns at ff) | run 53 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree, 43.2% after the ECO; final 44.7% after the tree | runs 46 and 53, run 56 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
-| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44 and 46 (run 48's route) |
-| Detailed routing | no violation | 0 router violations after the route stage and after each ECO round; sign-off's routing check passed | runs 46, 48 and 53 |
-| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.228 ns at ss, 0.431 ns at ff, insertion 3.470 to 4.697 ns at ss (own script, extracted) | run 48, ECO round 6 |
-| Port register skew | 0.5 ns about the mean | within 0.355 ns at ss, 0.126 ns at ff (own script); sign-off's clocks check passed | run 48, ECO round 6 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.316 ns at ss and 0.060 ns at ff over the 8 macros | run 48, ECO round 6 |
-| Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 48, ECO round 6 |
-| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 48, ECO round 6 |
-| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[2]` at 0.494 ns at ss | run 48, ECO round 6 |
-| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 48, ECO round 6 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks, recorded in `runs/signoff.csv`; final: not routed | run 48, ECO round 6, `95dff67` |
+| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44, 46 and 53 |
+| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed | run 53 |
+| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.197 ns at ss, 0.421 ns at ff, insertion 3.476 to 4.673 ns at ss (own script, extracted) | run 53 |
+| Port register skew | 0.5 ns about the mean | spread 0.360 ns at ss, 0.121 ns at ff (own script); sign-off's clocks check passed | run 53 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.331 ns at ss and 0.065 ns at ff over the 8 macros (estimate) | run 53 |
+| Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 53 |
+| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 53 |
+| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[1]` at 0.453 ns at ss | run 53 |
+| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 53 |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`; final: not routed | run 53, `ef9ada2` |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -64,7 +63,7 @@ the read capture margin, power and IR drop) are estimates.
 | `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
 | `doc/` | plan, interface, floorplan, integration, verification and design review (reStructuredText) |
 | `runs/` | run table and records |
-| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 48, ECO round 6) |
+| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 53) |
 
 ## Tools
 
@@ -106,7 +105,7 @@ each mode); the hand-off set (those views, the netlist, DEF and SPEFs
 compressed without name or date, the GDS's checksum) is built in
 `build/VARIANT/handoff/` before sign-off, and `make handoff` copies it into
 `handoff/VARIANT/`, which is committed and which sign-off's rebuilt check
-compares with each new build. `handoff/base/` holds run 48's round 6. The
+compares with each new build. `handoff/base/` holds run 53's set. The
 GDS is not committed (it holds the kit's SRAM layouts), and its checksum
 changes with every build, since the GDS writer stamps its time into it. A stage is
 redone only when the content of its inputs changes, and its time goes to
@@ -116,7 +115,7 @@ Detailed routing runs until the router ends by itself, and
 `flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
 bring no new lowest violation count. The ECO stage (`flow/vfe/eco.sh`) extracts the
 routed database at the three corners and, while any timing, electrical or
-antenna limit is missed, runs up to eight rounds (run 48 needed six):
+antenna limit is missed, runs up to eight rounds (run 48 needed six, run 53 four):
 repair on the extracted parasitics (`eco.tcl`), then routing of the changed
 nets, diodes, filler and extraction (`eco_route.tcl`). Extraction, repair
 and routing each run in a session of their own, since extraction rewrites
@@ -141,9 +140,9 @@ flow/vfe/eco.sh openroad -exit -no_init -threads 8` with the stage's
 environment), which keeps rounds 1 to N-1 and extracts round N-1's
 database again.
 
-Stage times of run 53, `make` from an empty build folder in a fresh clone at
-8 threads (commit `50e6916` through the route stage; its route database is
-byte for byte run 46's, which run 48 took through the ECO):
+Stage times of run 53, `make signoff` from an empty build folder in a fresh
+clone at 8 threads (commit `50e6916` through the route stage, `95dff67`
+from the ECO stage on; no flow input changed between them):
 
 | Stage | Time (s) |
 |---|---|
@@ -155,16 +154,18 @@ byte for byte run 46's, which run 48 took through the ECO):
 | clock trees and repair | 193 |
 | global route, repair and a second global route | 1,294 |
 | detailed route and two antenna rounds | 7,987 (12, 13 and 8 passes to 0 violations) |
+| ECO (rounds 1 to 4 with changes, round 5 found no miss) | 10,532 |
+| finish (filler, extraction at three corners, reports) | 211 |
+| GDS | 19 |
+| views and hand-off set | about 240 |
+| sign-off and the project's scripts, `-j 8` | about 2,000 (DRC 1,725) |
 
-Run 53's ECO stage, finish and sign-off (`make signoff` at `95dff67`) had
-not ended when this was written. In run 48 the ECO rounds took about 25 to
-66 minutes each at 7 threads, the finish stage and GDS about 4 minutes,
-and sign-off about 30 minutes at `-j 7` (DRC the longest, 26 minutes).
-
-Run 46 was the earlier release build (`make signoff THREADS=8` in a fresh
-clone, commit `ba296fb`) on the present machine; its ECO stage was brought
-up to later scripts between rounds by hand, so it was not a `make signoff`
-from a clean checkout either; see `runs/r46_release_build.rst`.
+About 7.2 hours in all. Its first sign-off failed only the rebuilt check,
+because `handoff/base/` still held run 48's set; `make handoff` then
+committed this run's set (`ef9ada2`), and `make signoff` at that commit
+rebuilt nothing and passed. The final revision runs at 6 threads
+(`THREADS=6`), the count at which its stages were judged; see
+`runs/r56_final_energy_select.rst` for its stage times so far.
 
 ## RTL freeze
 
@@ -189,43 +190,41 @@ Closed:
 
 - The full RTL of both revisions at 20 lanes passes its bench with the
   stated throughput, coverage and mutants (CI, `make function`).
-- The base: SIGNOFF PASS of `signoff run signoff/vfe.toml --record` on run
-  48's ECO round 6, commit `95dff67`, all 30 checks (slack in both modes at
-  every corner, setup +0.190 ns and hold +0.053 ns; electrical with no miss;
+- The base: `make signoff` from a clean checkout with an empty build
+  folder ends in SIGNOFF PASS with every project script passing (run 53,
+  8 threads, commit `ef9ada2`), and `signoff run signoff/vfe.toml --record`
+  on that database passed all 30 checks (slack in both modes at every
+  corner, setup +0.228 ns and hold +0.053 ns; electrical with no miss;
   clocks; routing; antennas; DRC; LVS; parasitics; equivalence; RTL;
   gate-level simulation; power; IR drop; the hand-off set rebuilt);
-  `runs/signoff.csv` holds it (commit `8dfd4cb`). The project's scripts on
+  `runs/signoff.csv` holds it (commit `774f432`). The project's scripts on
   the same database: scan shift on the routed netlist (eight chains, 895
-  cycles), four-state reset, read capture at both corners (at least 0.316
-  ns at ss, 0.060 ns at ff), floorplan and pin sides (9 of 9), clock skew
-  and insertion against the plan's targets as restated at round 6 (1.25 ns
-  at ss). Utilization by the plan's rule 41.9% after the tree (run 46),
-  43.3% after the ECO. Design review R9 and R17 are met; R22's clock trunk
-  is in the flow.
-- The base's hand-off set of that database is committed in `handoff/base/`.
+  cycles), four-state reset, read capture at both corners (at least 0.331
+  ns at ss, 0.065 ns at ff), floorplan and pin sides (9 of 9), clock skew
+  and insertion against the plan's targets (1.197 ns at ss against 1.25).
+  Utilization by the plan's rule 41.9% after the tree (run 46), 43.2%
+  after the ECO (run 53). Design review R9 and R17 are met; R22's clock
+  trunk is in the flow. Run 48, the earlier pass on a database whose ECO
+  rounds ran by hand, is in `runs/r48_eco_clock_nets.rst`.
+- The base's hand-off set of run 53 is committed in `handoff/base/`, and
+  sign-off's rebuilt check compares it with each build.
 
 Open:
 
-- `make signoff` from a clean checkout with an empty build folder has not
-  yet ended for the base. Run 53 (fresh clone, 8 threads) reproduced the
-  route stage byte for byte, and its ECO stage at `95dff67` had finished
-  round 1 (setup +0.001 ns at ss, hold +0.027 ns at ff, 93 slew misses)
-  when this was written; its figures, its sign-off and the stage times of
-  its ECO are not known. Run 48's signed-off database had its ECO rounds
-  started by hand on four commits.
 - Global routing of the base is not free of overflow: 45 before repair and
   47 after it, all in gcells of the tied second-port pins at the macros'
   outer faces, which the router counts inside cells that the macros cover
   but for 0.79 um; detailed routing leaves no violation there.
-- The final revision is not routed. The best global route is run 47's (run
-  43's flow: 126 overflow before repair, 353 after it, most of it where
-  quad B's address channel meets the spine, over the corners of W4 and W5);
-  its detailed route reached 253 markers at pass 17 and 355 at pass 19 (runs
-  47 and 51). Runs 52, 54 and 55 (repair buffers off the macros; the raised
-  placement target in the spine only; the tile loader given more of quad
-  A's address channel) were each worse at global routing and are recorded
-  in `runs/r52_final_congestion.rst` with the next step. The final's
-  sign-off, hand-off set and pin comparison are not done, and release 1.0
-  is not made.
-- The closest electrical figure of the base is W4's `wmask0[2]` at 0.494
+- The final revision is not signed off. Run 56 (the sequencer reads the
+  loader's pair energies one pair a cycle by select, in place of a copy of
+  all eight; commit `096e021`) took its global route from 126 and 353
+  overflow (run 47) to 65 before repair and 79 after it, with setup -0.201
+  ns at ss and hold +0.001 ns at ff after repair. Its detailed route
+  started at 6 threads and had not ended when this was written; its ECO,
+  sign-off with `[frozen]` against the base, hand-off set and pin
+  comparison are not done, and release 1.0 is not made. Run 57 (a density
+  limit south of quad B's data-channel mouth on top of run 56) overflowed
+  by 1,540 and was rejected; runs 52, 54 and 55 are in
+  `runs/r52_final_congestion.rst`.
+- The closest electrical figure of the base is W4's `wmask0[1]` at 0.453
   ns against the 0.5 ns limit at ss.
