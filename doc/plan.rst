@@ -756,4 +756,8 @@ against the base's 63,304 cells and 0.3964 mm2 from the same flow (run 35):
 not 38,300, because most of the growth is flip-flops, which are large. After
 the clock tree the final revision fills 45.0% of the free area (run 34) and
 the base 41.8% (run 35). The planned 46% and 42.5% thus hold to within a
-point, and the outline stays as derived.
+point, and the outline stays as derived. Since run 56 the sequencer reads
+the loader's pair energies by select instead of copying them, and the final
+synthesizes to 66,787 cells and 0.4240 mm2 (5.5% more cells and 7.0% more
+area than the base; about 37,500 cells by the base's measure) and fills
+44.7% after the tree, still within 1.5 points of the planned 46%.
