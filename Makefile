@@ -224,7 +224,17 @@ ci: function $(BUILD)/gplace/vfe.odb
 SIGNOFF_CONFIG := signoff/$(if $(filter base,$(VARIANT)),vfe,vfe-$(VARIANT)).toml
 EXTRACTED := VFE_SPEF=$(BUILD)/final/vfe_slow.spef VFE_SPEF_FAST=$(BUILD)/final/vfe_fast.spef
 
-signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES)
+# The final revision's sign-off keeps its pins, pin order and outline against
+# the base's routed database ([frozen] in signoff/vfe-final.toml), so the base
+# is built first, at its own thread count.
+BASE_THREADS ?= 8
+FROZEN_START := $(if $(filter final,$(VARIANT)),build/base/final/vfe.odb)
+ifeq ($(VARIANT),final)
+build/base/final/vfe.odb: FORCE
+	$(MAKE) VARIANT=base THREADS=$(BASE_THREADS) final
+endif
+
+signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES) $(FROZEN_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff-$(VARIANT) || status=1; \
 	bash scripts/scan_shift.sh $(BUILD)/final/vfe.v 2>&1 | tee $(CHECKS)/scan_shift-$(VARIANT).txt || status=1; \

@@ -164,7 +164,10 @@ About 7.2 hours in all. Its first sign-off failed only the rebuilt check,
 because `handoff/base/` still held run 48's set; `make handoff` then
 committed this run's set (`ef9ada2`), and `make signoff` at that commit
 rebuilt nothing and passed. The final revision runs at 6 threads
-(`THREADS=6`), the count at which its stages were judged; see
+(`make signoff VARIANT=final THREADS=6`), the count at which its stages
+were judged; its sign-off keeps pins, pin order and outline against the
+base's routed database, so that target builds the base first (at
+`BASE_THREADS=8`); see
 `runs/r56_final_energy_select.rst` for its stage times so far.
 
 ## RTL freeze
