@@ -669,13 +669,16 @@ failed at vector 45 with the last bit of that case's expected vector changed,
 and at vector 5 with the threshold of case 5 raised by one, which the engine
 then flags.
 
-``--only coverage,mutants`` passed with 99.2% of lines (953 of 961) and 98.6%
-of branches (422 of 428). What no run reaches is the limit of ``rho`` at plus
+``--only coverage,mutants`` passed with 99.2% of lines (951 of 959) and 98.6%
+of branches (416 of 422), on the RTL of commit ``096e021``, in which the
+sequencer reads the loader's pair energies by select (before it: 953 of 961
+and 422 of 428). What no run reaches is the limit of ``rho`` at plus
 and minus 1.0 in the normalizer, the arm of its idle state without a start,
 and in the peak fit the arm of its idle state without a start and both arms
 that follow an axis whose fit is skipped. We have not shown whether any input
 reaches those state arms. The default draw caught 30 of 30 mutants over all
-modules and 17 of 20 in the control logic.
+modules and 16 of 20 in the control logic (17 of 20 before ``096e021``, with
+a draw that the changed RTL no longer gives).
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +692,9 @@ modules and 17 of 20 in the control logic.
    * - ``vfe_ensemble``: ``port_select_products`` stuck at 1 in the product capture (control)
      - the same capture register loads in every cycle without a write, which no output sees for the same reason
 
-Two more draws were run with the same bench.
+Two more draws were run with the same bench, on the RTL of ``096e021``
+(before it, seed 2 gave 26 of 30 and 19 of 20, and seed 3 29 of 30 with one
+set aside and 17 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -699,13 +704,13 @@ Two more draws were run with the same bench.
      - Control logic
    * - default
      - 30 of 30
-     - 17 of 20
+     - 16 of 20
    * - seed 2
      - 26 of 30
-     - 19 of 20
+     - 20 of 20
    * - seed 3
      - 29 of 30 (one set aside)
-     - 17 of 20
+     - 18 of 20
 
 Their survivors outside the quality gate are those of the base revision
 (``hreadyout`` in the idle state, ``energy_close``, ``pair_nonzero[1]``,
@@ -724,9 +729,6 @@ Their survivors outside the quality gate are those of the base revision
    * - seed 3
      - ``vfe_reset_sync``: ``stage`` of the hclk synchronizer stuck at 1 (control)
      - the slave leaves its reset one ``hclk`` edge early, which only moves the end of an access at the release within what the interface allows. The base ahb run caught it on the base RTL, but its sequence run unchanged on the final RTL with this mutant passes
-   * - seed 3
-     - ``vfe_sequencer``: ``gate_steps != 0`` stuck at 1 for ``half_energy`` (control)
-     - after the eight steps the pair energies have shifted out as zeros, so the extra steps add 0
 
 Copies of the RTL with one planted fault each gave these results:
 
