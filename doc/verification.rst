@@ -295,8 +295,8 @@ so any other ratio fails one of the two.
      - pixel tiles with the second value on lateral lags 0 and 19, axial lags 0 and 7, and in the four corners
      - eight different ratios, 333 to 572
    * - 15, 16
-     - pixel tiles with the second value two lags from the peak and a diagonal neighbour above it, with the peak inside the grid and in corner ``(0, 0)``
-     - the distance rule
+     - pixel tiles with the second value two lags from the peak and neighbours above it, with the peak inside the grid and in corner ``(0, 0)``. Tile 15 has the neighbour below the peak ``(8, 4)`` and the diagonal neighbour ``(9, 4)`` above it, tile 16 the diagonal neighbour ``(1, 1)``
+     - the distance rule, in tile 15 for an even and an odd lateral lag next to the peak
    * - 17 to 20
      - pixel tiles with a negative second value, none above 0, one below a sixteenth of the peak, and one just above it
      - ratio 4095 without a division and through bit 12 of the divider, and 3621 from the divider's high bits
@@ -318,7 +318,9 @@ The generator refuses a library in which:
 * a second-value tile has its second value elsewhere than intended, or keeps
   its ratio when the second pass skips the grid edge of that value (unless the
   ratio is 4095), or, for tiles 15 and 16, when the pass takes lags one or
-  three lags away or counts the diagonal neighbours as two lags away,
+  three lags away or counts the diagonal neighbours as two lags away, or, for
+  tile 15, when the pass reads the axial lag of every even, or every odd,
+  lateral lag with bit 0 inverted,
 * a tile misses its purpose (for example a ratio of 256 for the flat map, a
   negative second value for tile 17, a ratio from 3072 to 4094 for tile 20) or
   the eight edge tiles share a ratio,
@@ -343,8 +345,11 @@ The generator refuses a library in which:
 In the present library 30 changes of ``RATIO_THRESHOLD`` and 8 of
 ``ENERGY_FLOOR`` show either way, and 20 vectors are flagged. With the
 distance rule of the model set to one lag, the generator refused the library
-on tiles 15, 16 and 17. ``--check`` failed with one expected vector changed,
-with ``tiles.hex`` missing and with a stray file in the folder.
+on tiles 15, 16 and 17. With tile 15 drawn without its neighbour below the
+peak, the generator refused the library on that tile, whose ratio stays 451
+when the axial lag of the even lateral lags has bit 0 inverted. ``--check``
+failed with one expected vector changed, with ``tiles.hex`` missing and with a
+stray file in the folder.
 
 Testbench
 ---------
@@ -745,6 +750,10 @@ Copies of the RTL with one planted fault each gave these results:
      - gate run fails at vector 2 (``9d024088`` for ``8d024088``)
    * - ``REJECT_COUNT`` wraps at its end
      - gate_counter run fails after vector 3 (``00000000`` for ``ffffffff``)
+   * - the second pass clears its axial lag to 1 instead of 0
+     - gate run fails at vector 7 (``8ff00de0`` for ``8ff00d80``), extremes run at vector 1 (the same words)
+   * - bit 0 of the second pass's axial lag inverted in every cycle without the clear (control mutant 105 of the default draw)
+     - gate run fails at vector 30 (``98fd8f80`` for ``88fd8f80``). Before tile 15 had its neighbour below the peak, every run passed
    * - a count in the cycle of a write to ``REJECT_COUNT`` is lost
      - passes, see above
 
@@ -873,6 +882,37 @@ place of ``fit_start``), ``signoff run signoff/vfe-final.toml --only
 design,bench,coverage,mutants`` passed all four: 99.2% of lines and 98.6% of
 branches (957 of 965, 419 of 425), 100% of the mutants and 80% of the
 control mutants (four survive, as listed in the mutants check).
+
+Control mutant 105 of the default draw inverts bit 0 of the second pass's
+axial lag in every cycle in which the pass is not cleared. In every run the
+first read lands an even number of cycles after the clear, and the drain
+bursts of the ensemble hold the port for an even number of cycles, so the
+odd lateral lags carry their own axial lag and the even ones carry it with
+bit 0 inverted, apart from the two reads that land inside each burst, which
+swap. The pass reads the 160 lags in order and ends on lag ``(19, 7)`` with
+no read in flight, as specified, but in the even lateral lags next to the
+peak it leaves out the wrong neighbours: for a peak on an odd axial lag
+``a`` it takes lag ``a + 1`` and leaves out ``a + 2``, for one on an even
+lag it takes ``a - 1`` and leaves out ``a - 2``, and for a peak on axial lag
+0 or 7 nothing changes. In the gate tiles that pin the ratio the lags taken
+in lie below the second value (tiles 0 and 2) or hold 0 (the pixel tiles,
+whose only neighbour above the second value was ``(9, 4)``, on an odd lateral
+lag). Cases 40 to 52 (tiles 1, 21, 22 and 24) change their second value but
+run at a threshold that both ratios pass or both fail, and the other runs keep
+``RATIO_THRESHOLD`` at 0. Batur-VFE plan, section Second pass, defines the
+lags that take part, so tile 15 now has the neighbour ``(8, 4)`` above its
+second value as well. A copy of the RTL that clears the axial lag to 1 ends the pass
+on lag ``(19, 6)`` with two reads in flight. They stay in the read pipeline
+while the normalizer's clock is stopped, and the next map takes the energy of
+its first lag from a stale landing. The gate run already caught it.
+
+On the commit that redraws tile 15, ``signoff run signoff/vfe-final.toml
+--only design,bench,coverage,mutants`` passed all four: 99.2% of lines and
+98.6% of branches (951 of 959, 416 of 422), 30 of 30 mutants and 17 of 20
+control mutants. Mutant 105 fails the gate run. The survivors are 100
+(``lag_first`` in the sequencer), 103 (``write_back`` stuck at 1 in the select
+of the product bank) and 109 (``port_select_products`` stuck at 1 in the
+product capture), read as in the table of final revision results.
 
 The run-time SRAM views (``flow/common/kit_views.py``, see the floorplan
 document) stop on a kit abstract that differs from the one they were written

@@ -563,8 +563,8 @@ GATE_TILES = [
     ("second value in corner (19, 0)", lambda: second_at((19, 0), 55, 50), (19, 0)),
     ("second value in corner (0, 7)", lambda: second_at((0, 7), 60, 50), (0, 7)),
     ("second value in corner (19, 7)", lambda: second_at((19, 7), 25, 50), (19, 7)),
-    ("second value two lags away, diagonal neighbour higher",
-     lambda: pixel_tile([(8, 3, 100), (9, 4, 60), (16, 10, 100), (10, 3, 50)]), (10, 3)),
+    ("second value two lags away, the neighbour below and a diagonal neighbour higher",
+     lambda: pixel_tile([(8, 3, 100), (8, 4, 50), (9, 4, 60), (16, 10, 100), (10, 3, 50)]), (10, 3)),
     ("peak in corner (0, 0), second value two lags away, diagonal neighbour higher",
      lambda: pixel_tile([(0, 0, 100), (1, 1, 60), (8, 16, 60), (2, 0, 50), (9, 12, 70)]), (2, 0)),
     ("negative second value", lambda: pixel_tile(NEGATIVE_BACKGROUND + [(8, 3, 120)]), None),
@@ -683,6 +683,17 @@ DISTANCE_FAULTS = [
 ]
 
 
+# A second pass that reads the axial lag of every other lateral lag with bit 0
+# inverted leaves out the wrong neighbours in those columns, unless the peak
+# lies on axial lag 0 or 7
+PARITY_FAULTS = [
+    ("bit 0 of the axial lag inverted at even lateral lags",
+     lambda j, a, pj, pa: model.lag_distance(j, a ^ (1 - j % 2), pj, pa) >= 2),
+    ("bit 0 of the axial lag inverted at odd lateral lags",
+     lambda j, a, pj, pa: model.lag_distance(j, a ^ (j % 2), pj, pa) >= 2),
+]
+
+
 def edge_faults(target):
     """Second passes that skip a grid edge through the target lag."""
     j, a = target
@@ -708,6 +719,7 @@ def check_gate_tiles(samples):
         # A ratio at its limit cannot show a change of the second value
         faults = edge_faults(target) if result.ratio < model.RATIO_MAX else []
         faults += DISTANCE_FAULTS if index in (RING, CORNER_RING) else []
+        faults += PARITY_FAULTS if index == RING else []
         for fault, rule in faults:
             if ratio_by_rule(result, rule) == result.ratio:
                 problems.append(f"gate tile {index} ({name}) keeps its ratio without {fault}")
