@@ -897,8 +897,9 @@ lag it takes ``a - 1`` and leaves out ``a - 2``, and for a peak on axial lag
 0 or 7 nothing changes. In the gate tiles that pin the ratio the lags taken
 in lie below the second value (tiles 0 and 2) or hold 0 (the pixel tiles,
 whose only neighbour above the second value was ``(9, 4)``, on an odd lateral
-lag). Cases 40 to 52 (tiles 1, 21, 22 and 24) change their second value but
-run at a threshold that both ratios pass or both fail, and the other runs keep
+lag). The cases of tiles 1, 21, 22 and 24 (40 to 43, 45, 48 and 50 to 52)
+change their second value but run at a threshold that both ratios pass or
+both fail, and the other runs keep
 ``RATIO_THRESHOLD`` at 0. Batur-VFE plan, section Second pass, defines the
 lags that take part, so tile 15 now has the neighbour ``(8, 4)`` above its
 second value as well. A copy of the RTL that clears the axial lag to 1 ends the pass
