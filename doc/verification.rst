@@ -682,8 +682,10 @@ and minus 1.0 in the normalizer, the arm of its idle state without a start,
 and in the peak fit the arm of its idle state without a start and both arms
 that follow an axis whose fit is skipped. We have not shown whether any input
 reaches those state arms. The default draw caught 30 of 30 mutants over all
-modules and 16 of 20 in the control logic (17 of 20 before ``096e021``, with
-a draw that the changed RTL no longer gives).
+modules and 17 of 20 in the control logic, once gate tile 15 had its
+neighbour below the peak (16 of 20 before that on ``096e021``, with control
+mutant 105 surviving, see the end of this document; 17 of 20 before
+``096e021``, with a draw that the changed RTL no longer gives).
 
 .. list-table::
    :header-rows: 1
@@ -709,7 +711,7 @@ set aside and 17 of 20).
      - Control logic
    * - default
      - 30 of 30
-     - 16 of 20
+     - 17 of 20 (16 of 20 before gate tile 15 was redrawn)
    * - seed 2
      - 26 of 30
      - 20 of 20

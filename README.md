@@ -30,7 +30,7 @@ written. See Status, `runs/r53_clean_signoff.rst` and
 |---|---|---|---|
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20 (`049daee`); final 99.2% and 98.6%, 30 of 30 and 16 of 20 (`096e021`) | `make function` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20 (`049daee`); final 99.2% and 98.6%, 30 of 30 and 17 of 20 (`096e021` with gate tile 15 redrawn) | `make function` |
 | Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.228 ns, in both modes at every corner (flow's extraction +0.146 ns) | run 53, `ef9ada2` |
 | Hold | met at every corner | sign-off's hold +0.053 ns, in both modes at every corner (flow: +0.368 ns at ss, +0.053 ns at ff) | run 53 |
 | Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree, 43.2% after the ECO; final 44.7% after the tree | runs 46 and 53, run 56 |
