@@ -69,9 +69,56 @@ the corners of W4 and W5 (the L-shaped detours of run 47) is gone; what
 remains is single gcells at the tied second-port pins on the macros' outer
 faces, as in the base (45 and 47), and a few in the spine at the crossing.
 The one setup miss after repair is lane 13's ``square[13]`` register
-(-0.201 ns at ss), left to the ECO stage. Detailed routing started at
-14:36 at 6 threads; its watch stops it if eight passes bring no new lowest
-count.
+(-0.201 ns at ss), left to the ECO stage.
+
+Detailed routing started at 6 threads from this global route. The router's
+violation counts after each pass, against run 51 (run 47's global route,
+also at 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Run 56
+     - 43,423
+     - 29,188
+     - 29,032
+     - 11,271
+     - 4,807
+     - 2,463
+     - 1,479
+     - 1,160
+     - 1,046
+     - 929
+     - 758
+   * - Run 51
+     - 46,509
+     - 32,644
+     - 31,486
+     - 11,970
+     - 5,183
+     - 3,224
+     - 2,455
+     - 2,127
+     - 1,560
+     - 1,297
+     - 712
+
+Run 51 went on to 253 at pass 16 and rose to 750 at pass 17. Run 56 was at
+pass 11, three and a half hours in, when this was written; whether it
+reaches 0 is not known, and the run ends with the session if it has not
+finished by then. The markers of run 56 have not been read by place.
 
 .. image:: images/r56_congestion.png
    :width: 100%

@@ -527,7 +527,7 @@ corner's, and area is the standard-cell area with taps.
      - -0.201
      - +0.001
      - 79 (65 before repair)
-     - running
+     - 758 router violations at pass 10, still falling (running)
      - 561,184 (after the tree)
      - ``r56_final_energy_select.rst``
    * - 57

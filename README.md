@@ -223,7 +223,8 @@ Open:
   all eight; commit `096e021`) took its global route from 126 and 353
   overflow (run 47) to 65 before repair and 79 after it, with setup -0.201
   ns at ss and hold +0.001 ns at ff after repair. Its detailed route
-  started at 6 threads and had not ended when this was written; its ECO,
+  (6 threads) was at 758 router violations after pass 10, still falling,
+  when this was written (run 51 stalled at 253 after pass 16); its ECO,
   sign-off with `[frozen]` against the base, hand-off set and pin
   comparison are not done, and release 1.0 is not made. Run 57 (a density
   limit south of quad B's data-channel mouth on top of run 56) overflowed
