@@ -225,14 +225,14 @@ SIGNOFF_CONFIG := signoff/$(if $(filter base,$(VARIANT)),vfe,vfe-$(VARIANT)).tom
 EXTRACTED := VFE_SPEF=$(BUILD)/final/vfe_slow.spef VFE_SPEF_FAST=$(BUILD)/final/vfe_fast.spef
 
 # The final revision's sign-off keeps its pins, pin order and outline against
-# the base's routed database ([frozen] in signoff/vfe-final.toml), so the base
-# is built first, at its own thread count.
-BASE_THREADS ?= 8
-FROZEN_START := $(if $(filter final,$(VARIANT)),build/base/final/vfe.odb)
-ifeq ($(VARIANT),final)
-build/base/final/vfe.odb: FORCE
-	$(MAKE) VARIANT=base THREADS=$(BASE_THREADS) final
-endif
+# the base's routed database ([frozen] in signoff/vfe-final.toml). Its start
+# is the base's committed hand-off DEF, written from that database and tied
+# to it by the base's rebuilt check, so the final needs no build of the base.
+FROZEN_START := $(if $(filter final,$(VARIANT)),build/frozen/base.def)
+
+build/frozen/base.def: handoff/base/vfe.def.gz
+	mkdir -p $(@D)
+	gunzip -c $< > $@
 
 signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES) $(FROZEN_START)
 	status=0; \

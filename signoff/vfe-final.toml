@@ -81,7 +81,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
-# The final revision keeps the base's pins, their order and the outline
+# The final revision keeps the base's pins, their order and the outline. The
+# start is the base's hand-off DEF (handoff/base/vfe.def.gz, unpacked by make),
+# which the base's rebuilt check ties to its routed database.
 [frozen]
-start = "build/base/final/vfe.odb"
+start = "build/frozen/base.def"
 keep = ["pins", "pin_order", "outline"]

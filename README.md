@@ -163,12 +163,11 @@ from the ECO stage on; no flow input changed between them):
 About 7.2 hours in all. Its first sign-off failed only the rebuilt check,
 because `handoff/base/` still held run 48's set; `make handoff` then
 committed this run's set (`ef9ada2`), and `make signoff` at that commit
-rebuilt nothing and passed. The final revision runs at 6 threads
-(`make signoff VARIANT=final THREADS=6`), the count at which its stages
-were judged; its sign-off keeps pins, pin order and outline against the
-base's routed database, so that target builds the base first (at
-`BASE_THREADS=8`); see
-`runs/r56_final_energy_select.rst` for its stage times so far.
+rebuilt nothing and passed. The final revision runs at 12 threads
+(`make signoff VARIANT=final THREADS=12`), the count of run 58 (run 56 ran
+at 6). Its sign-off keeps pins, pin order and outline against the base's
+hand-off DEF (`handoff/base/vfe.def.gz`), which the base's rebuilt check
+ties to the base's routed database, so that target does not build the base.
 
 ## RTL freeze
 
