@@ -245,6 +245,10 @@ signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES) $(FROZEN
 	  scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree-$(VARIANT).txt || status=1; \
 	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SCAN=stitched VFE_VARIANT=$(VARIANT) openroad -exit -no_init \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final-$(VARIANT).txt || status=1; \
+	if [ $(VARIANT) = final ]; then \
+	  VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe_slow.spef openroad -exit -no_init \
+	    scripts/report_floor_paths.tcl 2>&1 | tee $(CHECKS)/floor_paths-$(VARIANT).txt || status=1; \
+	fi; \
 	exit $$status
 
 clean:
