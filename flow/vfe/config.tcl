@@ -38,16 +38,6 @@ set place_density 0.75
 if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
   set place_density 0.82
 }
-# The spine's end of quad A's address channel, where the channel's nets
-# enter the spine, gets the reuse network's crossbar cells that drive quad
-# A. At 0.82 the final packed 324 of them into 30 x 70 um there against the
-# base's 193, and detailed routing stalled at 79 violations, 85 of pass 20's
-# 100 markers within that spot (run 58). The final holds the spot to a lower
-# density in global placement (gplace.tcl); the base has no such limit.
-set crossing_mouth_density {}
-if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
-  set crossing_mouth_density 80
-}
 set padded_masters {sky130_fd_sc_hd__conb_1}
 set padding_sites 1
 # Home regions of units for global placement (gplace.tcl)

@@ -190,14 +190,6 @@ foreach box [list \
   lappend density_blockages $blockage
 }
 
-# Spine's end of quad A's address channel (final only, config.tcl)
-if {$crossing_mouth_density ne ""} {
-  set blockage [odb::dbBlockage_create $block $spine_west $channel_bottom \
-    [expr {$spine_west + 150 * $micron}] [expr {$channel_top + 50 * $micron}]]
-  $blockage setMaxDensity $crossing_mouth_density
-  lappend density_blockages $blockage
-}
-
 # Unit homes
 # The quadratic initial placement sees no macros and puts some cells of a
 # unit on the far side of a macro column from the rest: lanes in quad B's
