@@ -40,17 +40,6 @@ if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
 }
 set padded_masters {sky130_fd_sc_hd__conb_1}
 set padding_sites 1
-# The final packs the reuse network's crossbar cells (nand2_1, a21oi_1) at
-# quad A's address-channel mouth in the spine to 79 to 104% of the area in
-# 50 um bins, against 64 to 86% in the base, and detailed routing spent 20
-# passes on met1 and met2 shorts between their pins there (run 58: 85 of
-# pass 20's 100 markers, 10 of pass 40's 10). Lowering the density there in
-# global placement pushed the logic over W4 (run 60), so legalization pads
-# those cells by a site on each side instead (place.tcl), in microns.
-set crossbar_padding_box {}
-if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
-  set crossbar_padding_box {990 775 1060 910}
-}
 # Home regions of units for global placement (gplace.tcl)
 set unit_homes {
   u_correlator spine

@@ -21,21 +21,6 @@ report_floating_nets > $reports/floating_nets.rpt
 
 # Legalization
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-if {$crossbar_padding_box ne ""} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  lassign [lmap value $crossbar_padding_box {expr {round($value * $micron)}}] x0 y0 x1 y1
-  set crossbar_cells {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {[string match u_reuse_network.* [$inst getName]] && [[$inst getMaster] isCore]
-        && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      lappend crossbar_cells [string map {[ \\[ ] \\]} [$inst getName]]
-    }
-  }
-  puts "place: [llength $crossbar_cells] crossbar cells padded"
-  set_placement_padding -instances [get_cells $crossbar_cells] -left $padding_sites -right $padding_sites
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/check_placement.rpt
