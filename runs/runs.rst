@@ -527,7 +527,7 @@ corner's, and area is the standard-cell area with taps.
      - -0.201
      - +0.001
      - 79 (65 before repair)
-     - 758 router violations at pass 10, still falling (running)
+     - 758 router violations at pass 10, still falling; the run ended with its machine (run 58 repeats it)
      - 561,184 (after the tree)
      - ``r56_final_energy_select.rst``
    * - 57
@@ -539,3 +539,39 @@ corner's, and area is the standard-cell area with taps.
      - not routed
      - 561,293 (after the tree)
      - ``r56_final_energy_select.rst``
+   * - 58
+     - final revision at ``e44749c`` from an empty build folder, 12 threads; synthesis to pass 10 of the detailed route repeat run 56 exactly; the route's watch stopped by hand at pass 26 so that the router runs to its pass limit
+     - -0.201 (global route after repair)
+     - -0.201
+     - +0.001
+     - 79 (65 before repair)
+     - 4 router violations from pass 43 to pass 53, all within 10 um at the spine's end of quad A's address channel (running)
+     - 561,184 (after the tree)
+     - ``r58_final_route.rst``
+   * - 59
+     - base from a clean checkout of ``374b885`` on a new machine, ``make signoff THREADS=8``: every stage, the hand-off set (rebuilt 11 of 11) and sign-off's figures equal run 53's; SIGNOFF PASS, every project script passed
+     - +0.228 (sign-off)
+     - 0.000
+     - +0.053 (sign-off)
+     - 47 (45 before repair)
+     - 0 router violations after the route stage and each ECO round; sign-off's routing, DRC and LVS clean
+     - 524,634 (sign-off's cell area)
+     - ``r58_final_route.rst``
+   * - 60
+     - 58 with quad A's address-channel mouth in the spine held to 80% in global placement (150 x 214 um); stopped after the global route before repair (rejected)
+     - not read
+     -
+     -
+     - 3,065 before repair (2,842 over the macros)
+     - not routed
+     -
+     - ``r58_final_route.rst``
+   * - 61
+     - 58 with the crossbar cells around the spot padded by a site on each side in legalization (820 cells); stopped after the global route before repair (rejected)
+     - -1.882 (before repair)
+     - -1.882
+     - -0.187 (ff, before repair)
+     - 553 before repair
+     - not routed
+     - 
+     - ``r58_final_route.rst``

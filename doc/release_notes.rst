@@ -1,0 +1,81 @@
+Batur-VFE release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is not made yet: the base revision is signed off, and the final
+revision is not (see State below). When made, release 1.0 holds two revisions of the ``vfe`` block in sky130hd at 80 MHz,
+in one outline (die 2325.30 x 1561.28 um) with the same 8 SRAM macros, pins,
+pin order, clocks, modes and scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Content
+     - Sign-off configuration
+     - State
+   * - base
+     - 20 correlator lanes, normalizer, peak fit, AHB-Lite register slave
+     - ``signoff/vfe.toml``
+     - SIGNOFF PASS from a clean checkout (runs 53 and 59)
+   * - final
+     - the base with the vector quality gate (second-peak ratio, kernel-energy
+       floor per frame pair, quality code in ``vec_data[31:28]``,
+       ``RATIO_THRESHOLD``, ``ENERGY_FLOOR`` and ``REJECT_COUNT``)
+     - ``signoff/vfe-final.toml``
+     - not signed off: detailed routing does not yet end without violations
+
+The two revisions share every file except the nine RTL modules in
+``rtl/final/``, the final's bench in ``tb/final/`` and its test cases. A
+chip that takes the final can run software written for the base once it
+masks bits 31:28 of the vector word, since with both thresholds at their
+reset value of 0 every measured vector has code ``1000`` and the base's
+bits 27:0 (Batur-VFE integration, section Registers).
+
+Rebuilding
+----------
+
+Each revision is rebuilt from a clean checkout by one command, which runs
+the flow to the GDS, the hand-off set, the sign-off command and the
+project's own scripts:
+
+::
+
+    make signoff THREADS=8                   # base
+    make signoff VARIANT=final THREADS=12    # final
+
+The thread counts are those of the release runs. The detailed router's
+result depends on the count, so another count gives another layout.
+
+Hand-off
+--------
+
+``handoff/base/`` and ``handoff/final/`` each hold the abstract LEF, the
+Liberty timing model at ss, tt and ff, the SDC of the func and shift modes,
+the netlist, the DEF and the SPEF at the three corners, and the SHA-256 of
+the GDS that the release run wrote. ``make handoff`` rebuilds them from the
+routed database, and sign-off's rebuilt check compares each build with the
+committed set. The GDS is not in the repository, since it holds the kit's
+SRAM layouts. Batur-VFE integration gives the pins, clocks, resets, scan,
+supply grid, power and the register map.
+
+State
+-----
+
+The base revision's ``make signoff THREADS=8`` from a clean checkout ended
+in SIGNOFF PASS with every project script passing twice, on two machines
+(run 53 at ``ef9ada2``, run 59 at ``374b885``), with the same hand-off set
+and the same figures: setup +0.228 ns and hold +0.053 ns in both modes at
+every corner, no electrical miss, DRC and LVS clean, 114.9 mW and 0.69% IR
+drop on the workload (estimates, since the SRAM has a typical view only).
+``handoff/base/`` holds that set.
+
+The final revision reaches the global route with 79 overflow and setup
+-0.201 ns after repair (runs 56 and 58). Its detailed route ran down to 4
+violations by pass 43, all within 10 um at the spine's end of quad A's
+address channel, where the crossbar cells stand densest, and had not
+ended when this was written (run 58). Its ECO, sign-off, hand-off set and
+power figures are not done. ``runs/r58_final_route.rst`` has the attempts
+at that spot.

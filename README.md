@@ -12,17 +12,17 @@ and an AHB-Lite register slave.
 ![Base revision after the ECO and finish stages of run 53, the clean build](runs/images/r53_final.png)
 
 The base revision is **signed off**: `make signoff` from a clean checkout
-with an empty build folder (run 53, 8 threads) ended in SIGNOFF PASS with
-every project script passing, and `signoff run signoff/vfe.toml --record`
-on that database passed too (30 checks, commit `ef9ada2`); `runs/signoff.csv`
-holds it (commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both
-modes at every corner, no electrical miss, DRC and LVS clean. The final
-revision (the vector quality gate) is not signed off: run 56, whose
-sequencer reads the loader's pair energies by select, is the first final
-layout with a global route near the base's (79 overflow after repair,
-against 353 in run 47), and its detailed route was running when this was
-written. See Status, `runs/r53_clean_signoff.rst` and
-`runs/r56_final_energy_select.rst`.
+with an empty build folder ended in SIGNOFF PASS with every project script
+passing, in run 53 (8 threads, commit `ef9ada2`) and again in run 59 on
+another machine (commit `374b885`), which repeated run 53 stage by stage to
+the same hand-off set and figures. `signoff run signoff/vfe.toml --record`
+on run 53's database passed too (30 checks); `runs/signoff.csv` holds it
+(commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both modes at
+every corner, no electrical miss, DRC and LVS clean. The final revision
+(the vector quality gate) is not signed off: its detailed route (run 58)
+came down to 4 violations in one spot by pass 43 and had not ended when
+this was written. Release 1.0 is not made. See Status,
+`runs/r53_clean_signoff.rst` and `runs/r58_final_route.rst`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ written. See Status, `runs/r53_clean_signoff.rst` and
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44, 46 and 53 |
-| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed | run 53 |
+| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot from pass 43 on, route not ended | runs 53 and 59; run 58 |
 | Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.197 ns at ss, 0.421 ns at ff, insertion 3.476 to 4.673 ns at ss (own script, extracted) | run 53 |
 | Port register skew | 0.5 ns about the mean | spread 0.360 ns at ss, 0.121 ns at ff (own script); sign-off's clocks check passed | run 53 |
 | SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.331 ns at ss and 0.065 ns at ff over the 8 macros (estimate) | run 53 |
@@ -45,7 +45,7 @@ written. See Status, `runs/r53_clean_signoff.rst` and
 | Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 53 |
 | Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[1]` at 0.453 ns at ss | run 53 |
 | DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 53 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`; final: not routed | run 53, `ef9ada2` |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`, and again on another machine with the same figures; final: not routed | run 53, `ef9ada2`; run 59, `374b885` |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -140,30 +140,32 @@ flow/vfe/eco.sh openroad -exit -no_init -threads 8` with the stage's
 environment), which keeps rounds 1 to N-1 and extracts round N-1's
 database again.
 
-Stage times of run 53, `make signoff` from an empty build folder in a fresh
-clone at 8 threads (commit `50e6916` through the route stage, `95dff67`
-from the ECO stage on; no flow input changed between them):
+Stage times of `make signoff THREADS=8` from an empty build folder in a
+fresh clone, run 53 (commit `50e6916` through the route stage, `95dff67`
+from the ECO stage on) and run 59 (commit `374b885`, on a machine of the
+same kind about three times faster per stage, beside run 58). Run 59 repeated
+run 53 exactly, stage by stage, to the hand-off set and sign-off's figures:
 
-| Stage | Time (s) |
-|---|---|
-| synthesis | 83 |
-| floorplan | 13 |
-| global placement (timing-driven) | 1,249 |
-| repair, legalization | 48 |
-| scan stitching | 65 |
-| clock trees and repair | 193 |
-| global route, repair and a second global route | 1,294 |
-| detailed route and two antenna rounds | 7,987 (12, 13 and 8 passes to 0 violations) |
-| ECO (rounds 1 to 4 with changes, round 5 found no miss) | 10,532 |
-| finish (filler, extraction at three corners, reports) | 211 |
-| GDS | 19 |
-| views and hand-off set | about 240 |
-| sign-off and the project's scripts, `-j 8` | about 2,000 (DRC 1,725) |
+| Stage | Run 53 (s) | Run 59 (s) |
+|---|---|---|
+| synthesis | 83 | 45 |
+| floorplan | 13 | 8 |
+| global placement (timing-driven) | 1,249 | 588 |
+| repair, legalization | 48 | 24 |
+| scan stitching | 65 | 32 |
+| clock trees and repair | 193 | 68 |
+| global route, repair and a second global route | 1,294 | 569 |
+| detailed route and two antenna rounds (12, 13 and 8 passes to 0 violations) | 7,987 | 3,061 |
+| ECO (rounds 1 to 4 with changes, round 5 found no miss) | 10,532 | 4,157 |
+| finish (filler, extraction at three corners, reports) | 211 | 77 |
+| GDS | 19 | 7 |
+| views, hand-off set, sign-off and the project's scripts (`-j 8`) | about 2,240 (DRC 1,725) | about 1,100 (DRC 967) |
 
-About 7.2 hours in all. Its first sign-off failed only the rebuilt check,
-because `handoff/base/` still held run 48's set; `make handoff` then
-committed this run's set (`ef9ada2`), and `make signoff` at that commit
-rebuilt nothing and passed. The final revision runs at 12 threads
+About 7.2 hours in all for run 53 and 2.8 hours for run 59. Run 53's first
+sign-off failed only the rebuilt check, because `handoff/base/` still held
+run 48's set; `make handoff` then committed this run's set (`ef9ada2`), and
+`make signoff` at that commit rebuilt nothing and passed. In run 59 the
+rebuilt check passed on the first run. The final revision runs at 12 threads
 (`make signoff VARIANT=final THREADS=12`), the count of run 58 (run 56 ran
 at 6). Its sign-off keeps pins, pin order and outline against the base's
 hand-off DEF (`handoff/base/vfe.def.gz`), which the base's rebuilt check
