@@ -196,7 +196,8 @@ Closed:
   stated throughput, coverage and mutants (CI, `make function`).
 - The base: `make signoff` from a clean checkout with an empty build
   folder ends in SIGNOFF PASS with every project script passing (run 53,
-  8 threads, commit `ef9ada2`), and `signoff run signoff/vfe.toml --record`
+  8 threads, commit `ef9ada2`; again in run 59 at `374b885` on another
+  machine, with the same figures), and `signoff run signoff/vfe.toml --record`
   on that database passed all 30 checks (slack in both modes at every
   corner, setup +0.228 ns and hold +0.053 ns; electrical with no miss;
   clocks; routing; antennas; DRC; LVS; parasitics; equivalence; RTL;
@@ -211,7 +212,8 @@ Closed:
   trunk is in the flow. Run 48, the earlier pass on a database whose ECO
   rounds ran by hand, is in `runs/r48_eco_clock_nets.rst`.
 - The base's hand-off set of run 53 is committed in `handoff/base/`, and
-  sign-off's rebuilt check compares it with each build.
+  sign-off's rebuilt check compares it with each build; run 59's build
+  matched it (11 of 11).
 
 Open:
 
@@ -219,17 +221,20 @@ Open:
   47 after it, all in gcells of the tied second-port pins at the macros'
   outer faces, which the router counts inside cells that the macros cover
   but for 0.79 um; detailed routing leaves no violation there.
-- The final revision is not signed off. Run 56 (the sequencer reads the
-  loader's pair energies one pair a cycle by select, in place of a copy of
-  all eight; commit `096e021`) took its global route from 126 and 353
-  overflow (run 47) to 65 before repair and 79 after it, with setup -0.201
-  ns at ss and hold +0.001 ns at ff after repair. Its detailed route
-  (6 threads) was at 758 router violations after pass 10, still falling,
-  when this was written (run 51 stalled at 253 after pass 16); its ECO,
-  sign-off with `[frozen]` against the base, hand-off set and pin
-  comparison are not done, and release 1.0 is not made. Run 57 (a density
-  limit south of quad B's data-channel mouth on top of run 56) overflowed
-  by 1,540 and was rejected; runs 52, 54 and 55 are in
-  `runs/r52_final_congestion.rst`.
+- The final revision is not signed off, and release 1.0 is not made. Runs
+  56 and 58 (the sequencer reads the loader's pair energies one pair a
+  cycle by select, commit `096e021`) reach the global route with 65
+  overflow before repair and 79 after it, setup -0.201 ns at ss and hold
+  +0.001 ns at ff after repair. Run 58's detailed route (12 threads) came
+  down to 4 violations by pass 43 and kept them through pass 53, all within
+  10 um at the spine's end of quad A's address channel, where the final
+  packs the crossbar cells at 79 to 104% of the area in 50 um bins. Two
+  placement fixes for that spot overflowed the global route and were
+  rejected (runs 60 and 61); a third, a 17 x 17 um keep-out on the spot
+  itself, is run 62. The final's ECO, sign-off with `[frozen]` against the
+  base, hand-off set, energy-floor path at ss on extracted parasitics and
+  power figures are not done. Runs 52 to 57 are in
+  `runs/r52_final_congestion.rst` and `runs/r56_final_energy_select.rst`,
+  runs 58 to 62 in `runs/r58_final_route.rst`.
 - The closest electrical figure of the base is W4's `wmask0[1]` at 0.453
   ns against the 0.5 ns limit at ss.
