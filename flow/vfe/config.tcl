@@ -46,7 +46,7 @@ set padding_sites 1
 # the spine's end of quad A's address channel (run 58). Lower density over
 # the whole mouth (run 60) or padding for its crossbar cells (run 61)
 # overflowed the global route, so the final keeps cells out of that spot
-# alone (floorplan.tcl), in microns.
+# alone (gplace.tcl), in microns.
 set route_keepout {}
 if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
   set route_keepout {1024 846 1041 863}

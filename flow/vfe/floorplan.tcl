@@ -289,13 +289,6 @@ foreach span $transits {
   cut_rows_under $left $channel_bottom $right $channel_top
 }
 
-# Spot kept free of cells (final only, config.tcl), with its rows cut for the
-# same reason
-if {$route_keepout ne ""} {
-  create_blockage -region $route_keepout
-  cut_rows_under {*}$route_keepout
-}
-
 # Tap cells
 # Rows inside the halos are cut first, and the checkerboard keeps every cell
 # within 7 um of a tap in its own row.
