@@ -40,17 +40,6 @@ if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
 }
 set padded_masters {sky130_fd_sc_hd__conb_1}
 set padding_sites 1
-# Detailed routing of the final ended its passes 40 to 53 with the same 4 to
-# 10 violations, met1 and met2 shorts between the pins of crossbar cells
-# within 10 um of (1032, 854), where a met4 strap meets a met5 stripe at
-# the spine's end of quad A's address channel (run 58). Lower density over
-# the whole mouth (run 60) or padding for its crossbar cells (run 61)
-# overflowed the global route, so the final keeps cells out of that spot
-# alone (gplace.tcl), in microns.
-set route_keepout {}
-if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
-  set route_keepout {1024 846 1041 863}
-}
 # Home regions of units for global placement (gplace.tcl)
 set unit_homes {
   u_correlator spine

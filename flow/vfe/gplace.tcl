@@ -190,11 +190,6 @@ foreach box [list \
   lappend density_blockages $blockage
 }
 
-# Spot kept free of cells (final only, config.tcl)
-if {$route_keepout ne ""} {
-  create_blockage -region $route_keepout
-}
-
 # Unit homes
 # The quadratic initial placement sees no macros and puts some cells of a
 # unit on the far side of a macro column from the rest: lanes in quad B's
