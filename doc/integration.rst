@@ -697,5 +697,5 @@ Open items
      - W4's ``wmask0[1]`` at 0.453 ns of slew at ss, against 0.5 ns
      - run 53
    * - Final revision
-     - not signed off. Runs 56 and 58 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. Run 58's detailed route came down to 4 violations by pass 43, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest, and had not ended when this was written. Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured
+     - not signed off. Runs 56 and 58 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. Run 58's detailed route came down to 4 violations by pass 43 and 2 by pass 53, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest, and had not ended when this was written. Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured
      - runs 56 to 62

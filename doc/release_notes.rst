@@ -74,8 +74,8 @@ drop on the workload (estimates, since the SRAM has a typical view only).
 
 The final revision reaches the global route with 79 overflow and setup
 -0.201 ns after repair (runs 56 and 58). Its detailed route ran down to 4
-violations by pass 43, all within 10 um at the spine's end of quad A's
-address channel, where the crossbar cells stand densest, and had not
-ended when this was written (run 58). Its ECO, sign-off, hand-off set and
+violations by pass 43 and 2 by pass 53, all within 10 um at the spine's end
+of quad A's address channel, where the crossbar cells stand densest, and
+had not ended when this was written (run 58). Its ECO, sign-off, hand-off set and
 power figures are not done. ``runs/r58_final_route.rst`` has the attempts
 at that spot.

@@ -85,6 +85,8 @@ Router violations after each pass (passes 0 to 10 equal run 56's):
      - 10, 10, 10, 10, 10, 10, 10, 10
    * - 43 (stubborn) to 52
      - 4 at every pass
+   * - 53 (stubborn), 54
+     - 2, 2
 
 Passes 0 to 20 took 75 minutes and passes 21 to 52 about 100, with run 59
 and at times runs 60 to 62 beside it.
@@ -105,10 +107,10 @@ the passes that lower the count are the router's "stubborn tiles" passes,
 which run on one thread and took 8 to 14 minutes each at first and over 24
 minutes at pass 53.
 
-Pass 53, a stubborn pass, took about 50 minutes on one thread and left the
-same 4 violations. With the watch in place the stage would have stopped
-after it (eight passes without a new lowest count) and failed, losing the
-routed database, since the router writes it only when it ends. The router
+Pass 53, a stubborn pass, took about 50 minutes on one thread and took the
+count to 2. Had it not, the watch would have stopped the stage after it
+(eight passes without a new lowest count) and failed it, losing the routed
+database, since the router writes it only when it ends. The router
 goes on to its limit of 63 passes; how it ends was not known when this was
 written, and the run ends with the session.
 
@@ -142,6 +144,28 @@ stopped there and the change reverted (``3577f29``).
 
 .. image:: images/r61_congestion.png
    :width: 100%
+
+Run 62 (rejected)
+-----------------
+
+Run 58's flow with a 17 x 17 um hard blockage on the spot itself, final
+only. Made in global placement over the placed taps, it failed
+legalization (DPL-0033, 6 cells not in rows); made at the floorplan with
+its rows cut (``63fdb58``), it placed, with setup +1.072 ns after the tree.
+But the whole placement moved: the global route overflowed by 844 before
+repair, at both ends of the crossing and across W4 (the L-shaped detours of
+run 47), with setup -3.027 ns before repair. The change was reverted
+(``ca5fa87``).
+
+.. image:: images/r62_congestion.png
+   :width: 100%
+
+Runs 60 to 62 tried three different ways to take cells out of the spot:
+a lower density over the mouth, padding of its crossbar cells, and a
+keep-out on the spot alone. Each moved logic into the crossing's routes or
+across W4, and each global route overflowed by ten times run 58's or more.
+The spine of the final has no room to give there, so the last violations
+are left to the router and the ECO stage on run 58's placement.
 
 Other changes
 -------------

@@ -545,7 +545,7 @@ corner's, and area is the standard-cell area with taps.
      - -0.201
      - +0.001
      - 79 (65 before repair)
-     - 4 router violations from pass 43 to pass 53, all within 10 um at the spine's end of quad A's address channel (running)
+     - 4 router violations from pass 43, 2 from pass 53, all within 10 um at the spine's end of quad A's address channel (running)
      - 561,184 (after the tree)
      - ``r58_final_route.rst``
    * - 59
@@ -574,4 +574,13 @@ corner's, and area is the standard-cell area with taps.
      - 553 before repair
      - not routed
      - 
+     - ``r58_final_route.rst``
+   * - 62
+     - 58 with a 17 x 17 um keep-out on the spot, made at the floorplan with its rows cut; stopped after the global route before repair (rejected)
+     - -3.027 (before repair)
+     - -8.155
+     - -0.204 (ff, before repair)
+     - 844 before repair
+     - not routed
+     -
      - ``r58_final_route.rst``

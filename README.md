@@ -20,8 +20,8 @@ on run 53's database passed too (30 checks); `runs/signoff.csv` holds it
 (commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both modes at
 every corner, no electrical miss, DRC and LVS clean. The final revision
 (the vector quality gate) is not signed off: its detailed route (run 58)
-came down to 4 violations in one spot by pass 43 and had not ended when
-this was written. Release 1.0 is not made. See Status,
+came down to 4 violations in one spot by pass 43 and 2 by pass 53, and
+had not ended when this was written. Release 1.0 is not made. See Status,
 `runs/r53_clean_signoff.rst` and `runs/r58_final_route.rst`.
 
 ## Targets and results
@@ -228,10 +228,11 @@ Open:
   +0.001 ns at ff after repair. Run 58's detailed route (12 threads) came
   down to 4 violations by pass 43 and kept them through pass 53, all within
   10 um at the spine's end of quad A's address channel, where the final
-  packs the crossbar cells at 79 to 104% of the area in 50 um bins. Two
-  placement fixes for that spot overflowed the global route and were
-  rejected (runs 60 and 61); a third, a 17 x 17 um keep-out on the spot
-  itself, is run 62. The final's ECO, sign-off with `[frozen]` against the
+  packs the crossbar cells at 79 to 104% of the area in 50 um bins; pass
+  53 took it to 2, and the route had not ended when this was written.
+  Three placement fixes for that spot (a lower density over the mouth,
+  padding of its crossbar cells, a keep-out on the spot) each overflowed the
+  global route by 553 to 3,065 and were rejected (runs 60 to 62). The final's ECO, sign-off with `[frozen]` against the
   base, hand-off set, energy-floor path at ss on extracted parasitics and
   power figures are not done. Runs 52 to 57 are in
   `runs/r52_final_congestion.rst` and `runs/r56_final_energy_select.rst`,
