@@ -125,9 +125,10 @@ $(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
 	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl flow/vfe/route_watch.sh $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
+ROUTE_STALL_FLOOR := $(shell sed -n 's/^set route_stall_floor \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
 
 $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
-	$(call timed,route,bash flow/vfe/route_watch.sh $(@D)/route.log $(ROUTE_STALL_PASSES) $(OPENROAD) flow/vfe/route.tcl)
+	$(call timed,route,bash flow/vfe/route_watch.sh $(@D)/route.log $(ROUTE_STALL_PASSES) $(ROUTE_STALL_FLOOR) $(OPENROAD) flow/vfe/route.tcl)
 
 # ECO on the routed database
 $(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
