@@ -113,7 +113,10 @@ redone only when the content of its inputs changes, and its time goes to
 
 Detailed routing runs until the router ends by itself, and
 `flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
-bring no new lowest violation count. The ECO stage (`flow/vfe/eco.sh`) extracts the
+bring no new lowest violation count while that count is above 100. A route
+with fewer violations left runs to the router's limit of 63 passes, since
+the router writes nothing when stopped and its last passes lower the count
+only every five to eight passes (run 58). The ECO stage (`flow/vfe/eco.sh`) extracts the
 routed database at the three corners and, while any timing, electrical or
 antenna limit is missed, runs up to eight rounds (run 48 needed six, run 53 four):
 repair on the extracted parasitics (`eco.tcl`), then routing of the changed
