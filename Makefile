@@ -122,10 +122,14 @@ $(BUILD)/groute/vfe.odb: $(BUILD)/groute/signature
 
 # Detailed routing and filler
 $(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
-	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl flow/vfe/route_watch.sh $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
-ROUTE_STALL_FLOOR := $(shell sed -n 's/^set route_stall_floor \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
+# A route whose lowest violation count is at most this many runs to the
+# router's pass limit (flow/vfe/route_watch.sh). The watch decides only
+# whether a route is stopped, not what it writes, so it is not among the
+# stage's inputs.
+ROUTE_STALL_FLOOR := 100
 
 $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
 	$(call timed,route,bash flow/vfe/route_watch.sh $(@D)/route.log $(ROUTE_STALL_PASSES) $(ROUTE_STALL_FLOOR) $(OPENROAD) flow/vfe/route.tcl)

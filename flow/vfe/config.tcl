@@ -77,11 +77,9 @@ set groute_repair_overflow 5000
 
 # Detailed routing: upper bound on the router's passes, counted from 0, and
 # the number of passes without a new lowest violation count after which the
-# route is stopped as not converging, unless its lowest count is at most the
-# floor (flow/vfe/route_watch.sh)
+# route is stopped as not converging (flow/vfe/route_watch.sh)
 set route_end_iteration 63
 set route_stall_passes 8
-set route_stall_floor 100
 
 # Antennas, in percent below the rule's ratio
 set antenna_margin 30
