@@ -179,6 +179,9 @@ Other changes
   clock-tree netlist passed both (19 and 40 s); no point was left undecided.
 - The ECO stage runs a round's two clock sessions side by side and writes
   each session's time (run 59).
+- The route watch now leaves a route with at most 100 violations to the
+  router's pass limit, and is no longer among the route stage's inputs,
+  since it decides only whether a route is stopped.
 - ``scripts/report_floor_paths.tcl`` reports the final's energy-floor paths
   at ss on extracted parasitics; it failed as it should on the base's
   database, which has no floor register.
