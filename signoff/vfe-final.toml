@@ -87,3 +87,8 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [frozen]
 start = "build/frozen/base.def"
 keep = ["pins", "pin_order", "outline"]
+
+# The committed hand-off set equals the one built from the routed database
+[[rebuilt]]
+committed = "handoff/$variant/vfe*"
+built = "build/$variant/handoff/vfe*"
