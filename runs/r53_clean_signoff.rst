@@ -104,9 +104,11 @@ extraction after each round:
      -
      -
 
-No clock net needed a twin driver in any round (``eco_clock`` found no
-register clock pin over 150 ps at tt and no clock pin over 0.490 ns at ss),
-since the stage's scripts already carried run 48's fixes from round 1 on.
+Round 1 split two clock nets with a twin driver: ``eco_clock`` listed 16
+register clock pins over 150 ps at tt and 9 clock pins over 0.490 ns at ss
+(quad B's tap root net, at up to 0.506 ns). No later round found any. (This
+paragraph first said that no round split a clock net; run 59, which repeats
+this run exactly, shows the two splits in its round 1 log.)
 Each round's detailed route took 3 to 6 minutes; the rounds took 33 to 54
 minutes each with their extraction and repair.
 

@@ -182,6 +182,21 @@ Other changes
 - The route watch now leaves a route with at most 100 violations to the
   router's pass limit, and is no longer among the route stage's inputs,
   since it decides only whether a route is stopped.
+- The ECO stage counts the markers that the last detailed route left as a
+  miss. Each cell within 1 um of a marker is pushed off its place, padded by
+  a site on each side and legalized with every other cell locked, and its
+  nets are routed again in the round. The step was tried on run 59's routed
+  base with a stand-in report of two markers at the final's spot. A first
+  version padded the two registers there but left them in place, since the
+  legalizer keeps a legal cell where it stands whatever its padding; its
+  round routed to 0 markers with round 1's figures of run 59 (setup
+  +0.001 ns, 93 slew misses), and the rounds file gave the new count. With
+  the push, the repair session alone was run again: the registers went to
+  free rows 46 and 65 um away, since the spine around them is full; that
+  round's routing was not run. A list of names with escaped brackets made
+  the timer match none, so the cells are looked up one by one, and a
+  missing router report stops the round (both seen). The step has not run
+  on a final database.
 - ``scripts/report_floor_paths.tcl`` reports the final's energy-floor paths
   at ss on extracted parasitics; it failed as it should on the base's
   database, which has no floor register.

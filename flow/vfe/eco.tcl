@@ -85,6 +85,32 @@ if {[dict size $antenna_nets] != $antenna_count} {
   error "eco: $antenna_count antenna nets counted, [dict size $antenna_nets] read from the report"
 }
 
+# Router markers that the last detailed route left, in the route stage's
+# report or in the previous round's
+if {[regexp {^round_(\d+)$} [file rootname [file tail $::env(VFE_ECO_INPUT)]] -> previous]} {
+  set marker_report $stage_dir/round_$previous/reports/drc.rpt
+} else {
+  set marker_report $::env(VFE_BUILD)/route/reports/drc.rpt
+}
+if {![file readable $marker_report]} {
+  error "eco: cannot read the router's report $marker_report"
+}
+set marker_boxes {}
+set marker_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set marker_file [open $marker_report]
+set marker_count 0
+while {[gets $marker_file line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr marker_count
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend marker_boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $marker_dbu)}}]
+  }
+}
+close $marker_file
+if {[llength $marker_boxes] != $marker_count} {
+  error "eco: $marker_count router markers in $marker_report, [llength $marker_boxes] boxes read"
+}
+puts "eco: round $round: $marker_count router markers left by the last detailed route"
 
 # Cells before the change
 # Every cell is locked during legalization, so that only the cells that the
@@ -309,8 +335,8 @@ report_timing_corners $reports
 file rename -force $reports/slack.txt $reports/slack_before.txt
 file rename -force $reports/electrical.rpt $reports/electrical_extracted.rpt
 
-if {[count_misses] == 0 && $antenna_count == 0 && $clock_twins == 0} {
-  puts "eco: round $round: no timing, electrical or antenna miss"
+if {[count_misses] == 0 && $antenna_count == 0 && $clock_twins == 0 && $marker_count == 0} {
+  puts "eco: round $round: no timing, electrical, antenna or routing miss"
   exit
 }
 
@@ -847,6 +873,68 @@ puts "eco: round $round: $splits long wires or drivers split"
 legalize_changed $block $before $padded_masters $padding_sites
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/electrical_after_split.rpt
+
+# Cells at the router's markers
+# The router can keep a short between the pins of tightly packed cells for
+# tens of passes (run 58: 4 and then 2 markers from pass 43 on, between
+# crossbar cells at the spine's end of quad A's address channel). Each cell
+# within 1 um of a marker is pushed off its place by its own width, gets a
+# site of padding on each side and is legalized again with every other cell
+# locked, and its nets are routed again with those of the repair. The
+# legalizer keeps a legal cell where it stands whatever its padding, hence
+# the push.
+set marker_cells {}
+set reach [expr {round(1.0 * $micron)}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach box $marker_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$cell xMin] < $x1 + $reach && [$cell xMax] > $x0 - $reach
+        && [$cell yMin] < $y1 + $reach && [$cell yMax] > $y0 - $reach} {
+      lappend marker_cells $inst
+      break
+    }
+  }
+}
+if {[llength $marker_cells] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $marker_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $marker_cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  }
+  # One name at a time: a list of names with escaped brackets matches none
+  set padded {}
+  foreach inst $marker_cells {
+    lappend padded {*}[get_cells -quiet [$inst getName]]
+  }
+  if {[llength $padded] != [llength $marker_cells]} {
+    error "eco: [llength $marker_cells] cells at router markers, [llength $padded] found by the timer"
+  }
+  set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set marker_moves [open $reports/marker_cells.txt w]
+foreach inst $marker_cells {
+  lassign [lindex [dict get $before [$inst getName]] 0] x y
+  lassign [$inst getLocation] new_x new_y
+  puts $marker_moves [format "%-40s %-28s (%.2f %.2f) to (%.2f %.2f)" [$inst getName] \
+    [[$inst getMaster] getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}] \
+    [expr {double($new_x) / $micron}] [expr {double($new_y) / $micron}]]
+}
+close $marker_moves
+puts "eco: round $round: [llength $marker_cells] cells at router markers legalized again"
 
 # Wires of every net whose pins changed or moved
 set touched [dict create]

@@ -82,10 +82,13 @@ extract_corners $stage_dir
 # Reports
 report_timing_corners $reports
 report_utilization $reports/utilization.txt
+set drc_file [open $reports/drc.rpt]
+set router_markers [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
 set summary [open $stage_dir/rounds.txt a]
-puts $summary [format "round %d: setup %.3f ns at ss, hold %.3f ns at ss and %.3f ns at ff, %d slew, %d capacitance and %d fanout misses, %d antenna nets" \
+puts $summary [format "round %d: setup %.3f ns at ss, hold %.3f ns at ss and %.3f ns at ff, %d slew, %d capacitance and %d fanout misses, %d antenna nets, %d router markers" \
   $round [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
   [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
-  $antenna_left]
+  $antenna_left $router_markers]
 close $summary

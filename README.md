@@ -137,7 +137,11 @@ with the route stage's adjustments it sent short nets round a macro (run
 input, which takes the farther group of its loads: for nets with a register
 clock pin over 150 ps of slew at tt, or any pin within 10 ps of the 0.5 ns
 limit at ss, which `eco_clock.tcl` lists in sessions of their own.
-`build/VARIANT/eco/rounds.txt` lists each round's figures. A stopped ECO
+Router markers that the last detailed route left count as a miss too: each
+cell within 1 um of one is pushed off its place, padded by a site on each
+side and legalized with every other cell locked, and its nets are routed
+again. `build/VARIANT/eco/rounds.txt` lists each round's figures and
+`eco/session_times.txt` each session's time. A stopped ECO
 stage can be started again at round N by hand (`ECO_FIRST_ROUND=N bash
 flow/vfe/eco.sh openroad -exit -no_init -threads 8` with the stage's
 environment), which keeps rounds 1 to N-1 and extracts round N-1's
