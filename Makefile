@@ -122,7 +122,7 @@ $(BUILD)/groute/vfe.odb: $(BUILD)/groute/signature
 
 # Detailed routing and filler
 $(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
-	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl flow/vfe/route_config.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
 # A route whose lowest violation count is at most this many runs to the
@@ -136,7 +136,7 @@ $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
 
 # ECO on the routed database
 $(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
-	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco_clock.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco_clock.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/vfe/route_config.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/eco/vfe.odb: $(BUILD)/eco/signature
 	$(call timed,eco,bash flow/vfe/eco.sh $(OPENROAD))

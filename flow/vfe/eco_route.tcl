@@ -3,6 +3,7 @@
 # writes the round's repaired database; flow/vfe/eco.sh runs the rounds)
 
 source flow/vfe/config.tcl
+source flow/vfe/route_config.tcl
 source flow/common/reports.tcl
 
 set stage_dir $::env(VFE_BUILD)/eco
@@ -20,7 +21,8 @@ read_sdc $::env(VFE_SDC)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
+set route_arguments [list -droute_end_iter $repair_route_end_iteration \
+  -output_drc $reports/drc.rpt -verbose 1]
 
 # The router stops on a wire segment that runs in x and y at once
 # (DRT-1010), after naming every such net. The ECO's sessions no longer write

@@ -1,4 +1,5 @@
 source flow/vfe/config.tcl
+source flow/vfe/route_config.tcl
 source flow/common/reports.tcl
 
 set stage_dir $::env(VFE_BUILD)/route
@@ -21,14 +22,17 @@ if {![grt::have_routes]} {
 # Detailed routing
 # The router ends by itself once a pass leaves no violation. The make rule
 # watches its passes and stops a route whose violations have not fallen for
-# several passes, so the pass limit here is only an upper bound.
+# several passes. The pass limits are in flow/vfe/route_config.tcl: the
+# final revision's main route ends at its limit with a few markers, which the
+# ECO stage takes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list -droute_end_iter $route_end_iteration \
   -output_drc $reports/drc.rpt -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_arguments
 write_db $stage_dir/routed.odb
 
-# Antennas left after routing get diodes and the router runs again.
+# Antennas left after routing get diodes and the router runs again, for at
+# most repair_route_end_iteration passes.
 # repair_antennas routes the diodes' nets globally and stops on any overflow
 # (GRT-0232) unless told otherwise: here the gcells of tied second-port pins
 # at the macros' outer faces, which the global router counts inside the macro
@@ -37,7 +41,7 @@ set antenna_rounds 0
 while {[check_antennas -report_file $reports/antennas_$antenna_rounds.rpt] > 0
        && $antenna_rounds < $antenna_route_rounds} {
   repair_antennas -allow_congestion
-  detailed_route {*}$route_arguments
+  detailed_route {*}[lreplace $route_arguments 1 1 $repair_route_end_iteration]
   incr antenna_rounds
 }
 check_antennas -report_file $reports/antennas.rpt
