@@ -19,7 +19,7 @@ pin order, clocks, modes and scan chains:
    * - base
      - 20 correlator lanes, normalizer, peak fit, AHB-Lite register slave
      - ``signoff/vfe.toml``
-     - SIGNOFF PASS from a clean checkout (runs 53 and 59)
+     - SIGNOFF PASS from a clean checkout (runs 53, 59 and 64)
    * - final
      - the base with the vector quality gate (second-peak ratio, kernel-energy
        floor per frame pair, quality code in ``vec_data[31:28]``,
@@ -65,17 +65,22 @@ State
 -----
 
 The base revision's ``make signoff THREADS=8`` from a clean checkout ended
-in SIGNOFF PASS with every project script passing twice, on two machines
-(run 53 at ``ef9ada2``, run 59 at ``374b885``), with the same hand-off set
+in SIGNOFF PASS with every project script passing three times, on two
+machines (run 53 at ``ef9ada2``, run 59 at ``374b885``, run 64 at
+``abab500``), with the same hand-off set
 and the same figures: setup +0.228 ns and hold +0.053 ns in both modes at
 every corner, no electrical miss, DRC and LVS clean, 114.9 mW and 0.69% IR
 drop on the workload (estimates, since the SRAM has a typical view only).
 ``handoff/base/`` holds that set.
 
 The final revision reaches the global route with 79 overflow and setup
--0.201 ns after repair (runs 56 and 58). Its detailed route ran down to 4
-violations by pass 43 and 2 by pass 53, all within 10 um at the spine's end
-of quad A's address channel, where the crossbar cells stand densest, and
-had not ended when this was written (run 58). Its ECO, sign-off, hand-off set and
-power figures are not done. ``runs/r58_final_route.rst`` has the attempts
-at that spot.
+-0.201 ns after repair (runs 56, 58 and 63). Its detailed route comes down
+to 4 violations by pass 43 and keeps them, all within 10 um at the spine's
+end of quad A's address channel, where the crossbar cells stand densest
+(runs 58 and 63); the route now ends after pass 44 and leaves them to the
+ECO stage. Run 63's route then met 470 antenna nets, whose diodes moved 215
+routed cells, so the final's antenna repair now runs at the global route
+(run 65, whose detailed route was running when this was written). Its ECO,
+sign-off, hand-off set and power figures are not done.
+``runs/r58_final_route.rst`` and ``runs/r63_final_antennas.rst`` have the
+runs.

@@ -584,3 +584,30 @@ corner's, and area is the standard-cell area with taps.
      - not routed
      -
      - ``r58_final_route.rst``
+   * - 63
+     - final from a clean checkout of ``abab500`` at 12 threads, main route ended after pass 44: synthesis to global route and the route's counts pass by pass equal run 58's; the antenna round after it (470 nets, 740 diodes, 215 routed cells moved) gave the router 13,698 violations and was stopped
+     - -0.201 (global route, after repair)
+     - -0.201
+     - +0.001 (global route, after repair)
+     - 79 (65 before repair)
+     - 4 router violations after pass 44 (run 58's four, in the crossbar at the spine's end of quad A's address channel)
+     - 561,184 (after the tree)
+     - ``r63_final_antennas.rst``
+   * - 64
+     - base's release build from a clean checkout of ``abab500``, ``make signoff THREADS=8``, with run 63 beside it: every figure and the hand-off set (rebuilt 11 of 11) equal runs 53 and 59; SIGNOFF PASS, every project script passed
+     - +0.228 (sign-off)
+     - 0.000
+     - +0.053 (sign-off)
+     - 47 (45 before repair)
+     - 0 router violations after the route stage and each ECO round; sign-off's routing, DRC and LVS clean
+     - 524,634 (sign-off's cell area)
+     - ``r63_final_antennas.rst``
+   * - 65
+     - 63 with the final's antenna repair in the global-route stage (``8427332``): 1,297 diodes and 144 jumpers, 44 nets left on the estimate
+     - +0.352 (global route, after antenna repair)
+     - 0.000
+     - -0.046 (global route, after antenna repair)
+     - 79 (65 before repair)
+     - detailed route running (pass 0: 43,112)
+     - 582,450 (after antenna repair)
+     - ``r63_final_antennas.rst``

@@ -14,15 +14,18 @@ and an AHB-Lite register slave.
 The base revision is **signed off**: `make signoff` from a clean checkout
 with an empty build folder ended in SIGNOFF PASS with every project script
 passing, in run 53 (8 threads, commit `ef9ada2`) and again in run 59 on
-another machine (commit `374b885`), which repeated run 53 stage by stage to
-the same hand-off set and figures. `signoff run signoff/vfe.toml --record`
+another machine (commit `374b885`) and in run 64 (commit `abab500`), which
+repeated run 53 stage by stage to the same hand-off set and figures. `signoff run signoff/vfe.toml --record`
 on run 53's database passed too (30 checks); `runs/signoff.csv` holds it
 (commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both modes at
 every corner, no electrical miss, DRC and LVS clean. The final revision
-(the vector quality gate) is not signed off: its detailed route (run 58)
-came down to 4 violations in one spot by pass 43 and 2 by pass 53, and
-had not ended when this was written. Release 1.0 is not made. See Status,
-`runs/r53_clean_signoff.rst` and `runs/r58_final_route.rst`.
+(the vector quality gate) is not signed off: its detailed route leaves 4
+violations in one spot after pass 44 (runs 58 and 63), and the antenna
+diodes placed after that route moved 215 routed cells (run 63), so its
+antenna repair now runs before detailed routing (run 65, running when this
+was written). Release 1.0 is not made. See Status,
+`runs/r53_clean_signoff.rst`, `runs/r58_final_route.rst` and
+`runs/r63_final_antennas.rst`.
 
 ## Targets and results
 
@@ -37,7 +40,7 @@ had not ended when this was written. Release 1.0 is not made. See Status,
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
 | Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
 | Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44, 46 and 53 |
-| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot from pass 43 on, route not ended | runs 53 and 59; run 58 |
+| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot after pass 44; not yet routed with its antenna diodes | runs 53, 59 and 64; runs 58 and 63 |
 | Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.197 ns at ss, 0.421 ns at ff, insertion 3.476 to 4.673 ns at ss (own script, extracted) | run 53 |
 | Port register skew | 0.5 ns about the mean | spread 0.360 ns at ss, 0.121 ns at ff (own script); sign-off's clocks check passed | run 53 |
 | SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.331 ns at ss and 0.065 ns at ff over the 8 macros (estimate) | run 53 |
@@ -45,7 +48,7 @@ had not ended when this was written. Release 1.0 is not made. See Status,
 | Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 53 |
 | Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[1]` at 0.453 ns at ss | run 53 |
 | DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 53 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`, and again on another machine with the same figures; final: not routed | run 53, `ef9ada2`; run 59, `374b885` |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`, and again in runs 59 and 64 with the same figures; final: not signed off | run 53, `ef9ada2`; run 59, `374b885`; run 64, `abab500` |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -114,9 +117,15 @@ redone only when the content of its inputs changes, and its time goes to
 Detailed routing runs until the router ends by itself, and
 `flow/vfe/route_watch.sh` stops it, failing the stage, once eight passes
 bring no new lowest violation count while that count is above 100. A route
-with fewer violations left runs to the router's limit of 63 passes, since
+with fewer violations left runs to the router's pass limit, since
 the router writes nothing when stopped and its last passes lower the count
-only every five to eight passes (run 58). The ECO stage (`flow/vfe/eco.sh`) extracts the
+only every five to eight passes (run 58). The limits are in
+`flow/vfe/route_config.tcl`: 63 passes for the base's main route, 45 for
+the final's, which leaves the last few markers to the ECO stage, and 20 for
+the routes after the main one (antenna and ECO rounds). The base's global
+route keeps 47 overflow, so its antenna diodes go in after detailed routing;
+the final's go in at the global route, on a route with at most 100
+overflow (run 63 says why). The ECO stage (`flow/vfe/eco.sh`) extracts the
 routed database at the three corners and, while any timing, electrical or
 antenna limit is missed, runs up to eight rounds (run 48 needed six, run 53 four):
 repair on the extracted parasitics (`eco.tcl`), then routing of the changed
@@ -204,7 +213,7 @@ Closed:
 - The base: `make signoff` from a clean checkout with an empty build
   folder ends in SIGNOFF PASS with every project script passing (run 53,
   8 threads, commit `ef9ada2`; again in run 59 at `374b885` on another
-  machine, with the same figures), and `signoff run signoff/vfe.toml --record`
+  machine and in run 64 at `abab500`, with the same figures), and `signoff run signoff/vfe.toml --record`
   on that database passed all 30 checks (slack in both modes at every
   corner, setup +0.228 ns and hold +0.053 ns; electrical with no miss;
   clocks; routing; antennas; DRC; LVS; parasitics; equivalence; RTL;
@@ -219,8 +228,8 @@ Closed:
   trunk is in the flow. Run 48, the earlier pass on a database whose ECO
   rounds ran by hand, is in `runs/r48_eco_clock_nets.rst`.
 - The base's hand-off set of run 53 is committed in `handoff/base/`, and
-  sign-off's rebuilt check compares it with each build; run 59's build
-  matched it (11 of 11).
+  sign-off's rebuilt check compares it with each build; the builds of runs
+  59 and 64 matched it (11 of 11).
 
 Open:
 
@@ -229,20 +238,31 @@ Open:
   outer faces, which the router counts inside cells that the macros cover
   but for 0.79 um; detailed routing leaves no violation there.
 - The final revision is not signed off, and release 1.0 is not made. Runs
-  56 and 58 (the sequencer reads the loader's pair energies one pair a
+  56, 58 and 63 (the sequencer reads the loader's pair energies one pair a
   cycle by select, commit `096e021`) reach the global route with 65
   overflow before repair and 79 after it, setup -0.201 ns at ss and hold
-  +0.001 ns at ff after repair. Run 58's detailed route (12 threads) came
-  down to 4 violations by pass 43 and kept them through pass 53, all within
-  10 um at the spine's end of quad A's address channel, where the final
-  packs the crossbar cells at 79 to 104% of the area in 50 um bins; pass
-  53 took it to 2, and the route had not ended when this was written.
-  Three placement fixes for that spot (a lower density over the mouth,
+  +0.001 ns at ff after repair. The detailed route (12 threads) comes
+  down to 4 violations by pass 43 and keeps them, all within 10 um at the
+  spine's end of quad A's address channel, where the final packs the
+  crossbar cells at 79 to 104% of the area in 50 um bins (run 58: 2 by pass
+  53). Three placement fixes for that spot (a lower density over the mouth,
   padding of its crossbar cells, a keep-out on the spot) each overflowed the
-  global route by 553 to 3,065 and were rejected (runs 60 to 62). The final's ECO, sign-off with `[frozen]` against the
-  base, hand-off set, energy-floor path at ss on extracted parasitics and
-  power figures are not done. Runs 52 to 57 are in
-  `runs/r52_final_congestion.rst` and `runs/r56_final_energy_select.rst`,
-  runs 58 to 62 in `runs/r58_final_route.rst`.
+  global route by 553 to 3,065 and were rejected (runs 60 to 62). Run 63
+  ended the route after pass 44 with those 4, for the ECO's marker step to
+  take; the step, tried by hand on that database, moved the 11 cells at the
+  markers by 0 to 13 um. But run 63's route left 470 antenna nets (the
+  base's: 28), and their 740 diodes moved 215 routed cells and gave the
+  router 13,698 violations, so it was stopped. The final's antenna repair
+  now runs at the global route (run 65: 1,297 diodes, setup +0.352 ns at
+  ss and hold -0.046 ns at ff after it); run 65's detailed route was running
+  when this was written. On run 63's extracted route before any ECO the
+  final had setup -0.464 ns at ss, hold -0.336 ns at ss and 267 electrical
+  misses (the base at that point: +0.189 ns, -0.057 ns, 89). The final's
+  ECO, sign-off with `[frozen]` against the base, hand-off set, energy-floor
+  path at ss on extracted parasitics and power figures are not done. Runs
+  52 to 57 are in `runs/r52_final_congestion.rst` and
+  `runs/r56_final_energy_select.rst`, runs 58 to 62 in
+  `runs/r58_final_route.rst`, runs 63 to 65 in
+  `runs/r63_final_antennas.rst`.
 - The closest electrical figure of the base is W4's `wmask0[1]` at 0.453
   ns against the 0.5 ns limit at ss.
