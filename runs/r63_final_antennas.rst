@@ -72,8 +72,17 @@ which the ECO round met with 470 antenna buffers.
   13 um from where they stood (round_1/reports/marker_cells.txt); in the
   base's trial with a stand-in report the two registers went 46 and 65 um.
 
-The round's routing session (``eco_route.tcl``, 3 threads) was started on
-that repaired database; it had not ended when this was written.
+The round's routing session (``eco_route.tcl``, 3 threads) on that
+repaired database failed in its first pass after 3 minutes: ``[ERROR
+DRT-1231] Pin u_correlator.lane_group\[2\].lanes\[14\].u_lane._88_/B does
+not have access point``. That xor2_2 at (1,085.14, 674.56) um, its
+neighbours within 8 um and the net on its B pin (``_28825_``, which keeps its
+wires) are the same in the routed and the repaired databases. The router's
+pin access reports 2 standard-cell pins without an access point in the
+final's route stage and 4 in the base's, and neither route stopped on them;
+why the ECO's route does stop on this one was not found. It is a weakness
+of the ECO stage on the final that the flow's own order may meet too: the
+round's routing session stops on any router error but DRT-1010.
 
 Run 64: the base's release build
 --------------------------------

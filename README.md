@@ -250,7 +250,9 @@ Open:
   global route by 553 to 3,065 and were rejected (runs 60 to 62). Run 63
   ended the route after pass 44 with those 4, for the ECO's marker step to
   take; the step, tried by hand on that database, moved the 11 cells at the
-  markers by 0 to 13 um. But run 63's route left 470 antenna nets (the
+  markers by 0 to 13 um, but the round's routing then stopped on a pin
+  without an access point (DRT-1231) away from the markers, cause not
+  found. But run 63's route left 470 antenna nets (the
   base's: 28), and their 740 diodes moved 215 routed cells and gave the
   router 13,698 violations, so it was stopped. The final's antenna repair
   now runs at the global route (run 65: 1,297 diodes, setup +0.352 ns at
