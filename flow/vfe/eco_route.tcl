@@ -33,17 +33,37 @@ set route_arguments [list -droute_end_iter $repair_route_end_iteration \
 proc route_logged {log_file route_arguments} {
   return [catch {tee -file $log_file [list detailed_route {*}$route_arguments]}]
 }
+# The router can also stop on a pin that it finds no access point for
+# (DRT-1231), in a pass's worker, naming only the first one. In run 63's ECO
+# trial it stopped on the B pin of an xor2_2 whose cell, neighbours and net
+# the round had not changed, and whose net's wire reached that pin; a pin
+# access session on the same database (pin_access alone) found a preferred
+# access point on every signal pin. The cause is not known. The named cell
+# is mirrored about its vertical axis, which keeps its outline and its row's
+# rails and gives its pins other access points, its nets lose their wires and
+# go to the router again, the cell is listed in the stage's report, and the
+# route starts again, at most 8 times. In the trial the route then stopped
+# on a register's RESET_B, and after that cell was mirrored too it went on
+# through its first pass. A cell named again stops the stage.
+proc mirrored_orient {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+}
 set diagonal_report [open $reports/diagonal_nets.txt w]
+set access_report [open $reports/access_cells.txt w]
 set diagonal_nets 0
+set access_cells 0
+set mirrored {}
 set attempts 0
 while {[route_logged $reports/detailed_route.log $route_arguments]} {
   set log [open $reports/detailed_route.log]
   set text [read $log]
   close $log
   set lines [regexp -all -inline {[^\n]*non-orthogonal wire [^\n]* on net \S+} $text]
+  set access_lines [regexp -all -inline {[^\n]*DRT-1231\] Pin \S+ does not have access point} $text]
   incr attempts
-  if {[llength $lines] == 0 || $attempts > 3} {
+  if {([llength $lines] == 0 && [llength $access_lines] == 0) || $attempts > 8} {
     close $diagonal_report
+    close $access_report
     error "eco: detailed routing failed; see $reports/detailed_route.log"
   }
   foreach line $lines {
@@ -51,6 +71,7 @@ while {[route_logged $reports/detailed_route.log $route_arguments]} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       close $diagonal_report
+      close $access_report
       error "eco: the router names net $net_name, which is not in the design"
     }
     if {[$net getWire] ne "NULL"} {
@@ -59,8 +80,49 @@ while {[route_logged $reports/detailed_route.log $route_arguments]} {
       incr diagonal_nets
     }
   }
+  foreach line $access_lines {
+    regexp {Pin (\S+) does not have access point} $line -> pin_name
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      close $diagonal_report
+      close $access_report
+      error "eco: the router names pin $pin_name, whose cell is not a placed cell of the design"
+    }
+    if {$inst_name in $mirrored} {
+      close $diagonal_report
+      close $access_report
+      error "eco: pin $pin_name has no access point with its cell mirrored either"
+    }
+    lappend mirrored $inst_name
+    set outline [$inst getBBox]
+    set before [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    $inst setOrient [mirrored_orient $orient]
+    $inst setLocation $x $y
+    set outline [$inst getBBox]
+    if {$before ne [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]} {
+      close $diagonal_report
+      close $access_report
+      error "eco: mirroring [$inst getName] moved its outline"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts $access_report [format "%-60s %-28s %s to %s at (%.2f %.2f)" $pin_name \
+      [[$inst getMaster] getName] $orient [$inst getOrient] \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    flush $access_report
+    incr access_cells
+  }
 }
 close $diagonal_report
+close $access_report
+puts "eco: $access_cells cells mirrored for a pin without an access point"
 puts "eco: $diagonal_nets nets with a diagonal wire routed again"
 
 # Rerouted long nets can break the antenna rule again: diodes and another
