@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan gplace place stitch cts groute route eco final views handoff signoff ci function clean FORCE
+.PHONY: kit synth floorplan gplace place stitch cts groute droute route eco final views handoff signoff ci function clean FORCE
 
 export VFE_VARIANT := $(VARIANT)
 export VFE_BUILD := $(BUILD)
@@ -60,6 +60,7 @@ place: $(BUILD)/place/vfe.odb
 stitch: $(BUILD)/stitch/vfe.odb
 cts: $(BUILD)/cts/vfe.odb
 groute: $(BUILD)/groute/vfe.odb
+droute: $(BUILD)/droute/vfe.odb
 route: $(BUILD)/route/vfe.odb
 eco: $(BUILD)/eco/vfe.odb
 final: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds
@@ -120,9 +121,9 @@ $(BUILD)/groute/signature: FORCE $(BUILD)/cts/vfe.odb
 $(BUILD)/groute/vfe.odb: $(BUILD)/groute/signature
 	$(call timed,groute,$(OPENROAD) flow/vfe/groute.tcl 2>&1 | tee $(@D)/groute.log)
 
-# Detailed routing and filler
-$(BUILD)/route/signature: FORCE $(BUILD)/groute/vfe.odb
-	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/route.tcl flow/vfe/route_config.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+# Main detailed route
+$(BUILD)/droute/signature: FORCE $(BUILD)/groute/vfe.odb
+	$(call signature,$(BUILD)/groute/vfe.odb flow/vfe/droute.tcl flow/vfe/route_config.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/p' flow/vfe/config.tcl)
 # A route whose lowest violation count is at most this many runs to the
@@ -131,12 +132,20 @@ ROUTE_STALL_PASSES := $(shell sed -n 's/^set route_stall_passes \([0-9]*\).*/\1/
 # stage's inputs.
 ROUTE_STALL_FLOOR := 100
 
+$(BUILD)/droute/vfe.odb: $(BUILD)/droute/signature
+	$(call timed,droute,bash flow/vfe/route_watch.sh $(@D)/droute.log $(ROUTE_STALL_PASSES) $(ROUTE_STALL_FLOOR) $(OPENROAD) flow/vfe/droute.tcl)
+
+# Antenna rounds and filler, a stage of their own so that a change to them
+# does not repeat the main route
+$(BUILD)/route/signature: FORCE $(BUILD)/droute/vfe.odb
+	$(call signature,$(BUILD)/droute/vfe.odb flow/vfe/route.tcl flow/vfe/reroute.tcl flow/vfe/route_config.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+
 $(BUILD)/route/vfe.odb: $(BUILD)/route/signature
 	$(call timed,route,bash flow/vfe/route_watch.sh $(@D)/route.log $(ROUTE_STALL_PASSES) $(ROUTE_STALL_FLOOR) $(OPENROAD) flow/vfe/route.tcl)
 
 # ECO on the routed database
 $(BUILD)/eco/signature: FORCE $(BUILD)/route/vfe.odb
-	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco_clock.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/vfe/route_config.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
+	$(call signature,$(BUILD)/route/vfe.odb flow/vfe/eco.sh flow/vfe/eco_extract.tcl flow/vfe/eco_clock.tcl flow/vfe/eco.tcl flow/vfe/eco_route.tcl flow/vfe/reroute.tcl flow/vfe/route_config.tcl flow/common/reports.tcl $(STAGE_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/eco/vfe.odb: $(BUILD)/eco/signature
 	$(call timed,eco,bash flow/vfe/eco.sh $(OPENROAD))

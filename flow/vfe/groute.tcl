@@ -85,21 +85,9 @@ if {$source_stage ne "place" && $overflow <= $groute_repair_overflow} {
 # macros are repaired too. The diodes move cells, and the incremental route
 # that follows did not end within 40 minutes on an overflowing route (runs 06
 # and 13), so the repair waits for a route without overflow.
-# The final revision's route keeps 79 overflow, 18 of it at the spine's end of
-# the crossing and 28 over the macros, so its repair was skipped, and its
-# detailed route left 470 antenna nets against the base's 28 (run 63). Their
-# 740 diodes, placed after detailed routing, moved 215 routed cells and gave
-# the router 13,698 violations to clear again. The final's repair runs here,
-# before detailed routing, on a route with at most 100 overflow.
-set antenna_repair_overflow 0
-if {[info exists ::env(VFE_VARIANT)] && $::env(VFE_VARIANT) eq "final"} {
-  set antenna_repair_overflow 100
-}
-if {$source_stage ne "place" && $overflow <= $antenna_repair_overflow} {
-  # The incremental route of the diodes' nets stops on any overflow
-  # (GRT-0232) unless allowed, as in the route stage.
+if {$source_stage ne "place" && $overflow == 0} {
   tee -file $reports/antenna_repair.txt [list repair_antennas -iterations 5 \
-    -ratio_margin $antenna_margin -allow_congestion]
+    -ratio_margin $antenna_margin]
   check_placement -verbose -report_file_name $reports/check_placement.rpt
 } elseif {$source_stage ne "place"} {
   puts "groute: antenna repair skipped, global route overflow $overflow"
