@@ -6,16 +6,19 @@
 # Diodes for the nets over the antenna rule
 # Usage: repair_antennas_kept BLOCK MOVED_REPORT LABEL
 # In the final revision every placed cell is locked while the diodes are
-# legalized. Its main route left 470 antenna nets (run 63; the base's 28),
-# and their 740 diodes, legalized among movable cells, moved 215 routed
-# cells and gave the router 13,698 violations to clear again. Repaired at the
-# global route instead (run 65, 1,297 diodes with the 30% margin), they
-# crowded the crossbar at the spine's end of quad A's address channel, which
-# is 87% filled by cell area there, and the main route stood at 2,568
-# violations after pass 10 against run 63's 758, with passes of 10 to 16
-# minutes against 2 to 5 (run 66, stopped). Locked cells keep their wires; a
-# diode that finds no free site near its gate goes farther off on the same
-# net. The base's diodes are legalized as before (its signed-off runs).
+# legalized, so that no routed cell moves for them. The final's main route
+# leaves 470 antenna nets (run 63; the base's 28), and the spot at the
+# spine's end of quad A's address channel is 87% filled by cell area. For
+# their 740 diodes the legalizer reported 215 cells moved in run 63, with
+# the cells free, and the same summary in run 67, with them locked, where
+# no routed cell moved: the 215 are diodes, in run 63 too as far as the
+# equal summary tells (its positions were not compared). The router's
+# 13,698 violations after them (run 63) come from the diodes and their nets
+# in the routed spine. Repaired at the global route instead (run 65, 1,297 diodes
+# with the 30% margin), they crowded that spot before any detailed route,
+# and the main route stood at 2,568 violations after pass 10 against run
+# 63's 758, with passes of 10 to 16 minutes against 2 to 5 (run 66,
+# stopped). The base's diodes are legalized as before (its signed-off runs).
 # Every cell that moved all the same goes to the open channel MOVED_REPORT,
 # each line led by LABEL; the count is returned.
 proc repair_antennas_kept {block moved_report label} {
