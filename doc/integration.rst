@@ -697,5 +697,5 @@ Open items
      - W4's ``wmask0[1]`` at 0.453 ns of slew at ss, against 0.5 ns
      - run 53
    * - Final revision
-     - not signed off. Runs 56, 58 and 63 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. The detailed route comes down to 4 violations by pass 43 and keeps them, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest; it now ends after pass 44 and leaves them to the ECO stage. The antenna repair after that route (470 nets) moved 215 routed cells (run 63), so the final's antenna repair now runs at the global route (run 65, running when this was written). Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured
-     - runs 56 to 65
+     - not signed off. Runs 56, 58 and 63 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. The detailed route comes down to 4 violations by pass 43 and keeps them, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest; it now ends after pass 44 and leaves them to the ECO stage. Its 470 antenna nets do not take their diodes cleanly: placed at the global route they slowed the main route (run 66), placed after it with every routed cell locked they left the antenna round's route at 1,515 violations (run 67). Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured
+     - runs 56 to 67

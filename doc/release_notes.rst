@@ -78,9 +78,11 @@ The final revision reaches the global route with 79 overflow and setup
 to 4 violations by pass 43 and keeps them, all within 10 um at the spine's
 end of quad A's address channel, where the crossbar cells stand densest
 (runs 58 and 63); the route now ends after pass 44 and leaves them to the
-ECO stage. Run 63's route then met 470 antenna nets, whose diodes moved 215
-routed cells, so the final's antenna repair now runs at the global route
-(run 65, whose detailed route was running when this was written). Its ECO,
-sign-off, hand-off set and power figures are not done.
-``runs/r58_final_route.rst`` and ``runs/r63_final_antennas.rst`` have the
-runs.
+ECO stage. That route leaves 470 antenna nets. Their diodes, placed at
+the global route, slowed the main route to 2,568 violations after pass 10
+(run 66); placed after it with every routed cell locked, they left the
+antenna round's route at 1,515 violations (run 67), and a trial that kept
+the repaired nets on their own guides left 904. Its ECO, sign-off,
+hand-off set and power figures are not done. ``runs/r58_final_route.rst``,
+``runs/r63_final_antennas.rst`` and ``runs/r66_final_antenna_rounds.rst``
+have the runs.

@@ -32,10 +32,13 @@ The route stage then checked antennas: 470 nets over the ratio with the
 30% margin (559 pins), against 28 in the base's run 59. Of the 470, 424
 are nets of buffers that the repair added; six are SRAM pin nets (csb0 of
 bank 0's macro at 1,719 against 400 on met3 side area). ``repair_antennas``
-inserted 740 diodes, and the legalizer moved 215 routed cells to make room
-for them in the full spine. The router's next passes found 13,698,
-4,591 and 3,931 violations: a second route of the spine, where the main
-route had needed 17 passes to go from 11,271 to 100 and 24 more to reach 4.
+inserted 740 diodes, and the legalizer's summary reported 215 cells
+moved. (This record first read them as routed cells; run 67 repeated the
+repair with every other cell locked, got the same summary and found no
+routed cell moved, so they were diodes: see ``r66_final_antenna_rounds.rst``.)
+The router's next passes found 13,698, 4,591 and 3,931 violations, where
+the main route had needed 17 passes to go from 11,271 to 100 and 24 more to
+reach 4.
 The run was stopped there, at 04:55. Its routed
 database before the antenna round (``route/routed.odb``) was kept.
 
@@ -46,7 +49,8 @@ overflow, has so few antenna nets that the repair after detailed routing
 costs 7 minutes; the final, with 79 overflow, has 470. The final's repair
 now runs in the global-route stage on a route with at most 100 overflow
 (``8427332``), where the diodes move cells before any detailed route. The
-base's stage is unchanged.
+base's stage is unchanged. (Run 66 withdrew this again; the diodes crowded
+the spine before the main route.)
 
 .. image:: images/r63_route.png
    :width: 100%
@@ -135,6 +139,6 @@ ff, which the ECO is to repair; 46.4% utilization by the plan's rule
    :width: 100%
 
 The detailed route started at 05:30 (pass 0: 43,112 violations, against
-43,423 in run 63) and was running when this was written. At run 63's pace
-it ends after pass 44 near 08:00, and then come its antenna rounds, the ECO,
-the finish and sign-off.
+43,423 in run 63) and ended with the session after pass 1 (29,551). Run 66
+took it up from the same global route; ``r66_final_antenna_rounds.rst``
+has it.

@@ -585,7 +585,7 @@ corner's, and area is the standard-cell area with taps.
      -
      - ``r58_final_route.rst``
    * - 63
-     - final from a clean checkout of ``abab500`` at 12 threads, main route ended after pass 44: synthesis to global route and the route's counts pass by pass equal run 58's; the antenna round after it (470 nets, 740 diodes, 215 routed cells moved) gave the router 13,698 violations and was stopped
+     - final from a clean checkout of ``abab500`` at 12 threads, main route ended after pass 44: synthesis to global route and the route's counts pass by pass equal run 58's; the antenna round after it (470 nets, 740 diodes) gave the router 13,698 violations and was stopped
      - -0.201 (global route, after repair)
      - -0.201
      - +0.001 (global route, after repair)
@@ -608,6 +608,24 @@ corner's, and area is the standard-cell area with taps.
      - 0.000
      - -0.046 (global route, after antenna repair)
      - 79 (65 before repair)
-     - detailed route running (pass 0: 43,112)
+     - detailed route ended with the session after pass 1 (29,551)
      - 582,450 (after antenna repair)
      - ``r63_final_antennas.rst``
+   * - 66
+     - 65's detailed route from its global route (``a8b6d83``): the diodes crowd the crossbar at the spine's end of quad A's address channel; stopped after pass 10 at 2,568 violations (run 63: 758), passes of 8 to 17 minutes; the global-route antenna repair withdrawn
+     - +0.352 (global route, after antenna repair)
+     - 0.000
+     - -0.046 (global route, after antenna repair)
+     - 79 (65 before repair)
+     - 2,568 router violations at pass 10, 2,681 of pass 8's 3,254 in the spot 200 by 400 um at the spine's end
+     - 582,450 (after antenna repair)
+     - ``r66_final_antenna_rounds.rst``
+   * - 67
+     - ``38c2108``: main route as the ``droute`` stage (seeded with run 63's), antenna round with routed cells locked: 740 diodes, no routed cell moved, 456 of 470 antenna nets cleared; the round's route stopped at 1,515 violations from pass 13 to 20, 1,415 of 1,423 markers on repaired nets; stopped in the second round
+     - -0.201 (global route, after repair)
+     - -0.201
+     - +0.001 (global route, after repair)
+     - 79 (65 before repair)
+     - 1,515 router violations after the first antenna round
+     - 561,184 (after the tree)
+     - ``r66_final_antenna_rounds.rst``

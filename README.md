@@ -19,13 +19,15 @@ repeated run 53 stage by stage to the same hand-off set and figures. `signoff ru
 on run 53's database passed too (30 checks); `runs/signoff.csv` holds it
 (commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both modes at
 every corner, no electrical miss, DRC and LVS clean. The final revision
-(the vector quality gate) is not signed off: its detailed route leaves 4
-violations in one spot after pass 44 (runs 58 and 63), and the antenna
-diodes placed after that route moved 215 routed cells (run 63), so its
-antenna repair now runs before detailed routing (run 65, running when this
-was written). Release 1.0 is not made. See Status,
-`runs/r53_clean_signoff.rst`, `runs/r58_final_route.rst` and
-`runs/r63_final_antennas.rst`.
+(the vector quality gate) is not signed off: its main detailed route
+leaves 4 violations in one spot after pass 44 (runs 58 and 63), and the
+diodes for its 470 antenna nets, placed before that route, slowed it to
+2,568 violations after pass 10 against 758 (run 66), and placed after it
+they left the antenna round's route at 1,515 violations for its last eight
+passes (run 67).
+Release 1.0 is not made. See Status,
+`runs/r53_clean_signoff.rst`, `runs/r58_final_route.rst`,
+`runs/r63_final_antennas.rst` and `runs/r66_final_antenna_rounds.rst`.
 
 ## Targets and results
 
@@ -97,7 +99,7 @@ The design is flat, so there is no flat-timing script of its own.
 The flow stages, each saving a database under `build/VARIANT/STAGE/`
 (`VARIANT=base` by default, or `final`):
 
-    make synth floorplan gplace place stitch cts groute route eco final
+    make synth floorplan gplace place stitch cts groute droute route eco final
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 the variant's sign-off configuration and the project's own scripts (scan
@@ -122,10 +124,15 @@ the router writes nothing when stopped and its last passes lower the count
 only every five to eight passes (run 58). The limits are in
 `flow/vfe/route_config.tcl`: 63 passes for the base's main route, 45 for
 the final's, which leaves the last few markers to the ECO stage, and 20 for
-the routes after the main one (antenna and ECO rounds). The base's global
-route keeps 47 overflow, so its antenna diodes go in after detailed routing;
-the final's go in at the global route, on a route with at most 100
-overflow (run 63 says why). The ECO stage (`flow/vfe/eco.sh`) extracts the
+the routes after the main one (antenna and ECO rounds). The main route is
+the `droute` stage and the antenna rounds and filler the `route` stage, so
+that a change to the antenna rounds does not route the design again. Both
+revisions get their antenna diodes after detailed routing; in the final's
+antenna rounds every other cell is locked while the diodes are legalized
+(`flow/vfe/reroute.tcl`). Routes on a routed database (antenna and ECO
+rounds) start again after a wire that the router reads as diagonal
+(DRT-1010) or a pin without an access point (DRT-1231, whose cell is
+mirrored); `reports/access_cells.txt` lists those cells. The ECO stage (`flow/vfe/eco.sh`) extracts the
 routed database at the three corners and, while any timing, electrical or
 antenna limit is missed, runs up to eight rounds (run 48 needed six, run 53 four):
 repair on the extracted parasitics (`eco.tcl`), then routing of the changed
@@ -241,23 +248,26 @@ Open:
   56, 58 and 63 (the sequencer reads the loader's pair energies one pair a
   cycle by select, commit `096e021`) reach the global route with 65
   overflow before repair and 79 after it, setup -0.201 ns at ss and hold
-  +0.001 ns at ff after repair. The detailed route (12 threads) comes
+  +0.001 ns at ff after repair. The main detailed route (12 threads) comes
   down to 4 violations by pass 43 and keeps them, all within 10 um at the
   spine's end of quad A's address channel, where the final packs the
-  crossbar cells at 79 to 104% of the area in 50 um bins (run 58: 2 by pass
-  53). Three placement fixes for that spot (a lower density over the mouth,
-  padding of its crossbar cells, a keep-out on the spot) each overflowed the
-  global route by 553 to 3,065 and were rejected (runs 60 to 62). Run 63
-  ended the route after pass 44 with those 4, for the ECO's marker step to
-  take; the step, tried by hand on that database, moved the 11 cells at the
-  markers by 0 to 13 um, but the round's routing then stopped on a pin
-  without an access point (DRT-1231) away from the markers, cause not
-  found. But run 63's route left 470 antenna nets (the
-  base's: 28), and their 740 diodes moved 215 routed cells and gave the
-  router 13,698 violations, so it was stopped. The final's antenna repair
-  now runs at the global route (run 65: 1,297 diodes, setup +0.352 ns at
-  ss and hold -0.046 ns at ff after it); run 65's detailed route was running
-  when this was written. On run 63's extracted route before any ECO the
+  crossbar cells to 87% of the area of a 60 by 120 um spot (the base: 75%).
+  Three placement fixes for that spot each overflowed the global route by
+  553 to 3,065 and were rejected (runs 60 to 62). The route ends after pass
+  44 with those 4, for the ECO's marker step to take. That route leaves 470
+  antenna nets (the base's: 28; 424 of them nets of repair buffers, many
+  running hundreds of um on one layer round the macros). Their diodes do
+  not go in cleanly either way: repaired at the global route (1,297
+  diodes with the 30% margin), they crowded the spot and the main route
+  stood at 2,568 violations after pass 10 against run 63's 758, at 8 to 17
+  minutes a pass (run 66, stopped); placed after the main route with every
+  other cell locked (740 diodes, no routed cell moved, 456 of the 470 nets
+  cleared), the repaired nets, which the repair routes again from new
+  global-route guides, left the antenna round's route at 1,515 violations
+  for its last eight passes, 1,415 of its 1,423 markers on those nets (run
+  67, stopped). A route on the routed database stops on two pins without
+  an access point (DRT-1231, cause not found); the flow now mirrors their
+  cells and routes again. On run 63's extracted route before any ECO the
   final had setup -0.464 ns at ss, hold -0.336 ns at ss and 267 electrical
   misses (the base at that point: +0.189 ns, -0.057 ns, 89). The final's
   ECO, sign-off with `[frozen]` against the base, hand-off set, energy-floor
@@ -265,6 +275,13 @@ Open:
   52 to 57 are in `runs/r52_final_congestion.rst` and
   `runs/r56_final_energy_select.rst`, runs 58 to 62 in
   `runs/r58_final_route.rst`, runs 63 to 65 in
-  `runs/r63_final_antennas.rst`.
+  `runs/r63_final_antennas.rst`, runs 66 and 67 in
+  `runs/r66_final_antenna_rounds.rst`.
+- The route stage was split into `droute` and `route` after the base's
+  release builds (runs 53, 59, 64), and the base's antenna round now runs
+  in a session of its own on the main route's database. The base has not
+  been signed off at this commit: run 68 (fresh clone of `1ac0bc5`, 8
+  threads) had its main route at 0 violations and both antenna rounds at 0
+  by 11:40, and its ECO stage was running when this was written.
 - The closest electrical figure of the base is W4's `wmask0[1]` at 0.453
   ns against the 0.5 ns limit at ss.
