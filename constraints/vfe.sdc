@@ -154,10 +154,11 @@ set_max_delay -ignore_clock_latency 12.5 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Test controls in the flow
-# scan_en and test_mode only move with both clocks at the 50 ns shift period,
-# where the shift mode times their setup. Against the functional clocks they
-# would land 2.5 ns before a clk_core edge, so the flow drops that setup check
-# and keeps the hold check for repair.
+# scan_en and test_mode only move with both clocks at the 50 ns shift period.
+# No sign-off mode times their setup, since the shift mode holds both at 1 by
+# case analysis, as the func mode holds them at 0. Against the functional
+# clocks they would land 2.5 ns before a clk_core edge, so the flow drops that
+# setup check and keeps the hold check for repair.
 if {$mode eq "flow"} {
     set_false_path -setup -from $test_inputs -to [get_clocks clk_core]
 }

@@ -318,49 +318,75 @@ class Loader:
         self.reset()
 
     def reset(self):
-        self.in_step = False
         self.in_tile = False
         self.words = []
         self.tag_errors = 0
+        # Position of the word before (None after a reset), and whether it lay behind its own predecessor
+        self.previous = None
+        self.backward = False
 
     def _start(self, data):
-        self.in_step = True
         self.in_tile = True
         self.words = [data]
+        self.previous = 0
+        self.backward = False
+
+    def _drop(self, tag):
+        position = tag & 0xFFF
+        self.backward = self.previous is not None and tag >> 12 == 0 and position < self.previous
+        self.previous = position
 
     def push(self, tag, data):
         """Return the vector of the tile that this word ends, or None."""
-        if not self.in_step:
+        if self.in_tile:
+            if tag == TAGS[len(self.words)]:
+                self.words.append(data)
+                self.previous = tag & 0xFFF
+                self.backward = False
+                if len(self.words) == TILE_WORDS:
+                    self.in_tile = False
+                    return tile_vector(unpack_tile(self.words), self.variant, self.ratio_threshold, self.energy_floor)
+                return None
+
+            # Any other word ends the tile with a tag error. A start word begins the next one.
+            self.tag_errors += 1
+            self.in_tile = False
+            self.words = []
             if tag == START_TAG:
                 self._start(data)
-            return None
-
-        # After a complete tile the loader stays in step and expects the next start word
-        expected = TAGS[len(self.words)] if self.in_tile else START_TAG
-        if tag == expected:
-            if not self.in_tile:
-                self._start(data)
-                return None
-            self.words.append(data)
-            if len(self.words) == TILE_WORDS:
-                self.in_tile = False
-                return tile_vector(unpack_tile(self.words), self.variant, self.ratio_threshold, self.energy_floor)
-            return None
+            else:
+                self._drop(tag)
+            return 0
 
         if tag == START_TAG:
-            self.tag_errors += 1
             self._start(data)
+            return None
+
+        # The word after one that lay behind its predecessor, in order with it,
+        # marks a tile that lost its start word. That tile ends at once with a tag error.
+        if self.backward and tag == following_tag(self.previous):
+            self.tag_errors += 1
+            self.previous = tag & 0xFFF
+            self.backward = False
             return 0
 
-        # A stray word between tiles is dropped without a vector, since no tile has begun
-        ended = self.in_tile
-        self.in_step = False
-        self.in_tile = False
-        self.words = []
-        if ended:
-            self.tag_errors += 1
-            return 0
+        self._drop(tag)
         return None
+
+
+def following_tag(position):
+    """Tag of the position after this one, with the loader's field arithmetic (fields wrap at their width)."""
+    frame, line, word = position >> 8, (position >> 3) & 0x1F, position & 0x7
+    if word == WORDS_PER_LINE - 1:
+        word = 0
+        if line == LINES - 1:
+            line = 0
+            frame = (frame + 1) & 0xF
+        else:
+            line = (line + 1) & 0x1F
+    else:
+        word = (word + 1) & 0x7
+    return (frame << 8) | (line << 3) | word
 
 
 def run_stream(tagged_words, variant="base", ratio_threshold=0, energy_floor=0):
@@ -432,6 +458,12 @@ def self_test():
     expect("missing line", run_stream(missing + good), ([0, vector], 1))
     expect("restart", run_stream(good[:500] + good), ([0, vector], 1))
     expect("out of step", run_stream(good[7:] + good), ([vector], 0))
+    headless = good[6:]
+    expect("lost start word", run_stream(good + headless + good), ([vector, 0, vector], 1))
+    expect("lost start after a cut", run_stream(good[:-6] + headless + good), ([0, 0, vector], 2))
+    expect("last word twice", run_stream(good + good[-1:] + good), ([vector, vector], 0))
+    wrong = good[:700] + [(good[600][0], good[700][1])] + good[701:]
+    expect("tag from behind", run_stream(wrong + good), ([0, vector], 1))
 
     # Peak ratio, 256 x c / s rounded down and limited to 4095
     expect("ratio", peak_ratio(12000, 8000), 384)

@@ -385,6 +385,7 @@ module vfe
   logic [9:0]  reg_address;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
+  logic        core_settled;
 
   vfe_reg_bridge u_bridge (
     .hclk               (hclk),
@@ -404,12 +405,13 @@ module vfe
     .reg_write          (reg_write),
     .reg_address        (reg_address),
     .reg_write_data     (reg_write_data),
-    .reg_read_data      (reg_read_data)
+    .reg_read_data      (reg_read_data),
+    .core_settled       (core_settled)
   );
 
   vfe_regs u_regs (
     .clk_core           (clk_core),
-    .rst_core_sync      (rst_core_sync),
+    .core_settled       (core_settled),
     .reg_access         (reg_access),
     .reg_write          (reg_write),
     .reg_address        (reg_address),

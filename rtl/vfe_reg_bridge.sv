@@ -27,7 +27,8 @@ module vfe_reg_bridge (
   output logic        reg_write,
   output logic [9:0]  reg_address,
   output logic [31:0] reg_write_data,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+  output logic        core_settled
 );
 
   logic        request;
@@ -38,6 +39,7 @@ module vfe_reg_bridge (
   logic        acknowledge_seen;
   logic        core_running_seen;
   logic [1:0]  host_settle;
+  logic [2:0]  request_gap;
   logic [9:0]  held_address;
   logic        held_write;
   logic [31:0] held_write_data;
@@ -60,12 +62,22 @@ module vfe_reg_bridge (
   // ends, so their outputs count only once host_settle has filled. Waiting for
   // a real low acknowledge also lets a late answer to a request cut by hresetn
   // finish before the held registers are loaded again.
+  //
+  // After an engine reset too short for core_running_seen to show, the core
+  // may refuse a request that we have already ended on the acknowledge from
+  // before that reset. It can do so up to three clk_core edges after the
+  // request falls, so we raise no new request before the fourth hclk edge
+  // after the fall. By then such a refusal shows in acknowledge_seen (hclk
+  // periods from 17.5 ns) and is waited out like any other acknowledge, so
+  // it never answers the next request.
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       host_settle <= '0;
+      request_gap <= '1;
       request <= 1'b0;
     end else begin
       host_settle <= {host_settle[0], 1'b1};
+      request_gap <= request && acknowledge_seen ? 3'b000 : {request_gap[1:0], 1'b1};
 
       if (request) begin
         request <= !acknowledge_seen;
@@ -75,7 +87,7 @@ module vfe_reg_bridge (
     end
   end
 
-  assign handshake_idle = host_settle[1] && !request && !acknowledge_seen;
+  assign handshake_idle = host_settle[1] && request_gap[2] && !request && !acknowledge_seen;
   assign core_in_reset = host_settle[1] && !core_running_seen;
   assign response_valid = request && acknowledge_seen;
 
@@ -94,7 +106,6 @@ module vfe_reg_bridge (
 
   // clk_core half
   logic        request_seen;
-  logic        core_settled;
   logic [2:0]  arming_delay;
   logic        armed;
   logic        answer;

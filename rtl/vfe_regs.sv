@@ -3,7 +3,7 @@ module vfe_regs
   import vfe_pkg::*;
 (
   input  logic        clk_core,
-  input  logic        rst_core_sync,
+  input  logic        core_settled,
 
   // Access from the bridge
   input  logic        reg_access,
@@ -38,8 +38,13 @@ module vfe_regs
   assign control_write = reg_access && reg_write && reg_address == REG_CONTROL;
 
   // Control and counters
-  always_ff @(posedge clk_core or negedge rst_core_sync) begin
-    if (!rst_core_sync) begin
+  // These registers have no asynchronous reset. An engine reset that reached
+  // some of their bits before the bridge's handshake flip-flops could hand the
+  // bridge a value that the register never held. They are cleared at clock
+  // edges while core_settled is low instead, and at such an edge the bridge
+  // acts on no access, so it reads them only whole.
+  always_ff @(posedge clk_core) begin
+    if (!core_settled) begin
       enable <= 1'b0;
       vector_moved <= 1'b0;
       vector_count <= '0;

@@ -3,7 +3,7 @@ module vfe_regs
   import vfe_pkg::*;
 (
   input  logic        clk_core,
-  input  logic        rst_core_sync,
+  input  logic        core_settled,
 
   // Access from the bridge
   input  logic        reg_access,
@@ -47,8 +47,13 @@ module vfe_regs
   assign reject_write = reg_access && reg_write && reg_address == REG_REJECT_COUNT;
 
   // Control and counters
-  always_ff @(posedge clk_core or negedge rst_core_sync) begin
-    if (!rst_core_sync) begin
+  // These registers have no asynchronous reset. An engine reset that reached
+  // some of their bits before the bridge's handshake flip-flops could hand the
+  // bridge a value that the register never held. They are cleared at clock
+  // edges while core_settled is low instead, and at such an edge the bridge
+  // acts on no access, so it reads them only whole.
+  always_ff @(posedge clk_core) begin
+    if (!core_settled) begin
       enable <= 1'b0;
       ratio_threshold <= '0;
       energy_floor <= '0;
@@ -91,8 +96,8 @@ module vfe_regs
   assign reject = vector_moved && (last_vector[28] || last_vector[29]);
   assign reject_base = reject_write ? reg_write_data : reject_count;
 
-  always_ff @(posedge clk_core or negedge rst_core_sync) begin
-    if (!rst_core_sync) begin
+  always_ff @(posedge clk_core) begin
+    if (!core_settled) begin
       reject_count <= '0;
     end else if (reject && reject_base != '1) begin
       reject_count <= reject_base + 32'd1;

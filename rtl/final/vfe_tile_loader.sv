@@ -126,6 +126,7 @@ module vfe_tile_loader
   logic        cut;
   logic        drop;
   logic        close;
+  logic        error_close;
   logic [2:0]  word_offset;
   logic [3:0]  rotate_sum;
   logic [2:0]  rotate;
@@ -140,12 +141,48 @@ module vfe_tile_loader
   // We issue in phases 2 to 6 so that the request register holds writes only in slots 3 to 7.
   assign write_slot = phase >= 3'd2 && phase <= 3'd6;
 
+  // Tiles that lost their start word
+  logic [11:0] previous_position;
+  logic        previous_known;
+  logic        previous_backward;
+  logic [3:0]  following_frame;
+  logic [4:0]  following_line;
+  logic [2:0]  following_word;
+  logic        backward;
+  logic        headless;
+  logic        headless_close;
+
+  always_comb begin
+    following_frame = previous_position[11:8];
+    following_line = previous_position[7:3];
+    following_word = previous_position[2:0] + 3'd1;
+    if (previous_position[2:0] == 3'(WORDS_PER_LINE - 1)) begin
+      following_word = '0;
+      if (previous_position[7:3] == 5'(LINES - 1)) begin
+        following_line = '0;
+        following_frame = previous_position[11:8] + 4'd1;
+      end else begin
+        following_line = previous_position[7:3] + 5'd1;
+      end
+    end
+  end
+
+  // A word whose position lies behind the word before it may be the first
+  // word that survives of a new tile, or a stray word. Only when the next
+  // word follows it in order do we count a tile that lost its start word,
+  // and close that tile at once with a tag error.
+  assign backward = previous_known && head_tag[15:12] == 4'd0 && head_tag[11:0] < previous_position;
+  assign headless = !tile_open && previous_backward
+                    && head_tag == {4'd0, following_frame, following_line, following_word};
+
   // Decision on the head word
   assign store = head_valid && tag_match && write_slot && !full[fill];
   assign cut = head_valid && tile_open && !tag_match;
-  assign drop = head_valid && !tag_match && !(tile_open && start_word);
-  assign pop = store || drop;
-  assign close = cut || (store && tile_end);
+  assign headless_close = head_valid && headless && !full[fill];
+  assign drop = head_valid && !tag_match && !(tile_open && start_word) && !headless;
+  assign pop = store || drop || headless_close;
+  assign error_close = cut || headless_close;
+  assign close = error_close || (store && tile_end);
 
   // First bank of the word, (line / 4 + 4 x word) mod 6
   always_comb begin
@@ -168,6 +205,9 @@ module vfe_tile_loader
       group <= '0;
       fill <= 1'b0;
       out_of_step <= 1'b1;
+      previous_position <= '0;
+      previous_known <= 1'b0;
+      previous_backward <= 1'b0;
     end else begin
       if (close) begin
         frame <= '0;
@@ -199,6 +239,12 @@ module vfe_tile_loader
       end else if (drop) begin
         out_of_step <= 1'b1;
       end
+
+      if (pop) begin
+        previous_position <= head_tag[11:0];
+        previous_known <= 1'b1;
+        previous_backward <= drop && backward;
+      end
     end
   end
 
@@ -211,7 +257,7 @@ module vfe_tile_loader
       tag_error <= 1'b0;
     end else begin
       write_valid <= store;
-      tag_error <= cut;
+      tag_error <= error_close;
     end
   end
 
@@ -253,7 +299,7 @@ module vfe_tile_loader
       energy_first[0] <= pair_first;
       energy_pair[0] <= frame[2:0];
       energy_close[0] <= close;
-      energy_error[0] <= cut;
+      energy_error[0] <= error_close;
       energy_buffer[0] <= fill;
       for (int stage = 1; stage < 3; stage++) begin
         energy_kernel[stage] <= energy_kernel[stage-1];
