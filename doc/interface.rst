@@ -153,26 +153,40 @@ is frame ``p``'s lines 10 to 17 and rows 4 to 19, for each pair ``p`` from 0 to
 Tag checking and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a reset of ``clk_core`` the loader is out of step. While out of step it
-takes and drops every word until a word whose tag is exactly ``16'h8000``
-(start, frame 0, line 0, word 0). That word is the first word of a new tile.
+A word's position is tag bits 11:0 (frame, line and word), and positions
+follow each other in the order of the tile format. A tile begins with one of
+two words:
 
-In step, each word is compared with the next expected tag:
+* the start word, whose tag is exactly ``16'h8000``, which is stored as word 0
+  of the new tile;
+* the second of two words in order (the second at the position right after
+  the first, both with tag bits 15:12 at 0) when the first lay behind the word
+  before it. This is a tile whose start word was lost, and it ends there with
+  a tag error and stores nothing. Its later words are dropped.
+
+With a tile open, each word is compared with the next expected tag:
 
 * A word with the expected tag is stored. After word 5 of line 26 of frame 8
   the tile is complete.
-* A word whose tag is ``16'h8000`` while the current tile is incomplete ends
-  the current tile with a tag error and is kept as word 0 of a new tile. The
-  new tile then goes on exactly as if the start word had come between tiles.
-  For example, 500 words of tile N followed by all 1,458 words of tile N + 1
-  give a vector of 0 for tile N and the vector of tile N + 1.
-* Any other word ends the current tile with a tag error and is dropped, and the
-  loader is out of step until the next start word.
+* A start word ends the tile with a tag error and begins the next one. For
+  example, 500 words of tile N followed by all 1,458 words of tile N + 1 give a
+  vector of 0 for tile N and the vector of tile N + 1.
+* Any other word ends the tile with a tag error and is dropped.
 
-Between tiles, after word 5 of line 26 of frame 8, the loader stays in step
-and waits for a start word. A word that arrives there without the start tag is
-dropped, counts as no tag error and yields no vector, and the loader is out of
-step until the next start word.
+With no tile open, a word that begins no tile is dropped, counts as no tag
+error and yields no vector. This covers the words after a reset until a tile
+begins, the rest of a tile after a tag error, and stray words such as a tile's
+last word sent twice. For example, after a whole tile N, the words of tile
+N + 1 from line 1 of frame 0 on (first tag ``16'h0008``) give a vector of 0 for
+tile N + 1, since ``16'h0008`` lies behind the last word of tile N and
+``16'h0009`` follows it. A single word with a wrong tag from behind, inside a
+tile, ends that tile and begins none, because the word after it does not
+follow it. After a reset there is no word before, so the first tile to begin
+is one with a start word or with two words in order behind the word before
+them.
+
+``STATUS`` bit 0 (loader out of step) is 1 from an engine reset, and from each
+dropped word, until the loader next stores a word.
 
 A tile that ended with a tag error still produces exactly one vector, whose
 ``vec_data`` is ``32'h0000_0000``, so that vectors and tiles stay aligned. The
@@ -374,8 +388,9 @@ differences.
      - reserved for the final revision's rejected-vector counter, reads 0 here
 
 A write to a read-only register is ignored with an OKAY response. Every
-register's reset is that of ``rst_core_n``. The status bits are sampled when
-the register file acts on the read.
+register's reset is that of ``rst_core_n``, applied at the ``clk_core`` edges
+while the engine is held in reset. The status bits are sampled when the
+register file acts on the read.
 
 Final revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,7 +483,7 @@ runs. ``test_mode`` passes both reset pins straight through.
      - AHB slave (hclk)
    * - ``rst_core_n`` alone
      - every register returns to its reset value, tiles in progress and vectors not yet transferred are lost, ``tile_ready`` and ``vec_valid`` are low until the reset ends, and the loader starts out of step
-     - sees the engine in reset two ``hclk`` edges later; from then until it sees the reset end, every new access and any access waiting in its data phase ends with ERROR, and writes change nothing
+     - sees the engine in reset two ``hclk`` edges after a rising edge of ``hclk`` that falls while the bridge's running flag is low, which is from the reset until the third ``clk_core`` edge after ``rst_core_n`` rises (at least 25 ns); from then until it sees the reset end, every new access and any access waiting in its data phase ends with ERROR, and writes change nothing. With an ``hclk`` period over 25 ns a short reset can fall between two ``hclk`` edges and pass unseen. Accesses then end as if there had been no reset, except that one whose request the engine sees before it has re-armed is refused and ends with ERROR
    * - ``hresetn`` alone
      - keeps its registers and goes on processing; a request that was not yet acted on is dropped, and an access already acted on (a write done) is not undone
      - returns to idle, ``hreadyout`` high, ``hresp`` low; an access in the two cycles after the release is held, see below
@@ -515,6 +530,20 @@ For the engine reset, the rules are these.
   engine reset of any length, however short, and wherever it falls in the
   access. An access that ends with OKAY has been acted on, possibly also just
   before such a reset.
+* Each answer from the register file belongs to the request that it was
+  raised for. After an engine reset the register file refuses any request that
+  it sees high before it has re-armed, including one that the slave has already
+  ended on the answer from before the reset. The slave raises no request before
+  the fourth rising edge of ``hclk`` after the previous one ended, by which
+  time such a refusal has reached it while no request is up, so it never
+  answers the next access. This holds for an ``hclk`` period from 17.5 ns to
+  35 ns.
+* A read that ends with OKAY returns the register's value from before the
+  reset or after it, whole. The register file is cleared at ``clk_core`` edges
+  while the engine is in reset, and at those edges the bridge acts on no
+  access. ``STATUS`` is the exception, since its bits are the engine's own
+  flags: near an engine reset each bit may show its value from before or after
+  the reset.
 * Software waits for an OKAY read of ``CAPABILITY`` before relying on the
   engine. A testbench accepts OKAY with correct data or ERROR for an access
   near an engine reset, never a wrong value, a hang or a register written by

@@ -541,8 +541,20 @@ engine and answer it with ERROR once the reset reaches it. Such a request
 rises no later than one ``hclk`` period after the core's running flag, which
 is set at the first edge after the reset, so it is already high at the fourth
 edge and the core refuses it. This holds for an ``hclk`` period of up to
-35 ns. A reset of either domain alone can therefore neither write the register
-file behind an ERROR nor leave the handshake stuck.
+35 ns. After a reset too short for the slave to see, the core also refuses a
+request that the slave has already ended on the acknowledge from before the
+reset. That refusal comes at most three ``clk_core`` edges after the request
+falls, and the slave raises no new request before the fourth ``hclk`` edge
+after the fall, so the refusal reaches it while no request is up and answers
+nothing (``hclk`` periods from 17.5 ns). A reset of either domain alone can
+therefore neither write the register file behind an ERROR nor leave the
+handshake stuck.
+
+The register file has no asynchronous reset. It is cleared at ``clk_core``
+edges while the bridge's settled flag is low, and that flag also keeps the
+bridge from acting. An asynchronous clear could reach some bits of a register
+before the bridge's own flip-flops and let the bridge capture a value that the
+register never held, and no layout would order the two.
 
 Clock gates sit behind ``vfe_clock_gate`` (an sdlclkp cell with its test enable
 on ``scan_en``) and stop the lane array, the normalizer and the loader when
