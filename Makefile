@@ -232,6 +232,7 @@ function:
 ci: function $(BUILD)/gplace/vfe.odb
 	signoff run signoff/vfe.toml --early $(BUILD)/gplace/vfe.odb -j $(THREADS) --out $(CHECKS)/early
 	VFE_ODB=$(BUILD)/gplace/vfe.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.txt
+	VFE_ODB=$(BUILD)/gplace/vfe.odb openroad -exit -no_init scripts/check_read_reset.tcl 2>&1 | tee $(CHECKS)/read_reset.txt
 
 # Sign-off: the command on the routed database, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
@@ -259,6 +260,8 @@ signoff: $(BUILD)/final/vfe.odb $(BUILD)/final/vfe.gds $(HANDOFF_FILES) $(FROZEN
 	  scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree-$(VARIANT).txt || status=1; \
 	VFE_ODB=$(BUILD)/final/vfe.odb VFE_SCAN=stitched VFE_VARIANT=$(VARIANT) openroad -exit -no_init \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final-$(VARIANT).txt || status=1; \
+	VFE_ODB=$(BUILD)/final/vfe.odb openroad -exit -no_init \
+	  scripts/check_read_reset.tcl 2>&1 | tee $(CHECKS)/read_reset-$(VARIANT).txt || status=1; \
 	if [ $(VARIANT) = final ]; then \
 	  VFE_ODB=$(BUILD)/final/vfe.odb VFE_SPEF=$(BUILD)/final/vfe_slow.spef openroad -exit -no_init \
 	    scripts/report_floor_paths.tcl 2>&1 | tee $(CHECKS)/floor_paths-$(VARIANT).txt || status=1; \

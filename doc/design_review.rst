@@ -46,8 +46,8 @@ the plan, and rows R17 on in the closure runs.
    * - R6
      - No realignment. After ``rst_core_n`` in mid-tile or a lost line the loader cannot find the next tile, and every later vector lands in the wrong map position.
      - serious
-     - The tag carries a tile-start code; the loader drops words until it after a reset or tag error, and a tile with a tag error still yields one vector.
-     - bench runs ``core_reset`` and ``tag_errors``
+     - The tag carries a tile-start code and the word's position. A tile begins at a start word, or at the second of two words in order that lie behind the word before them, which marks a tile whose start word was lost and ends it at once with a tag error. Other words with no tile open are dropped. Every tile with a tag error yields one vector of 0 and one count.
+     - bench runs ``core_reset``, ``tag_errors`` and ``lost_start``
    * - R7
      - Cross-domain reset in the bridge. With both handshake sides reset by either reset, an ``hresetn`` edge near a ``clk_core`` edge could make a write strobe with half-cleared address and data.
      - serious
@@ -121,8 +121,8 @@ the plan, and rows R17 on in the closure runs.
    * - R16
      - Stale request after a short engine reset. The plan let the core accept a request once it had seen it low since its own reset, which the synchronizer's reset value could satisfy. The RTL already masked that value, but another fault remained. The slave learns of a short reset late, so it could raise a request just after the reset, see the reset afterwards and answer ERROR, while the core took the request as new and wrote the register.
      - serious
-     - The request synchronizer resets to 1, and the core arms only on a low sample taken at the fourth ``clk_core`` edge after its reset or later, when a request raised on the slave's old view is already high and gets refused. An access that ends with ERROR now leaves no trace in the registers, whatever the length of the reset.
-     - bench run ``core_reset``
+     - The request synchronizer resets to 1, and the core arms only on a low sample taken at the fourth ``clk_core`` edge after its reset or later, when a request raised on the slave's old view is already high and gets refused. A reset too short for the slave to see can also make the core refuse a request that the slave has already ended, so the slave raises no request before the fourth ``hclk`` edge after the previous one fell, by which time such a refusal has arrived and is waited out. The register file is cleared at clock edges while the bridge's settled flag is low, never asynchronously, so the bridge cannot read a partly cleared register. An access that ends with ERROR leaves no trace in the registers, whatever the length of the reset.
+     - bench runs ``core_reset`` and ``short_core_reset``; ``scripts/check_read_reset.tcl`` in sign-off
    * - R17
      - Hold at the SRAM inputs. Each macro's ``clk0`` hung one buffer below its capture registers' leaf, later than the leaves of the registers that launch its address, control and write data. Run 15 missed hold by up to 2.030 ns at ss at 256 to 293 endpoints, most of them SRAM address and select pins, and hold repair on run 27's global route stopped after one buffer (RSZ-0064).
      - serious

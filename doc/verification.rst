@@ -21,12 +21,10 @@ written), finds the peak with ties going to the first lag in scan order, fits
 the parabola on each axis and packs the vector word. A tile takes a few
 milliseconds.
 
-The loader part takes a stream of tagged words, starting out of step as after a
-core reset, and returns the vectors that the engine must produce, with 0 for a
-tile that ended with a tag error. The interface does not say what becomes of a
-word other than a start word that arrives between two tiles. The model drops
-it and goes out of step without a vector or a count, since no tile had begun.
-No run sends such a word.
+The loader part takes a stream of tagged words, as after a core reset, and
+returns the vectors that the engine must produce, with 0 for a tile that ended
+with a tag error. It follows the interface's rule on which words begin a tile,
+including a tile whose start word was lost.
 
 ``python3 model/vfe_model.py --self-test`` checks the model against results
 worked by hand, for example:
@@ -48,7 +46,9 @@ worked by hand, for example:
      - peak at lag ``(13, 3)``, vector lateral +3.0, axial -1.0
 
 It also checks the tag rules on a clean stream, a missing line, a restart in
-mid-tile and a stream that begins out of step. An earlier library of the
+mid-tile, a stream that begins out of step, a tile without its first line
+after a whole tile and after a tile cut short, a tile's last word sent twice,
+and a wrong tag from behind inside a tile. An earlier library of the
 same kinds of tile was also run through a behavioural stand-in for ``vfe``
 (kept out of the repository) with its own SystemVerilog version of the
 arithmetic, which produced every expected vector. The present library has been
@@ -787,7 +787,7 @@ On the RTL it passes in about a second.
 Back-end checks
 ---------------
 
-Three scripts of our own cover what sign-off does not measure on the built
+Four scripts of our own cover what sign-off does not measure on the built
 design. Each exits non-zero on a miss, and also on a missing tool, file or
 variable, a read error or a report it cannot parse.
 
@@ -806,6 +806,13 @@ variable, a read error or a report it cannot parse.
        targets, at all register and ``clk0`` pins, and the same figures for
        information at the port registers, which it takes from the timed
        paths of func mode.
+   * - ``scripts/check_read_reset.tcl``
+     - Traces the fan-in of the bridge's 32 read-data flip-flops and fails on
+       any register file flip-flop in it with an asynchronous reset or set
+       pin, and on a trace that misses ``enable``, ``vector_count``,
+       ``tag_error_count`` or ``last_vector``. It takes the database in
+       ``VFE_ODB`` or a netlist in ``VFE_NETLIST``, and also runs in CI on
+       the placed database.
    * - ``scripts/scan_shift.sh``
      - Traces the eight chains in the gate netlist (``scripts/scan_chains.py``)
        and shifts a random pattern 128 bits longer than the longest chain
@@ -813,7 +820,7 @@ variable, a read error or a report it cannot parse.
        ``scan_en``, ``test_mode`` and both resets high. Every bit that leaves a
        chain must equal the bit that entered it one chain length earlier.
 
-The two Tcl scripts run as ``openroad -exit -no_init scripts/NAME.tcl`` on the
+The clock scripts run as ``openroad -exit -no_init scripts/NAME.tcl`` on the
 database in ``VFE_ODB``, with the parasitics of ``VFE_SPEF`` when it is set
 and the placement estimate otherwise, in func mode. The scan script takes the
 netlist as its argument (``build/base/final/vfe.v`` by default). The cell
@@ -821,6 +828,12 @@ models are those of the PDK with ``FUNCTIONAL`` and a unit delay on the
 flip-flops only, so the clock trees have no skew in this simulation and the
 shift timing is left to the sign-off timing of shift mode. The tracer also
 fails when a scan flip-flop sits on no chain.
+
+The read reset check failed on the base's hand-off netlist of run 64, built
+before the register file lost its asynchronous reset: 97 register file
+flip-flops in the cone, all 97 of them ``sdfrtp`` cells with ``RESET_B``. It
+passed on the synthesized netlists of both revisions at commit ``1daff2f``
+(97 flip-flops in the base, 163 in the final).
 
 On a clock tree database of the base revision (placement estimate) the
 capture check failed at the fast corner. Bank 4's bit 16 is
