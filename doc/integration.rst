@@ -244,9 +244,11 @@ keep no phase or frequency relation between them. The only crossing is the
 register bridge behind the AHB slave, where every path ends in a two-flop
 synchronizer or in held data that a synchronized level qualifies. Those paths
 are bounded to 12.5 ns and carry no hold check. The bridge's handling of a
-short engine reset holds for an hclk period of up to 35 ns (Batur-VFE plan,
-section Clocks, resets and modes), so hclk must not run slower than that. In scan shift both clocks must
-come from one tester timing at 50 ns with their rising edges together, because
+short engine reset holds for an hclk period from 17.5 ns to 35 ns (Batur-VFE
+plan, section Clocks, resets and modes), so hclk must stay within that range
+while an access is in progress. ``hclk`` may stop between accesses, since the engine
+does not need it. In scan shift both clocks must come from one tester timing
+at 50 ns with their rising edges together, because
 the shift mode times them as synchronous and ``scan_en`` and ``test_mode``
 (timed on hclk) reach clk_core flip-flops.
 

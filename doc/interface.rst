@@ -291,9 +291,12 @@ held high, the correlator finishes a map exactly every 8,192 cycles, and
 vectors leave 8,192 cycles apart whenever consecutive peak fits do the same
 work. A peak on the grid edge skips one fit, so its vector leaves about 16
 cycles early. The last vector of a burst can come earlier still, because its
-normalizer then has the map banks to itself. The loader needs
-at least 1,458 cycles per tile, so the tile source has more than five times the
-bandwidth it needs. The latency from the last word of a tile to its vector is
+normalizer then has the map banks to itself. The loader takes one word every
+second cycle on average (four in each eight-cycle row period). A source at full
+rate therefore delivers a tile in about 2,916 cycles, about 2.8 times as fast
+as the correlator uses tiles. In the workload run of the bench the first and
+last words of a tile are taken 2,913 cycles apart, with the correlator busy or
+idle. The latency from the last word of a tile to its vector is
 at most about 8,192 cycles for the correlator plus 6,000 for the normalizer
 and peak fit, when nothing waits.
 
@@ -310,9 +313,10 @@ fits and ratios do the same work.
 Back-pressure
 ~~~~~~~~~~~~~
 
-``tile_ready`` falls whenever both window buffers hold tiles that the
-correlator has not finished, which is the normal pace of the stream, since the
-loader is more than five times faster than the correlator.
+While a tile loads, ``tile_ready`` is high in half of the cycles, at the
+loader's rate (section Throughput). It stays low whenever both window buffers
+hold tiles that the correlator has not finished. That is the normal pace of
+the stream, because the loader is faster than the correlator.
 
 The engine holds one finished vector in the output register and one in the peak
 fit. While ``vec_ready`` is low, finished vectors queue there, then the
@@ -438,7 +442,8 @@ being correlated, normalized or fitted, or waits at the output. With tiles at
 full rate and ``vec_ready`` high, tile ``k`` starts to correlate when the
 correlation of tile ``k - 1`` ends, every 8,192 cycles. Vector ``k - 1``
 leaves between about 60 cycles (a tile that uses no pair, or one with a tag
-error) and 5,100 cycles after that start, and at least 3,000 cycles before
+error) and 5,117 cycles after that start (the workload run of the bench),
+and at least 3,000 cycles before
 tile ``k + 1`` starts. A write made when vector ``k - 1`` leaves thus applies
 from tile ``k + 1`` on. For example, with
 ``ENERGY_FLOOR`` at 0 and a write of 100,000 done as vector 4 leaves, tiles 0
@@ -460,9 +465,10 @@ rising edge of ``hclk`` (NONSEQ or SEQ). IDLE and BUSY with ``hsel`` high get a
 zero-wait OKAY. The data phase holds ``hreadyout`` low until the register file
 has acted, and then has one cycle with ``hreadyout`` high and ``hresp`` low,
 with read data on ``hrdata``. The ERROR response is two cycles: ``hresp`` high
-with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata``
-is zero outside the last cycle of a read. ``hreadyout`` is high and ``hresp``
-low while ``hresetn`` is asserted, and an address phase at a rising edge of
+with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. Outside
+its own data phases the slave holds ``hreadyout`` high and ``hresp`` low.
+``hrdata`` is zero outside the last cycle of a read. ``hreadyout`` is high and
+``hresp`` low while ``hresetn`` is asserted, and an address phase at a rising edge of
 ``hclk`` at which ``hresetn`` is low is ignored, since AHB masters drive IDLE
 during reset.
 
@@ -575,4 +581,4 @@ Conflicts and ordering
    * - an AHB write to ``REJECT_COUNT`` in the cycle in which a flagged vector is counted (final revision)
      - the written value plus one, limited to ``0xFFFF_FFFF``
    * - a tag error and a read of ``TAG_ERROR_COUNT``
-     - the count follows the offending word by up to one vector period, because tags are checked as words leave the skid buffer and the loader waits there for a free window buffer
+     - while the vector output moves, the count follows the offending word by up to one vector period, because tags are checked as words leave the skid buffer and the loader waits there for a free window buffer. While ``vec_ready`` is low the correlator stops and both window buffers stay full. A start word at the head of the skid buffer then waits for a buffer, and the count of an error in a word behind it waits just as long. The count includes a tile before the tile's vector leaves.

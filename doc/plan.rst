@@ -111,8 +111,9 @@ Every bank port is scheduled in eight-cycle periods, one per kernel row.
      - loader writes (four banks at once)
 
 The loader writes only in slots 3 to 7 and only into the buffer not being read,
-so no bank ever sees a read and a write in one cycle. This gives the loader 5
-of every 8 cycles, 5,120 per vector against the 1,458 it needs.
+so no bank ever sees a read and a write in one cycle. This gives the loader
+five write slots in every eight cycles, of which it uses four, so a tile of
+1,458 words takes about 2,916 cycles of the 8,192 in a vector period.
 
 Row pipeline
 ~~~~~~~~~~~~
@@ -400,9 +401,9 @@ Cycles
 ~~~~~~
 
 In the base revision's workload run, with every vector normalized while the
-next tile is correlated, the normalizer takes 4,734 cycles (3,689 when the map
+next tile is correlated, the normalizer takes 4,768 cycles (3,850 when the map
 banks are its own) and the peak fit 35, so a vector reaches the result register
-4,772 cycles after its map closes. A map closes 52 cycles after the next
+4,806 cycles after its map closes. A map closes 52 cycles after the next
 tile's correlation starts, so the half is needed again by the tile after next
 8,140 cycles after its map closes.
 
@@ -424,8 +425,11 @@ The gate adds:
      - none
      - formed in the 130 cycles before the first drain word
 
-A vector then reaches the result register at most about 5,040 cycles after its
-map closes, which leaves about 3,100 cycles (38% of the 8,192-cycle vector
+A vector then reaches the result register at most about 5,070 cycles after its
+map closes. In the final revision's workload run the normalizer and its second
+pass take 5,010 cycles (4,012 when the map banks are their own) and the peak
+fit with the ratio 50, so a vector reaches the result register 5,063 cycles
+after its map closes. This leaves 3,077 cycles (38% of the 8,192-cycle vector
 period) before its half is needed again. A second pass that waited for each
 read to land before issuing the next, at four cycles per read, would take
 about 930 cycles with the drain traffic and still finish about 2,400 cycles
