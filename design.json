@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=host_reset", "+test=ahb",
-                 "+test=tag_errors", "+test=extremes", "+test=lanes", "+test=pause", "+test=enable"]
+                 "+test=tag_errors", "+test=extremes", "+test=lanes", "+test=pause", "+test=enable",
+                 "+test=lost_start", "+test=short_core_reset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vfe_model.py",

@@ -411,8 +411,8 @@ cycles early.
      - the cut access ends, a read in the first hclk cycle after each reset gets OKAY, ``CONTROL`` keeps its value, every vector, the accesses at the release served with OKAY (``CONTROL`` reads 0 after the write, ``CAPABILITY`` reads right)
      - Resets, R7
    * - ``ahb``
-     - accesses while the engine is in reset, IDLE and BUSY with ``hsel`` high, NONSEQ with ``hready`` low, byte and halfword transfers, every register, back-to-back transfers, a core reset in mid-access, ``hresetn`` while idle, a read whose address phase meets the first edge after ``hresetn`` rises, with ``test_mode`` at 0 and at 1
-     - responses and read data per register, no write from ERROR, IDLE or unselected transfers, no alias from ``haddr[11:2]``, the read at the release served with OKAY and the right data in both modes
+     - accesses while the engine is in reset, IDLE and BUSY with ``hsel`` high, NONSEQ with ``hready`` low, byte and halfword transfers, every register, back-to-back transfers, a core reset in mid-access, ``hresetn`` while idle, then at clk_core periods of 50, 75 and 100 ns with hclk at 20 ns a write of ``CONTROL`` followed by reads of ``CAPABILITY``, ``STATUS``, ``CAPABILITY`` and ``CONTROL`` and a back-to-back pair of ``CAPABILITY`` and ``STATUS`` (in the final revision also a write and a read of ``RATIO_THRESHOLD``), and last a read whose address phase meets the first edge after ``hresetn`` rises, with ``test_mode`` at 0 and at 1
+     - responses and read data per register, no write from ERROR, IDLE or unselected transfers, no alias from ``haddr[11:2]``, every read at the slow clk_core giving its own register's value and not the answer of the access before, the read at the release served with OKAY and the right data in both modes
      - AHB-Lite behaviour, Registers, Resets, R2, D2
    * - ``tag_errors``
      - tile 0 with a line left out, tile 1, tile 2 with a wrong tag, tile 3 cut short by tile 5's start word, tile 5 cut after its start word, tile 6 cut after 58 words, tile 4, then tile 5 cut after 1,000 words by tile 6's start word, tile 6 and tile 7, with ``TAG_ERROR_COUNT`` read back to back while the tiles go in
@@ -434,6 +434,14 @@ cycles early.
      - tiles 0 to 2 at full rate, sixteen short clears of ``ENABLE`` within tile 1 at random hclk spacing, then ``ENABLE`` cleared until vector 0 has come out, then set
      - no word taken while clear, vector 0 during the stop, tile 1 correct after the stops
      - ``CONTROL.ENABLE``, Conflicts and ordering
+   * - ``lost_start``
+     - at full rate with ``vec_ready`` high, tile 0, tile 1 without line 0 of frame 0, tile 2, tile 3 without line 26 of frame 8, tile 4 without line 0 of frame 0, tile 5, tile 6 with its last word sent twice, tile 7 and one word tagged ``16'h0008``. Then a core reset, tile 0 with its start word tagged ``16'h0001``, and tile 1
+     - vectors tile 0, 0, tile 2, 0, 0, tile 5, tile 6 and tile 7, both by the bench's tag rules and as written in the run, ``TAG_ERROR_COUNT`` of 3 before the reset, so the repeated word adds neither a vector nor a count. After the reset only tile 1's vector, since no word lies before the first one
+     - Tag checking and realignment
+   * - ``short_core_reset``
+     - with the engine idle and ``ENABLE`` at 0, a read of ``STATUS`` and a write of 1 to ``CONTROL`` back to back (1.5 to ``RATIO_THRESHOLD`` in the final revision), and ``rst_core_n`` low for 0.19, 0.6 or 2.5 ns, starting 0.1 ns to ten hclk periods after the read's address phase in steps of 0.5 ns, at hclk periods of 25.7, 31.28 and 31.9 ns (5,334 pairs, each after both resets)
+     - no hang, the read OKAY with ``0x0000_0001`` or ERROR, then an OKAY read of the written register eight hclk edges later, reading 0 after an ERROR write and the written value after an OKAY one, or either value when the reset came after the write's data phase began
+     - Resets, Accesses at the edge of a reset
 
 The tile source of the enable run never pauses, so every write of ``CONTROL``
 meets a word on the port. A word that the engine took while ``tile_ready`` was
@@ -528,9 +536,12 @@ Final revision tests
 
 The final bench (``tb/final/vfe_tb.sv``) is a copy of the base bench that
 differs only where the quality gate (Batur-VFE plan, section Final revision)
-needs it. It keeps the ten runs above and adds two, which makes twelve.
+needs it. The bench may have twelve runs, so the final folds the base's
+pause run into its enable run, which pauses the tile stream first and then
+toggles ``ENABLE``, and adds the gate run, whose first part checks the
+registers and ``REJECT_COUNT`` and whose second part runs the gate cases.
 
-The ten runs keep their tiles and checks, with these changes. A vector of a
+The base's runs keep their tiles and checks, with these changes. A vector of a
 complete tile is expected as its base vector with bit 31 set, and a tile with
 a tag error still as 0, since both gate registers stay at their reset value of
 0. Every workload tile takes the ratio division, so the workload run still
@@ -551,12 +562,12 @@ the flagged vectors it has taken since.
    * - Run
      - What it does
      - What it checks
+   * - ``enable``
+     - the pause run's tiles 0 and 1 and its pause, then tile 2, and with ``ENABLE`` still set the enable run's tiles 0 to 2 with its stops
+     - the checks of both runs above, and the counters read between the two parts
    * - ``gate``
-     - the 53 cases of ``cases.hex`` at full rate with ``vec_ready`` high. The registers of the first two cases are written before the first tile, and those of case ``k + 1``, when they differ from case ``k``'s, as vector ``k - 1`` leaves. ``REJECT_COUNT``, ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` are read at the end
-     - every vector and its quality code, ``REJECT_COUNT`` of 20, both registers read back as last written
-   * - ``gate_counter``
-     - reads the registers after reset, writes all ones to each of the three and reads them back, presets ``REJECT_COUNT`` to ``0xFFFF_FFFD``, then sends gate tile 3 cut after 700 words and four tiles at a threshold of 4095: tiles 3 and 6 at the floor of all ones, and tile 3 at a floor of 2^21 and of 2^21 + 1, each floor written as the vector two tiles earlier leaves. It reads the counter after each vector, writes 0 to it, makes eight writes of ``REJECT_COUNT`` with a flagged vector taken 1 to 8 ``clk_core`` cycles into the write, then sets all three registers and asserts ``rst_core_n``
-     - 0 and no count for the cut tile, ``0xF000_0000`` where no pair is used, the vector of case 8 at the floor of 2^21 (every pair of tile 3 has exactly that energy), reset values 0 and ``CAPABILITY`` of ``0x0000_0114``, read-back values ``0x0000_0FFF``, ``0x003F_FFFF`` and ``0xFFFF_FFFF``, counts ``0xFFFF_FFFE``, ``0xFFFF_FFFF``, ``0xFFFF_FFFF`` and ``0xFFFF_FFFF``, 0 after the write, the written value up to some delay and one more from there on, all ones kept by a write of all ones at that delay, and 0 in all three after the reset
+     - first the counter part. It reads the registers after reset, writes all ones to each of the three and reads them back, presets ``REJECT_COUNT`` to ``0xFFFF_FFFD``, then sends gate tile 3 cut after 700 words and four tiles at a threshold of 4095: tiles 3 and 6 at the floor of all ones, and tile 3 at a floor of 2^21 and of 2^21 + 1, each floor written as the vector two tiles earlier leaves. It reads the counter after each vector, writes 0 to it, makes eight writes of ``REJECT_COUNT`` with a flagged vector taken 1 to 8 ``clk_core`` cycles into the write, then sets all three registers and asserts ``rst_core_n``. From that reset come the 53 cases of ``cases.hex`` at full rate with ``vec_ready`` high. The registers of the first two cases are written before the first tile, and those of case ``k + 1``, when they differ from case ``k``'s, as vector ``k - 1`` leaves. ``REJECT_COUNT``, ``RATIO_THRESHOLD`` and ``ENERGY_FLOOR`` are read at the end
+     - in the counter part, 0 and no count for the cut tile, ``0xF000_0000`` where no pair is used, the vector of case 8 at the floor of 2^21 (every pair of tile 3 has exactly that energy), reset values 0 and ``CAPABILITY`` of ``0x0000_0114``, read-back values ``0x0000_0FFF``, ``0x003F_FFFF`` and ``0xFFFF_FFFF``, counts ``0xFFFF_FFFE``, ``0xFFFF_FFFF``, ``0xFFFF_FFFF`` and ``0xFFFF_FFFF``, 0 after the write, the written value up to some delay and one more from there on, all ones kept by a write of all ones at that delay, and 0 in all three after the reset. In the cases, every vector and its quality code, ``REJECT_COUNT`` of 20, both registers read back as last written
 
 The writes across a count start at the falling edge of ``hclk`` closest after
 a rising edge of ``clk_core``. The two clocks repeat their phase every 100 ns,
@@ -602,13 +613,13 @@ Each limit of the gate is covered by these cases of the gate run:
    * - register writes while vectors are in flight
      - every change of register values in the run
    * - register reset values and read-back, ``REJECT_COUNT`` at its end, its clear by a write
-     - gate_counter run
+     - gate run, first part
 
 The code ``0000`` of a tag error is covered by the tag_errors run, and with
-both registers above 0 by the gate_counter run. No run covers a write to
+both registers above 0 by the gate run's first part. No run covers a write to
 ``RATIO_THRESHOLD`` or ``ENERGY_FLOOR`` at the very edge at which a tile starts
 to correlate, since the bench cannot place an access on a given ``clk_core``
-cycle. The gate_counter run reaches a count in the very cycle of a write to
+cycle. The gate run's first part reaches a count in the very cycle of a write to
 ``REJECT_COUNT``, but it cannot tell the written value plus one there from a
 write that acts one cycle later, because the ports do not show in which cycle
 a write acts. A copy of the RTL that drops a count in the cycle of a write
@@ -617,6 +628,8 @@ passed that run.
 Final revision results
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The table below is of the bench at commit ``096e021``, before the pause and
+gate_counter runs were folded into the enable and gate runs.
 ``signoff run signoff/vfe-final.toml --only design,bench`` passed both groups
 on the final RTL, with every vector equal to the model's, ``bench_lanes`` 20,
 ``bench_vector_cycles`` 8192 and 8.7 s of simulation for the twelve runs.
@@ -947,6 +960,45 @@ checks passed on the same netlist.
 
 Results
 -------
+
+On the RTL and benches of the loader, bridge and register file mends (commit
+``1daff2f`` with the lost_start and short_core_reset runs and the slow
+``clk_core`` phase of the ahb run), ``--only design,bench,coverage,mutants``
+passed on both revisions with twelve runs each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final
+   * - lines
+     - 98.9% (877 of 887)
+     - 99.2% (971 of 979)
+   * - branches
+     - 97.9% (379 of 387)
+     - 98.6% (424 of 430)
+   * - mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 18 of 20
+   * - simulation of all runs
+     - 8.8 s
+     - 11.2 s
+
+The survivors are the ``lag_first`` inversion in the sequencer (both
+revisions, below) and, in the final, ``write_back`` stuck at 1 in the
+ensemble's port select. On the RTL before the mends (commit ``9aeb8a0``) the
+lost_start run failed at vector 1 (``0c041178`` for ``00000000`` in the base,
+``8c041178`` in the final), and the short_core_reset run failed 23 of its
+5,334 trials in each revision, the first a write of ``CONTROL`` (final:
+``RATIO_THRESHOLD``) that ended with ERROR and was then read back as written,
+with hclk at 31.28 ns and a core reset of 0.19 ns 126.60 ns after the read's
+address phase. A copy of the bridge without the ``acknowledge_seen`` term of
+``handshake_idle`` failed the ahb run at a ``clk_core`` period of 50 ns
+(``CAPABILITY`` read as ``00000000``). The results below are of earlier RTL.
 
 ``signoff run signoff/vfe.toml --only lock,design,bench`` passed all three
 groups on the RTL of the review fixes, with ``bench_lanes`` 20 and

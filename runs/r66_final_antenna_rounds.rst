@@ -143,7 +143,9 @@ started at 10:00 beside the trial, to build the base with the split route
 stage. By 11:40 its main route (``droute``, 1,756 s) had ended with 0
 violations and the route stage (796 s) had run two antenna rounds to 0
 (4,692 to 0 in 8 passes, then 891 to 0 in 5); the ECO stage was running.
-Its later figures are not in this record. Its route stage's picture:
+The machine was replaced before the next session and its build folder went
+with it, so the ECO and sign-off of run 68 gave no result. The base was next
+built after the RTL mends of ``1daff2f`` (run 69, ``r69_base_mends.rst``). Its route stage's picture:
 
 .. image:: images/r68_base_route.png
    :width: 100%

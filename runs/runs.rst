@@ -630,7 +630,7 @@ corner's, and area is the standard-cell area with taps.
      - 561,184 (after the tree)
      - ``r66_final_antenna_rounds.rst``
    * - 68
-     - base's build at ``1ac0bc5`` (split route stage) from a clean checkout, 8 threads: main route 0 violations, both antenna rounds to 0; ECO running when recorded
+     - base's build at ``1ac0bc5`` (split route stage) from a clean checkout, 8 threads: main route 0 violations, both antenna rounds to 0; ECO and sign-off lost with the machine
      -
      -
      -

@@ -40,6 +40,8 @@ module vfe_tb;
   localparam int SKIP_LINE = 1;
   localparam int WRONG_TAG = 2;
   localparam int TRUNCATE = 3;
+  localparam int REPEAT_WORD = 4;
+  localparam int STRAY = 5;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -123,23 +125,31 @@ module vfe_tb;
   endfunction
 
   // Clocks
+  //
+  // core_period_ns stays the period of +period_ns. A run may slow clk_core
+  // from the next half on through core_half_ns, and sets it back from
+  // core_period_ns.
   real core_period_ns = 12.5;
+  real core_half_ns = 6.25;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 12.5;
     end
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    core_half_ns = core_period_ns / 2.0;
+    forever #(core_half_ns) clk_core = ~clk_core;
   end
 
   // hclk starts 3.3 ns late to keep its edges away from those of clk_core. A
-  // run moves the phase between the clocks by stretching one low half.
+  // run moves the phase between the clocks by stretching one low half, and
+  // may change the period from the next half on.
   real hclk_shift_ns = 0.0;
+  real hclk_half_ns = 10.0;
 
   initial begin
     #3.3;
     forever begin
-      #10.0 hclk = ~hclk;
+      #(hclk_half_ns) hclk = ~hclk;
       if (!hclk && hclk_shift_ns > 0.0) begin
         #(hclk_shift_ns);
         hclk_shift_ns = 0.0;
@@ -217,11 +227,13 @@ module vfe_tb;
   // The bench follows the tag rules on every word the engine takes, so that a
   // core reset or a spoiled tile needs no special expectations.
   logic [31:0] expected [$];
-  bit          track_in_step = 1'b0;
   bit          track_in_tile = 1'b0;
   int          track_index = 0;
   int          track_tile = 0;
   int          track_errors = 0;
+  logic [11:0] track_previous = '0;
+  bit          track_previous_known = 1'b0;
+  bit          track_previous_behind = 1'b0;
   bit          follow_plan = 1'b0;
   logic [31:0] planned [$];
   int          plan_outcomes = 0;
@@ -236,45 +248,66 @@ module vfe_tb;
     expected.push_back(vector);
   endfunction
 
-  function automatic void track_word(logic [15:0] tag, int tile);
-    logic [15:0] next_tag;
+  // Position right after the given one in the tile format
+  function automatic logic [11:0] following_position(logic [11:0] position);
+    logic [3:0] frame;
+    logic [4:0] line;
+    logic [2:0] word;
 
-    if (!track_in_step) begin
-      if (tag == START_TAG) begin
-        track_in_step = 1'b1;
-        track_in_tile = 1'b1;
-        track_index = 1;
-        track_tile = tile;
-      end
-      return;
-    end
-
-    next_tag = track_in_tile ? stream_tag(track_index) : START_TAG;
-    if (tag == next_tag) begin
-      if (!track_in_tile) begin
-        track_in_tile = 1'b1;
-        track_index = 1;
-        track_tile = tile;
+    frame = position[11:8];
+    line = position[7:3];
+    word = position[2:0] + 3'd1;
+    if (position[2:0] == 3'(LINE_WORDS - 1)) begin
+      word = '0;
+      if (position[7:3] == 5'(LINES - 1)) begin
+        line = '0;
+        frame = position[11:8] + 4'd1;
       end else begin
-        if (tile != track_tile) fail("bench fault, one tile takes words of two case tiles");
-        track_index++;
-        if (track_index == TILE_WORDS) begin
-          expect_vector(case_vector(track_tile));
-          track_in_tile = 1'b0;
-        end
+        line = position[7:3] + 5'd1;
+      end
+    end
+    return {frame, line, word};
+  endfunction
+
+  // A tile begins at a start word, or at the second of two words in order
+  // when the first lay behind the word before it. Such a tile lost its start
+  // word and ends at once with a tag error. With no tile open, any other word
+  // is dropped without a vector or a count.
+  function automatic void track_word(logic [15:0] tag, int tile);
+    bit behind;
+    bit follows;
+
+    behind = track_previous_known && tag[15:12] == 4'd0 && tag[11:0] < track_previous;
+    follows = track_previous_behind && tag == {4'd0, following_position(track_previous)};
+    track_previous = tag[11:0];
+    track_previous_known = 1'b1;
+    track_previous_behind = 1'b0;
+
+    if (track_in_tile && tag == stream_tag(track_index)) begin
+      if (tile != track_tile) fail("bench fault, one tile takes words of two case tiles");
+      track_index++;
+      if (track_index == TILE_WORDS) begin
+        expect_vector(case_vector(track_tile));
+        track_in_tile = 1'b0;
       end
     end else if (tag == START_TAG) begin
-      track_errors++;
-      expect_vector('0);
-      track_index = 1;
-      track_tile = tile;
-    end else begin
       if (track_in_tile) begin
         track_errors++;
         expect_vector('0);
       end
-      track_in_step = 1'b0;
+      track_in_tile = 1'b1;
+      track_index = 1;
+      track_tile = tile;
+    end else if (track_in_tile) begin
+      track_errors++;
+      expect_vector('0);
       track_in_tile = 1'b0;
+      track_previous_behind = behind;
+    end else if (follows) begin
+      track_errors++;
+      expect_vector('0);
+    end else begin
+      track_previous_behind = behind;
     end
   endfunction
 
@@ -309,10 +342,22 @@ module vfe_tb;
     return segment >= schedule_tile.size();
   endfunction
 
+  // A repeated word makes its segment one word longer, and a stray word is a
+  // segment of its own
+  function automatic int segment_words(int index);
+    if (schedule_kind[index] == STRAY) return 1;
+    return schedule_kind[index] == REPEAT_WORD ? TILE_WORDS + 1 : TILE_WORDS;
+  endfunction
+
+  function automatic int source_word(int index, int position);
+    if (schedule_kind[index] == REPEAT_WORD && position > schedule_position[index]) return position - 1;
+    return position;
+  endfunction
+
   // Step over left-out lines, truncations and tile ends
   function automatic void settle_source();
     while (!source_done()) begin
-      if (word_index >= TILE_WORDS) begin
+      if (word_index >= segment_words(segment)) begin
         segment++;
         word_index = 0;
       end else if (schedule_kind[segment] == TRUNCATE && word_index >= schedule_position[segment]) begin
@@ -426,8 +471,9 @@ module vfe_tb;
     core_reset_seen = 1'b1;
     core_reset_edges = 0;
     expected.delete();
-    track_in_step = 1'b0;
     track_in_tile = 1'b0;
+    track_previous_known = 1'b0;
+    track_previous_behind = 1'b0;
     track_errors = 0;
     vectors_since_reset = 0;
     last_vector = '0;
@@ -478,13 +524,13 @@ module vfe_tb;
     if (!tile_valid || source_moved) begin
       if (!source_done() && segment != pause_segment && $urandom_range(99) >= gap_percent) begin
         tile = schedule_tile[segment];
-        tag = stream_tag(word_index);
-        if (schedule_kind[segment] == WRONG_TAG && word_index == schedule_position[segment]) begin
+        tag = stream_tag(source_word(segment, word_index));
+        if (schedule_kind[segment] inside {WRONG_TAG, STRAY} && word_index == schedule_position[segment]) begin
           tag = schedule_tag[segment];
         end
         tile_valid = 1'b1;
         tile_tag = tag;
-        tile_data = case_word(tile, word_index);
+        tile_data = case_word(tile, source_word(segment, word_index));
         offered_tile = tile;
       end else if (source_done() && stray_words) begin
         tile_valid = 1'b1;
@@ -1374,11 +1420,49 @@ module vfe_tb;
     after_host_reset_ends();
     check_register(CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after hresetn");
 
+    slow_core_accesses();
+
     // A read whose address phase meets the first edge after hresetn rises is
     // served, through the synchronizer and with test_mode passing the pin
     read_at_host_release(1'b0);
     read_at_host_release(1'b1);
     finish_run(32'h1);
+  endtask
+
+  // Accesses back to back with clk_core four to eight times slower than hclk.
+  // The acknowledge of one access then falls several hclk cycles after the
+  // slave's own gap between requests has run out, and the next request must
+  // still wait for it, or it takes the answer of the access before. The
+  // periods are multiples of 1.25 ns, so no clk_core edge meets one of hclk.
+  task automatic slow_core_accesses();
+    real periods [3];
+    logic [31:0] control;
+    logic [31:0] data;
+    logic [31:0] second;
+    string clock;
+
+    periods = '{50.0, 75.0, 100.0};
+    foreach (periods[period]) begin
+      core_half_ns = periods[period] / 2.0;
+      repeat (2) @(posedge clk_core);
+      clock = $sformatf("at a clk_core of %0.0f ns", periods[period]);
+      control = period % 2 == 0 ? 32'h1 : 32'h0;
+
+      write_register(CONTROL, control);
+      check_register(CAPABILITY, CAPABILITY_VALUE, {"CAPABILITY after CONTROL ", clock});
+      check_register(STATUS, 32'h1, {"STATUS ", clock});
+      check_register(CAPABILITY, CAPABILITY_VALUE, {"CAPABILITY after STATUS ", clock});
+      check_register(CONTROL, control, {"CONTROL ", clock});
+      ahb_pair(1'b0, CAPABILITY, '0, 1'b0, STATUS, '0, data, second);
+      if (data !== CAPABILITY_VALUE || second !== 32'h1) begin
+        fail($sformatf("back-to-back reads %s give %08h %08h", clock, data, second));
+      end
+    end
+
+    core_half_ns = core_period_ns / 2.0;
+    repeat (2) @(posedge clk_core);
+    write_register(CONTROL, 32'h0);
+    check_register(CONTROL, 32'h0, "CONTROL after the slow clk_core");
   endtask
 
   task automatic read_at_host_release(input bit bypass);
@@ -1396,6 +1480,181 @@ module vfe_tb;
     @(negedge hclk);
     test_mode = 1'b0;
     after_host_reset_ends();
+  endtask
+
+  // Tiles that lost their start word, each behind a whole tile or one cut
+  // short, and a stray word after a whole tile. Then a word from behind, a
+  // core reset, and a tile from word 1 on whose first word follows position
+  // 0, which must begin no tile, since no word came before it.
+  task automatic run_lost_start();
+    watchdog_cycles = 120000;
+    add_tile(0);
+    add_segment({16'd1, 16'(SKIP_LINE), 16'd0, 16'h0000});
+    add_tile(2);
+    add_segment({16'd3, 16'(TRUNCATE), 16'd1452, 16'h0000});
+    add_segment({16'd4, 16'(SKIP_LINE), 16'd0, 16'h0000});
+    add_tile(5);
+    add_segment({16'd6, 16'(REPEAT_WORD), 16'(TILE_WORDS - 1), 16'h0000});
+    add_tile(7);
+    add_segment({16'd7, 16'(STRAY), 16'd0, 16'h0008});
+    add_segment({16'd0, 16'(WRONG_TAG), 16'd0, 16'h0001});
+    add_tile(1);
+    planned = '{tile_vectors[0], '0, tile_vectors[2], '0, '0, tile_vectors[5],
+                tile_vectors[6], tile_vectors[7], tile_vectors[1]};
+    follow_plan = 1'b1;
+    pause_segment = 9;
+    start_engine();
+
+    while (segment < pause_segment || expected.size() != 0) @(posedge clk_core);
+    wait_cycles(16);
+    if (vectors_received != 8 || track_errors != 3) begin
+      fail($sformatf("%0d vectors and %0d tag errors for the lost_start stream, expected 8 and 3", vectors_received,
+                     track_errors));
+    end
+    check_register(TAG_ERROR_COUNT, 32'd3, "TAG_ERROR_COUNT before the core reset");
+
+    pulse_core_reset(4);
+    after_core_reset_ends();
+    wait_for_engine();
+    pause_segment = -1;
+    write_register(CONTROL, 32'h1);
+    finish_run(32'h0);
+  endtask
+
+  // Engine resets too short for the slave to see, across a read of STATUS
+  // and a write of CONTROL back to back, with the engine idle
+  int          short_trials = 0;
+  int          short_write_errors = 0;
+  int          short_read_errors = 0;
+  int          short_late_pulses = 0;
+  int          short_failures = 0;
+
+  // Every trial runs, and the run fails at the end if any broke a rule
+  function automatic void trial_fault(string reason);
+    short_failures++;
+    $display("trial fault: %s", reason);
+  endfunction
+
+  task automatic run_short_core_reset();
+    real periods [3];
+    real widths [3];
+
+    periods = '{25.7, 31.28, 31.9};
+    widths = '{0.19, 0.6, 2.5};
+    watchdog_cycles = 700000;
+    repeat (8) @(posedge hclk);
+    release_host_reset();
+    release_core_reset();
+    after_host_reset_ends();
+    wait_for_engine();
+
+    foreach (periods[period]) begin
+      foreach (widths[width]) begin
+        for (real offset = 0.1; offset < 10.0 * periods[period]; offset += 0.5) begin
+          pair_across_short_reset(periods[period], widths[width], offset);
+        end
+      end
+    end
+    $display("%0d pairs across a short core reset: %0d reads and %0d writes ended with ERROR, %0d resets within the write",
+             short_trials, short_read_errors, short_write_errors, short_late_pulses);
+    if (short_failures != 0) fail($sformatf("%0d of %0d pairs across a short core reset broke the rules", short_failures, short_trials));
+    if (short_write_errors == 0) fail("no write of a pair met a core reset");
+
+    hclk_half_ns = 10.0;
+    pulse_core_reset(4);
+    after_core_reset_ends();
+    wait_for_engine();
+    finish_run(32'h1);
+  endtask
+
+  // A read of STATUS whose address phase completes at edge h of hclk, a write
+  // of 1 to CONTROL behind it, and a core reset of width_ns that starts
+  // offset_ns after h. Each trial starts from both resets with ENABLE at 0.
+  task automatic pair_across_short_reset(input real period_ns, input real width_ns, input real offset_ns);
+    logic [31:0] status;
+    logic [31:0] control;
+    bit read_error;
+    bit write_error;
+    realtime pulse_time;
+    realtime write_start;
+    int cycles;
+    string trial;
+
+    trial = $sformatf("hclk %0.2f ns, core reset of %0.2f ns at %0.2f ns after the read", period_ns, width_ns, offset_ns);
+    hclk_half_ns = period_ns / 2.0;
+    pulse_host_reset(2);
+    after_host_reset_ends();
+    pulse_core_reset(2);
+    after_core_reset_ends();
+    wait_for_engine();
+
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = STATUS;
+    hwrite = 1'b0;
+    hsize = WORD;
+    pulse_time = $realtime + hclk_half_ns + offset_ns;
+    write_start = 0;
+    engine_disabled = 1'b0;
+
+    fork
+      begin
+        #(pulse_time - $realtime);
+        rst_core_n = 1'b0;
+        #(width_ns);
+        rst_core_n = 1'b1;
+        // ENABLE is unknown until CONTROL is read back
+        engine_disabled = 1'b0;
+      end
+      begin
+        @(negedge hclk);
+        haddr = CONTROL;
+        hwrite = 1'b1;
+        cycles = 0;
+        while (!hreadyout) begin
+          @(negedge hclk);
+          if (++cycles > AHB_TIMEOUT) fail($sformatf("read of STATUS never completes, %s", trial));
+        end
+        status = hrdata;
+        read_error = hresp;
+        write_start = $realtime + hclk_half_ns;
+
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = IDLE;
+        hwrite = 1'b0;
+        hwdata = 32'h1;
+        cycles = 0;
+        while (!hreadyout) begin
+          @(negedge hclk);
+          if (++cycles > AHB_TIMEOUT) fail($sformatf("write of CONTROL never completes, %s", trial));
+        end
+        write_error = hresp;
+        @(negedge hclk);
+        hwdata = '0;
+      end
+    join
+
+    // Past the window after the reset
+    repeat (8) @(posedge hclk);
+    read_register(CONTROL, control);
+    engine_disabled = !control[0];
+    short_trials++;
+    if (read_error) short_read_errors++;
+    if (write_error) short_write_errors++;
+
+    if (!read_error && status !== 32'h1) trial_fault($sformatf("read of STATUS gives %08h, %s", status, trial));
+    if (control[31:1] !== '0) trial_fault($sformatf("CONTROL reads %08h, %s", control, trial));
+    if (write_error && control[0]) trial_fault($sformatf("write of CONTROL got ERROR, and CONTROL then reads 1, %s", trial));
+
+    // A write that the register file may have done before the reset can end
+    // OKAY and still be undone by it
+    if (pulse_time < write_start) begin
+      if (!write_error && !control[0]) trial_fault($sformatf("write of CONTROL got OKAY, and CONTROL then reads 0, %s", trial));
+    end else begin
+      short_late_pulses++;
+    end
   endtask
 
   task automatic run_tag_errors();
@@ -1527,6 +1786,8 @@ module vfe_tb;
       "lanes": run_lanes();
       "pause": run_pause();
       "enable": run_enable();
+      "lost_start": run_lost_start();
+      "short_core_reset": run_short_core_reset();
       default: fail({"unknown test ", test});
     endcase
   end

@@ -210,6 +210,17 @@ the one clock edge that its gated clock passes in IDLE, in place of
 `fit_start` (commit `5a6a210`), because the path through `fit_start` missed
 setup by 2.495 ns at ss on run 36's global route; the function is the same,
 and the final's bench, coverage and mutants pass on it.
+Three faults found against the interface were mended in both revisions at
+commit `1daff2f`. The loader now also begins a tile at the second of two
+words in order that lie behind the word before them, so a tile that lost its
+start word still gives one vector of 0 and one tag-error count (bench run
+`lost_start`). The AHB side of the bridge raises no request before the fourth
+`hclk` edge after the previous one fell, so a refusal that the engine sends
+after a reset too short for the slave to see no longer answers the next
+access (`short_core_reset`). The register file has no asynchronous reset and
+is cleared at clock edges while the bridge cannot act, so a read near an
+engine reset never returns a partly cleared register
+(`scripts/check_read_reset.tcl` in sign-off and CI).
 
 ## Status
 
