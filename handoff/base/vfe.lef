@@ -2181,21 +2181,21 @@ MACRO vfe
   END VPWR
   OBS
     LAYER nwell ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER pwell ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER li1 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER met1 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER met2 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER met3 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER met4 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
     LAYER met5 ;
-     RECT  0 0 2325.3 1555.005 ;
+     RECT  0 0 2325.3 1551.07 ;
   END
 END vfe
 END LIBRARY
