@@ -638,3 +638,12 @@ corner's, and area is the standard-cell area with taps.
      - 0 router violations after the route stage
      -
      - ``r66_final_antenna_rounds.rst``
+   * - 69
+     - base with the loader, bridge and register file mends (``1daff2f``), fresh clone, ``make signoff THREADS=8``; SIGNOFF PASS with ``--record`` after its hand-off set was committed
+     - +0.168 (sign-off)
+     - 0.000
+     - +0.054 (sign-off)
+     - 60 (72 before repair)
+     - 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing, DRC and LVS clean
+     - 523,413 (sign-off's cell area)
+     - ``r69_base_mends.rst``

@@ -9,16 +9,18 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision after the ECO and finish stages of run 53, the clean build](runs/images/r53_final.png)
+![Base revision after the ECO and finish stages of run 69](runs/images/r69_base_final.png)
 
-The base revision is **signed off**: `make signoff` from a clean checkout
-with an empty build folder ended in SIGNOFF PASS with every project script
-passing, in run 53 (8 threads, commit `ef9ada2`) and again in run 59 on
-another machine (commit `374b885`) and in run 64 (commit `abab500`), which
-repeated run 53 stage by stage to the same hand-off set and figures. `signoff run signoff/vfe.toml --record`
-on run 53's database passed too (30 checks); `runs/signoff.csv` holds it
-(commit `774f432`). Setup +0.228 ns and hold +0.053 ns in both modes at
-every corner, no electrical miss, DRC and LVS clean. The final revision
+The base revision is **signed off** with the loader, bridge and register
+file mends of commit `1daff2f`: run 69 built it with `make signoff
+THREADS=8` from a clean checkout with an empty build folder, its hand-off set
+is committed in `handoff/base/`, and at the commit that holds that set
+`make signoff` ended in SIGNOFF PASS with every project script passing.
+`signoff run signoff/vfe.toml --record` on the same database passed too, and
+`runs/signoff.csv` holds its figures. Setup +0.168 ns and hold +0.054 ns in
+both modes at every corner, no electrical miss, DRC and LVS clean
+(`runs/r69_base_mends.rst`). The base before the mends was signed off in
+runs 53, 59 and 64 (commits `ef9ada2`, `374b885`, `abab500`). The final revision
 (the vector quality gate) is not signed off: its main detailed route
 leaves 4 violations in one spot after pass 44 (runs 58 and 63), and the
 diodes for its 470 antenna nets, placed before that route, slowed it to
@@ -35,22 +37,22 @@ Release 1.0 is not made. See Status,
 |---|---|---|---|
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.8% and 97.9%, 30 of 30 and 19 of 20 (`049daee`); final 99.2% and 98.6%, 30 of 30 and 17 of 20 (`096e021` with gate tile 15 redrawn) | `make function` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.228 ns, in both modes at every corner (flow's extraction +0.146 ns) | run 53, `ef9ada2` |
-| Hold | met at every corner | sign-off's hold +0.053 ns, in both modes at every corner (flow: +0.368 ns at ss, +0.053 ns at ff) | run 53 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree, 43.2% after the ECO; final 44.7% after the tree | runs 46 and 53, run 56 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.9% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 18 of 20 | `make function`, `0b4e54c` |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.168 ns, in both modes at every corner (flow's extraction +0.131 ns) | run 69, `1daff2f` |
+| Hold | met at every corner | sign-off's hold +0.054 ns, in both modes at every corner (flow: +0.379 ns at ss, +0.056 ns at ff) | run 69 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree (run 46), 43.1% after the ECO (run 69); final 44.7% after the tree (run 56) | runs 46, 69 and 56 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
-| Cells | about 35,500 base and 38,300 final (estimate) | 63,304 and 67,114 synthesized (delay mapping); about 85,700 base after the tree | runs 35 and 36 |
-| Global routing | no overflow | 45 before repair and 47 after it (router's totals), all in gcells of tied second-port pins at the macros' outer faces; no channel overflows | runs 44, 46 and 53 |
-| Detailed routing | no violation | base: 0 router violations after the route stage and after each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot after pass 44; not yet routed with its antenna diodes | runs 53, 59 and 64; runs 58 and 63 |
-| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.197 ns at ss, 0.421 ns at ff, insertion 3.476 to 4.673 ns at ss (own script, extracted) | run 53 |
-| Port register skew | 0.5 ns about the mean | spread 0.360 ns at ss, 0.121 ns at ff (own script); sign-off's clocks check passed | run 53 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.331 ns at ss and 0.065 ns at ff over the 8 macros (estimate) | run 53 |
-| Static IR drop | 3% per rail | 0.69% (12.4 mV) on VGND, 0.68% on VPWR (estimate) | run 53 |
-| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 53 |
-| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[1]` at 0.453 ns at ss | run 53 |
-| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 53 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS from a clean checkout (`make signoff`), 30 checks, recorded in `runs/signoff.csv`, and again in runs 59 and 64 with the same figures; final: not signed off | run 53, `ef9ada2`; run 59, `374b885`; run 64, `abab500` |
+| Cells | about 35,500 base and 38,300 final (estimate) | 63,699 base and 67,114 final synthesized (delay mapping); about 85,700 base after the tree | run 69, run 36, run 46 |
+| Global routing | no overflow | 72 before repair and 60 after it (router's totals), all in gcells of tied second-port pins over the macros; no channel overflows | run 69 |
+| Detailed routing | no violation | base: 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot after pass 44; not yet routed with its antenna diodes | run 69; runs 58 and 63 |
+| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 0.934 ns at ss, 0.319 ns at ff, insertion 3.602 to 4.536 ns at ss (own script, extracted) | run 69 |
+| Port register skew | 0.5 ns about the mean | spread 0.350 ns (sign-off's clocks figure); sign-off's clocks check passed | run 69 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.209 ns at ss and 0.021 ns at ff over the 8 macros, both at W5 (estimate) | run 69 |
+| Static IR drop | 3% per rail | 0.692% (12.5 mV) (estimate) | run 69 |
+| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 69 |
+| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[3]` at 0.427 ns at ss | run 69 |
+| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 69 |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS with every project script (`make signoff`) and with `--record` (`runs/signoff.csv`); final: not signed off | run 69 |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -65,10 +67,10 @@ the read capture margin, power and IR drop) are estimates.
 | `constraints/` | `vfe.sdc`, one file for the flow and the func and shift modes |
 | `flow/` | Tcl flow: `common/` (libraries, views, reports), `vfe/` (synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, hand-off views) |
 | `signoff/` | sign-off configurations of both revisions, the specification's locked limits, and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
+| `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift, register file reset), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
 | `doc/` | plan, interface, floorplan, integration, verification and design review (reStructuredText) |
 | `runs/` | run table and records |
-| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 53) |
+| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 69) |
 
 ## Tools
 
@@ -88,8 +90,8 @@ It runs `signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants`
 the case generator's checks of both revisions, the four-state reset check,
 and the final revision's design, bench, coverage and mutants
 (`signoff/vfe-final.toml`) and four-state reset check. Then it runs the base's
-flow through global placement, `signoff run --early` on the placed database
-and `scripts/check_floorplan.tcl` on it. The final revision's flow is not in
+flow through global placement, `signoff run --early` on the placed database,
+and `scripts/check_floorplan.tcl` and `scripts/check_read_reset.tcl` on it. The final revision's flow is not in
 CI. From a fresh clone with an empty `HOME`, `.ci/run` passed in 1,617 s
 with `make ci` at 6 threads in place of 8 (commit `68bd648`, the run-time SRAM
 abstract of run 44 included), most of it in the two revisions' mutants and
@@ -104,13 +106,13 @@ The flow stages, each saving a database under `build/VARIANT/STAGE/`
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 the variant's sign-off configuration and the project's own scripts (scan
 shift on the routed netlist, four-state reset, SRAM capture clock, clock
-skew and insertion, floorplan), and fails if any of them fails. `make views`
+skew and insertion, floorplan, register file reset), and fails if any of them fails. `make views`
 writes the hand-off views (abstract LEF, Liberty at ss, tt and ff, the SDC of
 each mode); the hand-off set (those views, the netlist, DEF and SPEFs
 compressed without name or date, the GDS's checksum) is built in
 `build/VARIANT/handoff/` before sign-off, and `make handoff` copies it into
 `handoff/VARIANT/`, which is committed and which sign-off's rebuilt check
-compares with each new build. `handoff/base/` holds run 53's set. The
+compares with each new build. `handoff/base/` holds run 69's set. The
 GDS is not committed (it holds the kit's SRAM layouts), and its checksum
 changes with every build, since the GDS writer stamps its time into it. A stage is
 redone only when the content of its inputs changes, and its time goes to
@@ -184,7 +186,10 @@ run 53 exactly, stage by stage, to the hand-off set and sign-off's figures:
 | GDS | 19 | 7 |
 | views, hand-off set, sign-off and the project's scripts (`-j 8`) | about 2,240 (DRC 1,725) | about 1,100 (DRC 967) |
 
-About 7.2 hours in all for run 53 and 2.8 hours for run 59. Run 53's first
+About 7.2 hours in all for run 53 and 2.8 hours for run 59. Run 69 (commit
+`1daff2f`, with the split route stage, beside bench and mutant runs) took
+8,781 s to the GDS and about 20 minutes for sign-off and the scripts; its
+stage times are in `runs/r69_base_mends.rst`. Run 53's first
 sign-off failed only the rebuilt check, because `handoff/base/` still held
 run 48's set; `make handoff` then committed this run's set (`ef9ada2`), and
 `make signoff` at that commit rebuilt nothing and passed. In run 59 the
@@ -228,26 +233,21 @@ Closed:
 
 - The full RTL of both revisions at 20 lanes passes its bench with the
   stated throughput, coverage and mutants (CI, `make function`).
-- The base: `make signoff` from a clean checkout with an empty build
-  folder ends in SIGNOFF PASS with every project script passing (run 53,
-  8 threads, commit `ef9ada2`; again in run 59 at `374b885` on another
-  machine and in run 64 at `abab500`, with the same figures), and `signoff run signoff/vfe.toml --record`
-  on that database passed all 30 checks (slack in both modes at every
-  corner, setup +0.228 ns and hold +0.053 ns; electrical with no miss;
-  clocks; routing; antennas; DRC; LVS; parasitics; equivalence; RTL;
-  gate-level simulation; power; IR drop; the hand-off set rebuilt);
-  `runs/signoff.csv` holds it (commit `774f432`). The project's scripts on
-  the same database: scan shift on the routed netlist (eight chains, 895
-  cycles), four-state reset, read capture at both corners (at least 0.331
-  ns at ss, 0.065 ns at ff), floorplan and pin sides (9 of 9), clock skew
-  and insertion against the plan's targets (1.197 ns at ss against 1.25).
-  Utilization by the plan's rule 41.9% after the tree (run 46), 43.2%
-  after the ECO (run 53). Design review R9 and R17 are met; R22's clock
-  trunk is in the flow. Run 48, the earlier pass on a database whose ECO
-  rounds ran by hand, is in `runs/r48_eco_clock_nets.rst`.
-- The base's hand-off set of run 53 is committed in `handoff/base/`, and
-  sign-off's rebuilt check compares it with each build; the builds of runs
-  59 and 64 matched it (11 of 11).
+- The base with the mends of `1daff2f`: run 69 built it from a clean
+  checkout with an empty build folder (`make signoff THREADS=8`); at the
+  commit that holds its hand-off set, `make signoff` ended in SIGNOFF PASS
+  and every project script passed: scan shift on the routed netlist (eight
+  chains, 897 cycles), four-state reset, read capture at both corners (at
+  least 0.209 ns at ss, 0.021 ns at ff, estimates), floorplan and pin sides
+  (9 of 9), clock skew and insertion against the plan's targets (0.934 ns at
+  ss against 1.25), register file reset (97 flip-flops, none with an
+  asynchronous reset). `signoff run signoff/vfe.toml --record` on the same
+  database passed, and `runs/signoff.csv` holds its figures. Design review
+  R6, R9, R16 and R17 are met; R22's clock trunk is in the flow. The earlier
+  sign-offs of the base before the mends (runs 53, 59, 64) are in
+  `runs/r53_clean_signoff.rst` and `runs/r63_final_antennas.rst`.
+- The base's hand-off set of run 69 is committed in `handoff/base/`, and
+  sign-off's rebuilt check compares it with each build.
 
 Open:
 
@@ -288,11 +288,18 @@ Open:
   `runs/r58_final_route.rst`, runs 63 to 65 in
   `runs/r63_final_antennas.rst`, runs 66 and 67 in
   `runs/r66_final_antenna_rounds.rst`.
-- The route stage was split into `droute` and `route` after the base's
-  release builds (runs 53, 59, 64), and the base's antenna round now runs
-  in a session of its own on the main route's database. The base has not
-  been signed off at this commit: run 68 (fresh clone of `1ac0bc5`, 8
-  threads) had its main route at 0 violations and both antenna rounds at 0
-  by 11:40, and its ECO stage was running when this was written.
-- The closest electrical figure of the base is W4's `wmask0[1]` at 0.453
-  ns against the 0.5 ns limit at ss.
+- The final revision carries the same loader, bridge and register file
+  mends and passes its bench, coverage and mutants with them, but has not
+  been laid out since; its figures above are of the RTL before the mends.
+- The closest electrical figure of the base is W4's `wmask0[3]` at 0.427
+  ns against the 0.5 ns limit at ss (run 69).
+- The base's read capture margin at ff is 0.021 ns at W5 (run 69, an
+  estimate on the SRAM's typical view), the smallest of its runs so far
+  (run 53: 0.065 ns), against the plan's 0 ns.
+- `STATUS` is read from the engine's own flags, which an engine reset
+  clears asynchronously, so near such a reset each of its bits may show its
+  value from before or after the reset (interface, Accesses at the edge of a
+  reset). The register file's own registers are read whole.
+- Mutation leaves the sequencer's `lag_first` inversion (both revisions)
+  and the final ensemble's `write_back` stuck at 1 in its port select
+  alive; both are within the command's bars.
