@@ -95,7 +95,12 @@ run 64's set) and record (``runs/signoff.csv`` held run 53's wire length,
 and the other 71 of the difference were not traced). This run's
 hand-off set went into ``handoff/base`` (``d9a9558``). On that commit
 ``signoff run signoff/vfe.toml --record -j 8`` passed 30 checks (rebuilt 11
-of 11) with SIGNOFF PASS and wrote ``runs/signoff.csv``.
+of 11) with SIGNOFF PASS and wrote ``runs/signoff.csv``. The clone then
+moved to ``94b0ac4``, which holds that record, and ``make signoff THREADS=8``
+rebuilt nothing and passed: SIGNOFF PASS, 31 checks, and every project
+script passed (scan shift 897 cycles, four-state reset, read capture,
+clock tree, floorplan 9 of 9, register file reset with 97 flip-flops and
+none asynchronous).
 
 .. list-table::
    :header-rows: 1

@@ -639,7 +639,7 @@ corner's, and area is the standard-cell area with taps.
      -
      - ``r66_final_antenna_rounds.rst``
    * - 69
-     - base with the loader, bridge and register file mends (``1daff2f``), fresh clone, ``make signoff THREADS=8``; SIGNOFF PASS with ``--record`` after its hand-off set was committed
+     - base with the loader, bridge and register file mends (``1daff2f``), fresh clone, ``make signoff THREADS=8``; SIGNOFF PASS with ``--record`` after its hand-off set was committed, and ``make signoff`` at ``94b0ac4`` (31 checks, every project script)
      - +0.168 (sign-off)
      - 0.000
      - +0.054 (sign-off)
