@@ -46,7 +46,7 @@ the plan, and rows R17 on in the closure runs.
    * - R6
      - No realignment. After ``rst_core_n`` in mid-tile or a lost line the loader cannot find the next tile, and every later vector lands in the wrong map position.
      - serious
-     - The tag carries a tile-start code and the word's position. A tile begins at a start word, or at the second of two words in order that lie behind the word before them, which marks a tile whose start word was lost and ends it at once with a tag error. Other words with no tile open are dropped. Every tile with a tag error yields one vector of 0 and one count.
+     - The tag carries a tile-start code and the word's position. A tile begins at a start word, or at the second of two words in order when the first lies at least two lines behind the last word in order, which marks a tile that lost its start word and ends it at once with a tag error. Repeats of up to a line and the rest of a tile after a wrong tag lie closer or ahead, and are dropped like every other word with no tile open. Every tile with a tag error yields one vector of 0 and one count.
      - bench runs ``core_reset``, ``tag_errors`` and ``lost_start``
    * - R7
      - Cross-domain reset in the bridge. With both handshake sides reset by either reset, an ``hresetn`` edge near a ``clk_core`` edge could make a write strobe with half-cleared address and data.

@@ -154,15 +154,22 @@ Tag checking and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A word's position is tag bits 11:0 (frame, line and word), and positions
-follow each other in the order of the tile format. A tile begins with one of
-two words:
+follow each other in the order of the tile format. Lines are counted across
+frames, so line 0 of frame f + 1 is the line after line 26 of frame f. A tile
+begins with one of two words:
 
 * the start word, whose tag is exactly ``16'h8000``, which is stored as word 0
   of the new tile;
 * the second of two words in order (the second at the position right after
-  the first, both with tag bits 15:12 at 0) when the first lay behind the word
-  before it. This is a tile whose start word was lost, and it ends there with
-  a tag error and stores nothing. Its later words are dropped.
+  the first, both with tag bits 15:12 at 0) when the first lies at least two
+  lines behind the line of the reference position. This is a tile whose first
+  word, and possibly more of its first line, was lost. It ends there with a
+  tag error and stores nothing.
+
+The reference position is that of the last word in order. It is set by every
+stored word and by the second word of a tile that lost its start word, and a
+dropped word at the position right after it moves it on. After a reset there
+is no reference until a word is stored.
 
 With a tile open, each word is compared with the next expected tag:
 
@@ -174,16 +181,28 @@ With a tile open, each word is compared with the next expected tag:
 * Any other word ends the tile with a tag error and is dropped.
 
 With no tile open, a word that begins no tile is dropped, counts as no tag
-error and yields no vector. This covers the words after a reset until a tile
-begins, the rest of a tile after a tag error, and stray words such as a tile's
-last word sent twice. For example, after a whole tile N, the words of tile
-N + 1 from line 1 of frame 0 on (first tag ``16'h0008``) give a vector of 0 for
-tile N + 1, since ``16'h0008`` lies behind the last word of tile N and
-``16'h0009`` follows it. A single word with a wrong tag from behind, inside a
-tile, ends that tile and begins none, because the word after it does not
-follow it. After a reset there is no word before, so the first tile to begin
-is one with a start word or with two words in order behind the word before
-them.
+error and yields no vector. This covers the words after a reset until a start
+word, the rest of a tile after a tag error, and stray words. The two-line
+distance tells these cases apart. A tile that lost its first line shows up
+about a whole tile behind the reference, a word or line sent twice lies on the
+reference's line or the line before it, and the rest of a tile after a wrong
+tag lies ahead of the reference. Some examples, each after a whole tile N:
+
+* Tile N + 1 from line 1 of frame 0 on (first tag ``16'h0008``) gives a vector
+  of 0 for tile N + 1, because ``16'h0008`` lies 241 lines behind the reference
+  (line 26 of frame 8) and ``16'h0009`` follows it. The rest of that tile moves
+  the reference on to its last word, so a next tile that also lost its first
+  line gives a vector of 0 as well.
+* Tile N + 1 with the tag of word 93 sent as ``16'h017B`` instead of
+  ``16'h007B`` gives a vector of 0 and one tag error. Word 93 ends the tile, and
+  words 94 to 1,457 lie ahead of the reference (word 92), so they begin
+  nothing. The same holds for a wrong tag from behind.
+* Tile N + 1 with words 0 to 275 followed by words 270 to 1,457 (line 18 of
+  frame 1 sent twice) gives a vector of 0 and one tag error. Word 270 ends the
+  tile, words 271 to 275 lie on the reference's line, and words 276 on follow
+  the reference in order.
+* Tile N's last line sent again after it (words 1,452 to 1,457) lies on the
+  reference's line and yields nothing.
 
 ``STATUS`` bit 0 (loader out of step) is 1 from an engine reset, and from each
 dropped word, until the loader next stores a word.

@@ -321,19 +321,26 @@ class Loader:
         self.in_tile = False
         self.words = []
         self.tag_errors = 0
-        # Position of the word before (None after a reset), and whether it lay behind its own predecessor
+        # Position of the last word in order (None until a word is stored), the
+        # position of the word before, and whether that word lay far behind the reference
+        self.reference = None
         self.previous = None
-        self.backward = False
+        self.far = False
 
     def _start(self, data):
         self.in_tile = True
         self.words = [data]
+        self.reference = 0
         self.previous = 0
-        self.backward = False
+        self.far = False
 
     def _drop(self, tag):
         position = tag & 0xFFF
-        self.backward = self.previous is not None and tag >> 12 == 0 and position < self.previous
+        # At least two lines behind the reference's line
+        self.far = self.reference is not None and tag >> 12 == 0 and next_line(position) < self.reference >> 3
+        # A dropped word that follows the reference in order moves it on
+        if self.reference is not None and tag == following_tag(self.reference):
+            self.reference = position
         self.previous = position
 
     def push(self, tag, data):
@@ -341,8 +348,9 @@ class Loader:
         if self.in_tile:
             if tag == TAGS[len(self.words)]:
                 self.words.append(data)
+                self.reference = tag & 0xFFF
                 self.previous = tag & 0xFFF
-                self.backward = False
+                self.far = False
                 if len(self.words) == TILE_WORDS:
                     self.in_tile = False
                     return tile_vector(unpack_tile(self.words), self.variant, self.ratio_threshold, self.energy_floor)
@@ -362,16 +370,25 @@ class Loader:
             self._start(data)
             return None
 
-        # The word after one that lay behind its predecessor, in order with it,
+        # The word after one that lay far behind the reference, in order with it,
         # marks a tile that lost its start word. That tile ends at once with a tag error.
-        if self.backward and tag == following_tag(self.previous):
+        if self.far and tag == following_tag(self.previous):
             self.tag_errors += 1
+            self.reference = tag & 0xFFF
             self.previous = tag & 0xFFF
-            self.backward = False
+            self.far = False
             return 0
 
         self._drop(tag)
         return None
+
+
+def next_line(position):
+    """Frame and line fields of the line after this position's line, as one number (frame x 32 + line)."""
+    frame, line = position >> 8, (position >> 3) & 0x1F
+    if line >= LINES - 1:
+        return (frame + 1) << 5
+    return (frame << 5) | (line + 1)
 
 
 def following_tag(position):
@@ -464,6 +481,13 @@ def self_test():
     expect("last word twice", run_stream(good + good[-1:] + good), ([vector, vector], 0))
     wrong = good[:700] + [(good[600][0], good[700][1])] + good[701:]
     expect("tag from behind", run_stream(wrong + good), ([0, vector], 1))
+    ahead = good[:93] + [(good[93][0] | 0x100, good[93][1])] + good[94:]
+    expect("tag from ahead", run_stream(ahead + good), ([0, vector], 1))
+    expect("line twice in a tile", run_stream(good[:276] + good[270:] + good), ([0, vector], 1))
+    expect("last line twice", run_stream(good + good[-6:] + good), ([vector, vector], 0))
+    expect("two tiles without a first line", run_stream(good + headless + headless + good), ([vector, 0, 0, vector], 2))
+    expect("start word from ahead", run_stream(good + [(START_TAG | 0x100, good[0][1])] + good[1:] + good),
+           ([vector, 0, vector], 1))
 
     # Peak ratio, 256 x c / s rounded down and limited to 4095
     expect("ratio", peak_ratio(12000, 8000), 384)

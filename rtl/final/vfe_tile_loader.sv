@@ -142,38 +142,56 @@ module vfe_tile_loader
   assign write_slot = phase >= 3'd2 && phase <= 3'd6;
 
   // Tiles that lost their start word
-  logic [11:0] previous_position;
-  logic        previous_known;
-  logic        previous_backward;
-  logic [3:0]  following_frame;
-  logic [4:0]  following_line;
-  logic [2:0]  following_word;
-  logic        backward;
+  //
+  // The reference is the position of the last word in order: the last word
+  // stored, the word that closed a tile that lost its start word, or a dropped
+  // word that follows the reference in order, so that the rest of a tile cut
+  // short, or closed at once, moves it on. A word at least two lines behind
+  // the reference's line may be the first word that survives of a new tile,
+  // whose first line, start word included, was lost. A word less far behind is
+  // a repeat, and a word ahead of the reference is the rest of a tile after a
+  // wrong tag. Only when the next word follows a word that lay far behind do we
+  // count a tile that lost its start word, and close that tile at once with a
+  // tag error.
+  logic [3:0]  next_frame;
+  logic [4:0]  next_line;
+  logic [2:0]  next_word;
+  logic [9:0]  head_next_line;
+  logic [11:0] reference_next;
+  logic [8:0]  reference_line;
+  logic        reference_known;
+  logic        reference_moves;
+  logic [11:0] previous_next;
+  logic        previous_far;
+  logic        far_behind;
+  logic        in_order;
   logic        headless;
   logic        headless_close;
 
+  // Position after the head word's, and the line after the head word's line
   always_comb begin
-    following_frame = previous_position[11:8];
-    following_line = previous_position[7:3];
-    following_word = previous_position[2:0] + 3'd1;
-    if (previous_position[2:0] == 3'(WORDS_PER_LINE - 1)) begin
-      following_word = '0;
-      if (previous_position[7:3] == 5'(LINES - 1)) begin
-        following_line = '0;
-        following_frame = previous_position[11:8] + 4'd1;
+    next_frame = head_tag[11:8];
+    next_line = head_tag[7:3];
+    next_word = head_tag[2:0] + 3'd1;
+    if (head_tag[2:0] == 3'(WORDS_PER_LINE - 1)) begin
+      next_word = '0;
+      if (head_tag[7:3] == 5'(LINES - 1)) begin
+        next_line = '0;
+        next_frame = head_tag[11:8] + 4'd1;
       end else begin
-        following_line = previous_position[7:3] + 5'd1;
+        next_line = head_tag[7:3] + 5'd1;
       end
+    end
+    if (head_tag[7:3] >= 5'(LINES - 1)) begin
+      head_next_line = {1'b0, head_tag[11:8], 5'd0} + 10'd32;
+    end else begin
+      head_next_line = {1'b0, head_tag[11:8], head_tag[7:3] + 5'd1};
     end
   end
 
-  // A word whose position lies behind the word before it may be the first
-  // word that survives of a new tile, or a stray word. Only when the next
-  // word follows it in order do we count a tile that lost its start word,
-  // and close that tile at once with a tag error.
-  assign backward = previous_known && head_tag[15:12] == 4'd0 && head_tag[11:0] < previous_position;
-  assign headless = !tile_open && previous_backward
-                    && head_tag == {4'd0, following_frame, following_line, following_word};
+  assign far_behind = reference_known && head_tag[15:12] == 4'd0 && head_next_line < {1'b0, reference_line};
+  assign in_order = head_tag == {4'd0, reference_next};
+  assign headless = !tile_open && previous_far && head_tag == {4'd0, previous_next};
 
   // Decision on the head word
   assign store = head_valid && tag_match && write_slot && !full[fill];
@@ -183,6 +201,7 @@ module vfe_tile_loader
   assign pop = store || drop || headless_close;
   assign error_close = cut || headless_close;
   assign close = error_close || (store && tile_end);
+  assign reference_moves = store || headless_close || (drop && reference_known && in_order);
 
   // First bank of the word, (line / 4 + 4 x word) mod 6
   always_comb begin
@@ -205,9 +224,11 @@ module vfe_tile_loader
       group <= '0;
       fill <= 1'b0;
       out_of_step <= 1'b1;
-      previous_position <= '0;
-      previous_known <= 1'b0;
-      previous_backward <= 1'b0;
+      reference_next <= '0;
+      reference_line <= '0;
+      reference_known <= 1'b0;
+      previous_next <= '0;
+      previous_far <= 1'b0;
     end else begin
       if (close) begin
         frame <= '0;
@@ -241,9 +262,15 @@ module vfe_tile_loader
       end
 
       if (pop) begin
-        previous_position <= head_tag[11:0];
-        previous_known <= 1'b1;
-        previous_backward <= drop && backward;
+        previous_next <= {next_frame, next_line, next_word};
+        previous_far <= drop && far_behind;
+      end
+      if (reference_moves) begin
+        reference_next <= {next_frame, next_line, next_word};
+        reference_line <= head_tag[11:3];
+      end
+      if (store) begin
+        reference_known <= 1'b1;
       end
     end
   end
