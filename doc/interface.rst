@@ -168,8 +168,8 @@ begins with one of two words:
 
 The reference position is that of the last word in order. It is set by every
 stored word and by the second word of a tile that lost its start word, and a
-dropped word at the position right after it moves it on. After a reset there
-is no reference until a word is stored.
+dropped word at the position right after it (tag bits 15:12 at 0) moves it on.
+After a reset there is no reference until a word is stored.
 
 With a tile open, each word is compared with the next expected tag:
 
@@ -203,6 +203,14 @@ tag lies ahead of the reference. Some examples, each after a whole tile N:
   the reference in order.
 * Tile N's last line sent again after it (words 1,452 to 1,457) lies on the
   reference's line and yields nothing.
+
+Words sent again from two or more lines back are read as a tile that lost its
+start word, so they cost a further vector of 0 and a further tag error. For
+example, tile N + 1 with words 270 to 287 sent again after word 287 gives two
+vectors of 0 and two tag errors. A tag whose word field is above 5, line field
+above 26 or frame field above 8 lies outside the tile format. Such a word ends
+an open tile. Whether it can take part in a tile that lost its start word, or
+move the reference position on, is not defined.
 
 ``STATUS`` bit 0 (loader out of step) is 1 from an engine reset, and from each
 dropped word, until the loader next stores a word.

@@ -42,6 +42,7 @@ module vfe_tb;
   localparam int TRUNCATE = 3;
   localparam int REPEAT_WORD = 4;
   localparam int STRAY = 5;
+  localparam int REPEAT_RUN = 6;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -231,9 +232,10 @@ module vfe_tb;
   int          track_index = 0;
   int          track_tile = 0;
   int          track_errors = 0;
+  logic [11:0] track_reference = '0;
+  bit          track_reference_known = 1'b0;
   logic [11:0] track_previous = '0;
-  bit          track_previous_known = 1'b0;
-  bit          track_previous_behind = 1'b0;
+  bit          track_previous_plain = 1'b0;
   bit          follow_plan = 1'b0;
   logic [31:0] planned [$];
   int          plan_outcomes = 0;
@@ -269,23 +271,34 @@ module vfe_tb;
     return {frame, line, word};
   endfunction
 
-  // A tile begins at a start word, or at the second of two words in order
-  // when the first lay behind the word before it. Such a tile lost its start
-  // word and ends at once with a tag error. With no tile open, any other word
-  // is dropped without a vector or a count.
-  function automatic void track_word(logic [15:0] tag, int tile);
-    bit behind;
-    bit follows;
+  // Lines count on across frames
+  function automatic int line_number(logic [11:0] position);
+    return int'(position[11:8]) * LINES + int'(position[7:3]);
+  endfunction
 
-    behind = track_previous_known && tag[15:12] == 4'd0 && tag[11:0] < track_previous;
-    follows = track_previous_behind && tag == {4'd0, following_position(track_previous)};
+  // A tile begins at a start word, or at the second of two words in order
+  // when the first lies two lines or more behind the reference, the position
+  // of the last word in order. Such a tile lost its start word and ends at
+  // once with a tag error. With no tile open, any other word is dropped
+  // without a vector or a count.
+  function automatic void track_word(logic [15:0] tag, int tile);
+    bit far_behind;
+    bit headless;
+    bit in_order;
+    bit moves;
+
+    far_behind = track_previous_plain && track_reference_known
+                 && line_number(track_previous) + 2 <= line_number(track_reference);
+    headless = !track_in_tile && far_behind && tag == {4'd0, following_position(track_previous)};
+    in_order = track_reference_known && tag == {4'd0, following_position(track_reference)};
+    moves = 1'b0;
     track_previous = tag[11:0];
-    track_previous_known = 1'b1;
-    track_previous_behind = 1'b0;
+    track_previous_plain = tag[15:12] == 4'd0;
 
     if (track_in_tile && tag == stream_tag(track_index)) begin
       if (tile != track_tile) fail("bench fault, one tile takes words of two case tiles");
       track_index++;
+      moves = 1'b1;
       if (track_index == TILE_WORDS) begin
         expect_vector(case_vector(track_tile));
         track_in_tile = 1'b0;
@@ -298,16 +311,21 @@ module vfe_tb;
       track_in_tile = 1'b1;
       track_index = 1;
       track_tile = tile;
+      moves = 1'b1;
     end else if (track_in_tile) begin
       track_errors++;
       expect_vector('0);
       track_in_tile = 1'b0;
-      track_previous_behind = behind;
-    end else if (follows) begin
+    end else if (headless) begin
       track_errors++;
       expect_vector('0);
-    end else begin
-      track_previous_behind = behind;
+      moves = 1'b1;
+    end
+
+    // Reference
+    if (moves || in_order) begin
+      track_reference = tag[11:0];
+      track_reference_known = 1'b1;
     end
   endfunction
 
@@ -342,15 +360,31 @@ module vfe_tb;
     return segment >= schedule_tile.size();
   endfunction
 
-  // A repeated word makes its segment one word longer, and a stray word is a
-  // segment of its own
+  // Words from a to b sent again right after b, as a segment of kind
+  // REPEAT_RUN with a in its word field and b in its tag field
+  function automatic void add_repeat(int tile, int first, int last);
+    add_segment({16'(tile), 16'(REPEAT_RUN), 16'(first), 16'(last)});
+  endfunction
+
+  function automatic int repeat_last(int index);
+    return schedule_kind[index] == REPEAT_RUN ? int'(schedule_tag[index]) : schedule_position[index];
+  endfunction
+
+  function automatic int repeat_length(int index);
+    if (schedule_kind[index] == REPEAT_WORD) return 1;
+    if (schedule_kind[index] == REPEAT_RUN) return repeat_last(index) - schedule_position[index] + 1;
+    return 0;
+  endfunction
+
+  // Repeated words make their segment longer, and a stray word is a segment
+  // of its own
   function automatic int segment_words(int index);
     if (schedule_kind[index] == STRAY) return 1;
-    return schedule_kind[index] == REPEAT_WORD ? TILE_WORDS + 1 : TILE_WORDS;
+    return TILE_WORDS + repeat_length(index);
   endfunction
 
   function automatic int source_word(int index, int position);
-    if (schedule_kind[index] == REPEAT_WORD && position > schedule_position[index]) return position - 1;
+    if (repeat_length(index) != 0 && position > repeat_last(index)) return position - repeat_length(index);
     return position;
   endfunction
 
@@ -404,6 +438,18 @@ module vfe_tb;
   longint      vector_cycle [$];
 
   function automatic void receive_vector(logic [31:0] vector);
+    // A planned stream is held to its plan here as well, so that its outcome
+    // does not rest on the tag rules of the bench alone
+    if (follow_plan) begin
+      if (vectors_received >= planned.size()) begin
+        fail($sformatf("vector %0d is %08h, beyond the %0d planned", vectors_received, vector, planned.size()));
+        return;
+      end
+      if (vector !== planned[vectors_received]) begin
+        fail($sformatf("vector %0d is %08h, planned %08h", vectors_received, vector, planned[vectors_received]));
+        return;
+      end
+    end
     if (expected.size() == 0) begin
       fail($sformatf("vector %08h arrived with none expected", vector));
       return;
@@ -472,8 +518,8 @@ module vfe_tb;
     core_reset_edges = 0;
     expected.delete();
     track_in_tile = 1'b0;
-    track_previous_known = 1'b0;
-    track_previous_behind = 1'b0;
+    track_reference_known = 1'b0;
+    track_previous_plain = 1'b0;
     track_errors = 0;
     vectors_since_reset = 0;
     last_vector = '0;
@@ -902,8 +948,8 @@ module vfe_tb;
     while (vectors_received < count) @(posedge clk_core);
   endtask
 
-  // End of every run
-  task automatic finish_run(input logic [31:0] status);
+  // End of every run, and of each part of a run in parts
+  task automatic check_counters(input logic [31:0] status);
     while (!source_done() || expected.size() != 0) @(posedge clk_core);
 
     // Give a repeated vector time to show
@@ -916,6 +962,10 @@ module vfe_tb;
     if (follow_plan && plan_outcomes != planned.size()) begin
       fail($sformatf("%0d of %0d tiles of the tag_errors stream ended", plan_outcomes, planned.size()));
     end
+  endtask
+
+  task automatic finish_run(input logic [31:0] status);
+    check_counters(status);
     $display("%0d vectors, %0d words taken, %0d cycles", vectors_received, words_taken, core_cycle);
     pass();
   endtask
@@ -1482,11 +1532,17 @@ module vfe_tb;
     after_host_reset_ends();
   endtask
 
+  // The lost-start part, then the realignment part
+  task automatic run_lost_start();
+    lost_start_tiles();
+    realignment_tiles();
+  endtask
+
   // Tiles that lost their start word, each behind a whole tile or one cut
   // short, and a stray word after a whole tile. Then a word from behind, a
   // core reset, and a tile from word 1 on whose first word follows position
-  // 0, which must begin no tile, since no word came before it.
-  task automatic run_lost_start();
+  // 0, which must begin no tile, since a reset leaves no reference.
+  task automatic lost_start_tiles();
     watchdog_cycles = 120000;
     add_tile(0);
     add_segment({16'd1, 16'(SKIP_LINE), 16'd0, 16'h0000});
@@ -1518,6 +1574,96 @@ module vfe_tb;
     wait_for_engine();
     pause_segment = -1;
     write_register(CONTROL, 32'h1);
+    check_counters(32'h0);
+  endtask
+
+  // Behind the whole tile that ended the first part: tile 8, tile 9 with the
+  // tag of word 93 from ahead, tile 10, tile 11 with line 18 of frame 1 sent
+  // twice in a row, tile 12 with its last line sent again after it, and tile
+  // 13. Then two tiles in a row that lost their first line, and a whole tile,
+  // lines sent again from one and from two lines behind, and a tile without
+  // its first line right after a core reset. Arrivals are held to the plan
+  // and the counts to fixed values, apart from the tag rules of the bench.
+  task automatic realignment_tiles();
+    int first;
+
+    watchdog_cycles = core_cycle + 170000;
+    first = vectors_received;
+
+    // Words sent again and a tag from ahead
+    planned.push_back(tile_vectors[8]);
+    planned.push_back('0);
+    planned.push_back(tile_vectors[10]);
+    planned.push_back('0);
+    planned.push_back(tile_vectors[12]);
+    planned.push_back(tile_vectors[13]);
+    add_tile(8);
+    add_segment({16'd9, 16'(WRONG_TAG), 16'd93, 16'h017B});
+    add_tile(10);
+    add_repeat(11, 270, 275);
+    add_repeat(12, TILE_WORDS - LINE_WORDS, TILE_WORDS - 1);
+    add_tile(13);
+    check_counters(32'h0);
+    if (vectors_received - first != 6 || track_errors != 2) begin
+      fail($sformatf("%0d vectors and %0d tag errors after the repeated words, expected 6 and 2",
+                     vectors_received - first, track_errors));
+    end
+    check_register(TAG_ERROR_COUNT, 32'd2, "TAG_ERROR_COUNT after the repeated words");
+
+    // Two tiles in a row without their first line
+    planned.push_back('0);
+    planned.push_back('0);
+    planned.push_back(tile_vectors[16]);
+    add_segment({16'd14, 16'(SKIP_LINE), 16'd0, 16'h0000});
+    add_segment({16'd15, 16'(SKIP_LINE), 16'd0, 16'h0000});
+    add_tile(16);
+
+    // The source steps over a left-out line only when a word moves, and none
+    // has since it ran out, so we step over the first one here
+    settle_source();
+
+    check_counters(32'h0);
+    if (vectors_received - first != 9 || track_errors != 4) begin
+      fail($sformatf("%0d vectors and %0d tag errors after the tiles without a first line, expected 9 and 4",
+                     vectors_received - first, track_errors));
+    end
+    check_register(TAG_ERROR_COUNT, 32'd4, "TAG_ERROR_COUNT after the tiles without a first line");
+
+    // Lines sent again from one line behind, across a frame end, and from
+    // two lines behind. Tile 4 is cut at word 270 and its words 270 and 271
+    // then begin a tile that lost its start word, so it gives two vectors of
+    // 0 and two tag errors.
+    planned.push_back('0);
+    planned.push_back('0);
+    planned.push_back('0);
+    planned.push_back(tile_vectors[5]);
+    add_repeat(3, 318, 329);
+    add_repeat(4, 270, 287);
+    add_tile(5);
+    check_counters(32'h0);
+    if (vectors_received - first != 13 || track_errors != 7) begin
+      fail($sformatf("%0d vectors and %0d tag errors after the lines sent again, expected 13 and 7",
+                     vectors_received - first, track_errors));
+    end
+    check_register(TAG_ERROR_COUNT, 32'd7, "TAG_ERROR_COUNT after the lines sent again");
+
+    // After a core reset, tile 6 with its start word tagged 16'h0000, then
+    // tile 7 without its first line. Tile 6 stores nothing, so no reference
+    // is set and tile 7 begins no tile.
+    pulse_core_reset(4);
+    after_core_reset_ends();
+    wait_for_engine();
+    planned.push_back(tile_vectors[2]);
+    add_segment({16'd6, 16'(WRONG_TAG), 16'd0, 16'h0000});
+    add_segment({16'd7, 16'(SKIP_LINE), 16'd0, 16'h0000});
+    add_tile(2);
+    write_register(CONTROL, 32'h1);
+    check_counters(32'h0);
+    if (vectors_received - first != 14 || track_errors != 0) begin
+      fail($sformatf("%0d vectors and %0d tag errors after the core reset, expected 14 and 0",
+                     vectors_received - first, track_errors));
+    end
+    check_register(TAG_ERROR_COUNT, 32'd0, "TAG_ERROR_COUNT after the core reset");
     finish_run(32'h0);
   endtask
 
