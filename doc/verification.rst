@@ -47,8 +47,10 @@ worked by hand, for example:
 
 It also checks the tag rules on a clean stream, a missing line, a restart in
 mid-tile, a stream that begins out of step, a tile without its first line
-after a whole tile and after a tile cut short, a tile's last word sent twice,
-and a wrong tag from behind inside a tile. An earlier library of the
+after a whole tile and after a tile cut short, two such tiles in a row, a
+tile's last word and its last line sent twice, a line sent twice inside a
+tile, a wrong tag from behind and from ahead inside a tile, and a start word
+with a wrong frame field. An earlier library of the
 same kinds of tile was also run through a behavioural stand-in for ``vfe``
 (kept out of the repository) with its own SystemVerilog version of the
 arithmetic, which produced every expected vector. The present library has been
@@ -435,13 +437,19 @@ cycles early.
      - no word taken while clear, vector 0 during the stop, tile 1 correct after the stops
      - ``CONTROL.ENABLE``, Conflicts and ordering
    * - ``lost_start``
-     - at full rate with ``vec_ready`` high, tile 0, tile 1 without line 0 of frame 0, tile 2, tile 3 without line 26 of frame 8, tile 4 without line 0 of frame 0, tile 5, tile 6 with its last word sent twice, tile 7 and one word tagged ``16'h0008``. Then a core reset, tile 0 with its start word tagged ``16'h0001``, and tile 1
-     - vectors tile 0, 0, tile 2, 0, 0, tile 5, tile 6 and tile 7, both by the bench's tag rules and as written in the run, ``TAG_ERROR_COUNT`` of 3 before the reset, so the repeated word adds neither a vector nor a count. After the reset only tile 1's vector, since no word lies before the first one
+     - at full rate with ``vec_ready`` high, tile 0, tile 1 without line 0 of frame 0, tile 2, tile 3 without line 26 of frame 8, tile 4 without line 0 of frame 0, tile 5, tile 6 with its last word sent twice, tile 7 and one word tagged ``16'h0008``. Then a core reset, tile 0 with its start word tagged ``16'h0001``, and tile 1. Then tile 8, tile 9 with word 93 tagged ``16'h017B``, tile 10, tile 11 with words 270 to 275 sent again after word 275, tile 12 with its last line sent again, tile 13; tiles 14 and 15 each without line 0 of frame 0, tile 16; tile 3 with words 318 to 329 sent again (one line back, across a frame end), tile 4 with words 270 to 287 sent again (two lines back), tile 5. Last a core reset, tile 6 with its start word tagged ``16'h0000``, tile 7 without line 0 of frame 0, and tile 2
+     - every vector against the run's own list on arrival and by the bench's tag rules. Vectors tile 0, 0, tile 2, 0, 0, tile 5, tile 6 and tile 7 and ``TAG_ERROR_COUNT`` 3 before the first reset, then only tile 1's vector. Then tile 8, 0, tile 10, 0, tile 12, tile 13 with a count of 2, then 0, 0, tile 16 (4), then 0, 0, 0, tile 5 (7). After the last reset only tile 2's vector and a count of 0, since no word was stored before tile 7
      - Tag checking and realignment
    * - ``short_core_reset``
      - with the engine idle and ``ENABLE`` at 0, a read of ``STATUS`` and a write of 1 to ``CONTROL`` back to back (1.5 to ``RATIO_THRESHOLD`` in the final revision), and ``rst_core_n`` low for 0.19, 0.6 or 2.5 ns, starting 0.1 ns to ten hclk periods after the read's address phase in steps of 0.5 ns, at hclk periods of 25.7, 31.28 and 31.9 ns (5,334 pairs, each after both resets)
      - no hang, the read OKAY with ``0x0000_0001`` or ERROR, then an OKAY read of the written register eight hclk edges later, reading 0 after an ERROR write and the written value after an OKAY one, or either value when the reset came after the write's data phase began
      - Resets, Accesses at the edge of a reset
+
+The tile source steps over a left-out line only when a word moves. A run
+that adds a tile without its first line after the schedule has run out must
+therefore call ``settle_source`` itself, as lost_start does, or the tile is
+sent whole. The bench sends no tag outside the tile format, so the loader's
+handling of such tags (undefined in the interface) is not exercised.
 
 The tile source of the enable run never pauses, so every write of ``CONTROL``
 meets a word on the port. A word that the engine took while ``tile_ready`` was
@@ -961,10 +969,10 @@ checks passed on the same netlist.
 Results
 -------
 
-On the RTL and benches of the loader, bridge and register file mends (commit
-``1daff2f`` with the lost_start and short_core_reset runs and the slow
-``clk_core`` phase of the ahb run), ``--only design,bench,coverage,mutants``
-passed on both revisions with twelve runs each.
+On the RTL and benches of commit ``22647aa`` (the loader's reference
+position and the lost_start run's second part), ``make function`` passed on
+both revisions with twelve runs each: ``--only design,bench,coverage,mutants``,
+the case generator's checks and the four-state reset check.
 
 .. list-table::
    :header-rows: 1
@@ -973,24 +981,36 @@ passed on both revisions with twelve runs each.
      - Base
      - Final
    * - lines
-     - 98.9% (877 of 887)
-     - 99.2% (971 of 979)
+     - 98.9% (887 of 897)
+     - 99.2% (981 of 989)
    * - branches
-     - 97.9% (379 of 387)
-     - 98.6% (424 of 430)
+     - 98.0% (385 of 393)
+     - 98.6% (430 of 436)
    * - mutants, all modules
      - 30 of 30
      - 30 of 30
    * - mutants, control logic
      - 19 of 20
-     - 18 of 20
+     - 17 of 20
    * - simulation of all runs
      - 8.8 s
-     - 11.2 s
+     - 12.8 s
 
 The survivors are the ``lag_first`` inversion in the sequencer (both
 revisions, below) and, in the final, ``write_back`` stuck at 1 in the
-ensemble's port select. On the RTL before the mends (commit ``9aeb8a0``) the
+ensemble's port select and ``port_select_products`` stuck at 1 in its
+capture. The command proves the base's copy of that last mutant equivalent
+but left the final's undecided in this run, so it counts as a survivor there.
+No drawn mutant falls in the loader's new reference logic. Five loader
+mutants made by hand (a distance of one line or of three, no line carry at a
+frame end, the reference left in place by a tile that lost its start word,
+and a reference known from reset) are each caught by the lost_start run
+alone. On the loader before the reference position (commit ``a3fffee``) the
+lost_start run fails in both revisions at vector 11 (``00000000`` for
+``0ef80100`` in the base, ``8ef80100`` in the final), where tile 9's words
+after its wrong tag begin a second tile. A copy of the base bench with
+non-fatal failures gave 9 vectors and 5 tag errors for that stream against 6
+and 2. On the RTL before the mends of ``1daff2f`` (commit ``9aeb8a0``) the
 lost_start run failed at vector 1 (``0c041178`` for ``00000000`` in the base,
 ``8c041178`` in the final), and the short_core_reset run failed 23 of its
 5,334 trials in each revision, the first a write of ``CONTROL`` (final:
