@@ -749,7 +749,7 @@ dict for {check pins} $left_over {
       if {[string first / $pin_name] >= 0} {
         error "eco: pin $pin_name of the electrical report not found"
       }
-      # A port: its buffer's own net is the one to repair, and it is listed
+      # A port: its net is split below
       lappend unresolved $pin_name
       continue
     }
@@ -766,9 +766,6 @@ dict for {check pins} $left_over {
   }
 }
 set split_report [open $reports/long_wires.txt w]
-foreach pin_name $unresolved {
-  puts $split_report "$pin_name: port, left"
-}
 set splits 0
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -865,6 +862,46 @@ foreach net_name [lsort -unique [concat [dict keys $at_driver] [dict keys $at_lo
     -buffer_name eco${round}_split_buffer_$splits -net_name eco${round}_split_net_$splits
   puts $split_report [format "%s: %d loads over the limit, driver at (%.1f %.1f), buffer at (%.1f %.1f), longer half about %.0f um" \
     $net_name [llength $loads] [expr {double($dx) / $micron}] [expr {double($dy) / $micron}] \
+    [expr {double($sx) / $micron}] [expr {double($sy) / $micron}] [expr {double($cost) / $micron}]]
+  incr splits
+}
+# Output ports over the slew limit
+# The vec_data port buffers stand beside the vector register, about 1,000 um
+# from the east pins, and repair_design reads those nets by their estimates
+# (run 70: vec_data[0] at 0.77 ns through two rounds). The driver moves to a
+# new net and a buffer at the point that halves the way drives the port net,
+# so that the port keeps its net.
+foreach pin_name $unresolved {
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm eq "NULL"} {
+    error "eco: port $pin_name of the electrical report not found"
+  }
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL"} {
+    puts $split_report "$pin_name: port without a driving cell, left"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set spot [halving_spot $dx $dy $px $py $macro_boxes $core $split_width $split_height]
+  if {!$found || $spot eq ""} {
+    puts $split_report "$pin_name: port, no free spot between driver and pin, left"
+    continue
+  }
+  lassign $spot cost sx sy
+  set buffer [odb::dbInst_create $block $split_master eco${round}_port_buffer_$splits]
+  $buffer setLocation $sx $sy
+  $buffer setPlacementStatus PLACED
+  set driver_net [odb::dbNet_create $block eco${round}_port_net_$splits]
+  $driver disconnect
+  $driver connect $driver_net
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  puts $split_report [format "%s: port, driver at (%.1f %.1f), buffer at (%.1f %.1f), longer half about %.0f um" \
+    $pin_name [expr {double($dx) / $micron}] [expr {double($dy) / $micron}] \
     [expr {double($sx) / $micron}] [expr {double($sy) / $micron}] [expr {double($cost) / $micron}]]
   incr splits
 }
