@@ -526,12 +526,30 @@ set eco_setup_margin 0.1
 # pins. The ECO's timing repair leaves out both moves.
 
 # Two passes: the second repairs what the first pass's cells left once they
-# stand at their legal places.
+# stand at their legal places. In run 70's fourth round the second pass's
+# repair_design stopped on a net whose incremental global route reached 1 of
+# its 14 pins after the first pass's legalization (RSZ-0074, net19678). The
+# second pass's repair is then left out and said so, and what it would have
+# mended goes to the long-wire step and the next round.
 set moved_log [open $reports/moved_off_macros.txt w]
 foreach pass {1 2} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -skip_pin_swap -skip_buffer_removal -max_buffer_percent 5 -verbose
+  if {$pass == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+      -skip_pin_swap -skip_buffer_removal -max_buffer_percent 5 -verbose
+  } elseif {[catch {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+      -skip_pin_swap -skip_buffer_removal -max_buffer_percent 5 -verbose
+  } message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "eco: round $round, pass 2: repair left out, $message"
+    set skipped [open $reports/repair_skipped.txt w]
+    puts $skipped "pass 2: $message"
+    close $skipped
+  }
   puts $restored_log "pass $pass"
   set restored [restore_clock_cells $before $clock_cells $restored_log]
   flush $restored_log
