@@ -2181,21 +2181,21 @@ MACRO vfe
   END VPWR
   OBS
     LAYER nwell ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER pwell ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER li1 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER met1 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER met2 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER met3 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER met4 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
     LAYER met5 ;
-     RECT  0 0 2325.3 1551.07 ;
+     RECT  0 0 2325.3 1553.45 ;
   END
 END vfe
 END LIBRARY
