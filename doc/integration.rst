@@ -13,12 +13,12 @@ and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
 The base revision is signed off: ``make signoff`` from a clean checkout
-with an empty build folder ended in SIGNOFF PASS on run 53, commit
-``ef9ada2``, and its hand-off set is in ``handoff/base``. The final revision
-is not signed off yet: run 56 is the first of its layouts whose global route
-is near the base's (runs 47 to 56). Some tables below still carry run 15's
-figures, from an older tree; each figure names the run that made it, and
-Open items lists what is still missing.
+with an empty build folder ended in SIGNOFF PASS on run 70 (RTL of
+``66b608a``), and its hand-off set, committed at ``db236b7``, is in
+``handoff/base``. The final
+revision is not signed off and has no hand-off set. Some tables below still
+carry run 15's figures, from an older tree; each figure names the run that
+made it, and Open items lists what is still missing.
 
 Pins
 ----
@@ -302,12 +302,12 @@ within 0.5 ns of that mean.
 
 The clk_core figures of run 15 come from a clock tree that has since been
 replaced by the trunk of run 32, and from clock nets that detour in an
-unfinished route, so they are not the block's figures. On run 69's routed
-base, extracted, clk_core reaches its registers 3.602 to 4.536 ns after the
-port at ss (skew 0.934 ns) and 1.353 to 1.672 ns at ff, within the plan's
+unfinished route, so they are not the block's figures. On run 70's routed
+base, extracted, clk_core reaches its registers 3.397 to 4.563 ns after the
+port at ss (skew 1.166 ns) and 1.268 to 1.684 ns at ff, within the plan's
 insertion limit of 4.8 ns at ss (Batur-VFE plan, section Clock trees), and
-hclk reaches its 73 flip-flops 0.664 to 0.708 ns after the port at ss and
-0.259 to 0.278 ns at ff (``scripts/check_clock_tree.tcl``).
+hclk reaches its 73 flip-flops 0.669 to 0.704 ns after the port at ss and
+0.259 to 0.276 ns at ff (``scripts/check_clock_tree.tcl``).
 
 Port budgets
 ------------
@@ -574,32 +574,32 @@ so glitch power is left out.
      - Value
      - Run
    * - Total power on the workload, func mode, tt (estimate)
-     - 114.9 mW
-     - run 53
+     - 115.3 mW
+     - run 70
    * - SRAMs (estimate)
      - 57.8 mW, of which 40.0 mW is the 5 mW per macro
-     - run 53
+     - run 70
    * - Clock network (estimate)
-     - 13.8 mW
-     - run 53
+     - 14.7 mW
+     - run 70
    * - Sequential cells (estimate)
-     - 20.4 mW
-     - run 53
+     - 20.5 mW
+     - run 70
    * - Combinational cells (estimate)
-     - 22.8 mW
-     - run 53
+     - 22.3 mW
+     - run 70
    * - Leakage, included above (estimate)
      - 0.14 mW
-     - run 53
+     - run 70
    * - Supply current at 1.80 V (estimate, from the total)
      - about 64 mA
-     - run 53
+     - run 70
    * - Static IR drop on VPWR, worst (estimate)
      - 0.682% (12.3 mV), at bank W3
-     - run 53
+     - run 70
    * - Static IR drop on VGND, worst (estimate)
-     - 0.691% (12.4 mV), at bank W5
-     - run 53
+     - 0.695% (12.5 mV), at bank W5
+     - run 70
    * - Current per feed pin
      - not measured yet
      -
@@ -617,7 +617,7 @@ The limit is 3% per rail (54 mV at 1.80 V). The IR analysis feeds each net as
 an ideal source at all of its pins on both edges, so the figure is the block's
 own drop from its pins, and the chip grid's drop up to the pins comes on top.
 A chip grid that feeds only one edge has not been analysed. The figures are
-sign-off's, on run 53's database, which has the present floorplan; the
+sign-off's, on run 70's database, the one of ``handoff/base``; the
 split of power into SRAM, clock, sequential and combinational parts is
 sign-off's own.
 
@@ -696,11 +696,14 @@ Open items
      - Figure
      - Run
    * - Global routing
-     - 45 overflow before timing repair and 47 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
-     - runs 44 and 46
+     - 42 overflow before timing repair and 69 after it (router's totals), all of it gcells of tied second-port pins at the macros' outer faces; no channel overflows
+     - run 70
    * - Closest electrical figure
-     - W4's ``wmask0[1]`` at 0.453 ns of slew at ss, against 0.5 ns
-     - run 53
+     - W4's ``addr0[2]`` at 0.448 ns of slew at ss, against 0.5 ns
+     - run 70
+   * - Read capture margin at ff (estimate)
+     - 0.018 ns at W2 (bit 31), against the plan's 0 ns
+     - run 70
    * - Final revision
-     - not signed off. Runs 56, 58 and 63 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. The detailed route comes down to 4 violations by pass 43 and keeps them, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest; it now ends after pass 44 and leaves them to the ECO stage. Its 470 antenna nets do not take their diodes cleanly: placed at the global route they slowed the main route (run 66), placed after it with every routed cell locked they left the antenna round's route at 1,515 violations (run 67). Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured
-     - runs 56 to 67
+     - not signed off. Runs 56, 58 and 63 (the sequencer reads the loader's pair energies by select) reach the global route with 65 overflow before repair and 79 after it, setup -0.201 ns at ss and hold +0.001 ns at ff after repair. The detailed route comes down to 4 violations by pass 43 and keeps them, all within 10 um at the spine's end of quad A's address channel, where the crossbar cells stand densest; it now ends after pass 44 and leaves them to the ECO stage. Its 470 antenna nets do not take their diodes cleanly: placed at the global route they slowed the main route (run 66), placed after it with every routed cell locked they left the antenna round's route at 1,515 violations (run 67). Its pins, pin order and outline match the base's (sign-off's frozen check on run 58's floorplan); its power and IR drop are not measured. With the present RTL, at 6 threads, its global route overflows by 1,524 after repair, with setup -2.058 ns at ss (run 71)
+     - runs 56 to 67, 71

@@ -19,7 +19,7 @@ pin order, clocks, modes and scan chains:
    * - base
      - 20 correlator lanes, normalizer, peak fit, AHB-Lite register slave
      - ``signoff/vfe.toml``
-     - SIGNOFF PASS from a clean checkout (runs 53, 59 and 64)
+     - SIGNOFF PASS from a clean checkout (run 70)
    * - final
      - the base with the vector quality gate (second-peak ratio, kernel-energy
        floor per frame pair, quality code in ``vec_data[31:28]``,
@@ -52,10 +52,10 @@ result depends on the count, so another count gives another layout.
 Hand-off
 --------
 
-``handoff/base/`` and ``handoff/final/`` each hold the abstract LEF, the
-Liberty timing model at ss, tt and ff, the SDC of the func and shift modes,
-the netlist, the DEF and the SPEF at the three corners, and the SHA-256 of
-the GDS that the release run wrote. ``make handoff`` rebuilds them from the
+``handoff/base/`` holds the abstract LEF, the Liberty timing model at ss,
+tt and ff, the SDC of the func and shift modes, the netlist, the DEF and the
+SPEF at the three corners, and the SHA-256 of the GDS that the release run
+wrote. The final's set will go to ``handoff/final/`` once it is signed off. ``make handoff`` rebuilds them from the
 routed database, and sign-off's rebuilt check compares each build with the
 committed set. The GDS is not in the repository, since it holds the kit's
 SRAM layouts. Batur-VFE integration gives the pins, clocks, resets, scan,
@@ -65,17 +65,17 @@ State
 -----
 
 The base revision's ``make signoff THREADS=8`` from a clean checkout ended
-in SIGNOFF PASS with every project script passing three times, on two
-machines (run 53 at ``ef9ada2``, run 59 at ``374b885``, run 64 at
-``abab500``), with the same hand-off set
-and the same figures: setup +0.228 ns and hold +0.053 ns in both modes at
-every corner, no electrical miss, DRC and LVS clean, 114.9 mW and 0.69% IR
-drop on the workload (estimates, since the SRAM has a typical view only).
-``handoff/base/`` holds that set.
+in SIGNOFF PASS with every project script passing on run 70 (RTL of
+``66b608a``, hand-off set committed at ``db236b7``): setup +0.643 ns and
+hold +0.050 ns in both modes at every corner, no electrical miss, DRC
+and LVS clean, 115.3 mW and 0.695% IR drop on the workload (estimates,
+since the SRAM has a typical view only). ``handoff/base/`` holds that set.
 
-The final revision reaches the global route with 79 overflow and setup
--0.201 ns after repair (runs 56, 58 and 63). Its detailed route comes down
-to 4 violations by pass 43 and keeps them, all within 10 um at the spine's
+The final revision reached the global route with 79 overflow and setup
+-0.201 ns after repair in runs 56, 58 and 63. With the present RTL, at 6
+threads, it reaches it with 1,524 overflow and setup -2.058 ns (run 71).
+In runs 58 to 67 its detailed route came down to 4 violations by pass 43 and
+kept them, all within 10 um at the spine's
 end of quad A's address channel, where the crossbar cells stand densest
 (runs 58 and 63); the route now ends after pass 44 and leaves them to the
 ECO stage. That route leaves 470 antenna nets. Their diodes, placed at
@@ -85,4 +85,4 @@ antenna round's route at 1,515 violations (run 67), and a trial that kept
 the repaired nets on their own guides left 904. Its ECO, sign-off,
 hand-off set and power figures are not done. ``runs/r58_final_route.rst``,
 ``runs/r63_final_antennas.rst`` and ``runs/r66_final_antenna_rounds.rst``
-have the runs.
+and ``runs/r71_final_groute.rst`` have the runs.

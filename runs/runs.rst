@@ -647,3 +647,21 @@ corner's, and area is the standard-cell area with taps.
      - 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing, DRC and LVS clean
      - 523,413 (sign-off's cell area)
      - ``r69_base_mends.rst``
+   * - 70
+     - base with the loader's reference position (``66b608a``), fresh clone, ``make signoff THREADS=8``; ECO stage with the port split of ``3744f28`` and, from round 4, the repair skip of ``f74de3f``; SIGNOFF PASS with ``--record`` after its hand-off set was committed (``db236b7``)
+     - +0.643 (sign-off)
+     - 0.000
+     - +0.050 (sign-off)
+     - 69 (42 before repair)
+     - 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing, DRC and LVS clean
+     - 523,595 (sign-off's cell area)
+     - ``r70_base_reference.rst``
+   * - 71
+     - final with the mends (``3744f28``), ``make groute VARIANT=final THREADS=6`` in the working tree, beside run 70
+     - -2.058 (global route, after repair)
+     - -7.224
+     - -0.236 (global route, after repair)
+     - 1,524 (821 before repair)
+     - not run
+     -
+     - ``r71_final_groute.rst``

@@ -9,27 +9,20 @@ block, `vfe`, in sky130hd at 80 MHz, with 20 correlator lanes and eight
 512 x 32 SRAMs, behind a valid/ready tile input, a valid/ready vector output
 and an AHB-Lite register slave.
 
-![Base revision after the ECO and finish stages of run 69](runs/images/r69_base_final.png)
+![Base revision after the ECO and finish stages of run 70](runs/images/r70_base_final.png)
 
 The base revision is **signed off** with the loader, bridge and register
-file mends of commit `1daff2f`: run 69 built it with `make signoff
-THREADS=8` from a clean checkout with an empty build folder, its hand-off set
-is committed in `handoff/base/`, and at the commit that holds that set
-`make signoff` ended in SIGNOFF PASS with every project script passing.
-`signoff run signoff/vfe.toml --record` on the same database passed too, and
-`runs/signoff.csv` holds its figures. Setup +0.168 ns and hold +0.054 ns in
-both modes at every corner, no electrical miss, DRC and LVS clean
-(`runs/r69_base_mends.rst`). The base before the mends was signed off in
-runs 53, 59 and 64 (commits `ef9ada2`, `374b885`, `abab500`). The final revision
-(the vector quality gate) is not signed off: its main detailed route
-leaves 4 violations in one spot after pass 44 (runs 58 and 63), and the
-diodes for its 470 antenna nets, placed before that route, slowed it to
-2,568 violations after pass 10 against 758 (run 66), and placed after it
-they left the antenna round's route at 1,515 violations for its last eight
-passes (run 67).
-Release 1.0 is not made. See Status,
-`runs/r53_clean_signoff.rst`, `runs/r58_final_route.rst`,
-`runs/r63_final_antennas.rst` and `runs/r66_final_antenna_rounds.rst`.
+file mends of commits `1daff2f` and `66b608a`: run 70 built it with `make
+signoff THREADS=8` from a clean checkout with an empty build folder, its
+hand-off set is committed in `handoff/base/`, and at the commit that holds
+that set `make signoff` ended in SIGNOFF PASS with every project script
+passing. `signoff run signoff/vfe.toml --record` on the same database passed
+too, and `runs/signoff.csv` holds its figures. Setup +0.643 ns and hold
++0.050 ns in both modes at every corner, no electrical miss, DRC and LVS
+clean (`runs/r70_base_reference.rst`). The final revision (the vector
+quality gate) is not signed off and release 1.0 is not made. Its last
+layout attempts ended in detailed routing (runs 58 to 67), and with the
+present RTL its global route overflows by 1,524 (run 71). See Status.
 
 ## Targets and results
 
@@ -37,22 +30,22 @@ Release 1.0 is not made. See Status,
 |---|---|---|---|
 | Throughput | at most 163,840 lane cycles per vector | 8,192 cycles x 20 lanes = 163,840, both revisions | bench workload, `049daee` |
 | Lanes | 10 to 20 | 20 | bench workload, `049daee` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.9% and 97.9%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 18 of 20 | `make function`, `0b4e54c` |
-| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.168 ns, in both modes at every corner (flow's extraction +0.131 ns) | run 69, `1daff2f` |
-| Hold | met at every corner | sign-off's hold +0.054 ns, in both modes at every corner (flow: +0.379 ns at ss, +0.056 ns at ff) | run 69 |
-| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree (run 46), 43.1% after the ECO (run 69); final 44.7% after the tree (run 56) | runs 46, 69 and 56 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | base 98.9% and 98.0%, 30 of 30 and 19 of 20; final 99.2% and 98.6%, 30 of 30 and 17 of 20 | `make function`, `22647aa` |
+| Clock | 80 MHz at ss, 1.60 V, 100 C | sign-off's setup +0.643 ns, in both modes at every corner (flow's extraction +0.516 ns) | run 70, `66b608a` |
+| Hold | met at every corner | sign-off's hold +0.050 ns, in both modes at every corner (flow: +0.380 ns at ss, +0.051 ns at ff) | run 70 |
+| Utilization | base near 42.5%, final 46% (after the clock tree) | base 41.9% after the tree (run 46), 43.2% after the ECO (run 70); final 44.7% after the tree (run 56) | runs 46, 70 and 56 |
 | Outline | die 3,620,000 to 3,631,000 um2, 1.45 to 1.55 wide | die 2325.30 x 1561.28 um (3,630,444 um2, 1.49), core 2302.30 x 1534.08 um | every run since 11, `37c8b69` |
-| Cells | about 35,500 base and 38,300 final (estimate) | 63,699 base and 67,114 final synthesized (delay mapping); about 85,700 base after the tree | run 69, run 36, run 46 |
-| Global routing | no overflow | 72 before repair and 60 after it (router's totals), all in gcells of tied second-port pins over the macros; no channel overflows | run 69 |
-| Detailed routing | no violation | base: 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot after pass 44; not yet routed with its antenna diodes | run 69; runs 58 and 63 |
-| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 0.934 ns at ss, 0.319 ns at ff, insertion 3.602 to 4.536 ns at ss (own script, extracted) | run 69 |
-| Port register skew | 0.5 ns about the mean | spread 0.350 ns (sign-off's clocks figure); sign-off's clocks check passed | run 69 |
-| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.209 ns at ss and 0.021 ns at ff over the 8 macros, both at W5 (estimate) | run 69 |
-| Static IR drop | 3% per rail | 0.692% (12.5 mV) (estimate) | run 69 |
-| Power | none given | 114.9 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 69 |
-| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `wmask0[3]` at 0.427 ns at ss | run 69 |
-| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 69 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS with every project script (`make signoff`) and with `--record` (`runs/signoff.csv`); final: not signed off | run 69 |
+| Cells | about 35,500 base and 38,300 final (estimate) | 63,789 base and 67,162 final synthesized (delay mapping); about 85,700 base after the tree | run 70, run 71, run 46 |
+| Global routing | no overflow | 42 before repair and 69 after it (router's totals), all in gcells of tied second-port pins over the macros; no channel overflows | run 70 |
+| Detailed routing | no violation | base: 0 router violations after the main route, both antenna rounds and each ECO round; sign-off's routing check passed. Final: 4 router violations in one spot after pass 44; not yet routed with its antenna diodes | run 70; runs 58 and 63 |
+| Clock skew | plan: 1.25 ns at ss and 0.5 ns at ff, insertion 4.8 ns (restated from 0.5 and 3.0 ns at run 48's rounds 2 and 6) | clk_core 1.166 ns at ss, 0.417 ns at ff, insertion 3.397 to 4.563 ns at ss (own script, extracted) | run 70 |
+| Port register skew | 0.5 ns about the mean | spread 0.362 ns (sign-off's clocks figure); sign-off's clocks check passed | run 70 |
+| SRAM inputs and read capture | hold met; capture margin 0 ns or more (plan) | hold met (sign-off); capture margin at least 0.205 ns at ss and 0.018 ns at ff over the 8 macros, both at W2 (estimate) | run 70 |
+| Static IR drop | 3% per rail | 0.695% (12.5 mV) (estimate) | run 70 |
+| Power | none given | 115.3 mW on the workload at tt (estimate, resting on the SRAM's typical view) | run 70 |
+| Electrical | slew 0.5 ns, capacitance and fanout by the library | no miss at any corner; closest W4's `addr0[2]` at 0.448 ns at ss | run 70 |
+| DRC, LVS, antennas | clean | clean (KLayout deck on the GDS, density not checked; LVS with the SRAMs as black boxes) | run 70 |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS with every project script (`make signoff`) and with `--record` (`runs/signoff.csv`); final: not signed off | run 70 |
 
 Figures resting on the SRAM's typical-only Liberty (the half-cycle read path,
 the read capture margin, power and IR drop) are estimates.
@@ -70,7 +63,7 @@ the read capture margin, power and IR drop) are estimates.
 | `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, read capture race, clock skew and insertion, scan shift, register file reset), the report of nets across the address channels and the report of the worst global-route paths against placement estimates |
 | `doc/` | plan, interface, floorplan, integration, verification and design review (reStructuredText) |
 | `runs/` | run table and records |
-| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 69) |
+| `handoff/` | hand-off sets built by `make handoff` (`handoff/base/`: run 70) |
 
 ## Tools
 
@@ -112,7 +105,7 @@ each mode); the hand-off set (those views, the netlist, DEF and SPEFs
 compressed without name or date, the GDS's checksum) is built in
 `build/VARIANT/handoff/` before sign-off, and `make handoff` copies it into
 `handoff/VARIANT/`, which is committed and which sign-off's rebuilt check
-compares with each new build. `handoff/base/` holds run 69's set. The
+compares with each new build. `handoff/base/` holds run 70's set. The
 GDS is not committed (it holds the kit's SRAM layouts), and its checksum
 changes with every build, since the GDS writer stamps its time into it. A stage is
 redone only when the content of its inputs changes, and its time goes to
@@ -146,7 +139,9 @@ third round), without pin swaps or buffer removal (the incremental global
 route cannot follow either, GRT-0703 in run 48's fifth round), and each new
 cell that lands on a macro goes to the macro's side nearest to its pins
 before legalization; then data nets that are still over a limit get a
-buffer beside their driver or where their route halves. Cells on clock nets
+buffer beside their driver or where their route halves, and an output port
+over the slew limit gets one halfway from its driver, which then drives the
+port's net. Cells on clock nets
 keep their masters (any that the repair resized get them back after each
 pass), so that no clock net is routed again through the repair, and the
 rounds' incremental global route takes the layers' full capacity, since
@@ -189,7 +184,9 @@ run 53 exactly, stage by stage, to the hand-off set and sign-off's figures:
 About 7.2 hours in all for run 53 and 2.8 hours for run 59. Run 69 (commit
 `1daff2f`, with the split route stage, beside bench and mutant runs) took
 8,781 s to the GDS and about 20 minutes for sign-off and the scripts; its
-stage times are in `runs/r69_base_mends.rst`. Run 53's first
+stage times are in `runs/r69_base_mends.rst`. Run 70 (commit `66b608a`)
+took 4,695 s through the route stage, and its ECO stage ran again after
+two fixes of the flow (`runs/r70_base_reference.rst`). Run 53's first
 sign-off failed only the rebuilt check, because `handoff/base/` still held
 run 48's set; `make handoff` then committed this run's set (`ef9ada2`), and
 `make signoff` at that commit rebuilt nothing and passed. In run 59 the
@@ -216,10 +213,12 @@ the one clock edge that its gated clock passes in IDLE, in place of
 setup by 2.495 ns at ss on run 36's global route; the function is the same,
 and the final's bench, coverage and mutants pass on it.
 Three faults found against the interface were mended in both revisions at
-commit `1daff2f`. The loader now also begins a tile at the second of two
-words in order that lie behind the word before them, so a tile that lost its
-start word still gives one vector of 0 and one tag-error count (bench run
-`lost_start`). The AHB side of the bridge raises no request before the fourth
+commit `1daff2f`, and the loader's part again at `66b608a`. The loader keeps
+the position of the last word in order and also begins a tile at the second
+of two words in order when the first lies at least two lines behind that
+position. So a tile that lost its start word gives one vector of 0 and one
+tag-error count, while words sent again and the rest of a tile after a wrong
+tag begin nothing (bench run `lost_start`). The AHB side of the bridge raises no request before the fourth
 `hclk` edge after the previous one fell, so a refusal that the engine sends
 after a reset too short for the slave to see no longer answers the next
 access (`short_core_reset`). The register file has no asynchronous reset and
@@ -233,27 +232,30 @@ Closed:
 
 - The full RTL of both revisions at 20 lanes passes its bench with the
   stated throughput, coverage and mutants (CI, `make function`).
-- The base with the mends of `1daff2f`: run 69 built it from a clean
-  checkout with an empty build folder (`make signoff THREADS=8`); at the
-  commit that holds its hand-off set, `make signoff` ended in SIGNOFF PASS
-  and every project script passed: scan shift on the routed netlist (eight
-  chains, 897 cycles), four-state reset, read capture at both corners (at
-  least 0.209 ns at ss, 0.021 ns at ff, estimates), floorplan and pin sides
-  (9 of 9), clock skew and insertion against the plan's targets (0.934 ns at
-  ss against 1.25), register file reset (97 flip-flops, none with an
-  asynchronous reset). `signoff run signoff/vfe.toml --record` on the same
-  database passed, and `runs/signoff.csv` holds its figures. Design review
-  R6, R9, R16 and R17 are met; R22's clock trunk is in the flow. The earlier
-  sign-offs of the base before the mends (runs 53, 59, 64) are in
-  `runs/r53_clean_signoff.rst` and `runs/r63_final_antennas.rst`.
-- The base's hand-off set of run 69 is committed in `handoff/base/`, and
+- The base with the mends of `1daff2f` and `66b608a`: run 70 built it from
+  a clean checkout with an empty build folder (`make signoff THREADS=8`,
+  its ECO stage started again at round 4 after the fix of `f74de3f`, as
+  `runs/r70_base_reference.rst` describes); at the commit that holds its
+  hand-off set, `make signoff` ended in SIGNOFF PASS and every project
+  script passed: scan shift on the routed netlist (eight chains, 900
+  cycles), four-state reset, read capture at both corners (at least
+  0.205 ns at ss, 0.018 ns at ff, estimates), floorplan and pin
+  sides (9 of 9), clock skew and insertion against the plan's targets
+  (1.166 ns at ss against 1.25), register file reset (97
+  flip-flops, none with an asynchronous reset). `signoff run
+  signoff/vfe.toml --record` on the same database passed, and
+  `runs/signoff.csv` holds its figures. Design review R6, R9, R16 and R17
+  are met; R22's clock trunk is in the flow. The earlier sign-offs of the
+  base (runs 53, 59, 64 and 69) are in `runs/r53_clean_signoff.rst`,
+  `runs/r63_final_antennas.rst` and `runs/r69_base_mends.rst`.
+- The base's hand-off set of run 70 is committed in `handoff/base/`, and
   sign-off's rebuilt check compares it with each build.
 
 Open:
 
-- Global routing of the base is not free of overflow: 45 before repair and
-  47 after it, all in gcells of the tied second-port pins at the macros'
-  outer faces, which the router counts inside cells that the macros cover
+- Global routing of the base is not free of overflow: 42 before repair and
+  69 after it (run 70), all in gcells of the tied second-port pins at the
+  macros' outer faces, which the router counts inside cells that the macros cover
   but for 0.79 um; detailed routing leaves no violation there.
 - The final revision is not signed off, and release 1.0 is not made. Runs
   56, 58 and 63 (the sequencer reads the loader's pair energies one pair a
@@ -288,18 +290,32 @@ Open:
   `runs/r58_final_route.rst`, runs 63 to 65 in
   `runs/r63_final_antennas.rst`, runs 66 and 67 in
   `runs/r66_final_antenna_rounds.rst`.
-- The final revision carries the same loader, bridge and register file
-  mends and passes its bench, coverage and mutants with them, but has not
-  been laid out since; its figures above are of the RTL before the mends.
-- The closest electrical figure of the base is W4's `wmask0[3]` at 0.427
-  ns against the 0.5 ns limit at ss (run 69).
-- The base's read capture margin at ff is 0.021 ns at W5 (run 69, an
-  estimate on the SRAM's typical view), the smallest of its runs so far
-  (run 53: 0.065 ns), against the plan's 0 ns.
+- The final revision carries the same mends, the loader's reference
+  position included, and passes its bench, coverage and mutants with them.
+  With them, at 6 threads, its global route overflows by 821 before repair
+  and 1,524 after it, mostly over quad B's inner macros beside the spine,
+  with setup -2.058 ns at ss after repair (run 71,
+  `runs/r71_final_groute.rst`). The cause is not traced, and it has not
+  been laid out further. The figures of the item above are of the RTL
+  before the mends.
+- In run 70's fourth ECO round the second repair pass stopped on a net
+  whose incremental global route reached 1 of its 14 pins (RSZ-0074). The
+  ECO stage now leaves that pass out and reports it, and the cause inside
+  the incremental route is not traced.
+- The interface leaves undefined whether tags outside the tile format
+  (word above 5, line above 26, frame above 8) can take part in a tile that
+  lost its start word, and the bench sends none.
+- The closest electrical figure of the base is W4's `addr0[2]` at 0.448 ns against the 0.5 ns
+  limit at ss (run 70).
+- The base's read capture margin at ff is 0.018 ns at W2
+  (run 70, an estimate on the SRAM's typical view), against the plan's 0
+  ns.
 - `STATUS` is read from the engine's own flags, which an engine reset
   clears asynchronously, so near such a reset each of its bits may show its
   value from before or after the reset (interface, Accesses at the edge of a
   reset). The register file's own registers are read whole.
 - Mutation leaves the sequencer's `lag_first` inversion (both revisions)
-  and the final ensemble's `write_back` stuck at 1 in its port select
-  alive; both are within the command's bars.
+  and, in the final, the ensemble's `write_back` stuck at 1 in its port
+  select and `port_select_products` stuck at 1 in its capture alive. The
+  command proves the base's copy of the last one equivalent but left the
+  final's undecided at `22647aa`. All are within the command's bars.
