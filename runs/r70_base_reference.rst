@@ -105,8 +105,12 @@ still held run 69's set) and record (setup +0.643 ns against the recorded
 1,170, outside 2%). This run's hand-off set went into ``handoff/base``
 (``db236b7``). On that commit ``signoff run signoff/vfe.toml --record -j 8``
 passed 30 checks (rebuilt 11 of 11) with SIGNOFF PASS and wrote
-``runs/signoff.csv``. ``make signoff THREADS=8`` at the commit that holds
-that record is in the next section.
+``runs/signoff.csv``. The clone then moved to ``d40f01f``, which holds that
+record and the documents, and ``make signoff THREADS=8`` rebuilt nothing
+and passed in 20 minutes: SIGNOFF PASS, 31 checks, and every project script
+passed (scan shift 900 cycles, four-state reset, read capture, clock tree,
+floorplan 9 of 9, register file reset with 97 flip-flops and none
+asynchronous).
 
 .. list-table::
    :header-rows: 1

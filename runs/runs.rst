@@ -648,7 +648,7 @@ corner's, and area is the standard-cell area with taps.
      - 523,413 (sign-off's cell area)
      - ``r69_base_mends.rst``
    * - 70
-     - base with the loader's reference position (``66b608a``), fresh clone, ``make signoff THREADS=8``; ECO stage with the port split of ``3744f28`` and, from round 4, the repair skip of ``f74de3f``; SIGNOFF PASS with ``--record`` after its hand-off set was committed (``db236b7``)
+     - base with the loader's reference position (``66b608a``), fresh clone, ``make signoff THREADS=8``; ECO stage with the port split of ``3744f28`` and, from round 4, the repair skip of ``f74de3f``; SIGNOFF PASS with ``--record`` after its hand-off set was committed (``db236b7``), and ``make signoff`` at ``d40f01f`` (31 checks, every project script)
      - +0.643 (sign-off)
      - 0.000
      - +0.050 (sign-off)
