@@ -13,7 +13,8 @@ and an AHB-Lite register slave.
 
 The base revision is **signed off** with the loader, bridge and register
 file mends of commits `1daff2f` and `66b608a`: run 70 built it with `make
-signoff THREADS=8` from a clean checkout with an empty build folder, its
+signoff THREADS=8` from a clean checkout with an empty build folder (its ECO
+stage started again by hand at round 4 after two fixes of the flow), its
 hand-off set is committed in `handoff/base/`, and at the commit that holds
 that set `make signoff` ended in SIGNOFF PASS with every project script
 passing. `signoff run signoff/vfe.toml --record` on the same database passed
@@ -298,6 +299,10 @@ Open:
   `runs/r71_final_groute.rst`). The cause is not traced, and it has not
   been laid out further. The figures of the item above are of the RTL
   before the mends.
+- Run 70's ECO rounds 1 to 3 were made before the fix of `f74de3f`, which
+  changes nothing in a round without RSZ-0074, and round 4 on by hand
+  (`ECO_FIRST_ROUND=4`). A `make signoff` from an empty build folder at
+  `f74de3f` or later, without that restart, has not been run.
 - In run 70's fourth ECO round the second repair pass stopped on a net
   whose incremental global route reached 1 of its 14 pins (RSZ-0074). The
   ECO stage now leaves that pass out and reports it, and the cause inside
