@@ -12,10 +12,10 @@ revision (the vector quality gate) have the same outline, pins, supply grid
 and constraints. They differ only in a few registers and in bits 31:28 of the
 vector word.
 
-The base revision is signed off: ``make signoff`` from a clean checkout
-with an empty build folder ended in SIGNOFF PASS on run 70 (RTL of
-``66b608a``), and its hand-off set, committed at ``db236b7``, is in
-``handoff/base``. The final
+The base revision is signed off: SIGNOFF PASS on run 70 (RTL of
+``66b608a``), built with ``make signoff`` from a clean checkout, its ECO
+stage started again by hand at round 4 after two fixes of the flow. Its
+hand-off set, committed at ``db236b7``, is in ``handoff/base``. The final
 revision is not signed off and has no hand-off set. Some tables below still
 carry run 15's figures, from an older tree; each figure names the run that
 made it, and Open items lists what is still missing.

@@ -19,7 +19,8 @@ pin order, clocks, modes and scan chains:
    * - base
      - 20 correlator lanes, normalizer, peak fit, AHB-Lite register slave
      - ``signoff/vfe.toml``
-     - SIGNOFF PASS from a clean checkout (run 70)
+     - SIGNOFF PASS on run 70, built from a clean checkout, its ECO stage
+       started again by hand at round 4 after two fixes of the flow
    * - final
      - the base with the vector quality gate (second-peak ratio, kernel-energy
        floor per frame pair, quality code in ``vec_data[31:28]``,
@@ -64,12 +65,14 @@ supply grid, power and the register map.
 State
 -----
 
-The base revision's ``make signoff THREADS=8`` from a clean checkout ended
-in SIGNOFF PASS with every project script passing on run 70 (RTL of
-``66b608a``, hand-off set committed at ``db236b7``): setup +0.643 ns and
-hold +0.050 ns in both modes at every corner, no electrical miss, DRC
-and LVS clean, 115.3 mW and 0.695% IR drop on the workload (estimates,
-since the SRAM has a typical view only). ``handoff/base/`` holds that set.
+The base revision is signed off: SIGNOFF PASS with every project script
+passing on run 70 (RTL of ``66b608a``, hand-off set committed at
+``db236b7``), built with ``make signoff THREADS=8`` from a clean checkout,
+its ECO stage started again by hand at round 4 after two fixes of the
+flow. Setup +0.643 ns and hold +0.050 ns in both modes at every corner, no
+electrical miss, DRC and LVS clean, 115.3 mW and 0.695% IR drop on the
+workload (estimates, since the SRAM has a typical view only).
+``handoff/base/`` holds that set.
 
 The final revision reached the global route with 79 overflow and setup
 -0.201 ns after repair in runs 56, 58 and 63. With the present RTL, at 6

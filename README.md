@@ -235,9 +235,9 @@ Closed:
   stated throughput, coverage and mutants (CI, `make function`).
 - The base with the mends of `1daff2f` and `66b608a`: run 70 built it from
   a clean checkout with an empty build folder (`make signoff THREADS=8`,
-  its ECO stage started again at round 4 after the fix of `f74de3f`, as
-  `runs/r70_base_reference.rst` describes); at the commit that holds its
-  hand-off set, `make signoff` ended in SIGNOFF PASS and every project
+  its ECO stage started again by hand at round 4 after two fixes of the
+  flow, as `runs/r70_base_reference.rst` describes); at the commit that
+  holds its hand-off set, `make signoff` ended in SIGNOFF PASS and every project
   script passed: scan shift on the routed netlist (eight chains, 900
   cycles), four-state reset, read capture at both corners (at least
   0.205 ns at ss, 0.018 ns at ff, estimates), floorplan and pin
